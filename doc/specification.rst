@@ -1,0 +1,673 @@
+=====================================================
+Parisite-CEQ channel estimator and equalizer
+=====================================================
+
+1 Design
+========
+
+Parisite-CEQ is the upstream OFDMA channel estimator and equalizer of a
+DOCSIS 3.1 headend receiver. It takes 64 upstream channels of 96 MHz from
+eight FFT engines and hands equalized data subcarriers to eight LDPC
+decoders. It is built in ASAP7 for a core clock of 1.06 GHz (943 ps).
+
+The chip is one top level, ``ceq_top``, that holds eight instances of the
+hardened partition ``ceq_part`` in two rows of four around a horizontal
+spine. Each partition serves the eight channels of one FFT engine, which
+interleaves them on a wheel of eight slots, one subcarrier per cycle. All
+104 SRAMs are inside the partitions. The top decodes configuration and map
+packets from the MAC, broadcasts them to the partitions, and merges the
+partitions' reports back to the MAC.
+
+For each channel a partition forms least-squares (LS) estimates at the
+pilots of each minislot, interpolates them in frequency within a grant,
+keeps a per-minislot channel and noise state, inverts the estimate in a
+shared reciprocal unit, equalizes with a complex one-tap equalizer,
+tracks the residual phase with a decision-directed loop, and fits each
+burst's phase and timing slope for a report. The LS estimate and the
+interpolation follow "Hardware Software Co-Design of Deep Learning
+Augmented Wireless Channel Estimation", sections 3.1.1 and 2.5. Its neural
+estimators are not used.
+
+1.1 Throughput
+--------------
+
+Each channel carries 102.4 M subcarriers/s, so a partition takes
+8 x 102.4 = 819.2 M subcarriers/s. At 943 ps this is 77.3% of the cycles.
+Every unit accepts one subcarrier in every cycle, so the remaining 22.7% is
+never needed for throughput and no input has back-pressure. The burst fit
+uses the idle cycles of the context read port (section 8).
+
+1.2 Parameters
+--------------
+
+The package ``ceq_pkg`` holds the parameters shared by both levels.
+
+=============  =======  ==========================================================
+Parameter      Value    Meaning
+=============  =======  ==========================================================
+``COEF_W``     12       coefficient word length W (10 to 14)
+``RPT_CREDITS`` 4       report words that the top buffers for each partition
+``SCAN_TOP``   8        scan chains of the top's own logic
+=============  =======  ==========================================================
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks and modes
+--------------------
+
+The design has two clocks and two modes. They carry the same names in
+every constraint file, limits file and document.
+
+============== ============== =========== ============= ==================
+Clock          Port           ``func``    ``shift``     Uncertainty
+                              period      period        setup / hold
+============== ============== =========== ============= ==================
+``core_clk``   ``core_clk``   0.943 ns    10 ns         28 ps / 8 ps
+``fabric_clk`` ``fabric_clk`` 2.0 ns      10 ns         60 ps / 8 ps
+============== ============== =========== ============= ==================
+
+Mode ``func`` is the functional mode. Mode ``shift`` is scan shift at
+100 MHz with ``scan_en`` and ``test_mode`` held at 1. The two clocks are
+asynchronous. The hold uncertainty of the fabric clock is taken from the
+core clock because the requirements give none.
+
+2.2 Resets
+----------
+
+Each domain has its own reset pin, ``core_rst_n`` and ``fabric_rst_n``,
+asynchronous and active low. No flip-flop has an asynchronous reset,
+because no ASAP7 scan flip-flop has one. Each pin is synchronized in its
+own domain by ``ceq_sync`` (two stages) and then held for one more
+register stage, so the domain's logic enters and leaves reset three cycles
+after the pin. In ``test_mode`` the synchronizer is bypassed and the pin
+drives the reset directly, so that the tester controls it.
+
+The core reset reaches the partitions through three pipeline stages in the
+spine. Each partition registers ``core_rst_n`` at its edge, so a
+partition's logic leaves reset seven core cycles after the pin
+(two synchronizer stages, one hold stage, three spine stages and the
+partition's own input register). A reset must be held for at least 16
+cycles of each clock.
+
+The table below gives what a reset of one domain alone does.
+
+==================== ===================================================================
+Event                Effect
+==================== ===================================================================
+``core_rst_n`` alone All partitions and the top's core side are reset. Maps,
+                     configuration registers, error counts and report buffers are
+                     cleared. Partitions drop FFT input until they realign
+                     (section 5.2). ``ldpc*_valid`` stays low. Both CDC FIFOs are
+                     emptied on both sides. The fabric side keeps ``mac_out`` legal
+                     (section 4.4) and holds ``mac_in_tready`` low.
+``fabric_rst_n``     The MAC side is reset. Both CDC FIFOs are emptied on both
+alone                sides. ``mac_in_tready`` and ``mac_out_tvalid`` are low.
+                     A packet that the core side was decoding is dropped when
+                     its reset marker arrives (section 4.3). Partitions keep
+                     running and keep their maps and configuration.
+==================== ===================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``mac_in_tready`` is low while either domain is in reset and until both
+FIFOs have been emptied and restarted (section 4.3). The FFT ports drop
+words until the partition has realigned.
+
+3 Top level
+===========
+
+3.1 Ports
+---------
+
+Each group of top ports sits on one die edge, as the table shows.
+
+=================== ====================================================== ======= ======== ==================
+Group               Ports                                                  Edge    Clock    Budget
+=================== ====================================================== ======= ======== ==================
+FFT input           ``fftP_data[31:0]``, ``fftP_valid``, P = 0 to 7        west    core     380 ps input
+LDPC output         ``ldpcP_data[39:0]``, ``ldpcP_valid``                  east    core     420 ps output
+MAC to chip         ``mac_in_tdata[63:0]``, ``mac_in_tkeep[7:0]``,         north   fabric   1.0 ns each way
+                    ``mac_in_tlast``, ``mac_in_tvalid``, ``mac_in_tready``
+Chip to MAC         ``mac_out_tdata[63:0]``, ``mac_out_tkeep[7:0]``,       north   fabric   1.0 ns each way
+                    ``mac_out_tlast``, ``mac_out_tvalid``,
+                    ``mac_out_tready``
+Clocks and resets   ``core_clk``, ``core_rst_n`` (south centre),
+                    ``fabric_clk``, ``fabric_rst_n`` (north centre)
+Test                ``test_mode``, ``scan_en``, ``scan_in[39:0]``,         south   shift    2.0 ns each way
+                    ``scan_out[39:0]``
+=================== ====================================================== ======= ======== ==================
+
+Scan chains 0 to 31 are the partitions' (chain ``4P+c`` is chain ``c`` of
+partition P). Chains 32 to 37 are the top's core-clock chains and 38 and
+39 its fabric-clock chains.
+
+The FFT word is ``{sof, sos, i[14:0], q[14:0]}`` (bit 31 is ``sof``). The
+LDPC word is ``{last, channel[2:0], reliability[7:0], i[13:0], q[13:0]}``
+(bit 39 is ``last``). Pilot subcarriers and unmapped subcarriers are not
+output.
+
+3.2 Edge pipeline
+-----------------
+
+Each FFT input is registered at the west die edge and passes two retiming
+stages in the channel before the partition's input register, so a word at
+the pin reaches the partition's ingest four cycles later. Each LDPC output
+leaves the partition's output register and passes two retiming stages and
+a port register at the east edge, three cycles in all.
+
+4 MAC interface
+===============
+
+4.1 Inbound packets
+-------------------
+
+The MAC sends AXI4-Stream packets of 64-bit beats. Every beat must have
+``tkeep`` = 8'hFF. Beat 0 is a header. Its fields are these.
+
+======== ========== =============================================================
+Bits     Field      Meaning
+======== ========== =============================================================
+63:56    type       8'h01 configuration, 8'h02 map
+55:48    mask       one bit for each partition that takes the packet
+47:32    value      type 1: number of writes n (1 to 64); type 2: frame number
+31:0     extra      type 1: 0; type 2: ``{7'b0, length[8:0], 10'b0, symbols[5:0]}``
+======== ========== =============================================================
+
+A configuration packet has n beats after its header, each
+``{addr[15:0], 16'b0, data[31:0]}``, and the last has ``tlast``. A map
+packet has ceil(length / 2) entry beats, entry 2i in bits 63:32 and entry
+2i+1 in bits 31:0, and then one commit beat ``{8'hC0, 8'h00, frame[15:0],
+32'b0}`` with ``tlast``. The unused half of the last entry beat of an odd
+length is ignored.
+
+A map packet becomes these writes to the partitions in its mask, in order:
+``MAP_HDR`` with ``{symbols[5:0], length[8:0], frame[15:0]}`` packed as in
+section 5.3, one ``MAP_ENTRY`` write for each entry at address
+16'h1000 + i, and ``MAP_COMMIT`` with the frame number. Entries past 255
+get addresses 16'h1100 and up, which the partition drops and counts.
+
+A packet is dropped whole, and ``pkt_err`` counts it, when its type is
+unknown, a beat has another ``tkeep``, ``tlast`` comes early or late, or
+the commit beat is wrong. Writes already made from a dropped map packet
+stay in the idle buffer, which stays uncommitted.
+
+4.2 Outbound packets
+--------------------
+
+Each outbound packet carries one to four report words of one partition:
+a header beat ``{8'hA1, 5'b0, partition[2:0], count[7:0], 32'b0,
+pkt_err[7:0]}`` and then the words, the last with ``tlast``. ``tkeep`` is
+8'hFF. ``pkt_err`` is the top's count of dropped inbound packets,
+saturating at 255. The merge serves the partitions round-robin and takes
+all the words that a partition's buffer holds, up to four, into one
+packet.
+
+4.3 Clock-domain crossing
+-------------------------
+
+Each direction has one ``ceq_cdc_fifo`` of 16 entries with Gray pointers
+and flip-flop storage. Inbound entries are ``{marker, last, data[63:0]}``,
+outbound entries the same. The ``marker`` entry tells the reader that the
+writer's side was reset in the middle of a packet, so the reader drops
+the packet it was assembling.
+
+A reset of either domain empties both FIFOs on both sides. Each side sees
+the other side's reset through ``ceq_sync``. A side whose peer is in reset
+holds its pointers at zero. The FIFOs restart only when each side has seen
+the other out of reset and has seen the other's synchronized pointer at
+zero, so a pointer is never compared across a reset and no word written
+before a reset is read after it.
+
+4.4 AXI4-Stream rules at the MAC
+--------------------------------
+
+``mac_out`` follows AXI4-Stream through a reset of the core alone: a beat
+already offered stays valid and unchanged until it is accepted, and an
+open outbound packet is closed by an abort beat ``{8'hAB, 56'b0}`` with
+``tlast``. A reset of the fabric domain drops ``mac_out_tvalid`` with the
+rest of the MAC side, as AXI4-Stream allows for a reset of the interface's
+own domain. New packets start only when both domains are out of reset.
+
+5 Partition
+===========
+
+5.1 Ports
+---------
+
+The partition has only ``core_clk``. Every port is registered inside the
+partition at its edge.
+
+==================================================== ========== ===============================
+Port                                                 Direction  Meaning
+==================================================== ========== ===============================
+``core_clk``                                         in         core clock
+``core_rst_n``                                       in         synchronous reset, active low
+``test_mode``, ``scan_en``                           in         test controls
+``scan_in[3:0]``, ``scan_out[3:0]``                  in, out    scan chains
+``fft_data[31:0]``, ``fft_valid``                    in         FFT word (section 3.1)
+``ldpc_data[39:0]``, ``ldpc_valid``                  out        LDPC word (section 3.1)
+``cfg_valid``, ``cfg_addr[15:0]``, ``cfg_data[31:0]`` in        configuration write
+``rpt_valid``, ``rpt_data[63:0]``                    out        report word
+``rpt_credit``                                       in         one credit returned per pulse
+==================================================== ========== ===============================
+
+5.2 Slot wheel and alignment
+----------------------------
+
+Slot s of each wheel turn carries channel s. A slot whose valid is low
+carries nothing. After reset, after an alignment error and after a memory
+BIST run, the partition drops input until it takes a word with ``sof`` as
+slot 0. It takes ``sof`` only if it has watched the eight cycles before it
+and none of them carried a valid word with ``sof``. A release of reset
+inside a frame-start wheel turn therefore waits for the next frame.
+
+Once aligned, the wheel runs freely. An alignment error is counted, and
+the partition realigns, when a valid word with ``sof`` is not in slot 0,
+or when in one wheel turn the valid words disagree on ``sos`` or on
+``sof``. A channel's bin counter is cleared by its word with ``sos``
+(that word is bin 0) and advances on each of its valid words. Its symbol
+counter is cleared by ``sof`` and advances on each later ``sos``.
+
+5.3 Configuration registers
+---------------------------
+
+Configuration is write-only. A write to an address that is not listed is
+ignored. The table below lists the registers.
+
+========== ================ ======================================================== =========
+Address    Name             Fields                                                   Reset
+========== ================ ======================================================== =========
+16'h0000   ``SC_BASE``      [11:0] bin of the first subcarrier of minislot 0         0
+16'h0001   ``MINISLOT``     [0] 16 subcarriers per minislot (0: 8)                   1
+16'h0002   ``LOOP_GAIN``    [2:0] kp shift, [6:4] ki shift                           kp 2, ki 5
+16'h0003   ``NOISE_INIT``   [15:0] noise state loaded at symbol 0                    16'h0010
+16'h0004   ``FRAME_SET``    [15:0] number of the frame that starts at the next sof   none
+16'h0005   ``STATUS_REQ``   any value: send a status report                          none
+16'h0006   ``BIST_START``   any value: run memory BIST (section 9)                   none
+16'h0010   ``MAP_HDR``      [15:0] frame, [24:16] length (1 to 256),                 none
+                            [30:25] symbols per frame K (1 to 63)
+16'h0011   ``MAP_COMMIT``   [15:0] frame
+16'h1000+i ``MAP_ENTRY``    entry i of the map being written (i = 0 to 255)          none
+========== ================ ======================================================== =========
+
+Each field takes effect at the next ``sof``, except ``FRAME_SET``, which
+is held until the next ``sof`` and then used once, and the map registers.
+
+5.4 Map
+-------
+
+The partition holds two maps of 256 entries of 32 bits, one in use for the
+current frame and one idle. A map entry is one grant.
+
+======= ============== ==========================================================
+Bits    Field          Meaning
+======= ============== ==========================================================
+31:29   channel        channel 0 to 7
+28:25   grant          index of the grant within its channel (0 to 15)
+24:17   first          first minislot m0 (0 to 255)
+16:13   count          minislots minus one (1 to 16 minislots)
+12:10   modulation     bits per subcarrier divided by 2 (1 QPSK to 6 4096-QAM)
+9:8     pattern        pilot pattern (section 6.2)
+7:0     reserved       ignored
+======= ============== ==========================================================
+
+``MAP_HDR`` clears the idle buffer's committed flag and sets its frame,
+length and K. ``MAP_ENTRY`` writes the idle buffer. ``MAP_COMMIT`` marks
+the idle buffer committed if its frame matches the header, all ``length``
+entries were written since the header, and the map check passes.
+Otherwise the commit is refused and ``map_err`` counts it. The map check
+requires entries sorted by channel and then by first minislot, grant
+indices 0, 1, 2 and so on within each channel, no overlap within a
+channel, m0 + minislots no larger than 256, and modulation 1 to 6. A
+channel can therefore hold at most 16 grants, one for each burst context.
+A map with a 17th grant on a channel is refused.
+
+At ``sof`` the partition computes the new frame number, which is the
+``FRAME_SET`` value if one is pending and otherwise the old number plus
+one (after reset the old number is 16'hFFFF, so the first frame is 0). If
+the idle buffer is committed for that frame number, it becomes the buffer
+in use and the other buffer becomes idle and uncommitted. Otherwise the
+frame runs unmapped: it gives no LDPC output and no burst reports, and
+``map_err`` counts it. A frame report (section 8.3) is sent at every
+``sof``.
+
+Map writes go only to the idle buffer, so a write never meets a read of
+the buffer in use. A map written while its frame is already running
+cannot be used, because its frame number has passed.
+
+6 Datapath arithmetic
+=====================
+
+All arithmetic is on two's complement integers. ``x >>> n`` is an
+arithmetic right shift (floor division by 2^n). ``sat_n(x)`` clamps x to
+the signed n-bit range. W is ``COEF_W``.
+
+6.1 Formats
+-----------
+
+The table below gives each quantity's width and fractional bits.
+
+======================= ============ ============ ==============================
+Quantity                Width        Fraction     Range of value
+======================= ============ ============ ==============================
+Received sample Y       15 signed    12           -8 to 8
+Channel estimate H      W signed     W-3          -4 to 4
+Noise state             16 unsigned  8            0 to 256
+Equalized sample Z, Z'  14 signed    11           -4 to 4
+Phase theta             12 unsigned  full turn    0 to 2 pi
+Phase rate omega        8 signed     as theta
+======================= ============ ============ ==============================
+
+6.2 Grants, minislots and pilots
+--------------------------------
+
+With Q subcarriers per minislot (8 or 16) and base bin B (``SC_BASE``), a
+grant with first minislot m0 and M minislots covers bins
+B + m0 Q to B + (m0 + M) Q - 1. Bins outside all grants are unmapped. For
+a subcarrier in the grant, its offset is o = (k - B) mod Q and its
+minislot within the grant is j = (k - B) / Q - m0.
+
+The pilot pattern gives the pilot offsets and the symbols s (counted from
+0 at ``sof``) that carry pilots.
+
+======= ================ =========================
+Pattern Offsets          Symbols
+======= ================ =========================
+0       0                0 and 1
+1       0 and Q/2        0 and 1
+2       0                every symbol
+3       0 and Q/2        every symbol (densest)
+======= ================ =========================
+
+A symbol that carries pilots in a grant is a pilot symbol of that grant.
+Every subcarrier of a grant that is not a pilot is a data subcarrier.
+Symbols at or after K are unmapped.
+
+The transmitted pilot is X = +1 or -1 on the real axis. With
+w = parity({s[5:0], k[11:0]} & 18'h2DA5B), X is -1 if w is 1 and +1
+otherwise.
+
+6.3 LS estimate at pilots
+-------------------------
+
+At a pilot, H_ls = Y / X:
+
+    H_ls.i = sat_W((X * Y.i) >>> (15 - W))
+    H_ls.q = sat_W((X * Y.q) >>> (15 - W))
+
+where X * Y is formed on 16 bits before the shift.
+
+6.4 Channel and noise state
+---------------------------
+
+Each channel has a state word for each minislot index (0 to 255). At the
+pilot at offset 0 of each minislot in a pilot symbol, the state is
+updated from that pilot's H_ls. In symbol 0:
+
+    H_st = H_ls;   noise = NOISE_INIT
+
+In a later pilot symbol, with D = H_ls - H_st on W+1 bits:
+
+    P_d   = min(65535, (D.i^2 + D.q^2) >>> (2W - 14))
+    H_st  = H_st + (D >>> 1)                 (each component)
+    noise = noise + ((P_d - noise) >>> 3)
+
+6.5 Estimate at data subcarriers
+--------------------------------
+
+In a pilot symbol, a data subcarrier k between the pilot before it (kp)
+and the next pilot after it (kn) of the same grant and symbol, with
+d = kn - kp and j = k - kp, takes
+
+    H = H_p + (((H_n - H_p) * j) >>> log2(d))    (each component)
+
+d is 4, 8 or 16. A data subcarrier after the grant's last pilot, or whose
+next pilot is more than 16 subcarriers ahead, takes the nearest earlier
+pilot's H_ls.
+
+In a symbol that is not a pilot symbol of its grant, a data subcarrier
+takes H_st of its minislot as it stands after the last pilot symbol.
+
+Subcarriers wait 16 wheel turns in the delay line (section 7.2), so the
+next pilot, at most 16 subcarriers ahead, is known when a data
+subcarrier leaves it.
+
+6.6 Reciprocal
+--------------
+
+For each data subcarrier, the reciprocal unit forms the mantissa pair
+G = (G.i, G.q) and the exponent e of conj(H) / |H|^2:
+
+    P  = H.i^2 + H.q^2                          (2W bits unsigned)
+    e  = leading zeros of P in 2W bits          (P = 0 gives G = 0, e = 0)
+    Pn = (P << e) >> W                          (W bits, top bit set)
+    R  = floor(2^(2W-1) / Pn)                   (W+1 bits unsigned)
+    G.i = sat_W((H.i * R) >>> W)
+    G.q = sat_W((-H.q * R) >>> W)
+
+6.7 Equalizer
+-------------
+
+    Z.i_raw = Y.i * G.i - Y.q * G.q
+    Z.q_raw = Y.i * G.q + Y.q * G.i
+    sh = e - W - 3
+    Z = sat_14(Z_raw << sh) if sh >= 0, else sat_14(Z_raw >>> -sh)
+
+6.8 Phase loop
+--------------
+
+The phase loop runs over the data subcarriers of each channel in order.
+The rotator table has 256 entries, C[n] = round(2047 cos(2 pi n / 256))
+and S[n] = round(2047 sin(2 pi n / 256)), 12 bits signed. With
+n = theta[11:4]:
+
+    Z'.i = sat_14((Z.i * C[n] + Z.q * S[n]) >>> 11)
+    Z'.q = sat_14((Z.q * C[n] - Z.i * S[n]) >>> 11)
+
+The slicer decides each component of Z' alone. With h = modulation
+(bits per subcarrier divided by 2) and step = 2^(12-h), the points are the
+odd multiples of step/2 up to (2^h - 1) step / 2:
+
+    D = clamp((v >>> (12-h)) * step + step/2, -(2^h-1) step/2, (2^h-1) step/2)
+
+The phase detector and loop filter are:
+
+    e_raw = Z'.q * D.i - Z'.i * D.q
+    e     = clamp(e_raw >>> 13, -128, 127)
+    omega = sat_8(omega + (e >>> ki))
+    theta = (theta + (e >>> kp) + omega) mod 4096
+
+with the new omega in the theta update. The output is Z', and theta and
+omega take effect at the channel's next data subcarrier of the grant.
+
+At the first data subcarrier of a grant in a symbol, theta and omega are
+loaded: with 0 and 0 in a pilot symbol of the grant (the estimate is
+current), and otherwise with the values saved at the grant's last data
+subcarrier in the previous symbol. They are saved per burst, in the state
+word of the grant's first minislot.
+
+6.9 Reliability
+---------------
+
+With L(x) = 8 m + f for x > 0, where m is the index of the top set bit and
+f the three bits below it (zero-filled), and L(0) = 0:
+
+    P8 = (H.i^2 + H.q^2) >>> (2W - 14)
+    reliability = clamp(L(P8) - L(noise) + 64, 0, 255)
+
+where noise is the state of the data subcarrier's minislot.
+
+6.10 Output
+-----------
+
+Each data subcarrier of a mapped grant in a mapped frame and symbol gives
+one LDPC word with Z', its channel and its reliability. ``last`` is set on
+the burst's last data subcarrier, which is the grant's last data
+subcarrier in symbol K-1. The output keeps the input order and its
+latency is fixed.
+
+7 Partition structure
+=====================
+
+7.1 Units
+---------
+
+The datapath runs west to east through the units of the table.
+
+================== ================================================================ ===========================
+Unit               Function                                                         Memories
+================== ================================================================ ===========================
+``ceq_ingest``     input register, wheel, counters, walk of the map per channel
+``ceq_map``        two maps, written idle and read in use                           2 x ``fakeram7_256x32``
+``ceq_pilot``      pilot positions and signs, LS estimate
+``ceq_interp``     16-turn delay line, interpolation within the grant               1 x ``fakeregfile_64x64``
+``ceq_state``      channel, noise and phase-loop state, one bank per channel        8 x ``fakeram_256x64``
+``ceq_recip``      reciprocal, one per cycle, shared by the eight channels
+``ceq_equalizer``  complex one-tap equalizer
+``ceq_phase_loop`` phase loop, eight-stage barrel
+``ceq_burst_fit``  burst contexts, phase and slope fit, serial divider              2 x ``fakeregfile_128x64``
+``ceq_report``     report FIFO and credits
+``ceq_output``     LDPC word and valid
+``ceq_config``     configuration registers
+``ceq_mbist``      march test of the 13 macros
+================== ================================================================ ===========================
+
+Every macro sits behind a wrapper (``ceq_sram_256x64``, ``ceq_sram_256x32``,
+``ceq_rf_128x64``, ``ceq_rf_64x64``) that holds its BIST multiplexer and
+clock gate. Clock gates are ``ceq_clock_gate`` (ICGx1 with its test enable
+on ``scan_en``). Synchronizers are ``ceq_sync``. Every macro output is
+registered before any arithmetic, since the macros have 218 ps of
+clock-to-output. Multipliers are pipelined over two stages.
+
+7.2 Delay line
+--------------
+
+The delay line is a two-port 64 x 64 register file. Each word holds two
+subcarriers of one channel, ``{flags[1:0], i[14:0], q[14:0]}`` each, and
+the write mask selects the half. Channel c uses words 8c to 8c+7, so it
+holds 16 subcarriers. A subcarrier written in wheel turn n is read in turn
+n + 16 (the read happens before the write of the same entry in that turn,
+at another cycle of the turn).
+
+7.3 State banks
+---------------
+
+Bank c holds channel c's state words, one for each minislot index.
+
+======= ============== ===========================
+Bits    Field          Meaning
+======= ============== ===========================
+63:50   H_st.i         W bits, sign-extended
+49:36   H_st.q         W bits, sign-extended
+35:20   noise          noise state
+19:8    theta          saved loop phase
+7:0     omega          saved loop rate
+======= ============== ===========================
+
+Each bank is single-port and serves one channel, so it has eight cycles
+for each of that channel's subcarriers. The estimate side (updates at
+pilots) and the loop side (reads at minislot starts, phase save at grant
+ends) use fixed cycles of the wheel turn, so they never meet. A word is
+never read in the cycle in which it is written.
+
+7.4 Burst contexts
+------------------
+
+A burst context is 128 bits, indexed ``{channel, grant}``, with its low
+half in context macro A and its high half in macro B. It holds these
+sums over the burst's data subcarriers, with e the phase detector output,
+j the minislot index within the grant and err2 the error power.
+
+=========== ======== =================================================
+Sum         Width    Added at each data subcarrier
+=========== ======== =================================================
+N           14       1
+S1          18       j
+S2          22       j^2
+Se          22 s     e
+Sje         26 s     j e
+Serr        24       err2 = min(1023, ((Z'.i-D.i)^2 + (Z'.q-D.q)^2) >>> 6)
+=========== ======== =================================================
+
+Macro A holds ``{Sje, Se, N, 2'b0}`` and macro B ``{Serr, S2, S1}``. The
+burst's first data subcarrier (in symbol 0) starts the sums from zero.
+
+The read-modify-write reads a context, adds, and writes it back within
+eight cycles, because the same channel's next subcarrier returns eight
+cycles later with the same index. The write lands by the seventh cycle,
+or a bypass register supplies it, so the macro is never read at an
+address in the cycle in which it is written there.
+
+8 Burst fit and reports
+=======================
+
+8.1 Fit
+-------
+
+At a burst's last data subcarrier the updated context is written back
+and the burst is marked pending (one flag for each context). The fit
+engine takes pending contexts in index order, reads each through the
+context macros' read port in a cycle that the read-modify-write does not
+use, clears its flag and computes, with one serial divider (quotients
+truncated toward zero):
+
+    Dv    = N S2 - S1^2
+    Nb    = N Sje - S1 Se
+    slope = clamp(Nb 2^8 / Dv, -1024, 1023)      (0 if Dv = 0)
+    phase = clamp(Se 2^4 / N, -2048, 2047)
+    mer   = min(65535, Serr 2^4 / N)
+
+and pushes a burst report. If a burst starts (its first data subcarrier
+in symbol 0) on a context that is still pending, the unreported burst is
+dropped, ``drop_cnt`` counts it, and the new burst starts from zero. Two
+bursts' sums are never mixed. When the report FIFO is full the fit engine
+waits, so a MAC that holds ``mac_out_tready`` low long enough makes later
+bursts drop, and each drop is counted.
+
+8.2 Report FIFO and credits
+---------------------------
+
+The report FIFO holds eight words. The partition sends a word on
+``rpt_*`` only while it holds a credit. It starts with ``RPT_CREDITS``
+credits after reset and regains one for each ``rpt_credit`` pulse. When
+sources meet in one cycle the FIFO takes the frame report first, then a
+status report, then a burst report. A frame report that finds the FIFO
+full is dropped and counted in ``drop_cnt``.
+
+8.3 Report words
+----------------
+
+Bits 63:60 of a report word give its kind.
+
+====== ========= =========================================================================
+Kind   Name      Fields
+====== ========= =========================================================================
+1      burst     [59:57] channel, [56:53] grant, [52:39] N, [38:23] mer, [22:11] phase,
+                 [10:0] slope
+2      status    [59:52] align_err, [51:44] map_err, [43:36] drop_cnt, [35:28] reserved,
+                 [16] bist_done, [12:0] bist_fail (one bit for each macro)
+3      frame     [47:32] frame number, [0] mapped
+====== ========= =========================================================================
+
+The counters saturate at 255 and are cleared by reset only.
+
+9 Memory BIST
+=============
+
+A write to ``BIST_START`` runs a March C- test (up w0; up r0 w1; up r1 w0;
+down r0 w1; down r1 w0; up r0) on all 13 macros at once, with all-zero
+and all-one words. The BIST takes every macro through its wrapper for the
+run. The partition drops FFT input during the run, clears both maps'
+committed flags, and realigns afterwards (section 5.2). When the run ends
+it sends a status report with ``bist_done`` set and a fail bit for each
+macro that miscompared. Traffic that arrives during the run is lost and
+no error is counted for it.
+
+10 Scan and clock gating
+========================
+
+The design has full scan. Scan ports stand in the RTL with outputs tied
+low. The chains are stitched after placement, each within one clock
+domain. Clock gates use ``ceq_clock_gate``, whose test enable is
+``scan_en``, so every gated register shifts. ``test_mode`` bypasses the
+reset synchronizers.
