@@ -42,13 +42,13 @@ uses the idle cycles of the context read port (section 8).
 
 The package ``ceq_pkg`` holds the parameters shared by both levels.
 
-=============  =======  ==========================================================
-Parameter      Value    Meaning
-=============  =======  ==========================================================
-``COEF_W``     12       coefficient word length W (10 to 14)
-``RPT_CREDITS`` 4       report words that the top buffers for each partition
-``SCAN_TOP``   8        scan chains of the top's own logic
-=============  =======  ==========================================================
+=================  =======  ==================================================
+Parameter          Value    Meaning
+=================  =======  ==================================================
+``COEF_W``         12       coefficient word length W (10 to 14)
+``RPT_CREDITS``    4        report words that the top buffers for each partition
+``SCAN_TOP``       8        scan chains of the top's own logic
+=================  =======  ==================================================
 
 2 Clocks, modes and resets
 ==========================
@@ -87,26 +87,29 @@ The core reset reaches the partitions through three pipeline stages in the
 spine. Each partition registers ``core_rst_n`` at its edge, so a
 partition's logic leaves reset seven core cycles after the pin
 (two synchronizer stages, one hold stage, three spine stages and the
-partition's own input register). A reset must be held for at least 16
-cycles of each clock.
+partition's own input register).
 
 The table below gives what a reset of one domain alone does.
 
-==================== ===================================================================
-Event                Effect
-==================== ===================================================================
-``core_rst_n`` alone All partitions and the top's core side are reset. Maps,
-                     configuration registers, error counts and report buffers are
-                     cleared. Partitions drop FFT input until they realign
-                     (section 5.2). ``ldpc*_valid`` stays low. Both CDC FIFOs are
-                     emptied on both sides. The fabric side keeps ``mac_out`` legal
-                     (section 4.4) and holds ``mac_in_tready`` low.
-``fabric_rst_n``     The MAC side is reset. Both CDC FIFOs are emptied on both
-alone                sides. ``mac_in_tready`` and ``mac_out_tvalid`` are low.
-                     A packet that the core side was decoding is dropped when
-                     its reset marker arrives (section 4.3). Partitions keep
-                     running and keep their maps and configuration.
-==================== ===================================================================
+======================= ================================================================
+Event                   Effect
+======================= ================================================================
+``core_rst_n`` alone    All partitions and the top's core side are reset. Maps,
+                        configuration registers, error counts and report buffers
+                        are cleared. Partitions drop FFT input until they realign
+                        (section 5.2) and ``ldpc*_valid`` stays low. Both CDC
+                        FIFOs are emptied on both sides. The fabric side keeps
+                        ``mac_out`` legal (section 4.4) and holds
+                        ``mac_in_tready`` low.
+``fabric_rst_n`` alone  The MAC side is reset. Both CDC FIFOs are emptied on both
+                        sides, and ``mac_in_tready`` and ``mac_out_tvalid`` are
+                        low. The core side drops the inbound packet that it was
+                        decoding when it reads the FIFO's reset marker
+                        (section 4.3). Partitions keep running and keep their
+                        maps and configuration.
+======================= ================================================================
+
+A reset must be held for at least 16 cycles of both clocks.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``mac_in_tready`` is low while either domain is in reset and until both
@@ -207,9 +210,10 @@ packet.
 
 Each direction has one ``ceq_cdc_fifo`` of 16 entries with Gray pointers
 and flip-flop storage. Inbound entries are ``{marker, last, data[63:0]}``,
-outbound entries the same. The ``marker`` entry tells the reader that the
-writer's side was reset in the middle of a packet, so the reader drops
-the packet it was assembling.
+outbound entries the same. After the FIFO restarts from a reset of either
+domain, the first entry that its reader sees is a marker, made at the read
+side. The reader then drops the packet that it was assembling, so a packet
+cut by a reset never joins the next one.
 
 A reset of either domain empties both FIFOs on both sides. Each side sees
 the other side's reset through ``ceq_sync``. A side whose peer is in reset
@@ -237,19 +241,19 @@ own domain. New packets start only when both domains are out of reset.
 The partition has only ``core_clk``. Every port is registered inside the
 partition at its edge.
 
-==================================================== ========== ===============================
-Port                                                 Direction  Meaning
-==================================================== ========== ===============================
-``core_clk``                                         in         core clock
-``core_rst_n``                                       in         synchronous reset, active low
-``test_mode``, ``scan_en``                           in         test controls
-``scan_in[3:0]``, ``scan_out[3:0]``                  in, out    scan chains
-``fft_data[31:0]``, ``fft_valid``                    in         FFT word (section 3.1)
-``ldpc_data[39:0]``, ``ldpc_valid``                  out        LDPC word (section 3.1)
-``cfg_valid``, ``cfg_addr[15:0]``, ``cfg_data[31:0]`` in        configuration write
-``rpt_valid``, ``rpt_data[63:0]``                    out        report word
-``rpt_credit``                                       in         one credit returned per pulse
-==================================================== ========== ===============================
+====================================================== ========== ===============================
+Port                                                   Direction  Meaning
+====================================================== ========== ===============================
+``core_clk``                                           in         core clock
+``core_rst_n``                                         in         synchronous reset, active low
+``test_mode``, ``scan_en``                             in         test controls
+``scan_in[3:0]``, ``scan_out[3:0]``                    in, out    scan chains
+``fft_data[31:0]``, ``fft_valid``                      in         FFT word (section 3.1)
+``ldpc_data[39:0]``, ``ldpc_valid``                    out        LDPC word (section 3.1)
+``cfg_valid``, ``cfg_addr[15:0]``, ``cfg_data[31:0]``  in         configuration write
+``rpt_valid``, ``rpt_data[63:0]``                      out        report word
+``rpt_credit``                                         in         one credit returned per pulse
+====================================================== ========== ===============================
 
 5.2 Slot wheel and alignment
 ----------------------------
@@ -417,9 +421,9 @@ In a later pilot symbol, with D = H_ls - H_st on W+1 bits:
 
 In a pilot symbol, a data subcarrier k between the pilot before it (kp)
 and the next pilot after it (kn) of the same grant and symbol, with
-d = kn - kp and j = k - kp, takes
+d = kn - kp and u = k - kp, takes
 
-    H = H_p + (((H_n - H_p) * j) >>> log2(d))    (each component)
+    H = H_p + (((H_n - H_p) * u) >>> log2(d))    (each component)
 
 d is 4, 8 or 16. A data subcarrier after the grant's last pilot, or whose
 next pilot is more than 16 subcarriers ahead, takes the nearest earlier
@@ -436,7 +440,8 @@ subcarrier leaves it.
 --------------
 
 For each data subcarrier, the reciprocal unit forms the mantissa pair
-G = (G.i, G.q) and the exponent e of conj(H) / |H|^2:
+G = (G.i, G.q) and the exponent e of conj(H) / P, where P is the power
+of H:
 
     P  = H.i^2 + H.q^2                          (2W bits unsigned)
     e  = leading zeros of P in 2W bits          (P = 0 gives G = 0, e = 0)
@@ -617,7 +622,13 @@ truncated toward zero):
     phase = clamp(Se 2^4 / N, -2048, 2047)
     mer   = min(65535, Serr 2^4 / N)
 
-and pushes a burst report. If a burst starts (its first data subcarrier
+and pushes a burst report. The fit engine needs one read cycle and at
+most 128 cycles of arithmetic for a burst, so it clears all 128 contexts
+of a frame within 16,384 cycles, which is one symbol of 2,048 bins. With
+the FFT sizes of DOCSIS 3.1 (2,048 and 4,096 bins) a full frame's reports
+therefore survive the reuse of their contexts while the MAC takes them.
+
+If a burst starts (its first data subcarrier
 in symbol 0) on a context that is still pending, the unreported burst is
 dropped, ``drop_cnt`` counts it, and the new burst starts from zero. Two
 bursts' sums are never mixed. When the report FIFO is full the fit engine
@@ -671,3 +682,22 @@ low. The chains are stitched after placement, each within one clock
 domain. Clock gates use ``ceq_clock_gate``, whose test enable is
 ``scan_en``, so every gated register shifts. ``test_mode`` bypasses the
 reset synchronizers.
+
+11 Workloads
+============
+
+The testbench has a sustained run and a virus run. The sustained run
+drives every channel at 102.4 M subcarriers/s with mixed grant layouts,
+modulations and pilot patterns, and prints ``FIGURE channel_msps``, the
+rate per channel of subcarriers whose outputs match the reference model.
+
+The virus run drives every channel at the same rate with the FFT's
+symbol gaps, every minislot granted in 4096-QAM on pilot pattern 3,
+full-scale random data and every macro at its highest access rate within
+that load. Its power window lies inside a symbol, where valid is high in
+every cycle, because all eight channels are symbol aligned and idle
+together in the gaps. A static drop taken over the gaps would be
+understated by the ratio of the window's current to the average, which
+is 1 / 0.773 for the data-dependent part. Its power is reported as a
+ratio to the sustained run's. Valid in every cycle without gaps is a
+functional test only.

@@ -1,0 +1,309 @@
+=====================================================
+Parisite-CEQ physical implementation
+=====================================================
+
+1 Design
+========
+
+Parisite-CEQ is built as one top level, ``ceq_top``, holding eight copies
+of one hardened partition, ``ceq_part``. The partitions stand in two rows
+of four on either side of a horizontal spine, and the south row is
+mirrored about the x axis so that both rows face the spine. Each partition
+contains 13 macros and about 26,000 cells. The top's own logic, about
+14,000 cells, sits in the spine, and its repeaters, retiming flops and
+port registers in the channels around the partitions.
+
+Every figure in this document is planned. No layout run has been made
+yet, so the partition outline is not fixed. Measured figures will be
+recorded with the runs that produce them.
+
+2 Partition outline
+===================
+
+2.1 Macros
+----------
+
+The macros take a fixed area, listed below with the footprints of the
+PDK's abstracts.
+
+======================== ===== ================ ============ ============
+Macro                    Count Use              Size (um)    Area (um2)
+======================== ===== ================ ============ ============
+``fakeram_256x64``       8     state banks      16.72 x 42.0 5,617.9
+``fakeram7_256x32``      2     maps             8.36 x 42.0  702.2
+``fakeregfile_128x64``   2     burst contexts   8.36 x 33.6  561.8
+``fakeregfile_64x64``    1     delay line       8.36 x 28.0  234.1
+Total                    13                                  7,116.0
+======================== ===== ================ ============ ============
+
+2.2 Utilization and size
+------------------------
+
+Partition utilization is the standard-cell area over the core area less
+the macro footprints. Taps, the clock tree and buffers count as cells, but
+filler and decap do not. The target is 53% on the routed partition. The
+sign-off command's ``utilisation_pct``, which counts the macros as cells,
+is reported beside it.
+
+The synthesized partition is planned at about 26,000 cells and
+4,150 um2. Scan, the clock tree, hold buffers on the macro inputs and
+timing repair are expected to add 20 to 40% before the routed database,
+so the outline is sized from routed area. The arithmetic for a width of
+168 um is below.
+
+======================================== ================ ================
+Step                                     +20%             +40%
+======================================== ================ ================
+Routed cell area (um2)                   4,980            5,810
+Core less macros at 53% (um2)            9,400            10,970
+Core with macros (um2)                   16,520           18,090
+Height at 168 um width (um)              98               108
+======================================== ================ ================
+
+The first outline, 168 x 103 um (17,304 um2), takes the middle of this
+range. It holds (17,304 - 7,116) x 0.53 = 5,400 um2 of cells, which is
+30% over the synthesized area. At that point ``utilisation_pct`` reads
+(5,400 + 7,116) / 17,304 = 72%.
+
+The outline is fixed at RTL freeze from the routed cell area of the first
+trial run, which has not been made yet. The width stays at 168 um because
+it is set by the bank row (section 3.1), so only the height moves.
+
+3 Partition floorplan
+=====================
+
+3.1 Bank row
+------------
+
+The floorplan is described in the master orientation, with the spine to
+the south. The eight state banks form one row along the north edge, the
+edge away from the spine. They stand in four mirrored pairs. The west bank
+of a pair is flipped about the y axis so that the M4 pin edges of both
+banks face one shared pin channel between them. The row takes
+8 x 16.72 = 133.8 um of the 168 um width, which leaves 34 um for the four
+pin channels and the margins at both ends.
+
+Each pair serves two channels, and the logic that updates their state
+words sits directly below the pair. The multipliers, which draw the most
+current, are therefore spread across the width rather than bunched in one
+place.
+
+3.2 Logic region
+----------------
+
+The logic region lies between the bank row and the spine edge, and is
+103 - 42 = 61 um high in the first outline. The datapath runs west to
+east, so the maps and the delay line stand at the west end of the region,
+beside the FFT pins, and the two burst-context macros at the east end,
+beside the LDPC pins.
+
+3.3 M6 band
+-----------
+
+A horizontal band over the bank row, one third of the partition height
+(34.3 um, about 536 M6 tracks at the 64 nm pitch), carries no partition M6
+signal wire. The top uses the free tracks for the FFT and LDPC buses that
+pass over the partition. In each row, at most three 41-bit LDPC buses pass
+over the eastmost partition, so at most 123 top wires cross any one
+partition. The partition's M5 and M6 power straps continue through the
+band.
+
+3.4 Pins
+--------
+
+The pins stand on the edges below.
+
+======================== ======= ========================= ======
+Group                    Edge    Layer and place           Pins
+======================== ======= ========================= ======
+FFT input                west    M6, inside the band       33
+LDPC output              east    M6, inside the band       41
+Configuration            south   M5                        49
+Reports                  south   M5                        66
+Clock, reset and test    south   M5, clock pin at centre   12
+Power                            M6 straps
+======================== ======= ========================= ======
+
+4 Top die
+=========
+
+4.1 Size
+--------
+
+The channels between partitions, and between the partitions and the die
+edge, are 12 um wide. The spine is 24 um high. With the first outline the
+die is these sizes.
+
+======================== ====================================== ==========
+Dimension                Arithmetic                             Size (um)
+======================== ====================================== ==========
+Width                    4 x 168 + 5 x 12                       732
+Height                   2 x 103 + 24 + 2 x 12                  254
+======================== ====================================== ==========
+
+The first die estimate of about 732 x 250 um rounds this. The outline
+becomes a goal on ``die_area_um2`` at RTL freeze.
+
+4.2 Spine and channels
+----------------------
+
+The spine holds the reset logic, the configuration decoder, the report
+merge, both CDC FIFOs and the MAC framing, with the configuration and
+report buses and the clock trunk. A 24 um spine has 500 M4 and 375 M6
+tracks. The channels hold only repeaters, the retiming flops of the edge
+pipeline (2 x 8 x 33 for the FFT buses and 2 x 8 x 41 for the LDPC
+buses) and the port registers at the die edges.
+
+The FFT buses enter at the west edge at the height of their row's M6
+band, and the LDPC buses leave at the east edge in the same way. The MAC
+port registers stand in the north edge channel near the centre, and reach
+the fabric logic in the spine through the central channel of the north
+row.
+
+4.3 Instances
+-------------
+
+The instances are placed as follows.
+
+============== ===== ============= ============== ===============
+Instance       Row   Column (W-E)  Orientation    x origin (um)
+============== ===== ============= ============== ===============
+``u_part0``    north 0             R0             12
+``u_part1``    north 1             R0             192
+``u_part2``    north 2             R0             372
+``u_part3``    north 3             R0             552
+``u_part4``    south 0             MX             12
+``u_part5``    south 1             MX             192
+``u_part6``    south 2             MX             372
+``u_part7``    south 3             MX             552
+============== ===== ============= ============== ===============
+
+The partition pitch of 180 um is not a multiple of the 50 um bump pitch,
+so the four columns sit 12, 42, 22 and 2 um past a bump column. Every
+instance lands differently on the bumps, and the IR drop is checked for
+each instance.
+
+5 Routing layers
+================
+
+The layers are shared between the levels as below.
+
+============ ================================================================
+Layer        Use
+============ ================================================================
+M1 to M5     partition signals and power
+M6           partition signals outside the band, partition power straps,
+             top buses in the band
+M7           top signals and the straps that join M8 to the partitions' M6
+M8, M9       power only
+============ ================================================================
+
+6 Clock structure
+=================
+
+6.1 Core clock
+--------------
+
+``core_clk`` enters at the south centre of the die and runs north through
+the central channel of the south row to the centre of the spine. From
+there the trunk runs along the spine as a balanced tree. It branches at
+x = 186 and 546 um and ends in four taps at x = 96, 276, 456 and 636 um,
+the centres of the partition columns. Each tap feeds the clock pins of the
+north and south partition of its column, which both face the spine. Every
+path from the spine centre to a tap is 270 um long, so the trunk adds no
+systematic skew between partitions.
+
+Each partition builds its own tree from its south-centre clock pin. The
+clock buffers are spread over the logic region below the bank row rather
+than bunched near the banks, where they would deepen the hot spot of the
+multipliers. The top's own registers in the spine and channels are
+clocked from the same trunk, with their latency balanced to that of the
+partitions' registers.
+
+6.2 Fabric clock
+----------------
+
+``fabric_clk`` enters at the north centre and drives only the MAC side of
+the top, that is the MAC port registers and the fabric half of the CDC
+FIFOs and framing near the spine centre. Its tree is local to that area.
+
+6.3 Skew
+--------
+
+The skew targets are 80 ps within a partition and 100 ps across the
+hierarchy. Because every partition has the same tree, the difference
+between partitions comes from the trunk and its taps, which therefore
+have 20 ps. In scan shift both clock pins run at 10 ns, and every clock
+gate passes the clock while ``scan_en`` is 1.
+
+7 Power grid and IR drop
+========================
+
+7.1 Grid
+--------
+
+Each rail has its own bump array at a 50 um pitch, with the VDD and VSS
+arrays offset by half a pitch. Over the die that is about 14
+by 5 bumps per rail. The bumps on M9 are the only sources of the top's
+grid, and each is fed over its pad area. M8 and M9 form a mesh, and M7
+straps join it to the partitions' M6 straps, which are the partition's
+power pins. Inside the partition, the M5 and M6 straps are denser over
+the logic region below the bank row, where the multipliers draw the most
+current. The widths of the M8 and M9 straps are set from the first power
+figure.
+
+7.2 IR split
+------------
+
+The limit is 3% static drop per rail at 1.25 times the virus power.
+Static drop is proportional to current, so the limit at the virus power
+itself is 3 / 1.25 = 2.4%. The drops of the two levels add, so the limit
+is shared out between them as below, with most of it given to the top,
+where most of the drop is expected. The top's share runs from the bumps
+to the partition pins and to its own cells.
+
+============================================= ============ ============ ==============
+Level                                         Share at     Limit at     Expected at
+                                              1.25 x virus virus        virus
+============================================= ============ ============ ==============
+``ceq_part``, from its M6 pins                0.6%         0.48%        about 0.35%
+``ceq_top``, from the bumps                   2.4%         1.92%        1.7 to 2.1%
+Sum                                           3.0%         2.4%
+============================================= ============ ============ ==============
+
+A partition is expected to draw about 40 mW at virus power, or
+40 mW / 17,304 um2 = 2.3 W/mm2 over the first outline, and the eight
+together about 320 mW. Each macro counts at least 3 mW for a two-port and
+1.5 mW for a single-port, so the three two-port and ten single-port
+macros of a partition account for at least 3 x 3 + 10 x 1.5 = 24 mW of
+that. Where a macro's Liberty gives less, the difference is added in the
+power analysis. The upper end of the top's expected drop is above its
+limit, so the M8 and M9 straps are sized for the limit from the first
+power figure.
+
+The virus activity for IR drop is taken from a window inside a symbol,
+where valid is high in every cycle. Each instance's worst drop per rail
+is the top's drop at its pins plus the partition's own, and is held to
+3% at 1.25 times the virus power.
+
+8 Targets
+=========
+
+The physical targets are these. All are planned, and none has been
+measured yet.
+
+========================== ============================================ =====================
+Target                     Value                                        Checked by
+========================== ============================================ =====================
+Partition utilization      53% of the core less macros, after routing   project script
+SLVT cells                 at most 32% of cells                         project script
+Clock skew                 80 ps per partition, 100 ps across levels    project script
+Static IR per rail         0.48% partition, 1.92% top, at virus power   sign-off command
+Combined IR per instance   3% at 1.25 x virus power                     project script
+========================== ============================================ =====================
+
+SLVT cells are used only where a path fails with LVT and RVT cells. The
+two loops that must close in eight cycles, the phase loop and the
+burst-context read-modify-write, cross multipliers and, for the second,
+macro pins at 943 ps, so they are expected to take most of the SLVT
+share.
