@@ -265,12 +265,14 @@ slot 0. It takes ``sof`` only if it has watched the eight cycles before it
 and none of them carried a valid word with ``sof``. A release of reset
 inside a frame-start wheel turn therefore waits for the next frame.
 
-Once aligned, the wheel runs freely. An alignment error is counted, and
-the partition realigns, when a valid word with ``sof`` is not in slot 0,
-or when in one wheel turn the valid words disagree on ``sos`` or on
-``sof``. A channel's bin counter is cleared by its word with ``sos``
-(that word is bin 0) and advances on each of its valid words. Its symbol
-counter is cleared by ``sof`` and advances on each later ``sos``.
+Once aligned, the wheel runs freely. In a frame-start wheel turn every
+slot is valid and carries ``sof`` and ``sos``. An alignment error is
+counted, and the partition realigns, when the first valid word of a turn
+that carries ``sof`` is not in slot 0, or when in one wheel turn the
+valid words disagree on ``sos`` or on ``sof``. A channel's bin counter is
+cleared by its word with ``sos`` (that word is bin 0), advances on each of
+its valid words and wraps at 4096. Its symbol counter is cleared by
+``sof``, advances on each later ``sos`` and stops at 63.
 
 5.3 Configuration registers
 ---------------------------
@@ -316,7 +318,10 @@ Bits    Field          Meaning
 ======= ============== ==========================================================
 
 ``MAP_HDR`` clears the idle buffer's committed flag and sets its frame,
-length and K. ``MAP_ENTRY`` writes the idle buffer. ``MAP_COMMIT`` marks
+length and K. ``MAP_ENTRY`` writes the idle buffer and withdraws a commit.
+Entries must arrive in index order from 0, so that entry i is the i-th
+write since the header. A header with a length outside 1 to 256 or with
+K = 0 makes the commit refused. ``MAP_COMMIT`` marks
 the idle buffer committed if its frame matches the header, all ``length``
 entries were written since the header, and the map check passes.
 Otherwise the commit is refused and ``map_err`` counts it. The map check
@@ -336,7 +341,11 @@ frame runs unmapped: it gives no LDPC output and no burst reports, and
 ``sof``.
 
 Map writes go only to the idle buffer, so a write never meets a read of
-the buffer in use. A map written while its frame is already running
+the buffer in use. A ``MAP_HDR`` or ``MAP_COMMIT`` in the cycle of the
+swap applies to the buffer that is idle after the swap. A ``MAP_ENTRY``
+in that cycle means the map was not complete, and the frame runs
+unmapped. A ``FRAME_SET`` in the cycle of ``sof`` applies at the next
+``sof``. A map written while its frame is already running
 cannot be used, because its frame number has passed.
 
 6 Datapath arithmetic
@@ -462,12 +471,16 @@ of H:
 --------------
 
 The phase loop runs over the data subcarriers of each channel in order.
-The rotator table has 256 entries, C[n] = round(2047 cos(2 pi n / 256))
-and S[n] = round(2047 sin(2 pi n / 256)), 12 bits signed. With
-n = theta[11:4]:
+The rotator table has 1024 points on the circle,
+C[n] = round(2047 cos(2 pi n / 1024)) and S[n] = round(2047 sin(2 pi n / 1024)),
+12 bits signed. With n = theta[11:2]:
 
     Z'.i = sat_14((Z.i * C[n] + Z.q * S[n]) >>> 11)
     Z'.q = sat_14((Z.q * C[n] - Z.i * S[n]) >>> 11)
+
+The table resolution of 0.35 degrees keeps the rotation error at the
+4096-QAM corner points below a third of the decision distance. A table
+of 256 points was too coarse for 4096-QAM.
 
 The slicer decides each component of Z' alone. With h = modulation
 (bits per subcarrier divided by 2) and step = 2^(12-h), the points are the
@@ -479,10 +492,13 @@ The phase detector and loop filter are:
 
     e_raw = Z'.q * D.i - Z'.i * D.q
     e     = clamp(e_raw >>> 13, -128, 127)
-    omega = sat_8(omega + (e >>> ki))
-    theta = (theta + (e >>> kp) + omega) mod 4096
+    omega = sat_8(omega + rnd(e, ki))
+    theta = (theta + rnd(e, kp) + omega) mod 4096
 
-with the new omega in the theta update. The output is Z', and theta and
+where rnd(e, k) = (e + 2^(k-1)) >>> k for k > 0 and rnd(e, 0) = e, and
+the new omega is used in the theta update. The shifts round to nearest
+because a floor would bias the integrator by half an LSB for each
+subcarrier, which drives the loop away at 4096-QAM. The output is Z', and theta and
 omega take effect at the channel's next data subcarrier of the grant.
 
 At the first data subcarrier of a grant in a symbol, theta and omega are
@@ -661,6 +677,8 @@ Kind   Name      Fields
 ====== ========= =========================================================================
 
 The counters saturate at 255 and are cleared by reset only.
+``bist_done`` is set in every status report after the first BIST run
+since reset, and ``bist_fail`` holds the result of the last run.
 
 9 Memory BIST
 =============

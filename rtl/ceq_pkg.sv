@@ -122,4 +122,22 @@ package ceq_pkg;
     logic       clear;
   } bist_req_t;
 
+  // ---------------------------------------------------------------------------
+  // Grant of a subcarrier, carried beside the delay line
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [3:0] grant;
+    logic [7:0] first_ms;
+    logic [3:0] last_j;
+    logic [2:0] modulation;
+    logic [1:0] pattern;
+    logic       q16;
+    logic [2:0] kp;
+    logic [2:0] ki;
+    logic       pilot_symbol;
+    logic       first_symbol;
+    logic       last_symbol;
+  } grant_desc_t;
+
 endpackage

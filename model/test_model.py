@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+# =============================================================================
+# test_model.py
+# Hand-computed checks of the reference model
+# =============================================================================
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ceq_model as cm  # noqa: E402
+
+# Each entry: function, arguments, result worked out by hand at W = 12
+KNOWN = [
+    ("pilot_sign", (0, 0), 1),
+    ("pilot_sign", (1, 0), -1),
+    ("pilot_sign", (0, 5), -1),
+    ("pilot_sign", (0, 3), 1),
+    ("ls_estimate", (-1, 1000, -2000), (-125, 250)),
+    ("ls_estimate", (-1, 16383, 0), (-2048, 0)),
+    ("ls_estimate", (-1, -16384, 0), (2047, 0)),
+    ("state_update", ((100, -50), 16, (120, -40)), ((110, -45), 14)),
+    ("state_update", ((100, -50), 16, (99, -50)), ((99, -50), 14)),
+    ("state_update", ((0, 0), 0, (2047, -2048)), ((1023, -1024), 1023)),
+    ("interpolate", ((100, 0), (140, -8), 3, 8), (115, -3)),
+    ("interpolate", ((100, 0), (60, 8), 1, 4), (90, 2)),
+    ("reciprocal", (512, 0), (512, 0, 5)),
+    ("reciprocal", (0, -256), (0, 256, 7)),
+    ("reciprocal", (0, 0), (0, 0, 0)),
+    ("equalize", (4096, 0, 512, 0, 5), (2048, 0)),
+    ("equalize", (2048, 0, 0, 256, 7), (0, 2048)),
+    ("rotate", (2048, 0, 0), (2047, 0)),
+    ("rotate", (2048, 0, 1024), (0, -2047)),
+    ("slice_axis", (300, 1), 1024),
+    ("slice_axis", (-1, 1), -1024),
+    ("slice_axis", (5000, 1), 1024),
+    ("slice_axis", (100, 6), 96),
+    ("slice_axis", (-100, 6), -96),
+    ("slice_axis", (4000, 6), 2016),
+    ("slice_axis", (-64, 6), -32),
+    ("phase_detect", (1024, 100, 1024, 0), 12),
+    ("phase_detect", (1024, -100, 1024, 0), -13),
+    ("phase_detect", (8191, 8191, 2016, -2016), 127),
+    ("loop_update", (0, 0, 12, 2, 5), (3, 0)),
+    ("loop_update", (0, 0, -13, 2, 5), (4093, 0)),
+    ("loop_update", (4095, 127, 64, 2, 5), (142, 127)),
+    ("log_code", (0,), 0),
+    ("log_code", (1,), 0),
+    ("log_code", (3,), 12),
+    ("log_code", (24,), 36),
+    ("reliability", (512, 0, 16), 96),
+    ("error_power", (100, 0, 96, 0), 0),
+    ("error_power", (1000, 0, 0, 0), 1023),
+    ("burst_fit", ((4, 2, 2, 12, 8, 40),), (512, 48, 160)),
+    ("burst_fit", ((3, 0, 0, -1, 0, 1),), (0, -5, 5)),
+]
+
+
+def known_answer_failures(model):
+    failures = []
+    for name, args, expected in KNOWN:
+        result = getattr(model, name)(*args)
+        if result != expected:
+            failures.append("%s%r = %r, expected %r" % (name, args, result, expected))
+    return failures
+
+
+class Formulas(unittest.TestCase):
+
+    def test_known_answers(self):
+        self.assertEqual(known_answer_failures(cm), [])
+
+    def test_known_answers_catch_a_wrong_formula(self):
+        # A slicer that rounds toward zero must be caught
+        original = cm.slice_axis
+        try:
+            cm.slice_axis = lambda value, modulation: original(abs(value), modulation) * (1 if value >= 0 else -1)
+            self.assertNotEqual(known_answer_failures(cm), [])
+        finally:
+            cm.slice_axis = original
+
+    def test_rotator_table(self):
+        self.assertEqual((cm.ROT_COS[0], cm.ROT_SIN[0]), (2047, 0))
+        self.assertEqual((cm.ROT_COS[256], cm.ROT_SIN[256]), (0, 2047))
+        self.assertEqual((cm.ROT_COS[512], cm.ROT_SIN[512]), (-2047, 0))
+        self.assertEqual(cm.ROT_COS[128], 1447)
+
+    def test_reciprocal_accuracy(self):
+        # G 2^e / 2^(2W-1) stays within 0.2% of conj(H) / |H|^2
+        for h_i, h_q in ((512, 0), (300, -411), (-2048, 2047), (3, 1), (-700, -20)):
+            g_i, g_q, exponent = cm.reciprocal(h_i, h_q)
+            scale = 2.0 ** exponent / 2.0 ** (2 * cm.COEF_W - 1)
+            power = h_i * h_i + h_q * h_q
+            self.assertAlmostEqual(g_i * scale * power / h_i if h_i else 1.0, 1.0, delta=2e-3 + 2.0 / abs(h_i or 1))
+            if h_q:
+                self.assertAlmostEqual(-g_q * scale * power / h_q, 1.0, delta=2e-3 + 2.0 / abs(h_q))
+
+
+class Words(unittest.TestCase):
+
+    def test_fields(self):
+        self.assertEqual(cm.fft_word(1, 1, -1, 1), 0xFFFF8001)
+        self.assertEqual(cm.ldpc_word(1, 7, 255, -1, 0), 0xFFFFFFC000)
+        self.assertEqual(cm.frame_word(0x1234, True), 0x3000123400000001)
+        self.assertEqual(cm.status_word(1, 2, 3, 1), 0x2010203000010000)
+        self.assertEqual(cm.map_entry(7, 15, 255, 16, 6, 3), 0xFFFFFB00)
+        grant = cm.Grant(cm.map_entry(3, 2, 40, 5, 4, 1))
+        self.assertEqual((grant.channel, grant.grant, grant.first, grant.count, grant.modulation, grant.pattern),
+                         (3, 2, 40, 5, 4, 1))
+
+    def test_map_check(self):
+        good = [cm.map_entry(0, 0, 0, 8, 6, 3), cm.map_entry(0, 1, 8, 8, 1, 0), cm.map_entry(2, 0, 4, 1, 2, 2)]
+        self.assertTrue(cm.map_check(good))
+        self.assertFalse(cm.map_check([good[2], good[0]]))
+        self.assertFalse(cm.map_check([good[0], cm.map_entry(0, 2, 8, 8, 1, 0)]))
+        self.assertFalse(cm.map_check([good[0], cm.map_entry(0, 1, 7, 8, 1, 0)]))
+        self.assertFalse(cm.map_check([cm.map_entry(0, 0, 250, 7, 1, 0)]))
+        self.assertFalse(cm.map_check([cm.map_entry(0, 0, 0, 1, 7, 0)]))
+        seventeen = [cm.map_entry(1, i & 15, i, 1, 2, 0) for i in range(17)]
+        self.assertTrue(cm.map_check(seventeen[:16]))
+        self.assertFalse(cm.map_check(seventeen))
+
+
+class Ingest(unittest.TestCase):
+
+    @staticmethod
+    def stream(first, symbols=2, bins=4, gap=16):
+        words = []
+        cycle = first
+        for symbol in range(symbols):
+            for k in range(bins):
+                for channel in range(8):
+                    words.append((cycle, cm.fft_word(int(symbol == 0 and k == 0), int(k == 0), 8 * k + channel, 0)))
+                    cycle += 1
+            cycle += gap
+        return words
+
+    def test_aligns_on_clean_sof(self):
+        result = cm.run_ingest(self.stream(100), [], [], 2560)
+        self.assertEqual(len(result.frames), 1)
+        frame = result.frames[0]
+        self.assertEqual((frame.cycle, frame.number, frame.mapped), (100, 0, False))
+        self.assertEqual(len(frame.words), 64)
+        self.assertEqual(frame.words[9][1:4], (1, 1, 0))
+
+    def test_release_inside_frame_start_turn_waits(self):
+        for slot in range(8):
+            result = cm.run_ingest(self.stream(100, symbols=1) + self.stream(300, symbols=1), [],
+                                   [(0, 100 + slot)], 2560)
+            self.assertEqual([f.cycle for f in result.frames], [300])
+
+    def test_release_before_frame_start_takes_it(self):
+        result = cm.run_ingest(self.stream(100), [], [(0, 92)], 2560)
+        self.assertEqual([f.cycle for f in result.frames], [100])
+
+    def test_sof_out_of_slot_counts(self):
+        words = self.stream(100, symbols=1) + [(w[0] + 3, w[1]) for w in self.stream(200, symbols=1)]
+        result = cm.run_ingest(words, [], [], 2560)
+        self.assertEqual([k for _, k in result.counts], ["map", "align"])
+
+    def test_map_written_and_used(self):
+        entries = [cm.map_entry(0, 0, 0, 1, 1, 0)]
+        writes = [(10, cm.ADDR_MAP_HDR, cm.map_header_data(0, 1, 2)), (11, cm.ADDR_MAP_ENTRY, entries[0]),
+                  (12, cm.ADDR_MAP_COMMIT, 0)]
+        result = cm.run_ingest(self.stream(100), writes, [], 2560)
+        self.assertTrue(result.frames[0].mapped)
+        self.assertEqual(result.counts, [])
+
+
+class Packets(unittest.TestCase):
+
+    def test_config_map_and_drops(self):
+        beats = [cm.Beat(0, 0, 0xFF, 0x0103000200000000), cm.Beat(0, 0, 0xFF, 0x0000000000000020),
+                 cm.Beat(0, 1, 0xFF, 0x0003000000000040),
+                 cm.Beat(0, 0, 0xFF, 0x0201000500030002), cm.Beat(0, 0, 0xFF, 0x1111111122222222),
+                 cm.Beat(0, 0, 0xFF, 0x3333333344444444), cm.Beat(0, 1, 0xFF, 0xC000000500000000),
+                 cm.Beat(0, 0, 0x0F, 0x0101000100000000), cm.Beat(0, 1, 0xFF, 0x0000000000000000),
+                 cm.Beat(0, 1, 0xFF, 0x0901000100000000)]
+        times = list(range(0, 30, 3))
+        writes, errors = cm.decode_beats(beats, times, [], [])
+        self.assertEqual([(m, a, d) for _, m, a, d in writes], [
+            (3, 0x0000, 0x20), (3, 0x0003, 0x40), (1, 0x0010, cm.map_header_data(5, 3, 2)),
+            (1, 0x1000, 0x11111111), (1, 0x1001, 0x22222222), (1, 0x1002, 0x33333333), (1, 0x0011, 5)])
+        self.assertEqual(len(errors), 2)
+
+
+class Segments(unittest.TestCase):
+
+    def test_stream_matching(self):
+        # A new segment is entered only across a cut, even after a complete one
+        lines = [1, 2, 3, "S", 7, 8, "X"]
+        self.assertTrue(cm.accepts(lines, [(0, 1), (1, 2), (2, 3), (3, 7), (4, 8), (5, 0)], [3]))
+        self.assertFalse(cm.accepts(lines, [(0, 1), (1, 2), (2, 3), (3, 7), (4, 8), (5, 0)], []))
+        self.assertTrue(cm.accepts(lines, [(0, 1), (3, 7), (4, 8), (5, 9)], [2]))
+        self.assertFalse(cm.accepts(lines, [(0, 1), (3, 7), (4, 8), (5, 9)], []))
+        self.assertFalse(cm.accepts(lines, [(0, 1), (1, 2), (2, 4), (3, 7), (4, 8), (5, 9)], [2]))
+
+    def test_merge(self):
+        self.assertEqual(cm.merge_variants([[1, 2, 3], [1, 2, 3]]), [1, 2, 3])
+        self.assertEqual(cm.merge_variants([[1, 2, 3, 9], [1, 2, 9]]), [1, 2, 3, "S", 9])
+        with self.assertRaises(cm.ModelError):
+            cm.merge_variants([[1, 2, 3], [1, 3, 2]])
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,26 @@
+// =============================================================================
+// ceq_sync.sv
+// Multi-stage synchronizer for asynchronous inputs
+// =============================================================================
+
+module ceq_sync #(
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  (* async_reg = "true" *) logic [WIDTH-1:0] stage [STAGES];
+
+  always_ff @(posedge clk) begin
+    stage[0] <= d;
+    for (int i = 1; i < STAGES; i++) begin
+      stage[i] <= stage[i-1];
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule

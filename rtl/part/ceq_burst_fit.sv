@@ -1,0 +1,586 @@
+// =============================================================================
+// ceq_burst_fit.sv
+// Burst sums, phase and slope fit, burst reports
+// =============================================================================
+
+module ceq_burst_fit (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                flush,
+
+  // Data subcarrier from the phase loop
+  input  logic                in_valid,
+  input  logic [2:0]          in_channel,
+  input  logic [3:0]          in_grant,
+  input  logic [3:0]          in_j,
+  input  logic                in_first,
+  input  logic                in_last,
+  input  logic [7:0]          in_error,
+  input  logic [9:0]          in_power,
+
+  // Burst reports
+  output logic                burst_valid,
+  output logic [63:0]         burst_data,
+  input  logic                burst_ready,
+  output logic                burst_drop,
+
+  // Memory BIST
+  input  ceq_pkg::bist_req_t  bist,
+  output logic [1:0]          bist_fail
+);
+
+  // ===========================================================================
+  // Context macros
+  // ===========================================================================
+
+  logic        read_enable;
+  logic [6:0]  read_addr;
+  logic        write_enable;
+  logic [6:0]  write_addr;
+  logic [63:0] write_low;
+  logic [63:0] write_high;
+  // The two pad bits of macro A are written as zero and never read back
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] read_low;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0] read_high;
+
+  ceq_rf_128x64 u_context_a (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .wen       (write_enable),
+    .waddr     (write_addr),
+    .wdata     (write_low),
+    .wmask     ({64{1'b1}}),
+    .ren       (read_enable),
+    .raddr     (read_addr),
+    .rdata     (read_low),
+    .bist      (bist),
+    .bist_fail (bist_fail[0])
+  );
+
+  ceq_rf_128x64 u_context_b (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .wen       (write_enable),
+    .waddr     (write_addr),
+    .wdata     (write_high),
+    .wmask     ({64{1'b1}}),
+    .ren       (read_enable),
+    .raddr     (read_addr),
+    .rdata     (read_high),
+    .bist      (bist),
+    .bist_fail (bist_fail[1])
+  );
+
+  // ===========================================================================
+  // Read-modify-write of the sums
+  // ===========================================================================
+
+  // Read in the input cycle, register the macro output in the next, add in the
+  // third and write in the fourth. The channel's next subcarrier reads the same
+  // context four cycles after that write, so no bypass is needed.
+
+  logic [6:0]   index_in;
+  logic         fit_read;
+  logic [6:0]   fit_index;
+
+  assign index_in     = {in_channel, in_grant};
+  assign read_enable  = in_valid | fit_read;
+  assign read_addr    = in_valid ? index_in : fit_index;
+
+  // Stage 1
+  logic         valid_1;
+  logic [6:0]   index_1;
+  logic         first_1;
+  logic         last_1;
+  logic [3:0]   j_1;
+  logic [7:0]   error_1;
+  logic [9:0]   power_1;
+  logic [11:0]  j_error_1;
+  logic [7:0]   j_square_1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+    end
+    else begin
+      valid_1 <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    index_1    <= index_in;
+    first_1    <= in_first;
+    last_1     <= in_last;
+    j_1        <= in_j;
+    error_1    <= in_error;
+    power_1    <= in_power;
+    j_error_1  <= 12'(signed'(in_error)) * 12'(signed'({1'b0, in_j}));
+    j_square_1 <= 8'(in_j) * 8'(in_j);
+  end
+
+  // Stage 2
+  logic [63:2]  context_low;
+  logic [63:0]  context_high;
+  logic         valid_2;
+  logic [6:0]   index_2;
+  logic         first_2;
+  logic         last_2;
+  logic [3:0]   j_2;
+  logic [7:0]   error_2;
+  logic [9:0]   power_2;
+  logic [11:0]  j_error_2;
+  logic [7:0]   j_square_2;
+
+  always_ff @(posedge clk) begin
+    context_low  <= read_low[63:2];
+    context_high <= read_high;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_2 <= 1'b0;
+    end
+    else begin
+      valid_2 <= valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    index_2    <= index_1;
+    first_2    <= first_1;
+    last_2     <= last_1;
+    j_2        <= j_1;
+    error_2    <= error_1;
+    power_2    <= power_1;
+    j_error_2  <= j_error_1;
+    j_square_2 <= j_square_1;
+  end
+
+  // Sums, from zero at the burst's first subcarrier
+  logic [13:0]  count_old;
+  logic [17:0]  sum_j_old;
+  logic [21:0]  sum_jj_old;
+  logic [21:0]  sum_e_old;
+  logic [25:0]  sum_je_old;
+  logic [23:0]  sum_err_old;
+
+  always_comb begin
+    if (first_2) begin
+      count_old   = '0;
+      sum_j_old   = '0;
+      sum_jj_old  = '0;
+      sum_e_old   = '0;
+      sum_je_old  = '0;
+      sum_err_old = '0;
+    end
+    else begin
+      count_old   = context_low[15:2];
+      sum_e_old   = context_low[37:16];
+      sum_je_old  = context_low[63:38];
+      sum_j_old   = context_high[17:0];
+      sum_jj_old  = context_high[39:18];
+      sum_err_old = context_high[63:40];
+    end
+  end
+
+  // Stage 3
+  logic         valid_3;
+  logic [6:0]   index_3;
+  logic         last_3;
+  logic [13:0]  count_3;
+  logic [17:0]  sum_j_3;
+  logic [21:0]  sum_jj_3;
+  logic [21:0]  sum_e_3;
+  logic [25:0]  sum_je_3;
+  logic [23:0]  sum_err_3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_3 <= 1'b0;
+    end
+    else begin
+      valid_3 <= valid_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    index_3   <= index_2;
+    last_3    <= last_2;
+    count_3   <= count_old + 14'd1;
+    sum_j_3   <= sum_j_old + 18'(j_2);
+    sum_jj_3  <= sum_jj_old + 22'(j_square_2);
+    sum_e_3   <= sum_e_old + 22'(signed'(error_2));
+    sum_je_3  <= sum_je_old + 26'(signed'(j_error_2));
+    sum_err_3 <= sum_err_old + 24'(power_2);
+  end
+
+  assign write_enable = valid_3;
+  assign write_addr   = index_3;
+  assign write_low    = {sum_je_3, sum_e_3, count_3, 2'b00};
+  assign write_high   = {sum_err_3, sum_jj_3, sum_j_3};
+
+  // ===========================================================================
+  // Pending flags
+  // ===========================================================================
+
+  logic [127:0] pending;
+  logic         restart_pending;
+  logic [15:0]  group_any;
+  logic [2:0]   group_low [16];
+  logic [3:0]   group_first;
+  logic [6:0]   lowest;
+  logic         lowest_valid;
+  logic         fit_ready;
+
+  assign restart_pending = in_valid & in_first & pending[index_in];
+
+  // Lowest pending index, in groups of eight, registered for the next cycle.
+  // The engine checks that the flag is still set before it reads.
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |pending[8*g +: 8];
+      group_low[g] = '0;
+      for (int k = 7; k >= 0; k--) begin
+        if (pending[8*g+k]) begin
+          group_low[g] = 3'(k);
+        end
+      end
+    end
+    group_first = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group_first = 4'(g);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lowest       <= {group_first, group_low[group_first]};
+    lowest_valid <= |group_any;
+  end
+
+  assign fit_index = lowest;
+  assign fit_ready = lowest_valid & pending[lowest];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      pending <= '0;
+    end
+    else begin
+      if (valid_3 && last_3) begin
+        pending[index_3] <= 1'b1;
+      end
+      if (restart_pending) begin
+        pending[index_in] <= 1'b0;
+      end
+      if (fit_read) begin
+        pending[fit_index] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_drop <= 1'b0;
+    end
+    else begin
+      burst_drop <= restart_pending;
+    end
+  end
+
+  // ===========================================================================
+  // Fit engine
+  // ===========================================================================
+
+  typedef enum logic [3:0] {
+    FIT_IDLE,
+    FIT_WAIT,
+    FIT_LOAD,
+    FIT_MULTIPLY,
+    FIT_DIVIDE_START,
+    FIT_DIVIDE,
+    FIT_RESULT,
+    FIT_REPORT
+  } fit_state_t;
+
+  fit_state_t  state;
+  logic [2:0]  step;
+  logic [4:0]  count;
+  logic [6:0]  fit_index_q;
+
+  logic [13:0] fit_n;
+  logic [17:0] fit_s1;
+  logic [21:0] fit_s2;
+  logic [21:0] fit_se;
+  logic [25:0] fit_sje;
+  logic [23:0] fit_serr;
+  logic [36:0] fit_dv;
+  logic [10:0] fit_slope;
+  logic [11:0] fit_phase;
+  logic [15:0] fit_mer;
+
+  // Shift-and-add multiplier and restoring divider share these registers
+  logic [43:0] accumulator;
+  logic [43:0] operand;
+  logic [17:0] multiplier;
+  logic        subtract;
+  logic [15:0] quotient;
+  logic        negative;
+  logic        overflow;
+  logic        zero_divisor;
+
+  assign fit_read = (state == FIT_IDLE) & fit_ready & ~in_valid & ~flush;
+
+  // Multiply steps: N S2, then minus S1 S1 gives Dv; N Sje, then minus S1 Se
+  // gives Nb. Divide steps: slope, phase, mer.
+  logic [43:0] step_operand;
+  logic [17:0] step_multiplier;
+  logic [4:0]  step_length;
+
+  always_comb begin
+    case (step)
+      3'd0: begin
+        step_operand    = 44'(fit_s2);
+        step_multiplier = 18'(fit_n);
+        step_length     = 5'd7;
+      end
+      3'd1: begin
+        step_operand    = 44'(fit_s1);
+        step_multiplier = fit_s1;
+        step_length     = 5'd9;
+      end
+      3'd2: begin
+        step_operand    = 44'(signed'(fit_sje));
+        step_multiplier = 18'(fit_n);
+        step_length     = 5'd7;
+      end
+      default: begin
+        step_operand    = 44'(signed'(fit_se));
+        step_multiplier = fit_s1;
+        step_length     = 5'd9;
+      end
+    endcase
+  end
+
+  // Divider operands: magnitude of the numerator, divisor, sign
+  logic [47:0] numerator;
+  logic [36:0] divisor;
+  logic        numerator_negative;
+  logic [40:0] nb_magnitude;
+  logic [21:0] se_magnitude;
+
+  assign nb_magnitude = accumulator[40] ? 41'(-accumulator[40:0]) : accumulator[40:0];
+  assign se_magnitude = fit_se[21] ? -fit_se : fit_se;
+
+  always_comb begin
+    case (step)
+      3'd4: begin
+        numerator          = 48'({nb_magnitude, 8'd0});
+        divisor            = fit_dv;
+        numerator_negative = accumulator[40];
+      end
+      3'd5: begin
+        numerator          = 48'({se_magnitude, 4'd0});
+        divisor            = 37'(fit_n);
+        numerator_negative = fit_se[21];
+      end
+      default: begin
+        numerator          = 48'({fit_serr, 4'd0});
+        divisor            = 37'(fit_n);
+        numerator_negative = 1'b0;
+      end
+    endcase
+  end
+
+  // Two multiplier bits and two quotient bits in each cycle
+  logic [43:0] partial;
+  logic [37:0] trial_high;
+  logic [37:0] difference_high;
+  logic [36:0] remainder_high;
+  logic [37:0] trial_low;
+  logic [37:0] difference_low;
+
+  assign partial = (multiplier[0] ? operand : 44'd0) + (multiplier[1] ? operand << 1 : 44'd0);
+
+  assign trial_high      = {accumulator[36:0], multiplier[15]};
+  assign difference_high = trial_high - {1'b0, operand[36:0]};
+  assign remainder_high  = difference_high[37] ? trial_high[36:0] : difference_high[36:0];
+  assign trial_low       = {remainder_high, multiplier[14]};
+  assign difference_low  = trial_low - {1'b0, operand[36:0]};
+
+  // Clamped results
+  logic [11:0] signed_quotient;
+
+  assign signed_quotient = negative ? -quotient[11:0] : quotient[11:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      state <= FIT_IDLE;
+    end
+    else begin
+      case (state)
+        FIT_IDLE: begin
+          if (fit_read) begin
+            state <= FIT_WAIT;
+          end
+        end
+        FIT_WAIT: begin
+          state <= FIT_LOAD;
+        end
+        FIT_LOAD: begin
+          state <= FIT_MULTIPLY;
+        end
+        FIT_MULTIPLY: begin
+          if (count == 5'd0 && step == 3'd4) begin
+            state <= FIT_DIVIDE_START;
+          end
+        end
+        FIT_DIVIDE_START: begin
+          state <= FIT_DIVIDE;
+        end
+        FIT_DIVIDE: begin
+          if (count == 5'd0) begin
+            state <= FIT_RESULT;
+          end
+        end
+        FIT_RESULT: begin
+          if (step == 3'd6) begin
+            state <= FIT_REPORT;
+          end
+          else begin
+            state <= FIT_DIVIDE_START;
+          end
+        end
+        default: begin
+          if (burst_ready) begin
+            state <= FIT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      FIT_IDLE: begin
+        fit_index_q <= fit_index;
+      end
+      FIT_LOAD: begin
+        fit_n       <= context_low[15:2];
+        fit_se      <= context_low[37:16];
+        fit_sje     <= context_low[63:38];
+        fit_s1      <= context_high[17:0];
+        fit_s2      <= context_high[39:18];
+        fit_serr    <= context_high[63:40];
+        step        <= 3'd0;
+        count       <= 5'd0;
+        accumulator <= '0;
+        subtract    <= 1'b0;
+      end
+      FIT_MULTIPLY: begin
+        if (count == 5'd0) begin
+          // Load the next product, closing Dv after the second one
+          if (step == 3'd2) begin
+            fit_dv      <= accumulator[36:0];
+            accumulator <= '0;
+          end
+          operand    <= step_operand;
+          multiplier <= step_multiplier;
+          count      <= step_length;
+          subtract   <= step[0];
+        end
+        else begin
+          if (subtract) begin
+            accumulator <= accumulator - partial;
+          end
+          else begin
+            accumulator <= accumulator + partial;
+          end
+          operand    <= operand << 2;
+          multiplier <= multiplier >> 2;
+          count      <= count - 5'd1;
+          if (count == 5'd1) begin
+            step <= step + 3'd1;
+          end
+        end
+      end
+      FIT_DIVIDE_START: begin
+        // Quotient bits 15 to 0; a high part not below the divisor overflows
+        overflow     <= 37'(numerator[47:16]) >= divisor;
+        zero_divisor <= divisor == '0;
+        negative     <= numerator_negative;
+        accumulator  <= 44'(numerator[47:16]);
+        multiplier   <= {2'b00, numerator[15:0]};
+        operand      <= 44'(divisor);
+        quotient     <= '0;
+        count        <= 5'd8;
+      end
+      FIT_DIVIDE: begin
+        if (count != 5'd0) begin
+          if (!difference_low[37]) begin
+            accumulator <= 44'(difference_low[36:0]);
+          end
+          else begin
+            accumulator <= 44'(trial_low[36:0]);
+          end
+          quotient   <= {quotient[13:0], ~difference_high[37], ~difference_low[37]};
+          multiplier <= multiplier << 2;
+          count      <= count - 5'd1;
+        end
+      end
+      FIT_RESULT: begin
+        step <= step + 3'd1;
+        case (step)
+          3'd4: begin
+            if (zero_divisor) begin
+              fit_slope <= '0;
+            end
+            else if (!negative && (overflow || quotient > 16'd1023)) begin
+              fit_slope <= 11'h3FF;
+            end
+            else if (negative && (overflow || quotient > 16'd1024)) begin
+              fit_slope <= 11'h400;
+            end
+            else begin
+              fit_slope <= signed_quotient[10:0];
+            end
+          end
+          3'd5: begin
+            if (zero_divisor) begin
+              fit_phase <= '0;
+            end
+            else if (!negative && (overflow || quotient > 16'd2047)) begin
+              fit_phase <= 12'h7FF;
+            end
+            else if (negative && (overflow || quotient > 16'd2048)) begin
+              fit_phase <= 12'h800;
+            end
+            else begin
+              fit_phase <= signed_quotient[11:0];
+            end
+          end
+          default: begin
+            if (zero_divisor) begin
+              fit_mer <= '0;
+            end
+            else if (overflow) begin
+              fit_mer <= 16'hFFFF;
+            end
+            else begin
+              fit_mer <= quotient;
+            end
+          end
+        endcase
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign burst_valid = state == FIT_REPORT;
+  assign burst_data  = {ceq_pkg::RPT_BURST, fit_index_q, fit_n, fit_mer, fit_phase, fit_slope};
+
+endmodule

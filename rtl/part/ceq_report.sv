@@ -1,0 +1,202 @@
+// =============================================================================
+// ceq_report.sv
+// Report FIFO, credits and error counters
+// =============================================================================
+
+module ceq_report
+  import ceq_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        frame_rpt_valid,
+  input  logic [63:0] frame_rpt_data,
+  input  logic        status_req,
+  input  logic        burst_valid,
+  input  logic [63:0] burst_data,
+  output logic        burst_ready,
+
+  input  logic        align_err,
+  input  logic        map_err,
+  input  logic        unmapped_frame,
+  input  logic        burst_drop,
+  input  logic        bist_done,
+  input  logic [12:0] bist_fail,
+
+  output logic        rpt_valid,
+  output logic [63:0] rpt_data,
+  input  logic        rpt_credit
+);
+
+  localparam int DEPTH        = 8;
+  localparam int CREDIT_W     = $clog2(RPT_CREDITS + 1);
+
+  logic [DEPTH-1:0][63:0] fifo;
+  logic [2:0]             write_pointer;
+  logic [2:0]             read_pointer;
+  logic [3:0]             fill;
+  logic                   full;
+  logic                   push;
+  logic                   pop;
+  logic [63:0]            push_data;
+
+  logic                   credit_in;
+  logic [CREDIT_W-1:0]    credits;
+
+  logic                   status_pending;
+  logic                   status_bist;
+  logic                   status_push;
+  logic                   frame_dropped;
+
+  logic [7:0]             align_count;
+  logic [7:0]             map_count;
+  logic [7:0]             drop_count;
+  logic [1:0]             map_events;
+  logic [1:0]             drop_events;
+
+  // ---------------------------------------------------------------------------
+  // Sources
+  // ---------------------------------------------------------------------------
+
+  // One word enters per cycle: frame report, then status, then burst.
+  assign full          = fill[3];
+  assign frame_dropped = frame_rpt_valid && full;
+  assign status_push   = status_pending && !full && !frame_rpt_valid;
+  assign burst_ready   = !full && !frame_rpt_valid && !status_pending;
+  assign push          = !full && (frame_rpt_valid || status_pending || burst_valid);
+
+  always_comb begin
+    if (frame_rpt_valid) begin
+      push_data = frame_rpt_data;
+    end
+    else if (status_pending) begin
+      push_data = {RPT_STATUS, align_count, map_count, drop_count, 8'd0, 11'd0, status_bist, 3'd0, bist_fail};
+    end
+    else begin
+      push_data = burst_data;
+    end
+  end
+
+  // A request that meets a pending status report joins it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_pending <= 1'b0;
+      status_bist    <= 1'b0;
+    end
+    else if (status_push) begin
+      status_pending <= status_req || bist_done;
+      status_bist    <= status_bist || bist_done;
+    end
+    else if (status_req || bist_done) begin
+      status_pending <= 1'b1;
+      status_bist    <= status_bist || bist_done;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // FIFO
+  // ---------------------------------------------------------------------------
+
+  assign pop = fill != 4'd0 && credits != '0;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo[write_pointer] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer  <= 3'd0;
+      fill          <= 4'd0;
+    end
+    else begin
+      if (push) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      if (push && !pop) begin
+        fill <= fill + 4'd1;
+      end
+      else if (pop && !push) begin
+        fill <= fill - 4'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Credits and output
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+    end
+    else begin
+      credit_in <= rpt_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= CREDIT_W'(RPT_CREDITS);
+    end
+    else if (credit_in && !pop) begin
+      credits <= credits + 1'b1;
+    end
+    else if (pop && !credit_in) begin
+      credits <= credits - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rpt_valid <= 1'b0;
+    end
+    else begin
+      rpt_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      rpt_data <= fifo[read_pointer];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Error counters
+  // ---------------------------------------------------------------------------
+
+  assign map_events  = {1'b0, map_err} + {1'b0, unmapped_frame};
+  assign drop_events = {1'b0, burst_drop} + {1'b0, frame_dropped};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      align_count <= 8'd0;
+      map_count   <= 8'd0;
+      drop_count  <= 8'd0;
+    end
+    else begin
+      if (align_err && align_count != 8'd255) begin
+        align_count <= align_count + 8'd1;
+      end
+      if ({1'b0, map_count} + {7'd0, map_events} > 9'd255) begin
+        map_count <= 8'd255;
+      end
+      else begin
+        map_count <= map_count + {6'd0, map_events};
+      end
+      if ({1'b0, drop_count} + {7'd0, drop_events} > 9'd255) begin
+        drop_count <= 8'd255;
+      end
+      else begin
+        drop_count <= drop_count + {6'd0, drop_events};
+      end
+    end
+  end
+
+endmodule
