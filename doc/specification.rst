@@ -638,9 +638,9 @@ truncated toward zero):
     phase = clamp(Se 2^4 / N, -2048, 2047)
     mer   = min(65535, Serr 2^4 / N)
 
-and pushes a burst report. The fit engine needs one read cycle and at
-most 128 cycles of arithmetic for a burst, so it clears all 128 contexts
-of a frame within 16,384 cycles, which is one symbol of 2,048 bins. With
+and pushes a burst report. The fit engine takes at most 128 cycles for a
+burst, its read included, so it clears all 128 contexts of a frame
+within 16,384 cycles, which is one symbol of 2,048 bins. With
 the FFT sizes of DOCSIS 3.1 (2,048 and 4,096 bins) a full frame's reports
 therefore survive the reuse of their contexts while the MAC takes them.
 

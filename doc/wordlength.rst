@@ -81,21 +81,45 @@ W = 13, 0.28 dB at W = 12, 0.91 dB at W = 11 and 2.33 dB at W = 10. At
 50 dB SNR the losses are 0.46, 1.32, 2.95 and 5.50 dB. At 30 dB and below
 every width from 11 up is within 0.2 dB.
 
-4 Choice
+4 Cell count
+============
+
+The partition was synthesized by the project flow (``flow/synth.tcl``,
+943 ps, SS corner) at three widths, with nothing else changed. The table
+below gives the counts.
+
+========= ========= ========= ===========
+COEF_W    Cells     Flops     SLVT share
+========= ========= ========= ===========
+10        51,341    9,138     12.7%
+12        53,511    9,469     13.3%
+14        57,177    9,809     12.9%
+========= ========= ========= ===========
+
+Each bit of W moves the partition by about 1,500 cells, 3% of its size.
+At every width the partition is about twice the planned 26,000 cells,
+so the word length cannot bring it to the plan. Of the 53,511 cells at
+W = 12, 9,469 are flip-flops and about 7,400 are inverters, most of them
+on the flip-flops' outputs. The flow maps every register to DFFHQNx1,
+whose scan twin exists, and its only output is inverted. A multiplier maps to 850
+to 1,000 cells without full-adder cells. The size is recorded as it is,
+without padding or cutting function.
+
+5 Choice
 ========
 
 W = 12 keeps the equalizer within 0.3 dB of floating point up to 40 dB
 SNR, the range in which the 4096-QAM bursts are decoded. One bit less
 costs a further 0.6 dB at 40 dB and 1.6 dB at 50 dB, so W = 11 is
 rejected. W = 13 would recover 0.9 dB at 50 dB SNR at the cost of one bit
-in every coefficient path. On accuracy the study supports the planned
-``COEF_W`` = 12, and the value is fixed together with the cell count of
-the first synthesis.
+in every coefficient path. W = 10 would save only 2,200 cells, 4% of the
+partition, for 2.3 dB of MER at 40 dB SNR. ``COEF_W`` = 12 is kept.
 
-5 What was run
+6 What was run
 ==============
 
 ``python3 model/wordlength.py --trials 64`` was run once, and took 16 s.
 The study covers the estimate and the equalizer only. The phase loop,
-the reliability and the burst fit were not part of it, and no synthesis
-was run for it.
+the reliability and the burst fit were not part of it. The cell counts
+of section 4 come from one synthesis run at each width, on the RTL of
+the first complete partition.

@@ -313,7 +313,6 @@ module ceq_burst_fit (
 
   logic [13:0] fit_n;
   logic [17:0] fit_s1;
-  logic [21:0] fit_s2;
   logic [21:0] fit_se;
   logic [25:0] fit_sje;
   logic [23:0] fit_serr;
@@ -327,6 +326,7 @@ module ceq_burst_fit (
   logic [43:0] operand;
   logic [17:0] multiplier;
   logic        subtract;
+  logic        restart;
   logic [15:0] quotient;
   logic        negative;
   logic        overflow;
@@ -335,32 +335,28 @@ module ceq_burst_fit (
   assign fit_read = (state == FIT_IDLE) & fit_ready & ~in_valid & ~flush;
 
   // Multiply steps: N S2, then minus S1 S1 gives Dv; N Sje, then minus S1 Se
-  // gives Nb. Divide steps: slope, phase, mer.
-  logic [43:0] step_operand;
-  logic [17:0] step_multiplier;
-  logic [4:0]  step_length;
+  // gives Nb. Divide steps: slope, phase, mer. One multiplier bit or one
+  // quotient bit is taken in each cycle, 118 cycles in all.
+  logic [43:0] next_operand;
+  logic [17:0] next_multiplier;
+  logic [4:0]  next_length;
 
   always_comb begin
     case (step)
       3'd0: begin
-        step_operand    = 44'(fit_s2);
-        step_multiplier = 18'(fit_n);
-        step_length     = 5'd7;
+        next_operand    = 44'(fit_s1);
+        next_multiplier = fit_s1;
+        next_length     = 5'd18;
       end
       3'd1: begin
-        step_operand    = 44'(fit_s1);
-        step_multiplier = fit_s1;
-        step_length     = 5'd9;
-      end
-      3'd2: begin
-        step_operand    = 44'(signed'(fit_sje));
-        step_multiplier = 18'(fit_n);
-        step_length     = 5'd7;
+        next_operand    = 44'(signed'(fit_sje));
+        next_multiplier = 18'(fit_n);
+        next_length     = 5'd14;
       end
       default: begin
-        step_operand    = 44'(signed'(fit_se));
-        step_multiplier = fit_s1;
-        step_length     = 5'd9;
+        next_operand    = 44'(signed'(fit_se));
+        next_multiplier = fit_s1;
+        next_length     = 5'd18;
       end
     endcase
   end
@@ -395,21 +391,17 @@ module ceq_burst_fit (
     endcase
   end
 
-  // Two multiplier bits and two quotient bits in each cycle
+  // One multiplier bit, or one quotient bit, in each cycle
   logic [43:0] partial;
-  logic [37:0] trial_high;
-  logic [37:0] difference_high;
-  logic [36:0] remainder_high;
-  logic [37:0] trial_low;
-  logic [37:0] difference_low;
+  logic [43:0] base;
+  logic [37:0] trial;
+  logic [37:0] difference;
 
-  assign partial = (multiplier[0] ? operand : 44'd0) + (multiplier[1] ? operand << 1 : 44'd0);
+  assign partial = multiplier[0] ? operand : 44'd0;
+  assign base    = restart ? 44'd0 : accumulator;
 
-  assign trial_high      = {accumulator[36:0], multiplier[15]};
-  assign difference_high = trial_high - {1'b0, operand[36:0]};
-  assign remainder_high  = difference_high[37] ? trial_high[36:0] : difference_high[36:0];
-  assign trial_low       = {remainder_high, multiplier[14]};
-  assign difference_low  = trial_low - {1'b0, operand[36:0]};
+  assign trial      = {accumulator[36:0], multiplier[15]};
+  assign difference = trial - {1'b0, operand[36:0]};
 
   // Clamped results
   logic [11:0] signed_quotient;
@@ -434,7 +426,7 @@ module ceq_burst_fit (
           state <= FIT_MULTIPLY;
         end
         FIT_MULTIPLY: begin
-          if (count == 5'd0 && step == 3'd4) begin
+          if (count == 5'd1 && step == 3'd3) begin
             state <= FIT_DIVIDE_START;
           end
         end
@@ -442,7 +434,7 @@ module ceq_burst_fit (
           state <= FIT_DIVIDE;
         end
         FIT_DIVIDE: begin
-          if (count == 5'd0) begin
+          if (count == 5'd1) begin
             state <= FIT_RESULT;
           end
         end
@@ -473,37 +465,38 @@ module ceq_burst_fit (
         fit_se      <= context_low[37:16];
         fit_sje     <= context_low[63:38];
         fit_s1      <= context_high[17:0];
-        fit_s2      <= context_high[39:18];
         fit_serr    <= context_high[63:40];
         step        <= 3'd0;
-        count       <= 5'd0;
         accumulator <= '0;
+        operand     <= 44'(context_high[39:18]);
+        multiplier  <= 18'(context_low[15:2]);
+        count       <= 5'd14;
         subtract    <= 1'b0;
+        restart     <= 1'b0;
       end
       FIT_MULTIPLY: begin
-        if (count == 5'd0) begin
-          // Load the next product, closing Dv after the second one
-          if (step == 3'd2) begin
-            fit_dv      <= accumulator[36:0];
-            accumulator <= '0;
-          end
-          operand    <= step_operand;
-          multiplier <= step_multiplier;
-          count      <= step_length;
-          subtract   <= step[0];
+        if (subtract) begin
+          accumulator <= base - partial;
         end
         else begin
-          if (subtract) begin
-            accumulator <= accumulator - partial;
-          end
-          else begin
-            accumulator <= accumulator + partial;
-          end
-          operand    <= operand << 2;
-          multiplier <= multiplier >> 2;
-          count      <= count - 5'd1;
-          if (count == 5'd1) begin
-            step <= step + 3'd1;
+          accumulator <= base + partial;
+        end
+        // Dv is complete when the third product starts
+        if (restart) begin
+          fit_dv <= accumulator[36:0];
+        end
+        operand    <= operand << 1;
+        multiplier <= multiplier >> 1;
+        count      <= count - 5'd1;
+        restart    <= 1'b0;
+        if (count == 5'd1) begin
+          step <= step + 3'd1;
+          if (step != 3'd3) begin
+            operand    <= next_operand;
+            multiplier <= next_multiplier;
+            count      <= next_length;
+            subtract   <= ~step[0];
+            restart    <= step == 3'd1;
           end
         end
       end
@@ -516,20 +509,18 @@ module ceq_burst_fit (
         multiplier   <= {2'b00, numerator[15:0]};
         operand      <= 44'(divisor);
         quotient     <= '0;
-        count        <= 5'd8;
+        count        <= 5'd16;
       end
       FIT_DIVIDE: begin
-        if (count != 5'd0) begin
-          if (!difference_low[37]) begin
-            accumulator <= 44'(difference_low[36:0]);
-          end
-          else begin
-            accumulator <= 44'(trial_low[36:0]);
-          end
-          quotient   <= {quotient[13:0], ~difference_high[37], ~difference_low[37]};
-          multiplier <= multiplier << 2;
-          count      <= count - 5'd1;
+        if (!difference[37]) begin
+          accumulator <= 44'(difference[36:0]);
         end
+        else begin
+          accumulator <= 44'(trial[36:0]);
+        end
+        quotient   <= {quotient[14:0], ~difference[37]};
+        multiplier <= multiplier << 1;
+        count      <= count - 5'd1;
       end
       FIT_RESULT: begin
         step <= step + 3'd1;

@@ -26,22 +26,17 @@ module ceq_equalizer
   // Stages 0 and 1: products
   // ---------------------------------------------------------------------------
 
-  // Y times G with three products: k1 = Gi (Yi + Yq), k2 = Yi (Gq - Gi),
-  // k3 = Yq (Gi + Gq), so that Yi Gi - Yq Gq = k1 - k3 and Yi Gq + Yq Gi = k1 + k2.
-  logic [15:0]       y_sum;
-  logic [W:0]        g_difference;
-  logic [W:0]        g_sum;
-  logic [W+15:0]     product_1;
-  logic [W+15:0]     product_2;
-  logic [W+15:0]     product_3;
+  // Four direct products. The three-product form needs pre-adders in front of
+  // the partial products, which do not fit the first multiplier stage.
+  logic [W+14:0]     product_ii;
+  logic [W+14:0]     product_qq;
+  logic [W+14:0]     product_iq;
+  logic [W+14:0]     product_qi;
 
-  assign y_sum        = 16'(signed'(y_i)) + 16'(signed'(y_q));
-  assign g_difference = (W+1)'(signed'(g_q)) - (W+1)'(signed'(g_i));
-  assign g_sum        = (W+1)'(signed'(g_i)) + (W+1)'(signed'(g_q));
-
-  ceq_mult #(.A_W(16), .B_W(W))   u_mult_1 (.clk(clk), .a(y_sum), .b(g_i),          .product(product_1));
-  ceq_mult #(.A_W(15), .B_W(W+1)) u_mult_2 (.clk(clk), .a(y_i),   .b(g_difference), .product(product_2));
-  ceq_mult #(.A_W(15), .B_W(W+1)) u_mult_3 (.clk(clk), .a(y_q),   .b(g_sum),        .product(product_3));
+  ceq_mult #(.A_W(15), .B_W(W)) u_mult_ii (.clk(clk), .a(y_i), .b(g_i), .product(product_ii));
+  ceq_mult #(.A_W(15), .B_W(W)) u_mult_qq (.clk(clk), .a(y_q), .b(g_q), .product(product_qq));
+  ceq_mult #(.A_W(15), .B_W(W)) u_mult_iq (.clk(clk), .a(y_i), .b(g_q), .product(product_iq));
+  ceq_mult #(.A_W(15), .B_W(W)) u_mult_qi (.clk(clk), .a(y_q), .b(g_i), .product(product_qi));
 
   // Exponent, carried to the shift in stage 3
   logic [4:0] exponent_q [1:3];
@@ -60,8 +55,8 @@ module ceq_equalizer
   logic signed [RAW_W-1:0] raw_q;
 
   always_ff @(posedge clk) begin
-    raw_i <= RAW_W'(signed'(product_1)) - RAW_W'(signed'(product_3));
-    raw_q <= RAW_W'(signed'(product_1)) + RAW_W'(signed'(product_2));
+    raw_i <= RAW_W'(signed'(product_ii)) - RAW_W'(signed'(product_qq));
+    raw_q <= RAW_W'(signed'(product_iq)) + RAW_W'(signed'(product_qi));
   end
 
   // ---------------------------------------------------------------------------

@@ -243,7 +243,9 @@ module ceq_map
     logic       write;
     logic [7:0] address;
 
-    assign write   = entry_write && idle_after == 1'(b);
+    // An entry write never meets a swap, so the idle buffer is the one not in
+    // use, and the macro enable does not wait for the frame-start decode
+    assign write   = entry_write && in_use != 1'(b);
     assign access  = write || (rd_en && in_use == 1'(b));
     assign address = write ? map_entry_index[7:0] : rd_addr;
 

@@ -134,7 +134,6 @@ module ceq_phase_loop (
 
   logic [11:0] theta_now;
   logic [7:0]  omega_now;
-  logic        same_grant;
   logic [11:0] cosine;
   logic [11:0] sine;
   logic [11:0] cosine_q;
@@ -143,21 +142,42 @@ module ceq_phase_loop (
   logic [13:0] z_q_q;
 
   // A grant that follows itself on the channel takes the barrel value, because
-  // its save may still be on its way into the bank.
-  assign same_grant = barrel[12].grant_valid & (barrel[12].grant == control[4].grant);
+  // its save may still be on its way into the bank. The choice is made a
+  // cycle early from the barrel's next value, so that only a registered
+  // select stands in front of the rotator table.
+  logic        next_grant_valid;
+  logic [3:0]  next_grant;
+  logic        same_grant;
+  logic        select_zero;
+  logic        select_load;
+
+  assign next_grant_valid = (!rst_n || flush) ? 1'b0 : valid_q[11] | barrel[11].grant_valid;
+  assign next_grant       = valid_q[11] ? control[11].grant : barrel[11].grant;
+  assign same_grant       = next_grant_valid & (next_grant == control[3].grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_zero <= 1'b0;
+      select_load <= 1'b0;
+    end
+    else begin
+      select_zero <= valid_q[3] & control[3].load & control[3].load_zero;
+      select_load <= valid_q[3] & control[3].load & ~control[3].load_zero & ~same_grant;
+    end
+  end
 
   always_comb begin
-    theta_now = barrel[12].theta;
-    omega_now = barrel[12].omega;
-    if (valid_q[4] & control[4].load) begin
-      if (control[4].load_zero) begin
-        theta_now = '0;
-        omega_now = '0;
-      end
-      else if (!same_grant) begin
-        theta_now = load_theta;
-        omega_now = load_omega;
-      end
+    if (select_zero) begin
+      theta_now = '0;
+      omega_now = '0;
+    end
+    else if (select_load) begin
+      theta_now = load_theta;
+      omega_now = load_omega;
+    end
+    else begin
+      theta_now = barrel[12].theta;
+      omega_now = barrel[12].omega;
     end
   end
 
@@ -185,22 +205,17 @@ module ceq_phase_loop (
   // Stages 5 and 6: rotation products
   // ---------------------------------------------------------------------------
 
-  // Z times (C - jS) with three products: k1 = C (Zi + Zq), k2 = Zi (-S - C),
-  // k3 = Zq (C - S), so that Zi C + Zq S = k1 - k3 and Zq C - Zi S = k1 + k2.
-  logic [14:0] z_sum;
-  logic [12:0] minus_sine_cosine;
-  logic [12:0] cosine_minus_sine;
-  logic [26:0] product_1;
-  logic [26:0] product_2;
-  logic [26:0] product_3;
+  // Z times (C - jS) as four direct products, with no pre-adders in front of
+  // the partial products
+  logic [25:0] product_ic;
+  logic [25:0] product_qs;
+  logic [25:0] product_qc;
+  logic [25:0] product_is;
 
-  assign z_sum             = 15'(signed'(z_i_q)) + 15'(signed'(z_q_q));
-  assign minus_sine_cosine = -13'(signed'(sine_q)) - 13'(signed'(cosine_q));
-  assign cosine_minus_sine = 13'(signed'(cosine_q)) - 13'(signed'(sine_q));
-
-  ceq_mult #(.A_W(15), .B_W(12)) u_mult_1 (.clk(clk), .a(z_sum), .b(cosine_q),          .product(product_1));
-  ceq_mult #(.A_W(14), .B_W(13)) u_mult_2 (.clk(clk), .a(z_i_q), .b(minus_sine_cosine), .product(product_2));
-  ceq_mult #(.A_W(14), .B_W(13)) u_mult_3 (.clk(clk), .a(z_q_q), .b(cosine_minus_sine), .product(product_3));
+  ceq_mult #(.A_W(14), .B_W(12)) u_mult_ic (.clk(clk), .a(z_i_q), .b(cosine_q), .product(product_ic));
+  ceq_mult #(.A_W(14), .B_W(12)) u_mult_qs (.clk(clk), .a(z_q_q), .b(sine_q),   .product(product_qs));
+  ceq_mult #(.A_W(14), .B_W(12)) u_mult_qc (.clk(clk), .a(z_q_q), .b(cosine_q), .product(product_qc));
+  ceq_mult #(.A_W(14), .B_W(12)) u_mult_is (.clk(clk), .a(z_i_q), .b(sine_q),   .product(product_is));
 
   // ---------------------------------------------------------------------------
   // Stage 7: rotated sample and decision
@@ -213,8 +228,8 @@ module ceq_phase_loop (
   logic [7:0]         symbol_i;
   logic [7:0]         symbol_q;
 
-  assign rotated_i_raw = 17'((28'(signed'(product_1)) - 28'(signed'(product_3))) >>> 11);
-  assign rotated_q_raw = 17'((28'(signed'(product_1)) + 28'(signed'(product_2))) >>> 11);
+  assign rotated_i_raw = 17'((28'(signed'(product_ic)) + 28'(signed'(product_qs))) >>> 11);
+  assign rotated_q_raw = 17'((28'(signed'(product_qc)) - 28'(signed'(product_is))) >>> 11);
 
   ceq_saturate #(.IN_W(17), .OUT_W(14)) u_sat_i (.value(rotated_i_raw), .result(rotated_i));
   ceq_saturate #(.IN_W(17), .OUT_W(14)) u_sat_q (.value(rotated_q_raw), .result(rotated_q));

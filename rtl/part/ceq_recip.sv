@@ -27,7 +27,8 @@ module ceq_recip
   localparam int W         = COEF_W;
   localparam int LATENCY   = 13;
   localparam int DIV_STAGE = 6;
-  localparam int DIV_STEP  = (W + 1 + DIV_STAGE - 1) / DIV_STAGE;
+  localparam int DIV_STEP  = (W + 1) / DIV_STAGE;
+  localparam int DIV_EXTRA = (W + 1) % DIV_STAGE;
 
   // Stage numbers count cycles from the input (stage 0)
 
@@ -161,8 +162,9 @@ module ceq_recip
   assign divisor_q[4]   = normal_4;
 
   for (genvar s = 0; s < DIV_STAGE; s++) begin : g_divide
-    localparam int FIRST = s * DIV_STEP;
-    localparam int LAST  = ((s + 1) * DIV_STEP < W + 1) ? (s + 1) * DIV_STEP : W + 1;
+    // The W+1 steps are spread evenly, the first stages taking one more
+    localparam int FIRST = s * DIV_STEP + (s < DIV_EXTRA ? s : DIV_EXTRA);
+    localparam int LAST  = FIRST + DIV_STEP + (s < DIV_EXTRA ? 1 : 0);
 
     logic [W:0] remainder;
     logic [W:0] quotient;

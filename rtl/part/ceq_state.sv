@@ -227,13 +227,34 @@ module ceq_state
   logic [W:0]        difference_i_q;
   logic [W:0]        difference_q_q;
 
-  assign update_old   = capture[update_channel_q[3]];
+  // The bank is picked by a registered one-hot select, because the channel
+  // number fans out to the whole word
+  logic [7:0]        update_pick;
+  logic signed [W:0] middle_i;
+  logic signed [W:0] middle_q;
+
+  always_ff @(posedge clk) begin
+    update_pick <= 8'd1 << update_channel_q[2];
+  end
+
+  always_comb begin
+    update_old = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (update_pick[c]) begin
+        update_old = update_old | capture[c];
+      end
+    end
+  end
+
+  // H + (D >>> 1) is taken as (H_ls + H) >>> 1, one adder instead of two
   assign stored_i     = update_old.h_i[W-1:0];
   assign stored_q     = update_old.h_q[W-1:0];
   assign difference_i = (W+1)'(signed'(update_h_i_q[3])) - (W+1)'(signed'(stored_i));
   assign difference_q = (W+1)'(signed'(update_h_q_q[3])) - (W+1)'(signed'(stored_q));
-  assign moved_i      = stored_i + W'(difference_i >>> 1);
-  assign moved_q      = stored_q + W'(difference_q >>> 1);
+  assign middle_i     = (W+1)'(signed'(update_h_i_q[3])) + (W+1)'(signed'(stored_i));
+  assign middle_q     = (W+1)'(signed'(update_h_q_q[3])) + (W+1)'(signed'(stored_q));
+  assign moved_i      = W'(middle_i >>> 1);
+  assign moved_q      = W'(middle_q >>> 1);
 
   always_ff @(posedge clk) begin
     difference_i_q <= difference_i;
@@ -310,21 +331,36 @@ module ceq_state
   // ===========================================================================
 
   logic [2:0] estimate_channel_q [5:6];
-  logic [2:0] load_channel_q [23:24];
+  logic [2:0] load_channel_q;
 
   always_ff @(posedge clk) begin
     estimate_channel_q[5]  <= estimate_channel;
     estimate_channel_q[6]  <= estimate_channel_q[5];
-    load_channel_q[23]     <= load_channel;
-    load_channel_q[24]     <= load_channel_q[23];
+    load_channel_q         <= load_channel;
   end
 
   assign estimate_h_i   = capture[estimate_channel_q[6]].h_i[W-1:0];
   assign estimate_h_q   = capture[estimate_channel_q[6]].h_q[W-1:0];
   assign estimate_noise = capture[estimate_channel_q[6]].noise;
 
-  assign load_theta = capture[load_channel_q[24]].theta;
-  assign load_omega = capture[load_channel_q[24]].omega;
+  // The saved phase feeds the rotator table in the same cycle, so its bank
+  // is picked by a registered one-hot select
+  logic [7:0] load_pick;
+
+  always_ff @(posedge clk) begin
+    load_pick <= 8'd1 << load_channel_q;
+  end
+
+  always_comb begin
+    load_theta = '0;
+    load_omega = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (load_pick[c]) begin
+        load_theta = load_theta | capture[c].theta;
+        load_omega = load_omega | capture[c].omega;
+      end
+    end
+  end
 
   // ===========================================================================
   // Phase save

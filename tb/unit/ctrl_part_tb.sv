@@ -414,9 +414,9 @@ module ctrl_part_tb;
     expect_report({RPT_STATUS, 8'd1, 8'd3, 8'd0, 8'd0, 11'd0, 1'b1, 3'd0, 13'd0});
     expect_report({RPT_FRAME, 12'd0, 16'd101, 31'd0, 1'b0});
     for (int i = 0; i < 13; i++) begin
-      expect_report({RPT_STATUS, 8'd1, 8'd4, 8'd0, 8'd0, 11'd0, 1'b0, 3'd0, 13'd0});
+      expect_report({RPT_STATUS, 8'd1, 8'd4, 8'd0, 8'd0, 11'd0, 1'b1, 3'd0, 13'd0});
     end
-    expect_report({RPT_STATUS, 8'd1, 8'd5, 8'd1, 8'd0, 11'd0, 1'b0, 3'd0, 13'd0});
+    expect_report({RPT_STATUS, 8'd1, 8'd5, 8'd1, 8'd0, 11'd0, 1'b1, 3'd0, 13'd0});
 
     if (expected.size() != 0) begin
       $display("FAIL %0d words never came out", expected.size());
