@@ -189,10 +189,13 @@ section 5.3, one ``MAP_ENTRY`` write for each entry at address
 16'h1000 + i, and ``MAP_COMMIT`` with the frame number. Entries past 255
 get addresses 16'h1100 and up, which the partition drops and counts.
 
-A packet is dropped whole, and ``pkt_err`` counts it, when its type is
+A packet is dropped, and ``pkt_err`` counts it, when its type is
 unknown, a beat has another ``tkeep``, ``tlast`` comes early or late, or
-the commit beat is wrong. Writes already made from a dropped map packet
-stay in the idle buffer, which stays uncommitted.
+the commit beat is wrong. Packets are decoded as their beats arrive, so
+writes already made from a dropped packet stay made. A dropped map
+packet leaves the idle buffer uncommitted. A packet cut by a reset is
+dropped without a count, and the MAC discards the rest of a packet that
+it was sending when its own domain was reset.
 
 4.2 Outbound packets
 --------------------
@@ -686,8 +689,10 @@ since reset, and ``bist_fail`` holds the result of the last run.
 A write to ``BIST_START`` runs a March C- test (up w0; up r0 w1; up r1 w0;
 down r0 w1; down r1 w0; up r0) on all 13 macros at once, with all-zero
 and all-one words. The BIST takes every macro through its wrapper for the
-run. The partition drops FFT input during the run, clears both maps'
-committed flags, and realigns afterwards (section 5.2). When the run ends
+run. The partition drops FFT input during the run, together with the
+subcarriers still in its pipeline when the run starts, clears both maps'
+committed flags and every pending burst, and realigns afterwards
+(section 5.2). When the run ends
 it sends a status report with ``bist_done`` set and a fail bit for each
 macro that miscompared. Traffic that arrives during the run is lost and
 no error is counted for it.

@@ -480,12 +480,18 @@ module ceq_part
     .bist_fail   (bist_fail[11:10])
   );
 
+  logic output_valid;
+
+  // Subcarriers in flight when a BIST run starts read banks that the BIST
+  // owns, so they are dropped with the input
+  assign output_valid = rotated_valid && !bist_active;
+
   ceq_output u_output (
     .clk         (clk),
     .rst_n       (rst_n),
     .power_level (power_level),
     .noise_level (gain_side.noise_log),
-    .in_valid    (rotated_valid),
+    .in_valid    (output_valid),
     .in_channel  (rotated_channel),
     .in_last     (rotated_last),
     .in_i        (rotated_i),

@@ -176,19 +176,20 @@ module ceq_cdc_fifo #(
 
   // Packet open at the reader
   assign rd_accept  = rd_valid && rd_ready;
-  assign open_after = rd_accept ? !rd_last : rd_open;
+  assign open_after = rd_accept ? !(rd_last || rd_marker) : rd_open;
 
   always_ff @(posedge rd_clk) begin
     if (!rd_reset_n || rd_stop) begin
       rd_open <= 1'b0;
     end
     else if (rd_accept) begin
-      rd_open <= !rd_last;
+      rd_open <= !(rd_last || rd_marker);
     end
   end
 
   // Output register. A reset of the writer's domain replaces the word on
-  // offer with a reset marker when the reader holds part of a packet.
+  // offer with a reset marker when the reader holds part of a packet. The
+  // reset marker has last low, which tells it from a writer's error marker.
   always_ff @(posedge rd_clk) begin
     if (!rd_reset_n) begin
       rd_valid <= 1'b0;
@@ -207,7 +208,7 @@ module ceq_cdc_fifo #(
   always_ff @(posedge rd_clk) begin
     if (rd_stop) begin
       rd_marker <= 1'b1;
-      rd_last   <= 1'b1;
+      rd_last   <= 1'b0;
     end
     else if (rd_load) begin
       {rd_marker, rd_last, rd_data} <= storage[rd_binary[PTR_W-2:0]];

@@ -39,6 +39,7 @@ module ceq_cfg_decode
   logic [6:0]       writes_left;
   logic [8:0]       entries_left;
   logic [8:0]       entry_index;
+  logic             reset_cut;
   logic [15:0]      frame;
   logic             low_half;
 
@@ -213,6 +214,9 @@ module ceq_cfg_decode
     end
   end
 
+  // A packet cut by a reset is dropped without a count
+  assign reset_cut = fifo_marker && !fifo_last;
+
   // Address and data mean nothing without a valid, so they load every cycle
   always_ff @(posedge core_clk) begin
     cfg_addr <= write_addr;
@@ -223,7 +227,7 @@ module ceq_cfg_decode
     if (!core_reset_n) begin
       pkt_err <= '0;
     end
-    else if (take && drop && pkt_err != 8'hFF) begin
+    else if (take && drop && !reset_cut && pkt_err != 8'hFF) begin
       pkt_err <= pkt_err + 1'b1;
     end
   end

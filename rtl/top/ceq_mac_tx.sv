@@ -38,7 +38,15 @@ module ceq_mac_tx (
   always_ff @(posedge fabric_clk) begin
     if (fifo_ready && fifo_valid) begin
       mac_out_tdata <= fifo_marker ? ABORT_BEAT : fifo_data;
-      mac_out_tlast <= fifo_last;
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_reset_n) begin
+      mac_out_tlast <= 1'b0;
+    end
+    else if (fifo_ready && fifo_valid) begin
+      mac_out_tlast <= fifo_last || fifo_marker;
     end
   end
 

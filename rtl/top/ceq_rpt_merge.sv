@@ -103,8 +103,8 @@ module ceq_rpt_merge
     choice = last_served;
     found  = 1'b0;
     for (int step = 1; step <= PARTS; step++) begin
-      if (!found && waiting[PART_W'(int'(last_served) + step)]) begin
-        choice = PART_W'(int'(last_served) + step);
+      if (!found && waiting[PART_W'(32'(last_served) + 32'(step))]) begin
+        choice = PART_W'(32'(last_served) + 32'(step));
         found  = 1'b1;
       end
     end
