@@ -425,8 +425,8 @@ Bits       Macros
 ========== ==========================================
 7:0        state bank of channel c in bit c
 9:8        map buffer 1 in bit 9, map buffer 0 in bit 8
-10         delay line
-12:11      burst context macro B in bit 12, macro A in bit 11
+11:10      burst context macro B in bit 11, macro A in bit 10
+12         delay line
 ========== ==========================================
 
 A burst report is sent for each burst of a mapped frame, in the order in

@@ -456,7 +456,7 @@ G = (G.i, G.q) and the exponent e of conj(H) / P, where P is the power
 of H:
 
     P  = H.i^2 + H.q^2                          (2W bits unsigned)
-    e  = leading zeros of P in 2W bits          (P = 0 gives G = 0, e = 0)
+    e  = leading zeros of P in 2W bits          (P = 0 gives G = 0)
     Pn = (P << e) >> W                          (W bits, top bit set)
     R  = floor(2^(2W-1) / Pn)                   (W+1 bits unsigned)
     G.i = sat_W((H.i * R) >>> W)
@@ -681,7 +681,9 @@ Kind   Name      Fields
 
 The counters saturate at 255 and are cleared by reset only.
 ``bist_done`` is set in every status report after the first BIST run
-since reset, and ``bist_fail`` holds the result of the last run.
+since reset, and ``bist_fail`` holds the result of the last run. Its bits
+7 to 0 are state banks 7 to 0, bits 8 and 9 map buffers 0 and 1, bits 10
+and 11 context macros A and B, and bit 12 the delay line.
 
 9 Memory BIST
 =============

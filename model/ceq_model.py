@@ -200,6 +200,31 @@ def burst_word(channel, grant, sums):
             | (to_unsigned(phase, 12) << 11) | to_unsigned(slope, 11))
 
 
+# Fail bits of each macro kind in a status report
+MACRO_FAIL_BITS = {
+    "fakeram_256x64": 0x00FF,
+    "fakeram7_256x32": 0x0300,
+    "fakeregfile_64x64": 0x1000,
+    "fakeregfile_128x64": 0x0C00,
+}
+
+
+def macro_fail_mask(faults):
+    """Fail bits of a BIST run with stuck bits in the named macro kinds.
+
+    faults: the testbench's macro fault selector, NAME:BIT:VALUE items joined
+    by commas. Every instance of a named kind has the stuck bit, and a March
+    C- test reads both values at every bit, so every one of them fails.
+    """
+    mask = 0
+    for item in filter(None, faults.split(",")):
+        name = item.split(":")[0]
+        if name not in MACRO_FAIL_BITS:
+            raise ModelError("unknown macro in fault " + item)
+        mask |= MACRO_FAIL_BITS[name]
+    return mask
+
+
 def status_word(align_err, map_err, drop_cnt, bist_done, bist_fail=0):
     return ((KIND_STATUS << 60) | (align_err << 52) | (map_err << 44) | (drop_cnt << 36)
             | (bist_done << 16) | bist_fail)
@@ -291,16 +316,19 @@ class IngestResult:
         self.counts = []          # (time, kind) for align_err and map_err steps
         self.reports = []         # (time, order, kind, payload)
         self.cuts = []            # (time, kind) where words in flight may be lost
+        self.bist_fail = 0        # fail bits of every BIST run
 
 
-def run_ingest(words, writes, resets, bist_cycles):
+def run_ingest(words, writes, resets, bist_cycles, bist_fail=0):
     """Run the wheel and the configuration side of one partition.
 
     words: list of (cycle, word) of valid FFT words in top pin cycles.
     writes: list of (time, addr, data) at the partition, in top pin cycles.
     resets: list of (start, end) pin cycles during which the ingest drops.
+    bist_fail: fail bits that every BIST run reports.
     """
     result = IngestResult()
+    result.bist_fail = bist_fail
     timeline = []
     serial = itertools.count()
     for start, end in resets:
@@ -719,7 +747,7 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
 
     def status_now(bist_done):
         return status_word(min(counters["align"], 255), min(counters["map"], 255),
-                           min(counters["drop"], 255), bist_done)
+                           min(counters["drop"], 255), bist_done, ingest.bist_fail if bist_done else 0)
 
     def serve(time):
         if held["status"] is not None and occupancy(time) < REPORT_FIFO:

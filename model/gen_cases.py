@@ -51,13 +51,15 @@ class Scenario:
         self.first_sof = stream["first_sof"]
         self.stagger = stream.get("stagger", 0)
         self.rate = stream.get("rate", "sustained")
-        self.tail = stream.get("tail", 2500)
+        self.tail = stream.get("tail", 1000)
         self.active = stream.get("partitions", list(range(cm.PARTS)))
         self.maps = data.get("maps", {})
         self.parts = [self.part_settings(p) for p in range(cm.PARTS)]
         self.events = data.get("events", [])
         self.shifts = data.get("shifts", [])
         self.part_bench = data.get("part_bench", 0)
+        self.macro_fault = data.get("macro_fault", "")
+        self.bist_fail = cm.macro_fail_mask(self.macro_fault)
 
     def part_settings(self, p):
         settings = dict(config={}, map=None, maps={}, channel={}, start_frame=0)
@@ -159,6 +161,9 @@ def symbol_samples(rng, scenario, p, frame, channel, symbol, response, grant_eff
     bins = scenario.bins
     name = scenario.map_name(p, frame)
     config = scenario.config(p)
+    settings = scenario.parts[p]["channel"]
+    # A faded channel keeps its SNR, so its noise fades with it
+    response = response * settings.get("fades", {}).get(str(channel), 1.0)
     q = 16 if config["minislot16"] else 8
     base = config["sc_base"]
     x = qam(rng, 1, bins)
@@ -182,15 +187,29 @@ def symbol_samples(rng, scenario, p, frame, channel, symbol, response, grant_eff
                     if (kk - base) % q in offsets:
                         x[kk] = cm.pilot_sign(symbol, kk)
             # Each grant is another modem, with its own phase, phase drift and timing slope
-            settings = scenario.parts[p]["channel"]
-            phase, drift, slope = grant_effects.setdefault((frame, channel, g.grant), (
-                rng.uniform(-np.pi, np.pi), np.radians(rng.uniform(-1, 1) * settings.get("drift_deg", 0.5)),
-                rng.uniform(-1, 1) * settings.get("slope", 0.5)))
+            # The draws are made at every symbol and kept from the first, so
+            # that each scenario's random stream stays as it was
+            drawn = [rng.uniform(-np.pi, np.pi), np.radians(rng.uniform(-1, 1) * settings.get("drift_deg", 0.5)),
+                     rng.uniform(-1, 1) * settings.get("slope", 0.5), 0.0]
+            if "slope_drift" in settings:
+                drawn[3] = rng.uniform(-1, 1) * settings["slope_drift"]
+            phase, drift, slope, slope_drift = grant_effects.setdefault((frame, channel, g.grant), drawn)
+            slope = slope + slope_drift * symbol
             effect[low:high] = np.exp(1j * (phase + drift * symbol + 2 * np.pi * k * slope / 2048))
     h = response * effect
     signal = h * x
     sigma = np.sqrt(np.mean(np.abs(response) ** 2) / 2 / 10 ** (snr_db / 10))
     y = signal + sigma * (rng.normal(size=bins) + 1j * rng.normal(size=bins))
+
+    # Impulse noise at full scale on a few bins of each symbol
+    impulses = settings.get("impulses")
+    if impulses and channel in impulses["channels"]:
+        hits = rng.choice(bins, size=impulses["per_symbol"], replace=False)
+        y[hits] = impulses["level"] * np.exp(1j * rng.uniform(-np.pi, np.pi, size=hits.size))
+
+    # A silent channel gives exact zeros, so its estimate is zero
+    if channel in settings.get("silent", []):
+        y = np.zeros(bins, dtype=complex)
     y_i = np.clip(np.floor(y.real * 4096 + 0.5), -16384, 16383).astype(np.int64)
     y_q = np.clip(np.floor(y.imag * 4096 + 0.5), -16384, 16383).astype(np.int64)
     return y_i, y_q
@@ -466,7 +485,7 @@ def run_partition(scenario, p, words, inputs, resets, fabric_resets, stalls, cre
     """Model one partition under the timing extremes; LDPC and report lines."""
     runs = []
     for late in (False, True):
-        ingest = cm.run_ingest(words, inputs[late], resets, BIST_CYCLES[late])
+        ingest = cm.run_ingest(words, inputs[late], resets, BIST_CYCLES[late], scenario.bist_fail)
         runs.append(ingest)
     compare_ingest(runs[0], runs[1], "%s partition %d" % (scenario.name, p))
     ingest = runs[1]
@@ -629,13 +648,16 @@ def build_case(name):
     with open(os.path.join(folder, "meta.txt"), "w") as handle:
         for key, value in meta:
             handle.write("%s %d\n" % (key, value))
+        if scenario.macro_fault:
+            # The bench must run with this +macro_fault, which the macro models read
+            handle.write("macro_fault %s\n" % scenario.macro_fault)
     return name, total, summary, pkt_err, time.time() - began
 
 
 def main():
     names = sys.argv[1:] or sorted(f[:-5] for f in os.listdir(SCENARIOS) if f.endswith(".json"))
     began = time.time()
-    with multiprocessing.Pool(min(len(names), os.cpu_count() or 1)) as pool:
+    with multiprocessing.Pool(min(len(names), os.cpu_count() or 1, 8)) as pool:
         results = pool.map(build_case, names)
     for name, total, summary, pkt_err, seconds in results:
         words = sum(s[0] for s in summary.values())

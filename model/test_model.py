@@ -109,6 +109,14 @@ class Words(unittest.TestCase):
         self.assertEqual((grant.channel, grant.grant, grant.first, grant.count, grant.modulation, grant.pattern),
                          (3, 2, 40, 5, 4, 1))
 
+    def test_macro_fail_bits(self):
+        self.assertEqual(cm.macro_fail_mask(""), 0)
+        self.assertEqual(cm.macro_fail_mask("fakeregfile_64x64:17:1"), 0x1000)
+        self.assertEqual(cm.macro_fail_mask("fakeram_256x64:0:0,fakeregfile_128x64:63:1"), 0x0CFF)
+        self.assertEqual(cm.status_word(0, 3, 0, 1, cm.macro_fail_mask("fakeram7_256x32:3:1")), 0x2000300000010300)
+        with self.assertRaises(cm.ModelError):
+            cm.macro_fail_mask("fakeram_128x64:0:0")
+
     def test_map_check(self):
         good = [cm.map_entry(0, 0, 0, 8, 6, 3), cm.map_entry(0, 1, 8, 8, 1, 0), cm.map_entry(2, 0, 4, 1, 2, 2)]
         self.assertTrue(cm.map_check(good))

@@ -93,6 +93,7 @@ module ceq_part_tb;
 
   string         test;
   string         folder;
+  string         macro_fault;
   meta_file      meta;
   expect_stream  ldpc_expect;
   expect_stream  rpt_expect;
@@ -194,6 +195,18 @@ module ceq_part_tb;
     end
     if (end_cycle < 0) begin
       fail("part_ctrl.hex has no end of run");
+    end
+
+    // The expected status words of a case with macro faults hold their fail
+    // bits, so the macro models must run with exactly those faults
+    if (!$value$plusargs("macro_fault=%s", macro_fault)) begin
+      macro_fault = "";
+    end
+    if (meta.has("macro_fault") && meta.values["macro_fault"] != macro_fault) begin
+      fail({"the case needs +macro_fault=", meta.values["macro_fault"]});
+    end
+    if (!meta.has("macro_fault") && macro_fault != "") begin
+      fail({"+macro_fault given to a case without macro faults: ", macro_fault});
     end
 
     $display("test %s: %0d control events, %0d configuration writes, end at cycle %0d",

@@ -622,6 +622,10 @@ module ceq_top_tb;
       packet_count = int'(beat[47:40]);
       packet_words.delete();
       headers++;
+      // A packet that starts after the core reset has ended is never aborted
+      if (core_rst_n === 1'b1) begin
+        abort_allowed = 1'b0;
+      end
       return;
     end
 
@@ -633,7 +637,8 @@ module ceq_top_tb;
         fail("mac_out: abort beat with no core reset");
       end
       aborts++;
-      packet_open = 1'b0;
+      abort_allowed = 1'b0;
+      packet_open   = 1'b0;
       packet_words.delete();
       return;
     end
@@ -650,8 +655,7 @@ module ceq_top_tb;
           fail(rpt_expect[packet_part].message);
         end
       end
-      packet_open   = 1'b0;
-      abort_allowed = 1'b0;
+      packet_open = 1'b0;
     end
   endfunction
 

@@ -112,7 +112,6 @@ module ceq_recip
   logic [W-1:0]   normal_3;
   logic [W-1:0]   normal_4;
   logic [4:0]     exponent_q [4:13];
-  logic           zero_q [4:12];
   logic [6:0]     level_q [4:13];
   logic [3:0]     top_3;
   logic [2:0]     fraction_3;
@@ -137,8 +136,7 @@ module ceq_recip
 
   always_ff @(posedge clk) begin
     normal_4      <= normal_3;
-    exponent_q[4] <= zero_3 ? 5'd0 : exponent_3;
-    zero_q[4]     <= zero_3;
+    exponent_q[4] <= exponent_3;
     if (zero_3 || exponent_3 > 5'd13) begin
       level_q[4] <= '0;
     end
@@ -198,9 +196,6 @@ module ceq_recip
       exponent_q[k] <= exponent_q[k-1];
       level_q[k]    <= level_q[k-1];
     end
-    for (int k = 5; k <= 12; k++) begin
-      zero_q[k] <= zero_q[k-1];
-    end
   end
 
   // ===========================================================================
@@ -238,8 +233,8 @@ module ceq_recip
   ceq_saturate #(.IN_W(W+2), .OUT_W(W)) u_sat_q (.value(product_q), .result(g_q));
 
   always_ff @(posedge clk) begin
-    out_g_i <= zero_q[12] ? '0 : g_i;
-    out_g_q <= zero_q[12] ? '0 : g_q;
+    out_g_i <= g_i;
+    out_g_q <= g_q;
   end
 
   assign out_exponent = exponent_q[13];

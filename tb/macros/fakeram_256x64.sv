@@ -14,6 +14,37 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
 
+  // ---------------------------------------------------------------------------
+  // Fault injection
+  // ---------------------------------------------------------------------------
+
+  // +macro_fault=NAME:BIT:VALUE[,NAME:BIT:VALUE] holds one read data bit of
+  // every macro of kind NAME at VALUE, so that a BIST run reports a fail.
+  // Synthesis reads skip it, because the four-state check lowers these
+  // models with Yosys.
+`ifndef SYNTHESIS
+  int   fault_bit   = -1;
+  logic fault_value = 1'b0;
+
+  initial begin
+    string faults;
+    string kind;
+    int    bit_index;
+    int    value;
+    kind = "fakeram_256x64:";
+    if ($value$plusargs("macro_fault=%s", faults)) begin
+      for (int position = 0; position + kind.len() <= faults.len(); position++) begin
+        if (faults.substr(position, position + kind.len() - 1) == kind &&
+            $sscanf(faults.substr(position + kind.len(), faults.len() - 1), "%d:%d", bit_index, value) == 2 &&
+            bit_index >= 0 && bit_index < 64) begin
+          fault_bit   = bit_index;
+          fault_value = value[0];
+        end
+      end
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
@@ -21,6 +52,11 @@ module fakeram_256x64 (
       end
       else begin
         rd_out <= memory[addr_in];
+`ifndef SYNTHESIS
+        if (fault_bit >= 0) begin
+          rd_out[fault_bit] <= fault_value;
+        end
+`endif
       end
     end
   end
