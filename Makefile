@@ -1,0 +1,207 @@
+# ==============================================================================
+# Makefile
+# Flow, sign-off and CI targets of Parisite-CEQ
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+BLOCK       ?= ceq_part
+NUM_THREADS ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME NUM_THREADS
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+YOSYS    := yosys -c
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+# ------------------------------------------------------------------------------
+# Blocks
+# ------------------------------------------------------------------------------
+
+ceq_part_DESIGN ?= designs/ceq_part.json
+ceq_part_SDC    := constraints/ceq_part_func.sdc constraints/ceq_part_shift.sdc
+ceq_part_HARD   :=
+ceq_part_PLAN   := 26000
+
+ceq_top_DESIGN  ?= designs/ceq_top.json
+ceq_top_SDC     := constraints/ceq_top_func.sdc constraints/ceq_top_shift.sdc
+ceq_top_HARD    := ceq_part
+ceq_top_PLAN    := 14000
+
+CLOCK_PERIOD_PS := 943
+CORNERS         := SS TT FF
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+abstracts    = $(foreach hard,$(1),build/$(hard)/abstract/$(hard).lef $(foreach corner,$(CORNERS),build/$(hard)/abstract/$(hard)_$(corner).lib))
+
+# A stage runs again only when the content of its inputs changes. Its
+# signature file is rewritten only then, so its date tells make.
+define signature
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# run(log, command)
+define run
+	@echo "$(2)"
+	@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "FAILED: see $(1)"; exit 1; }
+endef
+
+define block_rules
+
+build/$(1)/synth.sig: FORCE
+	$$(call signature,$$($(1)_DESIGN) $$(call design_files,$$($(1)_DESIGN)) flow/synth.tcl flow/lib/kit.tcl,period=$(CLOCK_PERIOD_PS) hard=$$($(1)_HARD) plan=$$($(1)_PLAN))
+
+build/$(1)/synth.v: build/$(1)/synth.sig
+	$$(call run,build/$(1)/synth.log,env BLOCK=$(1) OUT=build/$(1) DESIGN_JSON=$$($(1)_DESIGN) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) HARD_BLOCKS="$$($(1)_HARD)" PLANNED_CELLS=$$($(1)_PLAN) $(YOSYS) flow/synth.tcl)
+	@cat build/$(1)/synth_cells.txt
+
+build/$(1)/floorplan.sig: build/$(1)/synth.v $$(call abstracts,$$($(1)_HARD)) FORCE
+	$$(call signature,build/$(1)/synth.v $$(call abstracts,$$($(1)_HARD)) $$($(1)_SDC) $(FLOW_LIB) $$(wildcard flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl),threads=$(NUM_THREADS))
+
+build/$(1)/floorplan.odb: build/$(1)/floorplan.sig
+	$$(call run,build/$(1)/floorplan.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/floorplan.tcl)
+
+build/$(1)/place.sig: build/$(1)/floorplan.odb FORCE
+	$$(call signature,build/$(1)/floorplan.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl,threads=$(NUM_THREADS))
+
+build/$(1)/place.odb: build/$(1)/place.sig
+	$$(call run,build/$(1)/place.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/place.tcl)
+
+build/$(1)/clock.sig: build/$(1)/place.odb FORCE
+	$$(call signature,build/$(1)/place.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl,threads=$(NUM_THREADS))
+
+build/$(1)/clock.odb: build/$(1)/clock.sig
+	$$(call run,build/$(1)/clock.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/clock.tcl)
+
+build/$(1)/route.sig: build/$(1)/clock.odb FORCE
+	$$(call signature,build/$(1)/clock.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl,threads=$(NUM_THREADS))
+
+build/$(1)/final.odb: build/$(1)/route.sig
+	$$(call run,build/$(1)/route.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/route.tcl)
+
+# Pictures of the placed block and of its global-routing overflow
+build/$(1)/place.def: build/$(1)/place.odb
+	@printf '%s\n' 'source flow/lib/kit.tcl' 'set lefs [kit_lefs]' $$(foreach hard,$$($(1)_HARD),'lappend lefs build/$$(hard)/abstract/$$(hard).lef') \
+		'foreach lef $$$$lefs { read_lef $$$$lef }' 'read_db build/$(1)/place.odb' 'write_def build/$(1)/place.def' \
+		'set file [open build/$(1)/lefs.txt w]; puts $$$$file [join $$$$lefs \n]; close $$$$file' > build/$(1)/def.tcl
+	$$(call run,build/$(1)/def.log,$(OPENROAD) build/$(1)/def.tcl)
+
+build/$(1)/place.png: build/$(1)/place.def scripts/picture.py
+	$$(call run,build/$(1)/picture.log,klayout -zz -r scripts/picture.py -rd layout=build/$(1)/place.def -rd lefs=build/$(1)/lefs.txt -rd png=$$@)
+
+build/$(1)/place_congestion.png: build/$(1)/place.def build/$(1)/place_congestion.rpt scripts/picture.py
+	$$(call run,build/$(1)/picture.log,klayout -zz -r scripts/picture.py -rd layout=build/$(1)/place.def -rd lefs=build/$(1)/lefs.txt -rd congestion=build/$(1)/place_congestion.rpt -rd png=$$@)
+
+# Global-route overflow of the placed block
+build/$(1)/place_congestion.rpt: build/$(1)/place.odb
+	@printf '%s\n' 'source flow/lib/session.tcl' 'source flow/$(1)/setup.tcl' 'open_stage place $$($(1)_HARD)' \
+		'read_constraints constraints/$(1)_func.sdc' 'estimate_congestion build/$(1)/place_congestion.rpt' > build/$(1)/congestion.tcl
+	$$(call run,build/$(1)/congestion.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) build/$(1)/congestion.tcl)
+	@grep -A12 "GRT-0096\|Final congestion report" build/$(1)/congestion.log || true
+
+$(1)-synth:     build/$(1)/synth.v
+$(1)-floorplan: build/$(1)/floorplan.odb
+$(1)-place:     build/$(1)/place.odb
+$(1)-clock:     build/$(1)/clock.odb
+$(1)-route:     build/$(1)/final.odb
+$(1)-picture:   build/$(1)/place.png build/$(1)/place_congestion.png
+$(1)-congestion: build/$(1)/place_congestion.rpt
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-clock $(1)-route $(1)-picture $(1)-congestion
+endef
+
+$(foreach block,ceq_part ceq_top,$(eval $(call block_rules,$(block))))
+
+synth floorplan place clock route picture congestion: %: $(BLOCK)-%
+
+# ------------------------------------------------------------------------------
+# Partition abstract for the top
+# ------------------------------------------------------------------------------
+
+# Each timing view is written in a session with one corner loaded, because
+# with several the fast view takes the slow clock-to-output
+build/ceq_part/abstract.sig: build/ceq_part/place.odb FORCE
+	$(call signature,build/ceq_part/place.odb constraints/ceq_part_func.sdc $(FLOW_LIB) flow/ceq_part/abstract.tcl,)
+
+build/ceq_part/abstract/ceq_part.lef: build/ceq_part/abstract.sig
+	@mkdir -p $(@D)
+	$(call run,build/ceq_part/abstract_lef.log,env BLOCK=ceq_part OUT=build/ceq_part VIEW=lef $(OPENROAD) flow/ceq_part/abstract.tcl)
+
+build/ceq_part/abstract/ceq_part_%.lib: build/ceq_part/abstract.sig
+	@mkdir -p $(@D)
+	$(call run,build/ceq_part/abstract_$*.log,env BLOCK=ceq_part OUT=build/ceq_part VIEW=$* $(OPENROAD) flow/ceq_part/abstract.tcl)
+
+abstract: $(call abstracts,ceq_part)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check-floorplan: build/ceq_part/place.odb
+	$(call run,build/ceq_part/check_floorplan.log,env BLOCK=ceq_part OUT=build/ceq_part DATABASE=build/ceq_part/place.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	@cat build/ceq_part/check_floorplan.txt
+
+.PHONY: FORCE synth floorplan place clock route picture congestion abstract check-floorplan
+FORCE:
+
+# The same check on a copy with bank 0 turned to face away from its channel,
+# which it must refuse
+check-floorplan-fault: build/ceq_part/place.odb
+	@mkdir -p build/ceq_part/fault
+	@echo 'read_db build/ceq_part/place.odb; set bank [lindex [lsort -dictionary [lmap i [[ord::get_db_block] getInsts] {expr {[[$$i getMaster] getName] eq "fakeram_256x64" ? [$$i getName] : [continue]}}]] 0]; set inst [[ord::get_db_block] findInst $$bank]; set box [$$inst getBBox]; $$inst setPlacementStatus PLACED; $$inst setOrient R0; $$inst setLocation [$$box xMin] [$$box yMin]; $$inst setPlacementStatus FIRM; write_db build/ceq_part/fault/place.odb' \
+		| openroad -no_init -no_splash -exit > build/ceq_part/fault/damage.log 2>&1
+	@env BLOCK=ceq_part OUT=build/ceq_part/fault DATABASE=build/ceq_part/fault/place.odb \
+		$(OPENROAD) scripts/check_floorplan.tcl > build/ceq_part/fault/check.log 2>&1 || true
+	@grep -E "^bank_pairs_face_channel .* FAIL$$" build/ceq_part/fault/check.log \
+		|| { echo "check_floorplan did not refuse the turned bank"; exit 1; }
+	@echo "check_floorplan refused the turned bank, as it must"
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+cases:
+	python3 model/gen_cases.py
+
+signoff-function: cases
+	signoff run signoff/ceq_part.toml --only $(FUNCTION_CHECKS) --out build/signoff/ceq_part_ci
+	signoff run signoff/ceq_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/ceq_top_ci
+
+# Constraints and taps on the placed partition and the synthesized top
+signoff-early: build/ceq_part/place.odb build/ceq_top/synth.v
+	signoff run signoff/ceq_part.toml --early build/ceq_part/place.odb -j $(NUM_THREADS)
+	signoff run signoff/ceq_top.toml --early build/ceq_top/synth.v -j $(NUM_THREADS)
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+
+CI_STEPS := signoff-function ceq_part-place ceq_top-synth signoff-early check-floorplan check-floorplan-fault
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: check-floorplan-fault cases signoff-function signoff-early ci
+
+# ------------------------------------------------------------------------------
+# Bump map of the top, from its die
+# ------------------------------------------------------------------------------
+
+bumps: build/ceq_top/floorplan.odb
+	python3 scripts/bumps.py build/ceq_top/die.txt > signoff/ceq_top_bumps.toml
+
+.PHONY: bumps

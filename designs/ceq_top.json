@@ -1,0 +1,120 @@
+{
+  "top": "ceq_top",
+  "files": [
+    "rtl/ceq_pkg.sv",
+    "rtl/lib/ceq_clock_gate.sv",
+    "rtl/lib/ceq_rf_128x64.sv",
+    "rtl/lib/ceq_rf_64x64.sv",
+    "rtl/lib/ceq_sram_256x32.sv",
+    "rtl/lib/ceq_sram_256x64.sv",
+    "rtl/lib/ceq_sync.sv",
+    "rtl/part/ceq_burst_fit.sv",
+    "rtl/part/ceq_config.sv",
+    "rtl/part/ceq_equalizer.sv",
+    "rtl/part/ceq_ingest.sv",
+    "rtl/part/ceq_interp.sv",
+    "rtl/part/ceq_level_log.sv",
+    "rtl/part/ceq_map.sv",
+    "rtl/part/ceq_mbist.sv",
+    "rtl/part/ceq_mult.sv",
+    "rtl/part/ceq_output.sv",
+    "rtl/part/ceq_part.sv",
+    "rtl/part/ceq_phase_loop.sv",
+    "rtl/part/ceq_pilot.sv",
+    "rtl/part/ceq_recip.sv",
+    "rtl/part/ceq_report.sv",
+    "rtl/part/ceq_rotator_rom.sv",
+    "rtl/part/ceq_saturate.sv",
+    "rtl/part/ceq_slicer.sv",
+    "rtl/part/ceq_square_sum.sv",
+    "rtl/part/ceq_state.sv",
+    "rtl/top/ceq_cdc_fifo.sv",
+    "rtl/top/ceq_cfg_decode.sv",
+    "rtl/top/ceq_edge_pipe.sv",
+    "rtl/top/ceq_mac_rx.sv",
+    "rtl/top/ceq_mac_tx.sv",
+    "rtl/top/ceq_reset.sv",
+    "rtl/top/ceq_rpt_merge.sv",
+    "rtl/top/ceq_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ceq_top_tb",
+    "files": [
+      "tb/macros/ICGx1_ASAP7_75t_R.sv",
+      "tb/macros/fakeram7_256x32.sv",
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeregfile_128x64.sv",
+      "tb/macros/fakeregfile_64x64.sv",
+      "tb/ceq_tb_pkg.sv",
+      "tb/axis_checker.sv",
+      "tb/ceq_part_tb.sv",
+      "tb/ceq_xcheck_tb.sv",
+      "tb/ceq_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/cases"
+    ],
+    "plusargs": [
+      "+test=sustained",
+      "+test=virus",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=maps",
+      "+test=grant_edges",
+      "+test=reports",
+      "+test=align",
+      "+test=bist",
+      "+test=full_valid"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ceq_model.py",
+  "macros": [
+    "ceq_part",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ceq_top/setup.tcl",
+    "sdc": [
+      "constraints/ceq_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_channel_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

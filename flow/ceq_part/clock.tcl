@@ -1,0 +1,48 @@
+# =============================================================================
+# clock.tcl
+# Partition clock tree and timing repair
+# =============================================================================
+
+source flow/lib/session.tcl
+source flow/ceq_part/setup.tcl
+
+open_stage place
+read_constraints constraints/ceq_part_func.sdc
+set_dont_use $kit_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# -----------------------------------------------------------------------------
+# Tree
+# -----------------------------------------------------------------------------
+
+# The tree grows from the south-centre pin over the logic below the banks,
+# with strong buffers on M5 and above
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again now that it exists
+set ::clock_tree_built 1
+read_constraints constraints/ceq_part_func.sdc
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin [expr {$hold_margin_ps}]
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+
+save_stage clock
+estimate_parasitics -placement
+report_stage clock
+report_clock_skew > $out/clock_skew.rpt

@@ -1,0 +1,45 @@
+# =============================================================================
+# pdn.tcl
+# Partition power grid, pins on M6
+# =============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Logic grid
+# -----------------------------------------------------------------------------
+
+# M6 straps are the partition's pins. They run at the logic pitch up to the
+# bank row and at the bank pitch over it, through the top's band, where the
+# banks draw little beside the multipliers. M5 runs at the logic pitch
+# throughout, since it also takes the macros' M4 rails.
+set bank_bottom [expr {$bank_y - $core_y0 - $bank_halo}]
+set logic_straps [expr {int(($bank_bottom - 0.513 - 0.672) / $strap_pitch_logic) + 1}]
+set bank_offset  [expr {0.513 + $logic_straps * $strap_pitch_logic}]
+set bank_straps  [expr {int(($core_y1 - $core_y0 - $bank_offset - 0.672) / $strap_pitch_banks) + 1}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_logic -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_logic \
+    -offset 0.513 -number_of_straps $logic_straps
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_banks \
+    -offset $bank_offset -number_of_straps $bank_straps
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The M5 straps pass over every macro and take its M4 rails
+define_pdn_grid -name macros -macro -default -voltage_domains CORE \
+    -halo [list $end_halo $end_halo $end_halo $end_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

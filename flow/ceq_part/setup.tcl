@@ -1,0 +1,69 @@
+# =============================================================================
+# setup.tcl
+# Partition outline, margins and flow settings
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# The width is set by the bank row. The height holds the routed cells at 53%
+# of the core less the macros: 6,790 um2 synthesized, 30% more after scan,
+# the clock tree and repair. It also puts the M6 tracks on the same grid when
+# the partition is mirrored about the x axis in the top (0.064 um pitch,
+# 0.016 um offset).
+set die_width      168.000
+set die_height     148.960
+set core_margin      1.080
+
+# M6 signal keep-out for the top's buses over the bank row, from the outer
+# (north) edge: 536 tracks, a third of the first outline's height. A third of
+# the present height would reach past the bank row and close the M6 tracks
+# at the mouths of the pin channels. The band stops short of the west and
+# east edges so that the FFT and LDPC pins in it can be reached.
+set band_height     34.304
+set band_pin_room    3.000
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# State banks: four mirrored pairs along the north edge, pins facing the
+# channel inside each pair. The channel holds about five hold buffers for
+# each bank input and the pins' escape to the logic below.
+set bank_master      fakeram_256x64
+set bank_channel     7.500
+set bank_gap         0.540
+set bank_halo        1.080
+
+# Maps and delay line at the west end, contexts at the east end, all with
+# their pins facing the logic across a channel of their own
+set map_master       fakeram7_256x32
+set delay_master     fakeregfile_64x64
+set context_master   fakeregfile_128x64
+set end_channel      5.400
+set end_halo         1.080
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_layer_side   M6
+set pin_layer_south  M5
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+# Straps are twice as dense over the logic as over the bank row
+set strap_pitch_logic  2.700
+set strap_pitch_banks  5.400
+
+# -----------------------------------------------------------------------------
+# Placement and routing
+# -----------------------------------------------------------------------------
+
+set min_routing_layer  M2
+set max_routing_layer  M6
+set place_density      0.60
+set hold_margin_ps     20

@@ -1,0 +1,48 @@
+# =============================================================================
+# setup.tcl
+# Top die, partition grid and flow settings
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Die and partitions
+# -----------------------------------------------------------------------------
+
+# Two rows of four partitions around the spine, with channels between the
+# partitions and at the die edges. The die follows from the partition's
+# abstract. Row origins lie on the M6 track grid (0.064 um), so the mirrored
+# south row keeps its pins on track, and column origins on the M5 grid.
+set part_master    ceq_part
+set part_columns   4
+set channel       12.000
+set spine         24.000
+set core_margin    1.080
+set part_halo      1.080
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_layer_side   M6
+set pin_layer_north  M7
+set pin_layer_south  M7
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+# Each rail's bumps stand on a 50 um grid, VDD at (25, 25) and VSS at (50, 50)
+# from the die origin, so every bump sits on an M8 and an M9 strap of its own
+# rail at a 10 um pitch
+set bump_pitch      50.0
+set mesh_pitch      10.0
+set mesh_width       1.600
+set join_pitch       5.400
+set join_width       0.544
+
+# -----------------------------------------------------------------------------
+# Placement and routing
+# -----------------------------------------------------------------------------
+
+set min_routing_layer  M2
+set max_routing_layer  M7
+set place_density      0.60

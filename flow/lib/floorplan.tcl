@@ -1,0 +1,58 @@
+# =============================================================================
+# floorplan.tcl
+# Macro queries and placement on the track grid
+# =============================================================================
+
+# Instances of one master, in index order of their names
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    set sorted {}
+    foreach pair [lsort -dictionary -index 0 $found] {
+        lappend sorted [lindex $pair 1]
+    }
+    return $sorted
+}
+
+proc expect_count {insts count what} {
+    if {[llength $insts] != $count} {
+        error "found [llength $insts] $what, expected $count"
+    }
+}
+
+# A length in um on a grid, rounded by floor, ceil or round
+proc snap {value grid {mode round}} {
+    set bias [dict get {round 0 floor 1e-9 ceil -1e-9} $mode]
+    return [expr {[tcl::mathfunc::$mode [expr {$value / $grid + $bias}]] * $grid}]
+}
+
+# Lower-left corner at (x, y) um, which the caller has put on the grid. Macro
+# origins on a multiple of 0.048 um in y put their M4 pins on track.
+proc place_fixed {inst x y orient} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# Bus bits in bit order, for pin groups
+proc port_bits {pattern} {
+    set names {}
+    foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+    }
+    return [lsort -dictionary $names]
+}

@@ -1,0 +1,308 @@
+# =============================================================================
+# check_floorplan.tcl
+# Placed partition against its floorplan and scan targets
+# =============================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/floorplan.tcl
+source flow/ceq_part/setup.tcl
+
+foreach lef [kit_lefs] {
+    read_lef $lef
+}
+read_db $::env(DATABASE)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set width  [um [$die dx]]
+set height [um [$die dy]]
+
+set results {}
+set failed  0
+
+proc judge {item passed value limit} {
+    lappend ::results [format "%-26s %-20s %-28s %s" $item $value $limit [expr {$passed ? "pass" : "FAIL"}]]
+    if {!$passed} {
+        incr ::failed
+    }
+}
+
+proc near {a b {tolerance 0.1}} {
+    return [expr {abs($a - $b) <= $tolerance}]
+}
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+
+# Standard cells with taps, clock tree and buffers, filler and decap aside,
+# over the core less the macro footprints
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set signoff_utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+judge utilization [expr {$utilization <= 53.0}] [format "%.1f%%" $utilization] "at most 53%"
+judge utilisation_pct_signoff 1 [format "%.1f%%" $signoff_utilisation] "reported only"
+judge macro_area [near $macro_area 7116.0 1.0] [format "%.0f um2" $macro_area] "7116 um2"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The side of an instance on which its signal pins lie
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set east 0
+    set west 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        if {[lindex [$iterm getAvgXY] 1] > $middle} {
+            incr east
+        } else {
+            incr west
+        }
+    }
+    return [expr {$east > $west ? "east" : "west"}]
+}
+
+set banks [macros_of $bank_master]
+judge bank_count [expr {[llength $banks] == 8}] [llength $banks] 8
+
+set tops {}
+foreach inst $banks {
+    lappend tops [um [[$inst getBBox] yMax]]
+}
+set row_ok [expr {[llength [lsort -unique $tops]] == 1 &&
+                  [lindex $tops 0] >= [um [$core yMax]] - $bank_halo}]
+judge bank_row_north $row_ok "top at [lindex $tops 0] um" "one row at the north edge"
+
+set pairs_ok 1
+for {set pair 0} {$pair < [llength $banks] / 2} {incr pair} {
+    set left  [lindex $banks [expr {2 * $pair}]]
+    set right [lindex $banks [expr {2 * $pair + 1}]]
+    if {[pin_side $left] ne "east" || [pin_side $right] ne "west" ||
+        [[$left getBBox] xMax] >= [[$right getBBox] xMin]} {
+        set pairs_ok 0
+    }
+}
+judge bank_pairs_face_channel $pairs_ok [expr {$pairs_ok ? "4 pairs" : "pins turned away"}] "mirrored pairs"
+
+set west_ok 1
+foreach inst [concat [macros_of $map_master] [macros_of $delay_master]] {
+    if {[pin_side $inst] ne "east" || [um [[$inst getBBox] xMax]] > $width / 3} {
+        set west_ok 0
+    }
+}
+judge maps_delay_west $west_ok [expr {$west_ok ? "west, pins east" : "misplaced"}] "west end, pins east"
+
+set east_ok 1
+foreach inst [macros_of $context_master] {
+    if {[pin_side $inst] ne "west" || [um [[$inst getBBox] xMin]] < 2 * $width / 3} {
+        set east_ok 0
+    }
+}
+judge contexts_east $east_ok [expr {$east_ok ? "east, pins west" : "misplaced"}] "east end, pins west"
+
+# -----------------------------------------------------------------------------
+# Keep-out
+# -----------------------------------------------------------------------------
+
+# M6 signal blockage from the north edge, over the bank row only
+set bank_bottom [tcl::mathfunc::min {*}[lmap inst $banks {um [[$inst getBBox] yMin]}]]
+set band_ok 0
+set band_text "none"
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    set band_text [format "%.1f..%.1f um" [um [$box yMin]] [um [$box yMax]]]
+    if {[$obstruction isExceptPGNetsObstruction] &&
+        [near [um [$box yMax]] $height] &&
+        [near [expr {[um [$box yMax]] - [um [$box yMin]]}] $band_height] &&
+        [um [$box yMin]] >= $bank_bottom &&
+        [um [$box xMin]] <= 5.0 && [um [$box xMax]] >= $width - 5.0} {
+        set band_ok 1
+    }
+}
+judge m6_signal_keepout $band_ok $band_text [format "%.1f um over the banks" $band_height]
+
+# The M6 straps run through the band across the whole core
+set band_straps 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+            if {[um [$box yMin]] >= $height - $band_height && [$box getDX] >= 0.95 * [$core dx]} {
+                incr band_straps
+            }
+        }
+    }
+}
+judge m6_straps_in_band [expr {$band_straps >= 2}] $band_straps "straps across the core"
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# Edge, layer and y or x range of every pin of a group
+proc pins_on {pattern edge layer {low ""} {high ""}} {
+    set count 0
+    set wrong {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        incr count
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+                set along [expr {$edge in {west east} ? $y : $x}]
+                set at_edge [dict get [list west [expr {[um [$box xMin]] <= 0.001}] \
+                    east [expr {[um [$box xMax]] >= $::width - 0.001}] \
+                    south [expr {[um [$box yMin]] <= 0.001}] \
+                    north [expr {[um [$box yMax]] >= $::height - 0.001}]] $edge]
+                if {!$at_edge || [[$box getTechLayer] getName] ne $layer ||
+                    ($low ne "" && ($along < $low || $along > $high))} {
+                    lappend wrong [$bterm getName]
+                }
+            }
+        }
+    }
+    return [list $count [lsort -unique $wrong]]
+}
+
+set band_low [expr {$height - $band_height}]
+foreach {group pattern edge layer low high} [list \
+        fft_pins      fft_*      west  M6 $band_low $height \
+        ldpc_pins     ldpc_*     east  M6 $band_low $height \
+        cfg_pins      cfg_*      south M5 "" "" \
+        rpt_pins      rpt_*      south M5 "" "" \
+        reset_pin     core_rst_n south M5 "" "" \
+        test_pins     scan_*     south M5 "" "" \
+        test_mode_pin test_mode  south M5 "" "" \
+        clock_pin     core_clk   south M5 [expr {$width / 2 - 1}] [expr {$width / 2 + 1}]] {
+    lassign [pins_on $pattern $edge $layer $low $high] count wrong
+    set where "$edge $layer[expr {$low ne "" ? [format " %.0f..%.0f" $low $high] : ""}]"
+    judge $group [expr {$count > 0 && ![llength $wrong]}] \
+        [expr {[llength $wrong] ? "[llength $wrong] of $count off" : "$count pins"}] $where
+}
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+# The flow's setting against the locked limit, and no supply strap or pin
+# above it. Signal wires are held to it by the router and by sign-off.
+set limits [open signoff/ceq_part.limits.toml]
+regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> limit_layer
+close $limits
+judge routing_top_layer [expr {$max_routing_layer eq $limit_layer}] $max_routing_layer $limit_layer
+
+set limit_level [[$tech findLayer $limit_layer] getRoutingLevel]
+set above 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            if {[[$box getTechLayer] getRoutingLevel] > $limit_level} {
+                incr above
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $limit_level} {
+                incr above
+            }
+        }
+    }
+}
+judge shapes_above_top_layer [expr {$above == 0}] $above 0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_ports [expr {[llength [get_ports -quiet scan_in*]] + [llength [get_ports -quiet scan_out*]]}]
+judge scan_ports [expr {$scan_ports == 8 && [llength [get_ports -quiet scan_en]] == 1}] \
+    "$scan_ports and scan_en" "4 in, 4 out, scan_en"
+
+# Each chain runs from scan_in[i] through scan flops to scan_out[i]
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+if {$scan_flops == 0} {
+    judge scan_chains 1 "not stitched" "after placement"
+} else {
+    set lengths {}
+    for {set chain 0} {$chain < 4} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        set visited {}
+        while {$net ne "NULL" && $length <= $scan_flops} {
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set flop [$iterm getInst]
+                    foreach out [$flop getITerms] {
+                        if {[[$out getMTerm] getName] in {Q QN}} {
+                            set next [$out getNet]
+                        }
+                    }
+                    incr length
+                }
+            }
+            if {$next eq "NULL"} {
+                set net [expr {[llength [$net getBTerms]] ? $net : "NULL"}]
+                break
+            }
+            set net $next
+        }
+        set ends_at_port 0
+        if {$net ne "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                    set ends_at_port 1
+                }
+            }
+        }
+        lappend lengths [expr {$ends_at_port ? $length : 0}]
+    }
+    set total [tcl::mathop::+ {*}$lengths]
+    judge scan_chains [expr {[lsearch $lengths 0] < 0 && $total == $scan_flops}] \
+        [join $lengths /] "all $scan_flops flops in 4 chains"
+}
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+set report [open $::env(OUT)/check_floorplan.txt w]
+puts $report [format "%-26s %-20s %-28s %s" item value target result]
+foreach line $results {
+    puts $report $line
+}
+puts $report [expr {$failed ? "FLOORPLAN CHECK FAILED: $failed items" : "FLOORPLAN CHECK PASSED"}]
+close $report
+puts [exec cat $::env(OUT)/check_floorplan.txt]
+if {$failed} {
+    exit 1
+}

@@ -1,0 +1,117 @@
+# ==============================================================================
+# ceq_top.toml
+# Top-level sign-off configuration
+# ==============================================================================
+
+include = ["signoff/ceq_top.limits.toml", "signoff/ceq_top_bumps.toml"]
+design  = "designs/ceq_top.json"
+
+[files]
+synth = "build/ceq_top/synth.v"
+odb   = "build/ceq_top/final.odb"
+gds   = "build/ceq_top/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ceq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ceq_top_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The specification gives scan ports budgets in shift mode only. In functional
+# mode they keep those of the core's die-edge ports.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.420]
+
+# ------------------------------------------------------------------------------
+# Partition and macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "ceq_part"
+lef  = "build/ceq_part/abstract/ceq_part.lef"
+gds  = "build/ceq_part/final.gds"
+lib  = { slow = "build/ceq_part/abstract/ceq_part_SS.lib", typical = "build/ceq_part/abstract/ceq_part_TT.lib", fast = "build/ceq_part/abstract/ceq_part_FF.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Shift mode bypasses the synchronizers, so the tester times the pins
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["shift"]
+reason = "test_mode drives each domain's reset straight from its pin"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.core_hold_n", "u_reset.fabric_hold_n"]
+reason = "each domain's reset state seen in the other"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_inbound_fifo.wr_gray*", "u_inbound_fifo.wr_run", "u_inbound_fifo.rd_gray*", "u_inbound_fifo.rd_run",
+          "u_outbound_fifo.wr_gray*", "u_outbound_fifo.wr_run", "u_outbound_fifo.rd_gray*", "u_outbound_fifo.rd_run"]
+reason = "Gray pointers and run states of the CDC FIFOs"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_inbound_fifo.g_entry*", "u_outbound_fifo.g_entry*"]
+reason = "FIFO words, loaded only once the synchronized write pointer has passed them"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Each partition counts with its own run's power. The bumps are the grid's
+# only sources.
+[power]
+mode     = "func"
+workload = "test=virus"
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
