@@ -165,7 +165,7 @@ check-floorplan-fault: build/ceq_part/place.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 cases:
 	python3 model/gen_cases.py
@@ -183,15 +183,24 @@ signoff-early: build/ceq_part/place.odb build/ceq_top/synth.v
 # CI
 # ------------------------------------------------------------------------------
 
-CI_STEPS := signoff-function ceq_part-place ceq_top-synth signoff-early check-floorplan check-floorplan-fault
+FLOW_STEPS := ceq_part-place ceq_top-synth signoff-early check-floorplan check-floorplan-fault
 
+# The function checks run beside the flow, since neither waits for the other
 ci:
+	@mkdir -p build
+	@rm -f build/ci_function.rc
+	@( $(MAKE) --no-print-directory signoff-function > build/ci_function.log 2>&1; echo $$? > build/ci_function.rc ) &
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(FLOW_STEPS); do \
 		echo "=== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
+	while [ ! -s build/ci_function.rc ]; do sleep 10; done; \
+	echo "=== signoff-function"; cat build/ci_function.log; \
+	if [ "$$(cat build/ci_function.rc)" = 0 ]; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "=== signoff-function FAILED"; fi; \
+	rm -f build/ci_function.rc; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
