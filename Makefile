@@ -31,6 +31,11 @@ ceq_top_SDC     := constraints/ceq_top_func.sdc constraints/ceq_top_shift.sdc
 ceq_top_HARD    := ceq_part
 ceq_top_PLAN    := 14000
 
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS    := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64,$(KIT_LEF_DIR)/$(macro).lef)
+
 CLOCK_PERIOD_PS := 943
 CORNERS         := SS TT FF
 
@@ -72,17 +77,40 @@ build/$(1)/place.sig: build/$(1)/floorplan.odb FORCE
 build/$(1)/place.odb: build/$(1)/place.sig
 	$$(call run,build/$(1)/place.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/place.tcl)
 
-build/$(1)/clock.sig: build/$(1)/place.odb FORCE
-	$$(call signature,build/$(1)/place.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl,threads=$(NUM_THREADS))
+build/$(1)/scan.sig: build/$(1)/place.odb FORCE
+	$$(call signature,build/$(1)/place.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/scan.tcl,threads=$(NUM_THREADS))
+
+build/$(1)/scan.odb: build/$(1)/scan.sig
+	$$(call run,build/$(1)/scan.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/scan.tcl)
+
+build/$(1)/clock.sig: build/$(1)/scan.odb FORCE
+	$$(call signature,build/$(1)/scan.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl,threads=$(NUM_THREADS))
 
 build/$(1)/clock.odb: build/$(1)/clock.sig
 	$$(call run,build/$(1)/clock.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/clock.tcl)
 
-build/$(1)/route.sig: build/$(1)/clock.odb FORCE
-	$$(call signature,build/$(1)/clock.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl,threads=$(NUM_THREADS))
+build/$(1)/groute.sig: build/$(1)/clock.odb FORCE
+	$$(call signature,build/$(1)/clock.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/groute.tcl,threads=$(NUM_THREADS))
+
+build/$(1)/groute.odb: build/$(1)/groute.sig
+	$$(call run,build/$(1)/groute.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/groute.tcl)
+
+build/$(1)/route.sig: build/$(1)/groute.odb FORCE
+	$$(call signature,build/$(1)/groute.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl,threads=$(NUM_THREADS))
 
 build/$(1)/final.odb: build/$(1)/route.sig
 	$$(call run,build/$(1)/route.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/route.tcl)
+
+# The layout merged with the kit's cell GDS. The macros ship no GDS, so
+# their cells stay empty. KLayout finds the LEFs relative to the DEF.
+build/$(1)/final.gds: build/$(1)/final.odb
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output build/$(1)/klayout.lyt --reference-dir build/$(1) \
+		--lef-files $(KIT_LEFS) $$(foreach hard,$$($(1)_HARD),build/$$(hard)/abstract/$$(hard).lef)
+	$$(call run,build/$(1)/gds.log,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+		-rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $$(foreach hard,$$($(1)_HARD),build/$$(hard)/final.gds)" \
+		-rd seal_file="" -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py)
 
 # Pictures of the placed block and of its global-routing overflow
 build/$(1)/place.def: build/$(1)/place.odb
@@ -97,6 +125,9 @@ build/$(1)/place.png: build/$(1)/place.def scripts/picture.py
 build/$(1)/place_congestion.png: build/$(1)/place.def build/$(1)/place_congestion.rpt scripts/picture.py
 	$$(call run,build/$(1)/picture.log,klayout -zz -r scripts/picture.py -rd layout=build/$(1)/place.def -rd lefs=build/$(1)/lefs.txt -rd congestion=build/$(1)/place_congestion.rpt -rd png=$$@)
 
+build/$(1)/final.png: build/$(1)/final.odb build/$(1)/place.def scripts/picture.py
+	$$(call run,build/$(1)/picture.log,klayout -zz -r scripts/picture.py -rd layout=build/$(1)/final.def -rd lefs=build/$(1)/lefs.txt -rd png=$$@)
+
 # Global-route overflow of the placed block
 build/$(1)/place_congestion.rpt: build/$(1)/place.odb
 	@printf '%s\n' 'source flow/lib/session.tcl' 'source flow/$(1)/setup.tcl' 'open_stage place $$($(1)_HARD)' \
@@ -107,17 +138,21 @@ build/$(1)/place_congestion.rpt: build/$(1)/place.odb
 $(1)-synth:     build/$(1)/synth.v
 $(1)-floorplan: build/$(1)/floorplan.odb
 $(1)-place:     build/$(1)/place.odb
+$(1)-scan:      build/$(1)/scan.odb
 $(1)-clock:     build/$(1)/clock.odb
+$(1)-groute:    build/$(1)/groute.odb
 $(1)-route:     build/$(1)/final.odb
+$(1)-gds:       build/$(1)/final.gds
 $(1)-picture:   build/$(1)/place.png build/$(1)/place_congestion.png
+$(1)-final-picture: build/$(1)/final.png
 $(1)-congestion: build/$(1)/place_congestion.rpt
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-clock $(1)-route $(1)-picture $(1)-congestion
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-scan $(1)-clock $(1)-groute $(1)-route $(1)-gds $(1)-picture $(1)-final-picture $(1)-congestion
 endef
 
 $(foreach block,ceq_part ceq_top,$(eval $(call block_rules,$(block))))
 
-synth floorplan place clock route picture congestion: %: $(BLOCK)-%
+synth floorplan place scan clock route picture congestion: %: $(BLOCK)-%
 
 # ------------------------------------------------------------------------------
 # Partition abstract for the top
@@ -138,6 +173,16 @@ build/ceq_part/abstract/ceq_part_%.lib: build/ceq_part/abstract.sig
 
 abstract: $(call abstracts,ceq_part)
 
+# Picture of the top's floorplan with the partition abstracts
+build/ceq_top/floorplan.png: build/ceq_top/floorplan.odb build/ceq_part/abstract/ceq_part.lef scripts/picture.py
+	@printf '%s\n' 'source flow/lib/kit.tcl' 'set lefs [concat [kit_lefs] build/ceq_part/abstract/ceq_part.lef]' \
+		'foreach lef $$lefs { read_lef $$lef }' 'read_db build/ceq_top/floorplan.odb' 'write_def build/ceq_top/floorplan.def' \
+		'set file [open build/ceq_top/floorplan_lefs.txt w]; puts $$file [join $$lefs \n]; close $$file' > build/ceq_top/floorplan_def.tcl
+	$(call run,build/ceq_top/floorplan_def.log,$(OPENROAD) build/ceq_top/floorplan_def.tcl)
+	$(call run,build/ceq_top/floorplan_picture.log,klayout -zz -r scripts/picture.py -rd layout=build/ceq_top/floorplan.def -rd lefs=build/ceq_top/floorplan_lefs.txt -rd png=$@)
+
+top-picture: build/ceq_top/floorplan.png
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -146,7 +191,7 @@ check-floorplan: build/ceq_part/place.odb
 	$(call run,build/ceq_part/check_floorplan.log,env BLOCK=ceq_part OUT=build/ceq_part DATABASE=build/ceq_part/place.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	@cat build/ceq_part/check_floorplan.txt
 
-.PHONY: FORCE synth floorplan place clock route picture congestion abstract check-floorplan
+.PHONY: FORCE synth floorplan place scan clock route picture congestion abstract check-floorplan
 FORCE:
 
 # The same check on a copy with bank 0 turned to face away from its channel,
@@ -167,6 +212,14 @@ check-floorplan-fault: build/ceq_part/place.odb
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
+# Unit benches of the control units, the datapath arithmetic and the top's
+# FIFOs and MAC ports, each with its planted faults
+unit:
+	bash tb/unit/ctrl_run.sh > build/unit_ctrl.log 2>&1 || { tail -20 build/unit_ctrl.log; exit 1; }
+	bash tb/unit/dsp_run.sh > build/unit_dsp.log 2>&1 || { tail -20 build/unit_dsp.log; exit 1; }
+	bash tb/unit/top_run.sh 1 > build/unit_top.log 2>&1 || { tail -20 build/unit_top.log; exit 1; }
+	@grep -h "^PASS\|^FAIL" build/unit_ctrl.log build/unit_dsp.log build/unit_top.log
+
 cases:
 	python3 model/gen_cases.py
 
@@ -183,15 +236,16 @@ signoff-early: build/ceq_part/place.odb build/ceq_top/synth.v
 # CI
 # ------------------------------------------------------------------------------
 
-FLOW_STEPS := ceq_part-place ceq_top-synth signoff-early check-floorplan check-floorplan-fault
+CI_STEPS := ceq_part-place ceq_top-synth signoff-early check-floorplan check-floorplan-fault unit
 
-# The function checks run beside the flow, since neither waits for the other
+# The function checks run beside the flow and the unit benches, since
+# neither waits for the other
 ci:
 	@mkdir -p build
 	@rm -f build/ci_function.rc
 	@( $(MAKE) --no-print-directory signoff-function > build/ci_function.log 2>&1; echo $$? > build/ci_function.rc ) &
 	@passed=0; failed=0; \
-	for step in $(FLOW_STEPS); do \
+	for step in $(CI_STEPS); do \
 		echo "=== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
@@ -204,7 +258,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check-floorplan-fault cases signoff-function signoff-early ci
+.PHONY: check-floorplan-fault cases signoff-function signoff-early ci unit top-picture
 
 # ------------------------------------------------------------------------------
 # Bump map of the top, from its die

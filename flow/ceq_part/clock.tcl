@@ -6,8 +6,11 @@
 source flow/lib/session.tcl
 source flow/ceq_part/setup.tcl
 
-open_stage place
+open_stage scan
 read_constraints constraints/ceq_part_func.sdc
+# The scan enable stays free in the flow, so that shift paths get hold repair
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
@@ -25,6 +28,8 @@ set_propagated_clock [all_clocks]
 # read again now that it exists
 set ::clock_tree_built 1
 read_constraints constraints/ceq_part_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -41,9 +41,12 @@ global_route -end_incremental
 # Routing
 # -----------------------------------------------------------------------------
 
-detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L}
+detailed_route -output_drc $out/eco_drc.rpt
+set fillers {}
+foreach vt $kit_vts {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_supplies
 

@@ -1,0 +1,47 @@
+# =============================================================================
+# groute.tcl
+# Partition global route and timing repair on its parasitics
+# =============================================================================
+
+source flow/lib/session.tcl
+source flow/ceq_part/setup.tcl
+
+open_stage clock
+set ::clock_tree_built 1
+read_constraints constraints/ceq_part_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $kit_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# The platform's derating of every routing layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out/groute_congestion.rpt -verbose
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage groute_before
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin [expr {$hold_margin_ps}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/groute_repair_congestion.rpt
+check_placement -verbose
+
+global_connect
+check_supplies
+
+save_stage groute
+estimate_parasitics -global_routing
+report_stage groute
