@@ -294,20 +294,31 @@ module ceq_phase_loop (
   // ---------------------------------------------------------------------------
 
   logic signed [22:0] detector;
+  logic [3:0]         shift;
+  logic signed [23:0] limit;
+  logic               over;
+  logic               under;
   logic signed [22:0] detector_shifted;
   logic [7:0]         error_now;
   logic [7:0]         error_q;
   logic [7:0]         error_ki;
   logic [7:0]         error_kp;
 
-  assign detector         = 23'(signed'(product_q_di)) - 23'(signed'(product_i_dq));
-  assign detector_shifted = detector >>> (4'd2 + 4'(control[10].modulation));
+  assign detector = 23'(signed'(product_q_di)) - 23'(signed'(product_i_dq));
+  assign shift    = 4'd2 + 4'(control[10].modulation);
+
+  // The clamp is decided on the unshifted error, beside the shift
+  assign limit = 24'sd128 <<< shift;
+  assign over  = 24'(detector) >= limit;
+  assign under = 24'(detector) < -limit;
+
+  assign detector_shifted = detector >>> shift;
 
   always_comb begin
-    if (detector_shifted > 23'sd127) begin
+    if (over) begin
       error_now = 8'd127;
     end
-    else if (detector_shifted < -23'sd128) begin
+    else if (under) begin
       error_now = 8'h80;
     end
     else begin
@@ -315,19 +326,49 @@ module ceq_phase_loop (
     end
   end
 
-  // Gain shifts round to nearest. They are taken here to shorten the loop
-  // filter stage.
-  logic [8:0] half_ki;
-  logic [8:0] half_kp;
+  // Gain shifts round to nearest. Unclamped, rounding e = d >>> s by k bits
+  // equals rounding d by s + k bits, so the rounding constant is added to the
+  // unshifted error and the clamp only picks a constant.
+  logic signed [23:0] rounded_ki;
+  logic signed [23:0] rounded_kp;
+  logic [7:0]         clamped_ki;
+  logic [7:0]         clamped_kp;
 
-  assign half_ki = (control[10].ki == 3'd0) ? 9'd0 : 9'd1 << (control[10].ki - 3'd1);
-  assign half_kp = (control[10].kp == 3'd0) ? 9'd0 : 9'd1 << (control[10].kp - 3'd1);
+  assign rounded_ki = (24'(detector) + (24'sd1 <<< (shift + 4'(control[10].ki) - 4'd1)))
+                      >>> (shift + 4'(control[10].ki));
+  assign rounded_kp = (24'(detector) + (24'sd1 <<< (shift + 4'(control[10].kp) - 4'd1)))
+                      >>> (shift + 4'(control[10].kp));
+  logic [8:0]         half_ki;
+  logic [8:0]         half_kp;
+
+  assign half_ki    = 9'd1 << (control[10].ki - 3'd1);
+  assign half_kp    = 9'd1 << (control[10].kp - 3'd1);
+  assign clamped_ki = over ? 8'(signed'(9'sd127 + half_ki) >>> control[10].ki)
+                           : 8'(signed'(-9'sd128 + half_ki) >>> control[10].ki);
+  assign clamped_kp = over ? 8'(signed'(9'sd127 + half_kp) >>> control[10].kp)
+                           : 8'(signed'(-9'sd128 + half_kp) >>> control[10].kp);
 
   always_ff @(posedge clk) begin
-    error_q     <= error_now;
-    error_ki    <= 8'(signed'(9'(signed'(error_now)) + half_ki) >>> control[10].ki);
-    error_kp    <= 8'(signed'(9'(signed'(error_now)) + half_kp) >>> control[10].kp);
-    barrel[11]  <= barrel[10];
+    error_q <= error_now;
+    if (control[10].ki == 3'd0) begin
+      error_ki <= error_now;
+    end
+    else if (over || under) begin
+      error_ki <= clamped_ki;
+    end
+    else begin
+      error_ki <= rounded_ki[7:0];
+    end
+    if (control[10].kp == 3'd0) begin
+      error_kp <= error_now;
+    end
+    else if (over || under) begin
+      error_kp <= clamped_kp;
+    end
+    else begin
+      error_kp <= rounded_kp[7:0];
+    end
+    barrel[11] <= barrel[10];
   end
 
   // ---------------------------------------------------------------------------
