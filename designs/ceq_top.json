@@ -90,7 +90,9 @@
       "+test=reports",
       "+test=align",
       "+test=bist",
-      "+test=full_valid"
+      "+test=full_valid",
+      "+test=bist_stuck +macro_fault=fakeregfile_64x64:17:1,fakeram7_256x32:3:1,fakeram_256x64:50:0,fakeregfile_128x64:40:0",
+      "+test=bist_stuck_inverse +macro_fault=fakeregfile_64x64:33:0,fakeram7_256x32:20:0,fakeram_256x64:7:1,fakeregfile_128x64:61:1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,6 +65,14 @@ range. It holds (17,304 - 7,116) x 0.53 = 5,400 um2 of cells, which is
 30% over the synthesized area. At that point ``utilisation_pct`` reads
 (5,400 + 7,116) / 17,304 = 72%.
 
+The first synthesis gave 6,900 um2 of cells, not 4,150 um2, and on this
+outline the cells took 80% of the free core before placement. The
+outline was therefore raised to 168 x 148.96 um (25,025 um2). It holds
+(25,025 - 7,116) x 0.53 = 9,490 um2 of cells, which is the synthesized
+area with 38% of growth. Placed, the partition reads 41.7% by this
+definition and 58.8% by ``utilisation_pct``
+(``runs/part_size_and_outline.rst``).
+
 The outline is fixed at RTL freeze from the routed cell area of the first
 trial run, which has not been made yet. The width stays at 168 um because
 it is set by the bank row (section 3.1), so only the height moves.
@@ -100,9 +108,11 @@ beside the LDPC pins.
 3.3 M6 band
 -----------
 
-A horizontal band over the bank row, one third of the partition height
-(34.3 um, about 536 M6 tracks at the 64 nm pitch), carries no partition M6
-signal wire. The top uses the free tracks for the FFT and LDPC buses that
+A horizontal band over the bank row, 34.3 um high (about 536 M6 tracks at
+the 64 nm pitch), carries no partition M6 signal wire. That was one third
+of the first outline's height. It was kept when the outline grew, because
+a third of the present height would reach past the bank row and close
+the mouths of the bank pin channels (``runs/part_congestion.rst``). The top uses the free tracks for the FFT and LDPC buses that
 pass over the partition. In each row, at most three 41-bit LDPC buses pass
 over the eastmost partition, so at most 123 top wires cross any one
 partition. The partition's M5 and M6 power straps continue through the
@@ -131,18 +141,20 @@ Power                            M6 straps
 --------
 
 The channels between partitions, and between the partitions and the die
-edge, are 12 um wide. The spine is 24 um high. With the first outline the
-die is these sizes.
+edge, are 12 um wide. The spine is 24 um high. With the first outline and
+with the present one the die is these sizes.
 
 ======================== ====================================== ==========
 Dimension                Arithmetic                             Size (um)
 ======================== ====================================== ==========
 Width                    4 x 168 + 5 x 12                       732
-Height                   2 x 103 + 24 + 2 x 12                  254
+Height, first outline    2 x 103 + 24 + 2 x 12                  254
+Height, present outline  2 x 148.96 + 24 + 2 x 12               345.9
 ======================== ====================================== ==========
 
-The first die estimate of about 732 x 250 um rounds this. The outline
-becomes a goal on ``die_area_um2`` at RTL freeze.
+The first die estimate of about 732 x 250 um rounds the first row. The
+present die is 732 x 345.9 um. The outline becomes a goal on
+``die_area_um2`` at RTL freeze.
 
 4.2 Spine and channels
 ----------------------

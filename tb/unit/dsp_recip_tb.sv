@@ -141,7 +141,9 @@ module dsp_recip_tb;
     if (gain_valid) begin
       int n;
       n = int'(gain_side[45:30]);
-      if (gain_i !== vectors[n].g_i || gain_q !== vectors[n].g_q || exponent !== vectors[n].exponent ||
+      // A zero estimate leaves the exponent free, since its mantissa is zero
+      if (gain_i !== vectors[n].g_i || gain_q !== vectors[n].g_q ||
+          (exponent !== vectors[n].exponent && (vectors[n].h_i != '0 || vectors[n].h_q != '0)) ||
           level !== vectors[n].level) begin
         errors++;
         if (errors < 10) begin

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # =============================================================================
 # top_run.sh
-# Lint, unit benches and bench mutants of the top
+# Lint, unit benches and planted faults of the top
 # =============================================================================
 #
 # Usage: tb/unit/top_run.sh [seeds]     from the repository root
-# Each bench runs once per seed and must print PASS. Each mutant is a copy of
+# Each bench runs once per seed and must print PASS. Each planted fault is a copy of
 # one RTL file with a known fault, built in the build folder, and its bench
 # must fail, which shows that the bench can see that fault.
 
@@ -88,18 +88,18 @@ check_bench "$BUILD/fifo" top_cdc_fifo_tb rtl/top/ceq_reset.sv rtl/top/ceq_cdc_f
 check_bench "$BUILD/axis" top_mac_axis_tb rtl/top/*.sv $AXIS_SOURCES
 
 # -----------------------------------------------------------------------------
-# Mutants
+# Planted faults
 # -----------------------------------------------------------------------------
 
-# mutant NAME FILE BENCH SED-EXPRESSIONS...
-mutant() {
+# fault NAME FILE BENCH SED-EXPRESSIONS...
+fault() {
   local name=$1 file=$2 top=$3
   shift 3
-  local dir="$BUILD/mutant_$name"
+  local dir="$BUILD/fault_$name"
   mkdir -p "$dir/src"
   sed "$@" "rtl/top/$file" > "$dir/src/$file"
   if cmp -s "rtl/top/$file" "$dir/src/$file"; then
-    echo "FAIL mutant $name: the edit did not apply"
+    echo "FAIL fault $name: the edit did not apply"
     failures=$((failures + 1))
     return
   fi
@@ -111,35 +111,35 @@ mutant() {
     sources="$(ls rtl/top/*.sv | grep -v "/$file\$") $dir/src/$file $AXIS_SOURCES"
   fi
   if ! build "$dir/obj" "$top" $sources; then
-    echo "FAIL mutant $name: build (see $dir/obj.build.log)"
+    echo "FAIL fault $name: build (see $dir/obj.build.log)"
     failures=$((failures + 1))
   elif run_seeds "$dir/obj/V$top" "$top"; then
-    echo "FAIL mutant $name: $top did not see the fault"
+    echo "FAIL fault $name: $top did not see the fault"
     failures=$((failures + 1))
   else
-    echo "PASS mutant $name: $top fails as it must"
+    echo "PASS fault $name: $top fails as it must"
   fi
 }
 
 # Pointer cleared by its own reset and no stop on the peer's reset
-mutant own_reset ceq_cdc_fifo.sv top_cdc_fifo_tb \
+fault own_reset ceq_cdc_fifo.sv top_cdc_fifo_tb \
   -e 's/if (!wr_run \&\& !rd_run_seen) begin/if (!wr_reset_n || (!wr_run \&\& !rd_run_seen)) begin/' \
   -e 's/assign rd_stop  = !rd_reset_n || !rd_peer_reset_n;/assign rd_stop  = !rd_reset_n;/'
 
 # No reset marker
-mutant no_marker ceq_cdc_fifo.sv top_cdc_fifo_tb \
+fault no_marker ceq_cdc_fifo.sv top_cdc_fifo_tb \
   -e "s/rd_valid <= open_after;/rd_valid <= 1'b0;/"
 
 # Offered beat replaced before it is taken
-mutant no_hold ceq_mac_tx.sv top_mac_axis_tb \
+fault no_hold ceq_mac_tx.sv top_mac_axis_tb \
   -e 's/assign fifo_ready = !mac_out_tvalid || mac_out_tready;/assign fifo_ready = 1'"'"'b1;/'
 
 # Tail of a cut packet decoded as a new packet
-mutant no_discard ceq_mac_rx.sv top_mac_axis_tb \
+fault no_discard ceq_mac_rx.sv top_mac_axis_tb \
   -e 's/discard   <= discard || in_packet;/discard   <= discard;/'
 
 # Tkeep errors not counted
-mutant keep_ignored ceq_mac_rx.sv top_mac_axis_tb \
+fault keep_ignored ceq_mac_rx.sv top_mac_axis_tb \
   -e "s/assign bad_keep      = mac_in_tkeep != 8'hFF;/assign bad_keep      = 1'b0;/"
 
 echo

@@ -1,0 +1,50 @@
+=====================================================
+Parisite-CEQ runs
+=====================================================
+
+1 Flow runs
+===========
+
+The table lists every flow run that decided something, in order. WNS,
+TNS and hold are at SS with ideal clocks and the placement's wire
+estimate. Overflow counts the overflowing routing cells of a global
+route estimate after placement. No run has reached detailed routing, so
+there is no DRC count yet. Cells are the synthesized netlist's.
+
+====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
+Run    Block   RTL         Stage      WNS (ps)  TNS (ns)  Hold     Overflow  Cells    Record
+====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
+S1     part    9fb055d     synthesis                                         53,511   part_size_and_outline.rst
+S2     part    9fb055d     synthesis                                         51,341   part_size_and_outline.rst
+S3     part    9fb055d     synthesis                                         57,177   part_size_and_outline.rst
+F1     part    9fb055d     floorplan                                                  part_size_and_outline.rst
+P0     part    9fb055d     placement                               2,040              part_congestion.rst
+P1     part    9fb055d     placement  -213.7    -40.8     -14.3                53,593   part_placed_timing.rst
+P2     part    4c03645     placement  -40.3     -0.24     -14.3                52,585   part_placed_timing.rst
+P3     part    reverted    placement  -77       -2.2      -14.3                         part_placed_timing.rst
+P4     part    164352a     placement  -57.7     -1.46     -14.2    2         52,868   part_placed_timing.rst
+P5     part    74f6ac6     placement  +0.9      0         -14.2    1         53,297   part_placed_timing.rst
+C1     part    164352a     groute     -1.7      -0.005    +47.7    0         69,393   part_route_trial.rst
+R1     part    164352a     route                                                      part_route_trial.rst
+T1     top     b4a5615     floorplan                                         21,919
+====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
+
+S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
+the cells took 80% of the free core of the first outline (168 x 103 um).
+P0 is the first placement on the present outline, before the congestion
+fixes. C1 is the clock tree and global route of P4 with hold repaired at
+SS and FF. R1 reached zero detailed-routing violations, and the routed
+database was then lost at filler placement. T1 is the top's floorplan on a 732 x 345.9 um die. Its timing is
+not recorded, because the partition abstract that it reads comes from a
+placed database without a clock tree, whose clock pin shows a 2.7 ns
+insertion delay.
+
+The partition's synthesized cell area is 6,790 um2 at S1 on a core of
+168 x 148.96 um with 7,116 um2 of macros. The top's own cells are
+3,328 um2.
+
+2 Sign-off runs
+===============
+
+The function checks (``signoff run --only lock,design,bench,mutants``)
+decided the test work. Their figures are in ``mutants.rst``.

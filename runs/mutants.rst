@@ -1,0 +1,86 @@
+=====================================================
+Mutants of the partition and top benches
+=====================================================
+
+1 Partition bench
+=================
+
+The first mutant run of the partition bench (``signoff run
+signoff/ceq_part.toml --only lock,design,bench,mutants``, RTL 53375cb)
+caught 24 of 30 mutants over all modules, against a bar of 26.
+
+.. code-block:: text
+
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   note: survivor 5 (all): rtl/part/ceq_saturate.sv:18: u_phase_loop.u_sat_q.positive_over stuck at 0
+   note: survivor 18 (all): rtl/lib/ceq_rf_128x64.sv:90: u_burst_fit.u_context_a.bist[2] inverted ...
+   note: survivor 96 (control): rtl/part/ceq_map.sv:127: bit 0 of a constant inverted in 'entry_ok = 1'b0;'
+
+No run saturated the rotated sample, no run had a BIST miscompare, no
+run sent a map with a bad modulation, and none had a zero estimate. The
+new ``corners`` run drives full-scale impulses, a silent and a deeply
+faded channel, clamped slopes in both directions and ten maps that must
+be refused. ``bist_fault`` and ``bist_fault_banks`` make the macro
+simulation models hold one read bit stuck (``+macro_fault``), so that the
+BIST reports exactly the faulty macros, and the two runs together fix
+the order of the fail bits. The reciprocal's zero flag was found to be
+redundant, since a zero estimate already gives a zero mantissa, and was
+removed.
+
+============================ ============ ============
+Draw                         All modules  Control
+============================ ============ ============
+First run                    24 of 30     passed
+After the new runs           27 of 30     18 of 20
+Second draw (``--seed 2``)   28 of 30     18 of 20
+============================ ============ ============
+
+The survivors that remain were read one by one. Five cannot change an
+output under legal inputs: a forwarded omega that the grant's own next
+save always overwrites, a zero-divisor flag loaded one state early with
+an unchanged divisor, a count loaded in the state before the one that
+loads it, an extra BIST read that nothing compares, and a map pointer bit
+that only a map of more than 128 entries could reach, which the map
+check refuses.
+
+2 Top bench
+===========
+
+The top bench's first mutant run (RTL 164352a) caught 23 of 30 over all
+modules and 13 of 20 in control logic. Only the top bench counts at the
+top, and it had no run with a faulty macro, no ``FRAME_SET`` followed by
+two frame starts, and no alignment error to count.
+
+Two runs were added, ``bist_stuck`` and ``bist_stuck_inverse``, with
+stuck bits of opposite values in all four macro kinds, a frame start
+during the BIST run, a ``FRAME_SET`` followed by two frame starts, an
+alignment error on every partition and refused maps. ``grant_edges``
+sets ``NOISE_INIT`` to 9 and then 129, and ``full_valid`` adds
+full-scale impulses.
+
+============================ ============ ============
+Draw                         All modules  Control
+============================ ============ ============
+First run                    23 of 30     13 of 20
+After the new runs           26 of 30     17 of 20
+Second draw (``--seed 2``)   29 of 30     17 of 20
+============================ ============ ============
+
+The all-modules figure meets its bar with no margin. The four mutants
+that the default draw leaves cannot change an output under legal
+inputs: a write-pointer bit of the FIFO restart test that is always zero
+when the other terms hold, a context read clock gate held on while the
+macro's own read enable decides, a last March element that also writes
+(the run grows by 256 cycles with the same results, and the
+specification does not fix the run length), and a report credit
+returned one spine stage early, which cannot overflow the buffer. Of the
+second draw, the report merge's round-robin order is not checked,
+because the specification gives no order between partitions that the
+pins show.
+
+3 Not checked
+=============
+
+An alignment count saturating at 255 needs 256 realignments and is not
+tested. The test-mode reset bypass is not simulated by the functional
+benches.
