@@ -108,9 +108,11 @@ it.
 | R4  | An empty inbound FIFO has both pointers at 10. | high     | A reset of either domain empties both FIFOs  | ``+test=fabric_reset``,      |
 |     | A fabric reset alone returns the write pointer |          | on both sides. A side whose peer is in reset | ``+test=core_reset`` (each   |
 |     | to 0 while the read pointer stays at 10, so    |          | holds its pointers at zero, and the FIFOs    | with an access in the first  |
-|     | the core side decodes stale words, and the     |          | restart only after each side has seen the    | cycle after the reset ends)  |
-|     | Gray pointer changes four bits at once through |          | other out of reset with its pointer at zero. |                              |
-|     | the synchronizer.                              |          |                                              |                              |
+|     | the core side decodes stale words, and the     |          | restart only after each side has seen the    | cycle after the reset ends), |
+|     | Gray pointer changes four bits at once through |          | other out of reset with its pointer at zero. | unit bench                   |
+|     | the synchronizer.                              |          |                                              | ``top_cdc_fifo_tb`` (both    |
+|     |                                                |          |                                              | pointers at 10, each domain  |
+|     |                                                |          |                                              | reset alone 40 times)        |
 +-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
 | R5  | Every channel has 16 grants, all 128 bursts    | medium   | The fit engine waits while the report FIFO   | ``+test=reports`` (MAC       |
 |     | end in the last symbol, and the MAC holds      |          | is full. A burst that starts on a pending    | stalled across a frame start |
