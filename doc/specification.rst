@@ -667,7 +667,8 @@ full is dropped and counted in ``drop_cnt``.
 8.3 Report words
 ----------------
 
-Bits 63:60 of a report word give its kind.
+Bits 63:60 of a report word give its kind. Kinds 1 to 3 leave bits 63:62
+at zero, so the top does not carry those two bits from the partition pins.
 
 ====== ========= =========================================================================
 Kind   Name      Fields

@@ -90,7 +90,7 @@ check_macros
 
 # Clock at the centre of the south edge
 place_pin -pin_name core_clk -layer $pin_layer_south \
-    -location [list [expr {$die_width / 2}] 0] -pin_size {0.024 0.480}
+    -location [list [expr {$die_width / 2}] 0.240] -pin_size {0.024 0.480}
 
 set band_bottom [expr {$die_height - $band_height + 1}]
 set band_top    [expr {$die_height - 1}]

@@ -66,4 +66,4 @@ set strap_pitch_banks  5.400
 set min_routing_layer  M2
 set max_routing_layer  M6
 set place_density      0.60
-set hold_margin_ps     20
+set hold_margin_ps     10

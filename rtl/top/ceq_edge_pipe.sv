@@ -132,8 +132,12 @@ module ceq_edge_pipe
   logic [63:0]      rpt_data_stage   [SPINE_STAGES][PARTS];
   logic [PARTS-1:0] rpt_credit_stage [SPINE_STAGES];
 
+  // Report kinds 1 to 3 leave bits 63:62 at zero, so the spine does not
+  // carry them and the partition pins stay unloaded
   always_ff @(posedge core_clk) begin
-    rpt_data_stage[0] <= rpt_data_part;
+    for (int p = 0; p < PARTS; p++) begin
+      rpt_data_stage[0][p] <= {2'b00, rpt_data_part[p][61:0]};
+    end
     for (int s = 1; s < SPINE_STAGES; s++) begin
       rpt_data_stage[s] <= rpt_data_stage[s-1];
     end
