@@ -50,6 +50,16 @@ define signature
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
+# run_steps(targets): makes each target in turn, counting passed and failed
+# ones in the shell variables of the recipe, without stopping at a failure
+define run_steps
+for step in $(1); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done;
+endef
+
 # run(log, command)
 define run
 	@echo "$(2)"
@@ -160,8 +170,8 @@ synth floorplan place scan clock route picture congestion: %: $(BLOCK)-%
 
 # Each timing view is written in a session with one corner loaded, because
 # with several the fast view takes the slow clock-to-output
-build/ceq_part/abstract.sig: build/ceq_part/place.odb FORCE
-	$(call signature,build/ceq_part/place.odb constraints/ceq_part_func.sdc $(FLOW_LIB) flow/ceq_part/abstract.tcl,)
+build/ceq_part/abstract.sig: build/ceq_part/final.odb FORCE
+	$(call signature,build/ceq_part/final.odb build/ceq_part/final.spef constraints/ceq_part_func.sdc $(FLOW_LIB) flow/ceq_part/abstract.tcl,)
 
 build/ceq_part/abstract/ceq_part.lef: build/ceq_part/abstract.sig
 	@mkdir -p $(@D)
@@ -233,6 +243,44 @@ signoff-early: build/ceq_part/place.odb build/ceq_top/synth.v
 	signoff run signoff/ceq_top.toml --early build/ceq_top/synth.v -j $(NUM_THREADS)
 
 # ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+
+# The partition runs first, because the top's levels check reads its run
+signoff-part: build/ceq_part/final.gds
+	signoff run signoff/ceq_part.toml -j $(NUM_THREADS)
+
+signoff-top: build/ceq_top/final.gds
+	signoff run signoff/ceq_top.toml -j $(NUM_THREADS)
+
+# The sustained run's power at each level, beside the virus run's
+SUSTAINED := -D power_test=test=sustained -D power_from=window_start_ns -D power_to=window_end_ns
+
+power-ratio:
+	signoff run signoff/ceq_part.toml --only power $(SUSTAINED) --out build/signoff/ceq_part_sustained -j $(NUM_THREADS)
+	signoff run signoff/ceq_top.toml --only power $(SUSTAINED) --out build/signoff/ceq_top_sustained -j $(NUM_THREADS)
+	python3 scripts/power_ratio.py ceq_part build/signoff/ceq_part/report.json build/signoff/ceq_part_sustained/report.json
+	python3 scripts/power_ratio.py ceq_top build/signoff/ceq_top/report.json build/signoff/ceq_top_sustained/report.json
+
+# The ratio check must refuse a virus run that draws less than the sustained one
+power-ratio-fault:
+	! python3 scripts/power_ratio.py ceq_part build/signoff/ceq_part_sustained/report.json build/signoff/ceq_part/report.json
+	@echo "power_ratio refused the swapped runs, as it must"
+
+# Every level from its sources to GDS, the command at both levels and the
+# project's own checks. A failing step does not stop the others, and the
+# target fails at the end.
+SIGNOFF_STEPS := signoff-part signoff-top power-ratio power-ratio-fault
+
+signoff:
+	@passed=0; failed=0; \
+	$(call run_steps,$(SIGNOFF_STEPS)) \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: signoff signoff-part signoff-top power-ratio power-ratio-fault
+
+# ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
 
@@ -245,11 +293,7 @@ ci:
 	@rm -f build/ci_function.rc
 	@( $(MAKE) --no-print-directory signoff-function > build/ci_function.log 2>&1; echo $$? > build/ci_function.rc ) &
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
+	$(call run_steps,$(CI_STEPS)) \
 	while [ ! -s build/ci_function.rc ]; do sleep 10; done; \
 	echo "=== signoff-function"; cat build/ci_function.log; \
 	if [ "$$(cat build/ci_function.rc)" = 0 ]; then passed=$$((passed + 1)); \

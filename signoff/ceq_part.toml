@@ -6,6 +6,14 @@
 include = "signoff/ceq_part.limits.toml"
 design  = "designs/ceq_part.json"
 
+# The power run is the virus run. The sustained run's power, for the ratio,
+# comes from the same configuration with -D power_test=test=sustained
+# -D power_from=window_start_ns -D power_to=window_end_ns.
+[vars]
+power_test = "test=virus"
+power_from = "virus_start_ns"
+power_to   = "virus_end_ns"
+
 [files]
 synth = "build/ceq_part/synth.v"
 odb   = "build/ceq_part/final.odb"
@@ -84,9 +92,9 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 # planned minimum (1.5 mW single-port, 3 mW two-port) on top of its Liberty.
 [power]
 mode     = "func"
-workload = "test=virus"
-from_ns  = "virus_start_ns"
-to_ns    = "virus_end_ns"
+workload = "$power_test"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
 
 [power.macro_mw]
 fakeram_256x64     = 1.5

@@ -6,6 +6,14 @@
 include = ["signoff/ceq_top.limits.toml", "signoff/ceq_top_bumps.toml"]
 design  = "designs/ceq_top.json"
 
+# The power run is the virus run. The sustained run's power, for the ratio,
+# comes from the same configuration with -D power_test=test=sustained
+# -D power_from=window_start_ns -D power_to=window_end_ns.
+[vars]
+power_test = "test=virus"
+power_from = "virus_start_ns"
+power_to   = "virus_end_ns"
+
 [files]
 synth = "build/ceq_top/synth.v"
 odb   = "build/ceq_top/final.odb"
@@ -112,6 +120,6 @@ reason = "FIFO words, loaded only once the synchronized write pointer has passed
 # only sources.
 [power]
 mode     = "func"
-workload = "test=virus"
-from_ns  = "virus_start_ns"
-to_ns    = "virus_end_ns"
+workload = "$power_test"
+from_ns  = "$power_from"
+to_ns    = "$power_to"

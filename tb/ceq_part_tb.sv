@@ -115,6 +115,14 @@ module ceq_part_tb;
   bit            credit_stopped = 1'b0;
   int            credit_due [$];
   int            credits        = RPT_CREDITS;
+  int            power_start    = -1;
+  int            power_end      = -1;
+  int            window_start   = -1;
+  int            window_end     = -1;
+  realtime       power_start_time  = 0;
+  realtime       power_end_time    = 0;
+  realtime       window_start_time = 0;
+  realtime       window_end_time   = 0;
   bit            reset_next     = 1'b0;
 
   function automatic void fail(string text);
@@ -179,6 +187,10 @@ module ceq_part_tb;
     end
 
     meta = new({folder, "meta.txt"});
+    power_start  = int'(meta.get("power_start", -1));
+    power_end    = int'(meta.get("power_end", -1));
+    window_start = int'(meta.get("window_start", -1));
+    window_end   = int'(meta.get("window_end", -1));
     load_ctrl({folder, "part_ctrl.hex"});
     load_cfg({folder, "part_cfg.hex"});
     fft_file = $fopen({folder, "part_fft.hex"}, "r");
@@ -232,6 +244,7 @@ module ceq_part_tb;
       drive_cfg();
       drive_events();
       drive_credit();
+      mark_windows();
       if (cyc >= end_cycle) begin
         end_of_run();
       end
@@ -392,7 +405,40 @@ module ceq_part_tb;
       end
       $display("FIGURE channel_msps %0.3f", rate);
     end
+    print_windows();
     finish_run();
+  endfunction
+
+  // ===========================================================================
+  // Power windows
+  // ===========================================================================
+
+  // The sign-off power runs take their windows from these figures: the
+  // virus window, and the sustained run's throughput window
+  function automatic void mark_windows();
+    if (cyc == power_start) begin
+      power_start_time = $realtime;
+    end
+    if (cyc == power_end) begin
+      power_end_time = $realtime;
+    end
+    if (cyc == window_start) begin
+      window_start_time = $realtime;
+    end
+    if (cyc == window_end) begin
+      window_end_time = $realtime;
+    end
+  endfunction
+
+  function automatic void print_windows();
+    if (power_start >= 0 && power_end > power_start) begin
+      $display("FIGURE virus_start_ns %0.3f", power_start_time / 1000.0);
+      $display("FIGURE virus_end_ns %0.3f", power_end_time / 1000.0);
+    end
+    if (window_start >= 0 && window_end > window_start) begin
+      $display("FIGURE window_start_ns %0.3f", window_start_time / 1000.0);
+      $display("FIGURE window_end_ns %0.3f", window_end_time / 1000.0);
+    end
   endfunction
 
   function automatic void finish_run();

@@ -223,6 +223,10 @@ module ceq_top_tb;
   int            power_end        = -1;
   realtime       power_start_time = 0;
   realtime       power_end_time   = 0;
+  int            window_start      = -1;
+  int            window_end        = -1;
+  realtime       window_start_time = 0;
+  realtime       window_end_time   = 0;
   longint        power_words      = 0;
 
   int            fabric_event_next = 0;
@@ -339,6 +343,8 @@ module ceq_top_tb;
     end
     power_start = int'(meta.get("power_start", -1));
     power_end   = int'(meta.get("power_end", -1));
+    window_start = int'(meta.get("window_start", -1));
+    window_end   = int'(meta.get("window_end", -1));
 
     $display("test %s: %0d core events, %0d fabric events, %0d inbound beats, end at cycle %0d",
              test, core_events.size(), fabric_events.size(), beats.size(), end_cycle);
@@ -365,6 +371,12 @@ module ceq_top_tb;
       end
       if (cyc == power_end) begin
         power_end_time = $realtime;
+      end
+      if (cyc == window_start) begin
+        window_start_time = $realtime;
+      end
+      if (cyc == window_end) begin
+        window_end_time = $realtime;
       end
       if (cyc >= end_cycle) begin
         end_of_run();
@@ -735,6 +747,11 @@ module ceq_top_tb;
       $display("FIGURE virus_end_ns %0.3f", power_end_time / 1000.0);
       rate = real'(power_words) * 1000.0 / (real'(PARTS * CHANNELS) * real'(power_end - power_start) * period_ns);
       $display("FIGURE virus_input_msps %0.3f", rate);
+    end
+    // The sustained run's throughput window, for its power figure
+    if (window_start >= 0 && window_end > window_start) begin
+      $display("FIGURE window_start_ns %0.3f", window_start_time / 1000.0);
+      $display("FIGURE window_end_ns %0.3f", window_end_time / 1000.0);
     end
   endfunction
 
