@@ -217,10 +217,46 @@ check-floorplan-fault: build/ceq_part/place.odb
 	@echo "check_floorplan refused the turned bank, as it must"
 
 # ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+SCAN_PART_NETLIST ?= build/ceq_part/final.v
+SCAN_TOP_NETLIST  ?= build/ceq_top/final.v
+
+build/ceq_part/final.v build/ceq_top/final.v: build/%/final.v: build/%/final.odb ;
+
+# Every chain of the partition alone, then of the top with its partitions.
+# The partition runs four-state in Icarus (5 minutes), so that an unknown on
+# a chain shows as such. The top runs in Verilator, where Icarus would take
+# about 40 minutes, and an unknown there shows as a wrong bit.
+scan-shift: $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST)
+	scripts/scan_shift.sh part --sim icarus --part $(SCAN_PART_NETLIST) --out build/scan/ceq_part
+	scripts/scan_shift.sh top --part $(SCAN_PART_NETLIST) --top $(SCAN_TOP_NETLIST) --out build/scan/ceq_top
+
+# The same shift on a partition copy with two flops cut out of chain 1.
+# The trace must refuse the chain, and the shift against the intact chain
+# table must fail on chain 1 alone.
+scan-shift-fault: $(SCAN_PART_NETLIST)
+	@mkdir -p build/scan
+	@scripts/scan_shift.sh part --sim icarus --fault --part $(SCAN_PART_NETLIST) --out build/scan/fault \
+		> build/scan/fault.log 2>&1 || true
+	@grep -E "^chain 1: SI of|^FAIL ceq_part chain|^ +[0-9]+ +[0-9]+ +[01] +[0-9]+ +[0-9]+ +[0-9]+ +(pass|FAIL)$$|^SCAN SHIFT" build/scan/fault.log || true
+	@grep -q "^FAIL ceq_part chain 1: broken" build/scan/fault.log \
+		|| { echo "scan trace did not refuse the cut chain"; exit 1; }
+	@test "$$(awk '$$NF == "FAIL" && $$2 ~ /^[0-9]+$$/ { print $$1 }' build/scan/fault.log)" = 1 \
+		|| { echo "scan shift did not fail on chain 1 alone"; exit 1; }
+	@grep -q "^SCAN SHIFT FAIL: ceq_part" build/scan/fault.log \
+		|| { echo "scan shift did not fail"; exit 1; }
+	@echo "scan shift refused the cut chain, as it must"
+
+.PHONY: scan-shift scan-shift-fault
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+SIGNOFF_JOBS    ?=
 
 # Unit benches of the control units, the datapath arithmetic and the top's
 # FIFOs and MAC ports, each with its planted faults
@@ -234,8 +270,8 @@ cases:
 	python3 model/gen_cases.py
 
 signoff-function: cases
-	signoff run signoff/ceq_part.toml --only $(FUNCTION_CHECKS) --out build/signoff/ceq_part_ci
-	signoff run signoff/ceq_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/ceq_top_ci
+	signoff run signoff/ceq_part.toml --only $(FUNCTION_CHECKS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/ceq_part_ci
+	signoff run signoff/ceq_top.toml --only $(FUNCTION_CHECKS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/ceq_top_ci
 
 # Constraints and taps on the placed partition and the synthesized top
 signoff-early: build/ceq_part/place.odb build/ceq_top/synth.v
@@ -267,10 +303,32 @@ power-ratio-fault:
 	! python3 scripts/power_ratio.py ceq_part build/signoff/ceq_part_sustained/report.json build/signoff/ceq_part/report.json
 	@echo "power_ratio refused the swapped runs, as it must"
 
+# Each partition instance's worst drop per rail, the top's at its pins plus
+# the partition's own, against 3% at 1.25 times the virus power
+combined-ir:
+	python3 scripts/combined_ir.py build/signoff/ceq_top build/signoff/ceq_part u_part
+
+# The same with 3% added at every partition pin, which must fail
+combined-ir-fault:
+	! python3 scripts/combined_ir.py --add-drop 3.0 build/signoff/ceq_top build/signoff/ceq_part u_part
+	@echo "combined_ir refused the added drop, as it must"
+
+# Four-state simulation of the top: no control output unknown after reset,
+# and the same without reset, which must fail
+xcheck:
+	bash scripts/xcheck.sh
+
+xcheck-fault:
+	! bash scripts/xcheck.sh --no-reset
+	@echo "xcheck refused the run without reset, as it must"
+
+.PHONY: combined-ir combined-ir-fault xcheck xcheck-fault
+
 # Every level from its sources to GDS, the command at both levels and the
 # project's own checks. A failing step does not stop the others, and the
 # target fails at the end.
-SIGNOFF_STEPS := signoff-part signoff-top power-ratio power-ratio-fault
+SIGNOFF_STEPS := signoff-part signoff-top power-ratio power-ratio-fault combined-ir combined-ir-fault \
+                 scan-shift scan-shift-fault xcheck xcheck-fault
 
 signoff:
 	@passed=0; failed=0; \

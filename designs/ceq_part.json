@@ -67,6 +67,7 @@
       "+test=bist",
       "+test=reports",
       "+test=corners",
+      "+test=saturation",
       "+test=bist_fault +macro_fault=fakeregfile_64x64:17:1,fakeram7_256x32:3:1",
       "+test=bist_fault_banks +macro_fault=fakeram_256x64:50:0,fakeregfile_128x64:40:0"
     ]

@@ -700,6 +700,25 @@ it sends a status report with ``bist_done`` set and a fail bit for each
 macro that miscompared. Traffic that arrives during the run is lost and
 no error is counted for it.
 
+The run has a fixed length. March C- makes ten accesses to each word, one
+in the first and in the last element and two in each of the other four.
+The smaller macros take only the addresses of the 256-word sequence that
+fall inside them, so all 13 finish in the 2,560 cycles of the largest. The
+status report that ends the run is on ``rpt_valid`` 2,568 cycles after the
+``BIST_START`` write is at the partition's pins, provided the report FIFO
+is empty and a credit is held. The cycles add up as the table shows.
+
+=========================================== ==========
+Stage                                       Cycles
+=========================================== ==========
+Configuration input register                1
+Controller start                            1
+March C-, 10 accesses on 256 words          2,560
+Drain of the last reads and compares        3
+Done flag, status entry, report register    3
+Total                                       2,568
+=========================================== ==========
+
 10 Scan and clock gating
 ========================
 

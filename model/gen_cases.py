@@ -23,7 +23,10 @@ OUTPUT = os.path.join(ROOT, "build", "cases")
 
 PERIOD_PS = 943
 VALID_SHARE = Fraction(309, 400)
-RESET_DROP = cm.RESET_TO_LOGIC - cm.PIN_TO_INGEST
+
+# In test_mode the reset pins bypass the two synchronizer stages and the hold
+# stage, so the partitions follow the core pin three cycles sooner
+TEST_MODE_BYPASS = 3
 
 # Timings that the specification leaves free, each run through the report path
 TIMINGS = [
@@ -60,6 +63,11 @@ class Scenario:
         self.part_bench = data.get("part_bench", 0)
         self.macro_fault = data.get("macro_fault", "")
         self.bist_fail = cm.macro_fail_mask(self.macro_fault)
+        self.storms = data.get("storms", [])
+        self.test_mode = data.get("test_mode", False)
+        self.reset_to_logic = cm.RESET_TO_LOGIC - (TEST_MODE_BYPASS if self.test_mode else 0)
+        self.reset_drop = self.reset_to_logic - cm.PIN_TO_INGEST
+        self.reset_to_port = self.reset_to_logic - 1
 
     def part_settings(self, p):
         settings = dict(config={}, map=None, maps={}, channel={}, start_frame=0)
@@ -242,7 +250,27 @@ def build_stream(scenario, starts, total):
                 inside = cycles < total
                 valid[p, cycles[inside]] = 1
                 data[p, cycles[inside]] = words[inside]
+    add_storms(scenario, valid, data)
     return valid, data
+
+
+def add_storms(scenario, valid, data):
+    """Alignment errors in a row, each a sof that the partition aligns to and
+    a word without sof in the next slot. Every sof needs eight quiet cycles
+    before it, so the steps are at least 11 cycles apart."""
+    for storm in scenario.storms:
+        p = storm.get("partition", 0)
+        spacing = storm.get("spacing", 16)
+        if spacing < 11:
+            raise cm.ModelError("storm steps closer than 11 cycles")
+        for step in range(storm["count"]):
+            cycle = storm["from"] + step * spacing
+            if cycle + 1 >= valid.shape[1] or valid[p, cycle] or valid[p, cycle + 1]:
+                raise cm.ModelError("storm step %d meets the stream" % step)
+            valid[p, cycle] = 1
+            data[p, cycle] = cm.fft_word(1, 1, 100 + step, -100 - step)
+            valid[p, cycle + 1] = 1
+            data[p, cycle + 1] = cm.fft_word(0, 0, -100 - step, 100 + step)
 
 
 # =============================================================================
@@ -370,6 +398,10 @@ def plan_mac(scenario, starts):
                 stall_cuts.append(at)
             ctrl.append((at, 5, 0))
             ctrl.append((at + event["cycles"], 6, 0))
+            part_ctrl.append((at + cm.PIN_TO_PORT, 8, 0))
+            part_ctrl.append((at + event["cycles"] + cm.PIN_TO_PORT, 9, 0))
+        elif kind == "credit_stop":
+            # The partition bench alone holds its credits back
             part_ctrl.append((at + cm.PIN_TO_PORT, 8, 0))
             part_ctrl.append((at + event["cycles"] + cm.PIN_TO_PORT, 9, 0))
         elif kind == "config":
@@ -546,6 +578,13 @@ def write_fft(path, valid, data, shift=0, only=None):
             handle.write("\n")
 
 
+def windows(events, begin, end):
+    """(start, end) of each window of one kind, which may overlap other kinds."""
+    starts = sorted(cycle for cycle, code, _ in events if code == begin)
+    ends = sorted(cycle for cycle, code, _ in events if code == end)
+    return list(zip(starts, ends))
+
+
 def build_case(name):
     began = time.time()
     with open(os.path.join(SCENARIOS, name + ".json")) as handle:
@@ -557,10 +596,10 @@ def build_case(name):
 
     mac, ctrl, part_ctrl, stall_cuts = plan_mac(scenario, starts)
     beats = mac.beats()
-    core_resets = [(a, r) for (a, c1, _), (r, c2, _) in zip(ctrl, ctrl[1:]) if c1 == 1 and c2 == 2]
-    fabric_resets = [(a, r) for (a, c1, _), (r, c2, _) in zip(ctrl, ctrl[1:]) if c1 == 3 and c2 == 4]
-    stalls = [(a, r) for (a, c1, _), (r, c2, _) in zip(ctrl, ctrl[1:]) if c1 == 5 and c2 == 6]
-    credit_stops = [(a, r) for (a, c1, _), (r, c2, _) in zip(part_ctrl, part_ctrl[1:]) if c1 == 8 and c2 == 9]
+    core_resets = windows(ctrl, 1, 2)
+    fabric_resets = windows(ctrl, 3, 4)
+    stalls = windows(ctrl, 5, 6)
+    credit_stops = windows(part_ctrl, 8, 9)
 
     inputs = {}
     errors = {}
@@ -585,7 +624,8 @@ def build_case(name):
     last_reset = max([a for a, _ in core_resets + fabric_resets], default=-1)
     pkt_err = min(255, sum(1 for t in errors[False] if t > last_reset))
 
-    resets = [(a + RESET_DROP, r + RESET_DROP) for a, r in core_resets]
+    drop = scenario.reset_drop
+    resets = [(a + drop, r + drop) for a, r in core_resets]
     folder = os.path.join(OUTPUT, name)
     os.makedirs(folder, exist_ok=True)
     summary = {}
@@ -599,8 +639,8 @@ def build_case(name):
         summary[p] = (len(outputs), len([r for r in reports if not isinstance(r, str)]))
         if p == scenario.part_bench:
             part_shift = cm.PIN_TO_PORT
-            part_resets = [(a + RESET_DROP, r + RESET_DROP) for a, r in core_resets]
-            stops = list(stalls)
+            part_resets = [(a + drop, r + drop) for a, r in core_resets]
+            stops = [(a - cm.PIN_TO_PORT, r - cm.PIN_TO_PORT) for a, r in credit_stops]
             ldpc_part, reports_part, _ = run_partition(scenario, p, words, per_inputs, part_resets, [], [],
                                                           stops, False)
             write_lines(os.path.join(folder, "part_ldpc.hex"), ldpc_part, 10)
@@ -613,7 +653,7 @@ def build_case(name):
                 previous = cycle
             with open(os.path.join(folder, "part_cfg.hex"), "w") as handle:
                 handle.write("".join(line + "\n" for line in cfg))
-            events = [(a + cm.RESET_TO_PORT, code) for a, code, _ in ctrl if code in (1, 2)]
+            events = [(a + scenario.reset_to_port, code) for a, code, _ in ctrl if code in (1, 2)]
             events += [(a, code) for a, code, _ in part_ctrl]
             events.append((total + part_shift, 7))
             with open(os.path.join(folder, "part_ctrl.hex"), "w") as handle:
@@ -633,6 +673,13 @@ def build_case(name):
     if stall_cuts:
         # The bench counts each mac_out_tready stall as a cut of the report streams
         meta.append(("stall_cut", 1))
+    if scenario.test_mode:
+        meta.append(("test_mode", 1))
+    checks = scenario.data.get("bench", {})
+    if "aborts" in checks:
+        meta.append(("expect_aborts", checks["aborts"]))
+    if "merge_packets" in checks:
+        meta.append(("merge_packets", checks["merge_packets"]))
     window = scenario.data.get("window")
     if window:
         first = window["from"] * scenario.frame_symbols

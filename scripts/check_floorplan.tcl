@@ -242,13 +242,70 @@ set scan_ports [expr {[llength [get_ports -quiet scan_in*]] + [llength [get_port
 judge scan_ports [expr {$scan_ports == 8 && [llength [get_ports -quiet scan_en]] == 1}] \
     "$scan_ports and scan_en" "4 in, 4 out, scan_en"
 
-# Each chain runs from scan_in[i] through scan flops to scan_out[i]
+# Each chain runs from scan_in[i] through scan flops to scan_out[i]. Hold
+# repair puts buffers on it, so the trace passes any cell with one signal
+# input and one output, which on this kit is a buffer or an inverter.
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
         incr scan_flops
     }
 }
+
+proc repeater_output {inst} {
+    set inputs 0
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        switch [$mterm getIoType] {
+            INPUT {
+                incr inputs
+            }
+            OUTPUT {
+                if {$output ne "NULL"} {
+                    return NULL
+                }
+                set output $iterm
+            }
+            default {
+                return NULL
+            }
+        }
+    }
+    if {$inputs != 1 || $output eq "NULL"} {
+        return NULL
+    }
+    return [$output getNet]
+}
+
+# Scan inputs and test outputs reached from a net through repeaters
+proc chain_links {net} {
+    set links {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend links $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend links $iterm
+            } else {
+                lappend queue [repeater_output $inst]
+            }
+        }
+    }
+    return $links
+}
+
 if {$scan_flops == 0} {
     judge scan_chains 1 "not stitched" "after placement"
 } else {
@@ -256,33 +313,23 @@ if {$scan_flops == 0} {
     for {set chain 0} {$chain < 4} {incr chain} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
-        set visited {}
-        while {$net ne "NULL" && $length <= $scan_flops} {
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    set flop [$iterm getInst]
-                    foreach out [$flop getITerms] {
-                        if {[[$out getMTerm] getName] in {Q QN}} {
-                            set next [$out getNet]
-                        }
-                    }
-                    incr length
-                }
-            }
-            if {$next eq "NULL"} {
-                set net [expr {[llength [$net getBTerms]] ? $net : "NULL"}]
+        set ends_at_port 0
+        while {$length <= $scan_flops} {
+            set links [chain_links $net]
+            if {[llength $links] != 1} break
+            set link [lindex $links 0]
+            if {[string match *dbBTerm* $link]} {
+                set ends_at_port [expr {[$link getName] eq "scan_out\[$chain\]"}]
                 break
             }
-            set net $next
-        }
-        set ends_at_port 0
-        if {$net ne "NULL"} {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                    set ends_at_port 1
+            set next NULL
+            foreach out [[$link getInst] getITerms] {
+                if {[[$out getMTerm] getName] in {Q QN}} {
+                    set next [$out getNet]
                 }
             }
+            incr length
+            set net $next
         }
         lappend lengths [expr {$ends_at_port ? $length : 0}]
     }

@@ -41,9 +41,16 @@ def drop(rail, volts, supply):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: combined_ir.py TOP_RUN PARTITION_RUN PARTITION_MASTER_PREFIX")
-    top_run, part_run, prefix = sys.argv[1:]
+    arguments = sys.argv[1:]
+
+    # The fault run adds a drop at every partition pin, which must fail
+    added_pct = 0.0
+    if len(arguments) == 5 and arguments[0] == "--add-drop":
+        added_pct = float(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) != 3:
+        sys.exit("usage: combined_ir.py [--add-drop PCT] TOP_RUN PARTITION_RUN INSTANCE_PREFIX")
+    top_run, part_run, prefix = arguments
     top_files = rail_files(top_run)
     part_files = rail_files(part_run)
 
@@ -72,7 +79,7 @@ def main():
             sys.exit("%s: no pin of an instance named %s*" % (path, prefix))
         instances = max(instances, len(at_pins))
         for name in sorted(at_pins):
-            top_pct = 100.0 * at_pins[name] / supply
+            top_pct = 100.0 * at_pins[name] / supply + added_pct
             total = top_pct + own[rail]
             scaled = VIRUS_SCALE * total
             worst = max(worst, scaled)

@@ -75,6 +75,25 @@ name  = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+# Report kinds 1 to 3 leave bits 63:62 of a report word at zero, and the top
+# does not carry them
+[[allow]]
+what   = "constant_output"
+names  = ["rpt_data[62]", "rpt_data[63]"]
+reason = "report kinds 1 to 3 leave bits 63:62 at zero; the top does not carry them"
+
+# The partition has no reset synchronizer or test multiplexer, since its
+# reset arrives registered from the top, whose synchronizers test_mode
+# bypasses
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no logic that test mode changes; the pin is part of its scan interface"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -83,6 +102,30 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ceq_rotator_rom"
+text   = ["default: quarter = 11'd0;"]
+reason = "the table index is an 8-bit offset or 256 less that offset, so it never leaves 0 to 256"
+
+[[coverage.exclude]]
+module = "ceq_state"
+text   = ["if (power_scaled > (2*W+2)'(65535)) begin"]
+reason = "D is the difference of two W-bit estimates, so (D.i^2 + D.q^2) >>> (2W - 14) stays below 2^15 for every W and the clamp at 65535 cannot act"
+
+[[coverage.exclude]]
+module = "ceq_burst_fit"
+text   = ["quotient > 16'd2047", "quotient > 16'd2048"]
+reason = "Se is the sum of N phase errors from -128 to 127, so Se 2^4 / N lies from -2048 to 2032 and neither phase clamp can act"
+
+[[coverage.exclude]]
+module = "ceq_burst_fit"
+text   = ["else if (overflow) begin"]
+reason = "Serr is the sum of N error powers of at most 1023, so Serr 2^4 / N is at most 16,368 and the mer quotient never passes 16 bits"
 
 # ------------------------------------------------------------------------------
 # Power

@@ -113,6 +113,43 @@ from   = ["u_inbound_fifo.g_entry*", "u_outbound_fifo.g_entry*"]
 reason = "FIFO words, loaded only once the synchronized write pointer has passed them"
 
 # ------------------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------------------
+
+# The run in test_mode holds test_mode at 1 throughout, so it stands apart
+# from the functional runs, which fill the bench's twelve
+[[extra_bench]]
+top      = "ceq_top_tb"
+files    = ["tb/macros/ICGx1_ASAP7_75t_R.sv", "tb/macros/fakeram7_256x32.sv", "tb/macros/fakeram_256x64.sv",
+            "tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "tb/ceq_tb_pkg.sv",
+            "tb/axis_checker.sv", "tb/ceq_top_tb.sv"]
+plusargs = ["+test=test_mode"]
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ceq_rotator_rom"
+text   = ["default: quarter = 11'd0;"]
+reason = "the table index is an 8-bit offset or 256 less that offset, so it never leaves 0 to 256"
+
+[[coverage.exclude]]
+module = "ceq_state"
+text   = ["if (power_scaled > (2*W+2)'(65535)) begin"]
+reason = "D is the difference of two W-bit estimates, so (D.i^2 + D.q^2) >>> (2W - 14) stays below 2^15 for every W and the clamp at 65535 cannot act"
+
+[[coverage.exclude]]
+module = "ceq_burst_fit"
+text   = ["quotient > 16'd2047", "quotient > 16'd2048"]
+reason = "Se is the sum of N phase errors from -128 to 127, so Se 2^4 / N lies from -2048 to 2032 and neither phase clamp can act"
+
+[[coverage.exclude]]
+module = "ceq_burst_fit"
+text   = ["else if (overflow) begin"]
+reason = "Serr is the sum of N error powers of at most 1023, so Serr 2^4 / N is at most 16,368 and the mer quotient never passes 16 bits"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

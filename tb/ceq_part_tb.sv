@@ -15,6 +15,10 @@ module ceq_part_tb;
   localparam int DRAIN_CYCLES  = 4000;
   localparam int ERROR_LIMIT   = 20;
   localparam int RESET_GRACE   = 4;
+  // The partition registers core_rst_n at its edge and clears its output
+  // registers on the next edge, so outputs count from the third cycle
+  localparam int RESET_ACTS    = 3;
+  localparam int BIST_CYCLES   = 2568;
 
   // ===========================================================================
   // Clock
@@ -124,6 +128,8 @@ module ceq_part_tb;
   realtime       window_start_time = 0;
   realtime       window_end_time   = 0;
   bit            reset_next     = 1'b0;
+  int            bist_start     = -1;
+  bit            bist_timed     = 1'b0;
 
   function automatic void fail(string text);
     errors++;
@@ -255,6 +261,9 @@ module ceq_part_tb;
   end
 
   function automatic void check_ldpc();
+    if (cyc < -RESET_CYCLES + RESET_ACTS) begin
+      return;
+    end
     if (cyc >= 0 && $isunknown(ldpc_valid)) begin
       fail("ldpc_valid unknown");
     end
@@ -273,6 +282,9 @@ module ceq_part_tb;
 
   // A word goes out only against a credit
   function automatic void check_reports();
+    if (cyc < -RESET_CYCLES + RESET_ACTS) begin
+      return;
+    end
     if (cyc >= 0 && $isunknown(rpt_valid)) begin
       fail("rpt_valid unknown");
     end
@@ -283,6 +295,7 @@ module ceq_part_tb;
       else if (!rpt_expect.check(rpt_data)) begin
         fail(rpt_expect.message);
       end
+      check_bist_length();
       if (reset_age >= RESET_GRACE) begin
         fail($sformatf("rpt_valid high %0d cycles into a reset", reset_age));
       end
@@ -296,9 +309,26 @@ module ceq_part_tb;
     end
   endfunction
 
+  // The first BIST run after reset ends with the first status word that
+  // has bist_done, which must leave a fixed number of cycles after the start
+  function automatic void check_bist_length();
+    if (bist_start < 0 || rpt_data[63:60] != RPT_STATUS || !rpt_data[16]) begin
+      return;
+    end
+    $display("BIST run of %0d cycles", cyc - bist_start);
+    if (cyc - bist_start != BIST_CYCLES) begin
+      fail($sformatf("BIST run took %0d cycles from BIST_START to its status report, not %0d",
+                     cyc - bist_start, BIST_CYCLES));
+    end
+    bist_start = -1;
+    bist_timed = 1'b1;
+  endfunction
+
+  // The RTL ties scan_out low, while a netlist with stitched chains shows
+  // the last flop of each chain, so only a known value is checked
   function automatic void check_scan();
-    if (cyc >= 0 && scan_out !== '0) begin
-      fail($sformatf("scan_out not low: %h", scan_out));
+    if (cyc >= 0 && $isunknown(scan_out)) begin
+      fail($sformatf("scan_out unknown: %h", scan_out));
     end
   endfunction
 
@@ -323,6 +353,9 @@ module ceq_part_tb;
       if (writes[write_next].addr == ADDR_BIST_START) begin
         ldpc_expect.cut();
         rpt_expect.cut();
+        if (bist_start < 0 && !bist_timed && reset_next) begin
+          bist_start = cyc + 1;
+        end
       end
       cfg_valid <= 1'b1;
       cfg_addr  <= writes[write_next].addr;
@@ -352,6 +385,8 @@ module ceq_part_tb;
           ldpc_expect.cut();
           rpt_expect.cut();
           credit_due.delete();
+          bist_start = -1;
+          bist_timed = 1'b0;
         end
         2: begin
           core_rst_n <= 1'b1;

@@ -16,6 +16,8 @@ module ceq_top_tb;
   localparam int DRAIN_CYCLES  = 4000;
   localparam int ERROR_LIMIT   = 20;
   localparam int LDPC_GRACE    = 16;
+  localparam int TEST_GRACE    = 9;
+  localparam int MERGE_SKIP    = 24;
   localparam int OWN_GRACE     = 5;
   localparam int PEER_GRACE    = 8;
   localparam int READY_RISE    = 40;
@@ -248,6 +250,12 @@ module ceq_top_tb;
   logic [7:0]    in_packet_mask    = '0;
   int            both_up_age       = 0;
   bit            ready_seen        = 1'b0;
+  int            fabric_reset_age  = 0;
+  int            last_header_part  = -1;
+  int            merge_packets     = 0;
+  int            merge_checked     = 0;
+  int            merge_beats       = 0;
+  bit            merge_armed       = 1'b0;
 
   function automatic void fail(string text);
     errors++;
@@ -345,6 +353,8 @@ module ceq_top_tb;
     power_end   = int'(meta.get("power_end", -1));
     window_start = int'(meta.get("window_start", -1));
     window_end   = int'(meta.get("window_end", -1));
+    test_mode     = meta.get("test_mode", 0) != 0;
+    merge_packets = int'(meta.get("merge_packets", 0));
 
     $display("test %s: %0d core events, %0d fabric events, %0d inbound beats, end at cycle %0d",
              test, core_events.size(), fabric_events.size(), beats.size(), end_cycle);
@@ -389,6 +399,11 @@ module ceq_top_tb;
 
   // LDPC words against the model
   function automatic void check_ldpc();
+    // Words from before the first reset has reached the port registers are
+    // not judged
+    if (cyc < -RESET_CYCLES + LDPC_GRACE) begin
+      return;
+    end
     for (int p = 0; p < PARTS; p++) begin
       if (cyc >= 0 && $isunknown(ldpc_valid[p])) begin
         fail($sformatf("ldpc%0d_valid unknown", p));
@@ -400,7 +415,9 @@ module ceq_top_tb;
         else if (!ldpc_expect[p].check(64'(ldpc_data[p]))) begin
           fail(ldpc_expect[p].message);
         end
-        if (core_reset_age >= LDPC_GRACE) begin
+        // In test_mode the reset skips the synchronizers and reaches these pins
+        // through the spine, the partition and the edge pipeline, 8 cycles
+        if (core_reset_age >= (test_mode ? TEST_GRACE : LDPC_GRACE)) begin
           fail($sformatf("ldpc%0d_valid high %0d cycles into a core reset", p, core_reset_age));
         end
       end
@@ -408,9 +425,11 @@ module ceq_top_tb;
   endfunction
 
   // Scan outputs stand tied low in functional mode
+  // The RTL ties scan_out low, while a netlist with stitched chains shows
+  // the last flop of each chain, so only a known value is checked
   function automatic void check_scan();
-    if (cyc >= 0 && scan_out !== '0) begin
-      fail($sformatf("scan_out not low: %h", scan_out));
+    if (cyc >= 0 && $isunknown(scan_out)) begin
+      fail($sformatf("scan_out unknown: %h", scan_out));
     end
   endfunction
 
@@ -463,8 +482,12 @@ module ceq_top_tb;
 
   always @(posedge fabric_clk) begin
     if (ready) begin
-      fabric_core_age = core_rst_n ? 0 : fabric_core_age + 1;
+      fabric_core_age  = core_rst_n ? 0 : fabric_core_age + 1;
+      fabric_reset_age = fabric_rst_n ? 0 : fabric_reset_age + 1;
       check_ready_rise();
+      if (test_mode) begin
+        check_direct_resets();
+      end
       check_out_offer();
       if (!mac_in_reset && mac_out_tvalid === 1'b1 && mac_out_tready) begin
         take_out_beat();
@@ -501,7 +524,11 @@ module ceq_top_tb;
           mac_out_tready <= 1'b0;
           stall_now();
         end
-        6: mac_out_tready <= 1'b1;
+        6: begin
+          mac_out_tready <= 1'b1;
+          merge_armed = merge_checked < merge_packets;
+          merge_beats = 0;
+        end
         default: ;
       endcase
       fabric_event_next++;
@@ -599,6 +626,22 @@ module ceq_top_tb;
     end
   endfunction
 
+  // In test_mode the reset pins bypass the synchronizers. The fabric pin
+  // stops mac_in_tready at once and clears mac_out_tvalid at its first edge,
+  // and the core pin reaches the fabric side through its two-stage
+  // synchronizer alone.
+  function automatic void check_direct_resets();
+    if (fabric_reset_age >= 1 && mac_in_tready !== 1'b0) begin
+      fail("test_mode: mac_in_tready high while fabric_rst_n is low");
+    end
+    if (fabric_reset_age >= 2 && mac_out_tvalid !== 1'b0) begin
+      fail($sformatf("test_mode: mac_out_tvalid high %0d fabric edges into a fabric reset", fabric_reset_age));
+    end
+    if (fabric_core_age >= 3 && mac_in_tready !== 1'b0) begin
+      fail($sformatf("test_mode: mac_in_tready high %0d fabric edges into a core reset", fabric_core_age));
+    end
+  endfunction
+
   // A new packet must not be offered while the core is in reset
   function automatic void check_out_offer();
     if (!mac_in_reset && mac_out_tvalid === 1'b1 && !out_stalled && !packet_open
@@ -612,6 +655,9 @@ module ceq_top_tb;
   function automatic void take_out_beat();
     logic [63:0] beat;
     beat = mac_out_tdata;
+    if (merge_armed) begin
+      merge_beats++;
+    end
     if (!packet_open) begin
       if (beat[63:56] != 8'hA1) begin
         fail($sformatf("mac_out: beat %h where a header was due", beat));
@@ -629,6 +675,7 @@ module ceq_top_tb;
         return;
       end
       check_pkt_err(int'(beat[7:0]));
+      check_merge_order(int'(beat[50:48]), int'(beat[47:40]));
       packet_open  = 1'b1;
       packet_part  = int'(beat[50:48]);
       packet_count = int'(beat[47:40]);
@@ -671,6 +718,24 @@ module ceq_top_tb;
     end
   endfunction
 
+  // Round robin with every partition waiting. After a long stall every
+  // buffer is full, so each packet must come from the partition after the
+  // last one served, with four words. The beats that were queued in the
+  // outbound FIFO and its registers before the buffers filled are skipped.
+  function automatic void check_merge_order(int part, int count);
+    if (merge_armed && merge_beats > MERGE_SKIP) begin
+      if (part != (last_header_part + 1) % PARTS || count != RPT_CREDITS) begin
+        fail($sformatf("mac_out: packet of partition %0d with %0d words after partition %0d, where round robin gives %0d with %0d",
+                       part, count, last_header_part, (last_header_part + 1) % PARTS, RPT_CREDITS));
+      end
+      merge_checked++;
+      if (merge_checked == merge_packets) begin
+        merge_armed = 1'b0;
+      end
+    end
+    last_header_part = part;
+  endfunction
+
   // pkt_err only rises, until a reset of either domain clears it
   function automatic void check_pkt_err(int value);
     if (!pkt_err_cleared && last_pkt_err >= 0 && value < last_pkt_err) begin
@@ -709,6 +774,13 @@ module ceq_top_tb;
     end
     if (packet_open) begin
       fail("mac_out: packet still open at the end");
+    end
+    if (merge_checked < merge_packets) begin
+      fail($sformatf("mac_out: %0d of %0d packets checked for round robin after the stall", merge_checked,
+                     merge_packets));
+    end
+    if (meta.has("expect_aborts") && aborts != meta.get("expect_aborts", -1)) begin
+      fail($sformatf("mac_out: %0d abort beats, expected %0d", aborts, meta.get("expect_aborts", -1)));
     end
     if (meta.has("expect_pkt_err")) begin
       if (last_pkt_err != meta.get("expect_pkt_err", -1)) begin
