@@ -252,6 +252,129 @@ scan-shift-fault: $(SCAN_PART_NETLIST)
 .PHONY: scan-shift scan-shift-fault
 
 # ------------------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------------------
+
+# Flat timing, clock skew, partition utilization and SLVT share, on the final
+# views by default. They read what the flow built, build nothing, and fail on
+# a missing input.
+CHECK_THREADS  ?= 4
+CHECKS         ?= build/checks
+TOP_NETLIST    ?= build/ceq_top/final.v
+PART_NETLIST   ?= build/ceq_part/final.v
+TOP_SPEF       ?= build/ceq_top/final.spef
+PART_SPEF      ?= build/ceq_part/final.spef
+TOP_DATABASE   ?= build/ceq_top/final.odb
+PART_DATABASE  ?= build/ceq_part/final.odb
+PART_ABSTRACT  ?= build/ceq_part/abstract/ceq_part.lef
+SIGNOFF_REPORT ?= build/signoff/ceq_part/report.json
+
+STA            := sta -no_splash -no_init -exit -threads $(CHECK_THREADS)
+CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+FLAT            = env TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST=$(PART_NETLIST) TOP_SPEF=$(TOP_SPEF) PART_SPEF=$(PART_SPEF)
+
+# Netlists of other databases than the final ones, such as the placed levels
+netlists:
+	@mkdir -p $(CHECKS)/netlists
+	$(call run,$(CHECKS)/netlists/ceq_part.log,env DATABASE=$(PART_DATABASE) NETLIST=$(CHECKS)/netlists/ceq_part.v $(CHECK_OPENROAD) scripts/write_netlist.tcl)
+	$(call run,$(CHECKS)/netlists/ceq_top.log,env DATABASE=$(TOP_DATABASE) ABSTRACT_LEFS=$(PART_ABSTRACT) NETLIST=$(CHECKS)/netlists/ceq_top.v $(CHECK_OPENROAD) scripts/write_netlist.tcl)
+
+# One session for each mode and corner, each with that corner's views only
+flat-timing:
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			name=timing_$${mode}_$${corner}; \
+			rm -f $(CHECKS)/$$name.txt; \
+			echo "scripts/flat_timing.tcl, $$mode $$corner"; \
+			$(FLAT) MODE=$$mode CORNER=$$corner REPORT_DIR=$(CHECKS) $(STA) scripts/flat_timing.tcl > $(CHECKS)/$$name.log 2>&1 || failed=1; \
+			if [ -s $(CHECKS)/$$name.txt ]; then cat $(CHECKS)/$$name.txt; \
+			else tail -5 $(CHECKS)/$$name.log; echo "FLAT TIMING $$mode $$corner: no report, see $(CHECKS)/$$name.log"; fi; \
+		done; \
+	done; \
+	test $$failed -eq 0
+
+clock-skew:
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	for corner in SS FF; do \
+		name=clock_skew_$$corner; \
+		rm -f $(CHECKS)/$$name.txt; \
+		echo "scripts/clock_skew.tcl, $$corner"; \
+		$(FLAT) CORNER=$$corner REPORT_DIR=$(CHECKS) $(STA) scripts/clock_skew.tcl > $(CHECKS)/$$name.log 2>&1 || failed=1; \
+		if [ -s $(CHECKS)/$$name.txt ]; then cat $(CHECKS)/$$name.txt; \
+		else tail -5 $(CHECKS)/$$name.log; echo "CLOCK SKEW $$corner: no report, see $(CHECKS)/$$name.log"; fi; \
+	done; \
+	test $$failed -eq 0
+
+utilization:
+	@mkdir -p $(CHECKS)
+	$(call run,$(CHECKS)/utilization.log,env DATABASE=$(PART_DATABASE) SIGNOFF_REPORT=$(SIGNOFF_REPORT) REPORT=$(CHECKS)/utilization.txt $(CHECK_OPENROAD) scripts/utilization.tcl)
+	@cat $(CHECKS)/utilization.txt
+
+slvt-share:
+	@mkdir -p $(CHECKS)
+	$(call run,$(CHECKS)/slvt_share.log,env PART_DATABASE=$(PART_DATABASE) TOP_DATABASE=$(TOP_DATABASE) REPORT=$(CHECKS)/slvt_share.txt $(CHECK_OPENROAD) scripts/slvt_share.tcl)
+	@cat $(CHECKS)/slvt_share.txt
+
+# ------------------------------------------------------------------------------
+# Project checks on damaged inputs, each of which must fail
+# ------------------------------------------------------------------------------
+
+# A chain of 200 buffers ahead of the data pin of one top flop
+flat-timing-fault:
+	@mkdir -p $(CHECKS)/fault
+	@python3 scripts/delay_pin.py $(TOP_NETLIST) $(CHECKS)/fault/ceq_top.v --pin D --buffers 200 > $(CHECKS)/fault/timing_pin.txt
+	@$(FLAT) TOP_NETLIST=$(CHECKS)/fault/ceq_top.v MODE=func CORNER=SS REPORT_DIR=$(CHECKS)/fault $(STA) scripts/flat_timing.tcl \
+		> $(CHECKS)/fault/timing.log 2>&1 && { echo "flat_timing passed the delayed flop"; exit 1; } || true
+	@grep -E "^setup_wns_ps .* FAIL$$" $(CHECKS)/fault/timing_func_SS.txt \
+		&& grep -F "Worst setup" $(CHECKS)/fault/timing_func_SS.txt | grep -F "to $$(cat $(CHECKS)/fault/timing_pin.txt)" \
+		|| { echo "flat_timing did not refuse the delayed flop"; exit 1; }
+	@echo "flat_timing refused the delayed flop $$(cat $(CHECKS)/fault/timing_pin.txt), as it must"
+
+# A chain of 30 buffers ahead of the clock pin of one partition flop
+clock-skew-fault:
+	@mkdir -p $(CHECKS)/fault
+	@python3 scripts/delay_pin.py $(PART_NETLIST) $(CHECKS)/fault/ceq_part.v --pin CLK --buffers 30 > $(CHECKS)/fault/skew_pin.txt
+	@$(FLAT) PART_NETLIST=$(CHECKS)/fault/ceq_part.v CORNER=SS REPORT_DIR=$(CHECKS)/fault $(STA) scripts/clock_skew.tcl \
+		> $(CHECKS)/fault/skew.log 2>&1 && { echo "clock_skew passed the delayed clock"; exit 1; } || true
+	@grep -E "^u_part[0-9]+ .* FAIL " $(CHECKS)/fault/clock_skew_SS.txt | grep -F "/$$(cat $(CHECKS)/fault/skew_pin.txt)" \
+		|| { echo "clock_skew did not refuse the delayed clock"; exit 1; }
+	@echo "clock_skew refused the delayed clock of $$(cat $(CHECKS)/fault/skew_pin.txt), as it must"
+
+# Unplaced flops worth a fifth of the free core added to the partition
+utilization-fault:
+	@mkdir -p $(CHECKS)/fault
+	$(call run,$(CHECKS)/fault/utilization_damage.log,env DATABASE=$(PART_DATABASE) DAMAGE=cells DAMAGED=$(CHECKS)/fault/utilization.odb $(CHECK_OPENROAD) scripts/damage_database.tcl)
+	@env DATABASE=$(CHECKS)/fault/utilization.odb SIGNOFF_REPORT=$(SIGNOFF_REPORT) REPORT=$(CHECKS)/fault/utilization.txt \
+		$(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS)/fault/utilization.log 2>&1 && { echo "utilization passed the added cells"; exit 1; } || true
+	@grep -E "^utilization .* FAIL$$" $(CHECKS)/fault/utilization.txt || { echo "utilization did not refuse the added cells"; exit 1; }
+	@echo "utilization refused the added cells, as it must"
+
+# Every LVT and RVT gate of the partition turned to SLVT
+slvt-share-fault:
+	@mkdir -p $(CHECKS)/fault
+	$(call run,$(CHECKS)/fault/slvt_damage.log,env DATABASE=$(PART_DATABASE) DAMAGE=slvt DAMAGED=$(CHECKS)/fault/slvt.odb $(CHECK_OPENROAD) scripts/damage_database.tcl)
+	@env PART_DATABASE=$(CHECKS)/fault/slvt.odb TOP_DATABASE=$(TOP_DATABASE) REPORT=$(CHECKS)/fault/slvt_share.txt \
+		$(CHECK_OPENROAD) scripts/slvt_share.tcl > $(CHECKS)/fault/slvt_share.log 2>&1 && { echo "slvt_share passed the turned cells"; exit 1; } || true
+	@grep -E "^ceq_part .* FAIL$$" $(CHECKS)/fault/slvt_share.txt || { echo "slvt_share did not refuse the turned cells"; exit 1; }
+	@echo "slvt_share refused the turned cells, as it must"
+
+PROJECT_CHECKS := flat-timing clock-skew utilization slvt-share \
+                  flat-timing-fault clock-skew-fault utilization-fault slvt-share-fault
+
+# Every check runs, whatever the others gave
+project-checks:
+	@passed=0; failed=0; \
+	$(call run_steps,$(PROJECT_CHECKS)) \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: netlists flat-timing clock-skew utilization slvt-share project-checks \
+        flat-timing-fault clock-skew-fault utilization-fault slvt-share-fault
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -328,7 +451,7 @@ xcheck-fault:
 # project's own checks. A failing step does not stop the others, and the
 # target fails at the end.
 SIGNOFF_STEPS := signoff-part signoff-top power-ratio power-ratio-fault combined-ir combined-ir-fault \
-                 scan-shift scan-shift-fault xcheck xcheck-fault
+                 scan-shift scan-shift-fault xcheck xcheck-fault project-checks
 
 signoff:
 	@passed=0; failed=0; \

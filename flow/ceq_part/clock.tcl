@@ -11,12 +11,28 @@ read_constraints constraints/ceq_part_func.sdc
 # The scan enable stays free in the flow, so that shift paths get hold repair
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-set_dont_use $kit_dont_use
+set_dont_use $kit_dont_use_scan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # -----------------------------------------------------------------------------
 # Tree
 # -----------------------------------------------------------------------------
+
+# A macro's clock pin hangs alone on its wrapper's clock gate, which the tree
+# builder leaves unbuffered, so the gate drives the pin itself. ICGx1 gave
+# 385 ps of slew there at SS, over the 320 ps limit.
+set macro_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            $inst swapMaster $macro_gate
+            puts "[$inst getName] drives [[$iterm getInst] getName]: ICGx4"
+            break
+        }
+    }
+}
 
 # The tree grows from the south-centre pin over the logic below the banks,
 # with strong buffers on M5 and above

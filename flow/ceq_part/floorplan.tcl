@@ -116,8 +116,10 @@ set_io_pin_constraint -pin_names $south_test \
 set_io_pin_constraint -group -order -pin_names $south_west
 set_io_pin_constraint -group -order -pin_names $south_east
 
+# The clock pin keeps a micron of free edge on each side, since its end
+# of line rule reaches the next pin (DRT Lef58EolKeepOut with scan_en)
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south -min_distance 2 \
-    -min_distance_in_tracks
+    -min_distance_in_tracks -exclude bottom:[expr {$middle - 1}]-[expr {$middle + 1}]
 
 # -----------------------------------------------------------------------------
 # Taps and power grid

@@ -12,7 +12,7 @@ read_constraints constraints/ceq_part_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
-set_dont_use $kit_dont_use
+set_dont_use $kit_dont_use_scan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # -----------------------------------------------------------------------------
@@ -31,12 +31,14 @@ global_route -congestion_iterations 50 -congestion_report_file $out/groute_conge
 estimate_parasitics -global_routing
 report_stage groute_before
 
-global_route -start_incremental
+# The repaired block is routed again in full, because the incremental router
+# stopped on a repair buffer's net (GRT-0183, heap underflow in 3D maze
+# routing)
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -setup -setup_margin $setup_margin_ps -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin [expr {$hold_margin_ps}]
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/groute_repair_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $out/groute_repair_congestion.rpt
 check_placement -verbose
 
 global_connect

@@ -12,7 +12,7 @@ read_constraints constraints/ceq_part_func.sdc
 # it by case analysis in each mode and times shift against its own period.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-set_dont_use $kit_dont_use
+set_dont_use $kit_dont_use_scan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 set block [ord::get_db_block]
@@ -30,6 +30,7 @@ set scan_band   2.160
 # less the scan pair. The swap keeps the name, place and orientation, and the
 # legalizer below makes room for the wider cell.
 set scan_master [[ord::get_db] findMaster $scan_flop]
+set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set flops {}
 foreach inst [$block getInsts] {
@@ -116,7 +117,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     $scan_out disconnect
     odb::dbNet_destroy $tied
-    $scan_out connect $net
+
+    # The chain leaves through a buffer at the pin, as every other output does
+    set buffer [odb::dbInst_create $block $scan_buffer scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_net_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    set pin [$scan_out getBBox]
+    $buffer setLocation [$pin xMin] [expr {[$pin yMin] + round($scan_band * $dbu)}]
+    $buffer setPlacementStatus PLACED
     puts "chain $chain: [llength [lindex $chains $chain]] flops"
 }
 

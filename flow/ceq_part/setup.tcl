@@ -8,12 +8,12 @@
 # -----------------------------------------------------------------------------
 
 # The width is set by the bank row. The height holds the routed cells at 53%
-# of the core less the macros: 6,790 um2 synthesized, 30% more after scan,
-# the clock tree and repair. It also puts the M6 tracks on the same grid when
-# the partition is mirrored about the x axis in the top (0.064 um pitch,
-# 0.016 um offset).
+# of the core less the macros: 8,508 um2 after routing on the first routed
+# run, about 8,600 with the scan flops sized. It also puts the M6 tracks on
+# the same grid when the partition is mirrored about the x axis in the top
+# (0.064 um pitch, 0.016 um offset).
 set die_width      168.000
-set die_height     148.960
+set die_height     142.880
 set core_margin      1.080
 
 # M6 signal keep-out for the top's buses over the bank row, from the outer
@@ -67,3 +67,6 @@ set min_routing_layer  M2
 set max_routing_layer  M6
 set place_density      0.60
 set hold_margin_ps     10
+# Extraction after detailed routing read 17 ps worse than the global-route
+# estimate on the first routed run, so repair at global route keeps 10 ps
+set setup_margin_ps    10

@@ -9,6 +9,8 @@ set kit_dir      $::env(FLOW_HOME)/platforms/asap7
 set kit_vts      {L R SL}
 set kit_macros   {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64}
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# Once the flops are scan flops, repair may size them within their family
+set kit_dont_use_scan [concat [lsearch -all -inline -not -exact $kit_dont_use SDF*] SDFL*]
 
 # -----------------------------------------------------------------------------
 # Liberty

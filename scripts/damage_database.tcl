@@ -1,0 +1,62 @@
+# =============================================================================
+# damage_database.tcl
+# Damaged database copies for the checks' fault runs
+# =============================================================================
+
+source flow/lib/kit.tcl
+
+foreach lef [kit_lefs] {
+    read_lef $lef
+}
+read_db $::env(DATABASE)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc area {master} {
+    return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+}
+
+# -----------------------------------------------------------------------------
+# Damage
+# -----------------------------------------------------------------------------
+
+switch $::env(DAMAGE) {
+    cells {
+        # Unplaced flops worth 20% of the core less the macros
+        set core [$block getCoreArea]
+        set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set free [expr {$free - [area [$inst getMaster]]}]
+            }
+        }
+        set master [$db findMaster DFFHQNx3_ASAP7_75t_R]
+        set count [expr {int(ceil(0.20 * $free / [area $master]))}]
+        for {set index 0} {$index < $count} {incr index} {
+            odb::dbInst_create $block $master fault_cell_$index
+        }
+        puts "$count x [$master getName] added"
+    }
+    slvt {
+        # Every LVT and RVT cell but the flops turned to its SLVT twin
+        set count 0
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {[string match *DFF* $name] || [string match *SDF* $name]} continue
+            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
+            set twin [$db findMaster ${stem}SL]
+            if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+                incr count
+            }
+        }
+        puts "$count cells turned to SLVT"
+    }
+    default {
+        error "unknown damage $::env(DAMAGE)"
+    }
+}
+
+file mkdir [file dirname $::env(DAMAGED)]
+write_db $::env(DAMAGED)
