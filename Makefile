@@ -108,8 +108,14 @@ build/$(1)/groute.odb: build/$(1)/groute.sig
 build/$(1)/route.sig: build/$(1)/groute.odb FORCE
 	$$(call signature,build/$(1)/groute.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl,threads=$(NUM_THREADS))
 
-build/$(1)/final.odb: build/$(1)/route.sig
+build/$(1)/route.odb: build/$(1)/route.sig
 	$$(call run,build/$(1)/route.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/route.tcl)
+
+build/$(1)/eco.sig: build/$(1)/route.odb FORCE
+	$$(call signature,build/$(1)/route.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl,threads=$(NUM_THREADS))
+
+build/$(1)/final.odb: build/$(1)/eco.sig
+	$$(call run,build/$(1)/eco.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/eco.tcl)
 
 # The layout merged with the kit's cell GDS. The macros ship no GDS, so
 # their cells stay empty. KLayout finds the LEFs relative to the DEF.
@@ -151,13 +157,14 @@ $(1)-place:     build/$(1)/place.odb
 $(1)-scan:      build/$(1)/scan.odb
 $(1)-clock:     build/$(1)/clock.odb
 $(1)-groute:    build/$(1)/groute.odb
-$(1)-route:     build/$(1)/final.odb
+$(1)-route:     build/$(1)/route.odb
+$(1)-eco:       build/$(1)/final.odb
 $(1)-gds:       build/$(1)/final.gds
 $(1)-picture:   build/$(1)/place.png build/$(1)/place_congestion.png
 $(1)-final-picture: build/$(1)/final.png
 $(1)-congestion: build/$(1)/place_congestion.rpt
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-scan $(1)-clock $(1)-groute $(1)-route $(1)-gds $(1)-picture $(1)-final-picture $(1)-congestion
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-scan $(1)-clock $(1)-groute $(1)-route $(1)-eco $(1)-gds $(1)-picture $(1)-final-picture $(1)-congestion
 endef
 
 $(foreach block,ceq_part ceq_top,$(eval $(call block_rules,$(block))))

@@ -73,9 +73,21 @@ area with 38% of growth. Placed, the partition reads 41.7% by this
 definition and 58.8% by ``utilisation_pct``
 (``runs/part_size_and_outline.rst``).
 
-The outline is fixed at RTL freeze from the routed cell area of the first
-trial run, which has not been made yet. The width stays at 168 um because
-it is set by the bank row (section 3.1), so only the height moves.
+The first routed partition (run R2, ``runs/part_first_full.rst``) held
+8,508 um2 of routed cells, 49.5% of the core less the macros of that
+outline. The outline was therefore lowered to 168 x 142.88 um, which is
+fixed at RTL freeze. The width stays at 168 um because it is set by the
+bank row (section 3.1), so only the height moved. The height is a whole
+number of rows inside the 1.08 um margins and keeps the M6 tracks on their
+grid when the partition is mirrored.
+
+======================================== ================
+Step                                     Size
+======================================== ================
+Core (165.84 x 140.72 um, 521 rows)      23,337 um2
+Core less macros                         16,221 um2
+Cells at 53%                             8,597 um2
+======================================== ================
 
 3 Partition floorplan
 =====================
@@ -149,12 +161,14 @@ Dimension                Arithmetic                             Size (um)
 ======================== ====================================== ==========
 Width                    4 x 168 + 5 x 12                       732
 Height, first outline    2 x 103 + 24 + 2 x 12                  254
-Height, present outline  2 x 148.96 + 24 + 2 x 12               345.9
+Height, second outline   2 x 148.96 + 24 + 2 x 12               345.9
+Height, frozen outline   2 x 142.88 + 24 + 2 x 12, on the grid  333.728
 ======================== ====================================== ==========
 
 The first die estimate of about 732 x 250 um rounds the first row. The
-present die is 732 x 345.9 um. The outline becomes a goal on
-``die_area_um2`` at RTL freeze.
+die of the frozen outline is 732 x 333.728 um, because the partition rows
+stand on the 0.064 um M6 grid (11.968 um from the die edge to the south
+row and 178.88 um to the north row).
 
 4.2 Spine and channels
 ----------------------

@@ -1,54 +1,39 @@
 # =============================================================================
 # eco.tcl
-# Partition ECO round on the routed database
+# Partition repair on extracted parasitics, filler and views
 # =============================================================================
 
 source flow/lib/session.tcl
 source flow/ceq_part/setup.tcl
 
-# The change itself is a script of database edits, named by ECO_SCRIPT
-open_stage final
+open_stage route
 set ::clock_tree_built 1
 read_constraints constraints/ceq_part_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $kit_dont_use_scan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-foreach corner {slow fast} {
-    read_spef -corner $corner build/signoff/ceq_part/parasitics/$corner.spef
-}
 
 # -----------------------------------------------------------------------------
-# Edits
+# Repair
 # -----------------------------------------------------------------------------
 
-# Unchanged cells stay where they are, so only new and resized cells move
-set fixed {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend fixed $inst
-    }
-}
-
-remove_fillers
-global_route -start_incremental
-source $::env(ECO_SCRIPT)
-detailed_placement
-foreach inst $fixed {
-    $inst setPlacementStatus PLACED
-}
-global_route -end_incremental
-
-# -----------------------------------------------------------------------------
-# Routing
-# -----------------------------------------------------------------------------
-
-detailed_route -output_drc $out/eco_drc.rpt
-set fillers {}
-foreach vt $kit_vts {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
+# The routed extraction reads worse than the global-route estimate, so the
+# last misses are repaired here on the extracted parasitics
+extract_block $out/route.spef
+report_stage route
+repair_routed $eco_setup_margin_ps $hold_margin_ps
 global_connect
-check_supplies
+check_placement -verbose
 
-save_stage eco
-write_verilog $out/eco.v
+# -----------------------------------------------------------------------------
+# Filler and views
+# -----------------------------------------------------------------------------
+
+fill_rows
+check_supplies
+check_placement -verbose
+write_views
+report_stage final
+report_clock_skew > $out/final_skew.rpt

@@ -88,9 +88,10 @@ check_macros
 # Pins
 # -----------------------------------------------------------------------------
 
-# Clock at the centre of the south edge
+# Clock at the centre of the south edge, on the M5 track nearest the centre
+set clock_x [nearest_track_x $pin_layer_south [expr {$die_width / 2}]]
 place_pin -pin_name core_clk -layer $pin_layer_south \
-    -location [list [expr {$die_width / 2}] 0.240] -pin_size {0.024 0.480}
+    -location [list $clock_x 0.240] -pin_size {0.024 0.480}
 
 set band_bottom [expr {$die_height - $band_height + 1}]
 set band_top    [expr {$die_height - 1}]

@@ -70,3 +70,5 @@ set hold_margin_ps     10
 # Extraction after detailed routing read 17 ps worse than the global-route
 # estimate on the first routed run, so repair at global route keeps 10 ps
 set setup_margin_ps    10
+# The routed repair reads the same extraction rules as sign-off
+set eco_setup_margin_ps 2

@@ -7,6 +7,13 @@ source flow/lib/session.tcl
 source flow/lib/floorplan.tcl
 source flow/ceq_top/setup.tcl
 
+# The band over each partition's bank row, where the top's buses pass over
+# it on M6, follows the partition's own settings
+set part_setup [interp create]
+$part_setup eval {source flow/ceq_part/setup.tcl}
+set band_height [$part_setup eval {set band_height}]
+interp delete $part_setup
+
 read_views {SS FF} ceq_part
 read_verilog $out/synth.v
 link_design ceq_top
@@ -57,8 +64,8 @@ check_macros
 # -----------------------------------------------------------------------------
 
 # Each partition's FFT and LDPC buses enter and leave at the height of its
-# row's M6 band, the third of the row away from the spine
-set band [expr {$part_height / 3}]
+# row's M6 band, on the side of the row away from the spine
+set band $band_height
 set north_band [list [expr {$part_north_y + $part_height - $band}] [expr {$part_north_y + $part_height}]]
 set south_band [list $part_south_y [expr {$part_south_y + $band}]]
 
@@ -77,10 +84,14 @@ foreach part {0 1 2 3 4 5 6 7} {
 
 # Clocks and resets at the centre of their edges
 set middle [expr {$die_width / 2}]
+# The clock pins lie inside the die, centred half their length from the edge
+set clock_pin_length 0.640
 place_pin -pin_name core_clk -layer $pin_layer_south \
-    -location [list $middle 0] -pin_size {0.032 0.640}
+    -location [list [nearest_track_x $pin_layer_south $middle] [expr {$clock_pin_length / 2}]] \
+    -pin_size [list 0.032 $clock_pin_length]
 place_pin -pin_name fabric_clk -layer $pin_layer_north \
-    -location [list $middle $die_height] -pin_size {0.032 0.640}
+    -location [list [nearest_track_x $pin_layer_north $middle] [expr {$die_height - $clock_pin_length / 2}]] \
+    -pin_size [list 0.032 $clock_pin_length]
 set_io_pin_constraint -pin_names core_rst_n   -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
 set_io_pin_constraint -pin_names fabric_rst_n -region top:[expr {$middle - 4}]-[expr {$middle + 4}]
 

@@ -46,3 +46,6 @@ set join_width       0.544
 set min_routing_layer  M2
 set max_routing_layer  M7
 set place_density      0.60
+set hold_margin_ps     10
+set setup_margin_ps    10
+set eco_setup_margin_ps 2

@@ -56,3 +56,16 @@ proc port_bits {pattern} {
     }
     return [lsort -dictionary $names]
 }
+
+# The x of the layer's vertical track nearest to x, in um
+proc nearest_track_x {layer x} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set best {}
+    foreach track [$grid getGridX] {
+        set track_x [um $track]
+        if {$best eq {} || abs($track_x - $x) < abs($best - $x)} {
+            set best $track_x
+        }
+    }
+    return $best
+}

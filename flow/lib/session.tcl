@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/finish.tcl
 
 set block $::env(BLOCK)
 set out   $::env(OUT)

@@ -1,0 +1,49 @@
+# =============================================================================
+# groute.tcl
+# Top global route and timing repair on its parasitics
+# =============================================================================
+
+source flow/lib/session.tcl
+source flow/ceq_top/setup.tcl
+
+open_stage clock ceq_part
+set ::clock_tree_built 1
+read_constraints constraints/ceq_top_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $kit_dont_use_scan
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# The platform's derating of every routing layer. Over the partitions only
+# the M6 band of their view and M7 are free.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out/groute_congestion.rpt -verbose
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage groute_before
+
+# The repaired block is routed again in full, as the partition is
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin [expr {$hold_margin_ps}]
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $out/groute_repair_congestion.rpt
+check_placement -verbose
+
+global_connect
+check_supplies bumps
+
+save_stage groute
+estimate_parasitics -global_routing
+report_stage groute
+report_clock_skew > $out/groute_skew.rpt
