@@ -34,55 +34,50 @@ proc extract_block {spef} {
 # Repair on the routed block
 # -----------------------------------------------------------------------------
 
-# Setup and hold repair on extracted parasitics. Cells that repair did not
-# touch are locked while the new and resized ones are legalized, and the
-# nets of those cells are routed again.
-proc repair_routed {setup_margin_ps hold_margin_ps} {
+# Setup repair on extracted parasitics by threshold voltage alone. The
+# flavors of a cell share its footprint and pins, so the routing stands as
+# it is. An ECO that moved cells and routed their nets again stopped in the
+# detailed router (checkConnectivity break, then a crash) on the first
+# routed partition.
+proc repair_routed {setup_margin_ps} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         set master_before([$inst getName]) [[$inst getMaster] getName]
     }
+    # Registers keep their flavor, because a faster clock-to-output broke
+    # hold on the scan path to the next flop of the chain
+    set registers [all_registers -cells]
+    set_dont_touch $registers
 
+    # The resizer keeps its net estimates in the incremental global router,
+    # and without it crashes on the first move (signal 11)
+    set hold_before [sta::worst_slack -min]
     global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin_ps -sequence "sizeup,swap,vt_swap,buffer"
-    repair_timing -hold -hold_margin $hold_margin_ps
+    repair_timing -setup -setup_margin $setup_margin_ps -sequence "vt_swap"
+    global_route -end_incremental
+    unset_dont_touch $registers
 
-    set locked {}
-    set changed {}
+    set swapped {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        } else {
-            lappend changed $inst
+        if {![info exists master_before($name)]} {
+            error "routed repair added $name, which has no routing"
+        }
+        if {$master_before($name) ne [[$inst getMaster] getName]} {
+            lappend swapped $inst
         }
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    puts "routed repair: [llength $swapped] cells swapped to another threshold voltage"
 
-    set nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
+    # A faster cell can also shorten a hold path through it. Where the swaps
+    # make hold miss, they are all taken back and the setup miss stands.
+    set hold_after [sta::worst_slack -min]
+    if {$hold_after < 0 && $hold_after < $hold_before} {
+        foreach inst $swapped {
+            $inst swapMaster [[ord::get_db] findMaster $master_before([$inst getName])]
         }
+        puts [format "routed repair taken back: hold %.1f ps after it, %.1f ps before" $hold_after $hold_before]
     }
-    foreach net [dict values $nets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    puts "routed repair: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
-
-    detailed_route -output_drc $::out/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # -----------------------------------------------------------------------------
