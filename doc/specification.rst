@@ -746,3 +746,26 @@ understated by the ratio of the window's current to the average, which
 is 1 / 0.773 for the data-dependent part. Its power is reported as a
 ratio to the sustained run's. Valid in every cycle without gaps is a
 functional test only.
+
+12 RTL freeze and physical data
+===============================
+
+The RTL is frozen at commit 886f067. Its last change stopped the top from
+carrying bits 63:62 of the partition's report words (section 8.3), whose
+spine flops were unconstrained endpoints once the partition's timing view
+was read. A later RTL change needs a reason from a report, a review row or
+a failing test.
+
+The outline of the partition and the die that follows from it are fixed
+with the RTL. The routed partition of run R3 holds the cells below.
+
+========================================== ======================
+Item                                       Value
+========================================== ======================
+Partition outline                          168 x 142.88 um
+Partition core (1.08 um margins)           165.84 x 140.72 um
+Macro footprints (13 macros)               7,116 um2
+Routed standard-cell area (61,640 cells)   8,499 um2
+Partition utilization                      52.4% (53% target)
+Die                                        732 x 333.728 um
+========================================== ======================

@@ -35,46 +35,56 @@ proc extract_block {spef} {
 # -----------------------------------------------------------------------------
 
 # Setup repair on extracted parasitics by threshold voltage alone. The
-# flavors of a cell share its footprint and pins, so the routing stands as
-# it is. An ECO that moved cells and routed their nets again stopped in the
-# detailed router (checkConnectivity break, then a crash) on the first
-# routed partition.
+# flavors of a cell share its footprint, pins and wires, so the routing
+# stands as it is. The resizer's own swaps were no use here: without the
+# incremental global router it crashed (signal 11), and with it the router
+# dropped the wires of every net it touched. An ECO that moved cells and
+# routed their nets again crashed in the detailed router. So the cells of
+# the worst path are swapped to SLVT, one path at a time, and registers
+# keep their flavor, because a faster clock-to-output broke hold on the
+# scan path to the next flop of the chain.
 proc repair_routed {setup_margin_ps} {
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        set master_before([$inst getName]) [[$inst getMaster] getName]
-    }
-    # Registers keep their flavor, because a faster clock-to-output broke
-    # hold on the scan path to the next flop of the chain
-    set registers [all_registers -cells]
-    set_dont_touch $registers
-
-    # The resizer keeps its net estimates in the incremental global router,
-    # and without it crashes on the first move (signal 11)
     set hold_before [sta::worst_slack -min]
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin_ps -sequence "vt_swap"
-    global_route -end_incremental
-    unset_dont_touch $registers
-
     set swapped {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![info exists master_before($name)]} {
-            error "routed repair added $name, which has no routing"
+    set seen {}
+    for {set round 0} {$round < 500} {incr round} {
+        set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+        if {$path eq "" || [get_property $path slack] >= $setup_margin_ps} {
+            break
         }
-        if {$master_before($name) ne [[$inst getMaster] getName]} {
-            lappend swapped $inst
+        set count [llength $swapped]
+        foreach point [get_property $path points] {
+            if {[catch {sta::sta_to_db_inst [[get_property $point pin] instance]} cell] || $cell eq "NULL"} {
+                continue
+            }
+            if {[dict exists $seen [$cell getName]]} {
+                continue
+            }
+            dict set seen [$cell getName] 1
+            set master [[$cell getMaster] getName]
+            if {[regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} {
+                continue
+            }
+            set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            if {$fast ne "NULL"} {
+                $cell swapMaster $fast
+                lappend swapped [list $cell $master]
+            }
+        }
+        if {[llength $swapped] == $count} {
+            break
         }
     }
-    puts "routed repair: [llength $swapped] cells swapped to another threshold voltage"
+    puts [format "routed repair: %d cells swapped to SLVT, setup %.1f ps" \
+        [llength $swapped] [sta::worst_slack -max]]
 
     # A faster cell can also shorten a hold path through it. Where the swaps
     # make hold miss, they are all taken back and the setup miss stands.
     set hold_after [sta::worst_slack -min]
     if {$hold_after < 0 && $hold_after < $hold_before} {
-        foreach inst $swapped {
-            $inst swapMaster [[ord::get_db] findMaster $master_before([$inst getName])]
+        foreach entry $swapped {
+            lassign $entry cell master
+            $cell swapMaster [[ord::get_db] findMaster $master]
         }
         puts [format "routed repair taken back: hold %.1f ps after it, %.1f ps before" $hold_after $hold_before]
     }
