@@ -114,12 +114,26 @@ build/$(1)/route.odb: build/$(1)/route.sig
 build/$(1)/eco.sig: build/$(1)/route.odb FORCE
 	$$(call signature,build/$(1)/route.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl,threads=$(NUM_THREADS))
 
-build/$(1)/final.odb: build/$(1)/eco.sig
+build/$(1)/eco_swaps.tcl: build/$(1)/eco.sig
 	$$(call run,build/$(1)/eco.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/eco.tcl)
+
+build/$(1)/final.sig: build/$(1)/eco_swaps.tcl FORCE
+	$$(call signature,build/$(1)/route.odb build/$(1)/eco_swaps.tcl $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/final.tcl,threads=$(NUM_THREADS))
+
+build/$(1)/final.odb: build/$(1)/final.sig
+	$$(call run,build/$(1)/final.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/final.tcl)
+
+# The DEF comes from the saved database in a session of its own, as the
+# sign-off's own export does
+build/$(1)/final.def: build/$(1)/final.odb
+	@printf '%s\n' 'source flow/lib/kit.tcl' 'foreach lef [kit_lefs] { read_lef $$$$lef }' \
+		$$(foreach hard,$$($(1)_HARD),'read_lef build/$$(hard)/abstract/$$(hard).lef') \
+		'read_db build/$(1)/final.odb' 'write_def build/$(1)/final.def' > build/$(1)/final_def.tcl
+	$$(call run,build/$(1)/final_def.log,$(OPENROAD) build/$(1)/final_def.tcl)
 
 # The layout merged with the kit's cell GDS. The macros ship no GDS, so
 # their cells stay empty. KLayout finds the LEFs relative to the DEF.
-build/$(1)/final.gds: build/$(1)/final.odb
+build/$(1)/final.gds: build/$(1)/final.def
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output build/$(1)/klayout.lyt --reference-dir build/$(1) \
 		--lef-files $(KIT_LEFS) $$(foreach hard,$$($(1)_HARD),build/$$(hard)/abstract/$$(hard).lef)
@@ -141,7 +155,7 @@ build/$(1)/place.png: build/$(1)/place.def scripts/picture.py
 build/$(1)/place_congestion.png: build/$(1)/place.def build/$(1)/place_congestion.rpt scripts/picture.py
 	$$(call run,build/$(1)/picture.log,klayout -zz -r scripts/picture.py -rd layout=build/$(1)/place.def -rd lefs=build/$(1)/lefs.txt -rd congestion=build/$(1)/place_congestion.rpt -rd png=$$@)
 
-build/$(1)/final.png: build/$(1)/final.odb build/$(1)/place.def scripts/picture.py
+build/$(1)/final.png: build/$(1)/final.def build/$(1)/place.def scripts/picture.py
 	$$(call run,build/$(1)/picture.log,klayout -zz -r scripts/picture.py -rd layout=build/$(1)/final.def -rd lefs=build/$(1)/lefs.txt -rd png=$$@)
 
 # Global-route overflow of the placed block

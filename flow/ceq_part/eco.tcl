@@ -1,6 +1,6 @@
 # =============================================================================
 # eco.tcl
-# Partition repair on extracted parasitics, filler and views
+# Partition repair on extracted parasitics
 # =============================================================================
 
 source flow/lib/session.tcl
@@ -23,15 +23,4 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # last misses are repaired here on the extracted parasitics
 extract_block $out/route.spef
 report_stage route
-repair_routed $eco_setup_margin_ps
-
-# -----------------------------------------------------------------------------
-# Filler and views
-# -----------------------------------------------------------------------------
-
-fill_rows
-check_supplies
-check_placement -verbose
-write_views
-report_stage final
-report_clock_skew > $out/final_skew.rpt
+repair_routed $eco_setup_margin_ps $out/eco_swaps.tcl

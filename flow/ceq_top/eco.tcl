@@ -1,6 +1,6 @@
 # =============================================================================
 # eco.tcl
-# Top repair on extracted parasitics, filler and views
+# Top repair on extracted parasitics
 # =============================================================================
 
 source flow/lib/session.tcl
@@ -21,15 +21,4 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 extract_block $out/route.spef
 report_stage route
-repair_routed $eco_setup_margin_ps
-
-# -----------------------------------------------------------------------------
-# Filler and views
-# -----------------------------------------------------------------------------
-
-fill_rows
-check_supplies bumps
-check_placement -verbose
-write_views
-report_stage final
-report_clock_skew > $out/final_skew.rpt
+repair_routed $eco_setup_margin_ps $out/eco_swaps.tcl

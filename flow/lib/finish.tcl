@@ -43,7 +43,7 @@ proc extract_block {spef} {
 # the worst path are swapped to SLVT, one path at a time, and registers
 # keep their flavor, because a faster clock-to-output broke hold on the
 # scan path to the next flop of the chain.
-proc repair_routed {setup_margin_ps} {
+proc repair_routed {setup_margin_ps swap_file} {
     set hold_before [sta::worst_slack -min]
     set swapped {}
     set seen {}
@@ -82,12 +82,26 @@ proc repair_routed {setup_margin_ps} {
     # make hold miss, they are all taken back and the setup miss stands.
     set hold_after [sta::worst_slack -min]
     if {$hold_after < 0 && $hold_after < $hold_before} {
-        foreach entry $swapped {
-            lassign $entry cell master
-            $cell swapMaster [[ord::get_db] findMaster $master]
-        }
         puts [format "routed repair taken back: hold %.1f ps after it, %.1f ps before" $hold_after $hold_before]
+        set swapped {}
     }
+
+    # The swaps are applied to the routed database in a session of its own,
+    # since extraction has dropped the router's patches from this one
+    set channel [open $swap_file w]
+    foreach entry $swapped {
+        lassign $entry cell master
+        puts $channel [list swap_cell [$cell getName] [[$cell getMaster] getName]]
+    }
+    close $channel
+}
+
+proc swap_cell {name master} {
+    set cell [[ord::get_db_block] findInst $name]
+    if {$cell eq "NULL"} {
+        error "routed repair names $name, which the database does not hold"
+    }
+    $cell swapMaster [[ord::get_db] findMaster $master]
 }
 
 # -----------------------------------------------------------------------------
@@ -105,11 +119,9 @@ proc fill_rows {} {
     global_connect
 }
 
-# The database and DEF are written before extraction, which drops the
-# router's patches
+# The DEF is written from the saved database in a session of its own
 proc write_views {} {
     save_stage final
-    write_def $::out/final.def
     write_verilog $::out/final.v
     write_verilog -include_pwr_gnd $::out/final_pg.v
     extract_block $::out/final.spef
