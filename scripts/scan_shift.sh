@@ -139,7 +139,14 @@ defines=()
 if [ "$level" = top ]; then
   defines=(-DSCAN_TOP)
 fi
-sources=(tb/ceq_scan_tb.sv "${netlists[@]}" "$models" "$out/stubs.v" tb/macros/*.sv)
+# Every clock gate size that repair chose behaves as the ICGx1 model
+gates=$out/clock_gates.v
+: > "$gates"
+for gate in $(grep -ho "ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*" "${netlists[@]}" | sort -u); do
+  [ "$gate" = ICGx1_ASAP7_75t_R ] && continue
+  printf 'module %s (output GCLK, input ENA, input SE, input CLK);\n  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\nendmodule\n' "$gate" >> "$gates"
+done
+sources=(tb/ceq_scan_tb.sv "${netlists[@]}" "$models" "$out/stubs.v" "$gates" tb/macros/*.sv)
 
 echo "=== $sim build"
 start=$SECONDS

@@ -12,10 +12,103 @@ set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # -----------------------------------------------------------------------------
+# Edge registers
+# -----------------------------------------------------------------------------
+
+# The FFT input registers and the LDPC port registers stand at the die edge
+# beside their pins. Left to the placer, a port register of a west partition
+# sat 540 um from its east pin. They are held during global placement and
+# legalized with the rest.
+proc port_register {iterm forward} {
+    while 1 {
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *DFF* $master] || [string match SDF* $master]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            error "[$inst getName] ($master) stands between a port and its register"
+        }
+        set iterm [expr {$forward ? [$inst findITerm Y] : [$inst findITerm A]}]
+        set net [$iterm getNet]
+        if {$forward} {
+            set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+            if {[llength $loads] != 1} {
+                error "[$net getName] fans out to [llength $loads] pins"
+            }
+            set iterm [lindex $loads 0]
+        } else {
+            set iterm [$net getFirstOutput]
+        }
+    }
+}
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set inset [expr {round(1.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set edge_registers {}
+foreach {side ports} [list west [get_ports {fft*_data* fft*_valid}] east [get_ports {ldpc*_data* ldpc*_valid}]] {
+    foreach port $ports {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net   [$bterm getNet]
+        if {$side eq "west"} {
+            set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+            if {[llength $loads] != 1} {
+                error "[get_full_name $port] reaches [llength $loads] pins"
+            }
+            set register [port_register [lindex $loads 0] 1]
+        } else {
+            set register [port_register [$net getFirstOutput] 0]
+        }
+        set pin_y [[[lindex [$bterm getBPins] 0] getBBox] yMin]
+        if {$side eq "west"} {
+            set x [expr {[$core xMin] + $inset}]
+        } else {
+            set x [expr {[$core xMax] - $inset - [[$register getMaster] getWidth]}]
+        }
+        $register setLocation $x $pin_y
+        $register setPlacementStatus FIRM
+        lappend edge_registers $register
+    }
+}
+puts "[llength $edge_registers] edge registers placed at their pins"
+
+# -----------------------------------------------------------------------------
+# Partition outputs at ports
+# -----------------------------------------------------------------------------
+
+# The scan outputs of chains 0 to 31 run from a partition pin straight to a
+# south-edge port. Repair left these nets unbuffered, with 85 fF and 1.5 ns
+# of slew at the port, so each gets a buffer at the partition pin. The port
+# buffers below give the long net behind it a load with a slew limit.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] \
+        port_buffer_[incr port_buffers]]
+    set box [$driver getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block port_buffer_${port_buffers}_net]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+}
+puts "$port_buffers partition outputs buffered at their pins"
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
 global_placement -density $place_density -routability_driven
+foreach register $edge_registers {
+    $register setPlacementStatus PLACED
+}
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
