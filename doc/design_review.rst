@@ -51,17 +51,17 @@ it.
 |     | share contexts with earlier grants, so their   |          | refuses a map with a 17th and counts it.     |                              |
 |     | reports are wrong without a flag.              |          |                                              |                              |
 +-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| D7  | At about 2.2 W/mm2 the top's mesh from 50 um   | high     | Shares at 1.25 times virus power of 0.6% for | later run: static IR of the  |
-|     | bumps is expected to drop 1.7 to 2.1% at virus |          | the partition and 2.4% for the top. Each     | partition and the top on the |
-|     | power against a 1.6% share, while a            |          | rail has its own bump array, each bump is    | virus activity, and the sum  |
-|     | partition's grid drops about 0.35% against     |          | fed over its pad, and the M8 and M9 straps   | per instance                 |
+| D7  | At about 2.2 W/mm2 the top's mesh from 50 um   | high     | Shares at 1.25 times virus power of 0.6% for | sign-off ir of run R3:       |
+|     | bumps is expected to drop 1.7 to 2.1% at virus |          | the partition and 2.4% for the top. Each     | partition 0.714% (missed,    |
+|     | power against a 1.6% share, while a            |          | rail has its own bump array, each bump is    | pending); the top and the    |
+|     | partition's grid drops about 0.35% against     |          | fed over its pad, and the M8 and M9 straps   | sum per instance not run yet |
 |     | 0.8%.                                          |          | are sized from the first power figure.       |                              |
 +-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
 | D8  | 168 x 89 um holds 4,153 um2 of cells at 53%,   | high     | The 53% holds after routing. The outline is  | partition placement in CI    |
 |     | but scan, the clock tree, about five hold      |          | sized from the first routed trial and fixed  | with the floorplan check     |
-|     | buffers on each of about 1,100 macro inputs    |          | at RTL freeze. The first outline is about    | script, and later run:       |
-|     | and repair add 20 to 40%, so the routed        |          | 168 x 103 um.                                | utilization of the first     |
-|     | partition reads 64 to 74%.                     |          |                                              | routed partition             |
+|     | buffers on each of about 1,100 macro inputs    |          | at RTL freeze. The first outline is about    | script; run R3: 52.4% after  |
+|     | and repair add 20 to 40%, so the routed        |          | 168 x 103 um.                                | routing (make utilization)   |
+|     | partition reads 64 to 74%.                     |          |                                              |                              |
 +-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
 | D9  | The sign-off ``utilisation_pct`` counts the    | high     | Utilization is the standard-cell area over   | floorplan check script       |
 |     | macros and reads 75% where the plan reads 53%, |          | the core less the macro footprints. The      | (prints both figures)        |
@@ -78,9 +78,9 @@ it.
 |     | out 29% high.                                  |          | Valid in every cycle stays a functional      | ``+test=full_valid``         |
 |     |                                                |          | test.                                        |                              |
 +-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| D12 | A 12 um spine has 437 M4 and M6 tracks where   | medium   | A spine of about 24 um, and one broadcast    | later run: global routing of |
-|     | the configuration and report buses of the four |          | ``cfg_*`` bus with a valid for each          | the top with no overflow in  |
-|     | western partitions need about 460 wires.       |          | partition.                                   | the spine                    |
+| D12 | A 12 um spine has 437 M4 and M6 tracks where   | medium   | A spine of about 24 um, and one broadcast    | run T2: the top's global     |
+|     | the configuration and report buses of the four |          | ``cfg_*`` bus with a valid for each          | route overflows over the     |
+|     | western partitions need about 460 wires.       |          | partition.                                   | south partitions; open       |
 +-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
 | R1  | At a frame start all eight words of the turn   | high     | ``sof`` is taken as slot 0 only after eight  | ``+test=align`` (release in  |
 |     | carry ``sof``. If reset ends just before       |          | watched cycles without a valid ``sof``, so a | each of the eight slots),    |

@@ -489,8 +489,9 @@ never mixed.
 10.4 Memory BIST and traffic
 ----------------------------
 
-A ``BIST_START`` write hands all 13 macros to the BIST for about 2,560
-cycles (ten operations on each of 256 words) and clears both maps'
+A ``BIST_START`` write hands all 13 macros to the BIST for 2,560 cycles
+(ten operations on each of 256 words; the status report follows 2,568
+cycles after the write reaches the partition) and clears both maps'
 committed flags. During the run the FFT input is dropped without a count,
 ``ldpc_valid`` is 0, map writes are lost without a count, and writes to
 the other registers take effect as usual. A status request is served as

@@ -5,11 +5,14 @@ Parisite-CEQ runs
 1 Flow runs
 ===========
 
-The table lists every flow run that decided something, in order. WNS,
-TNS and hold are at SS with ideal clocks and the placement's wire
-estimate. Overflow counts the overflowing routing cells of a global
-route estimate after placement. No run has reached detailed routing, so
-there is no DRC count yet. Cells are the synthesized netlist's.
+The table lists every flow run that decided something, in order. The
+RTL column gives the commit of the RTL. WNS, TNS and hold are at SS; up
+to C1 they are with ideal clocks and the placement's wire estimate, for
+R2 and R3 they are the sign-off command's on extracted parasitics (hold
+the worse of SS and FF), and for T2 the flow's after the clock tree.
+Overflow counts the overflowing routing cells of global routing. R2 and
+R3 had no violation left after detailed routing. Cells are the
+synthesized netlist's.
 
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 Run    Block   RTL         Stage      WNS (ps)  TNS (ns)  Hold     Overflow  Cells    Record
@@ -27,6 +30,9 @@ P5     part    74f6ac6     placement  +0.9      0         -14.2    1         53,
 C1     part    164352a     groute     -1.7      -0.005    +47.7    0         69,393   part_route_trial.rst
 R1     part    164352a     route                                                      part_route_trial.rst
 T1     top     b4a5615     floorplan                                         21,919
+R2     part    886f067     final      -24.8     -0.166    +7.5     0         53,297   part_first_full.rst
+R3     part    886f067     final      +4.0      0         +4.1     0         53,284   part_signoff_r3.rst
+T2     top     886f067     clock      -106.2    -1.005    +4.6     11,551    21,919   top_first_pass.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -43,8 +49,16 @@ The partition's synthesized cell area is 6,790 um2 at S1 on a core of
 168 x 148.96 um with 7,116 um2 of macros. The top's own cells are
 3,328 um2.
 
+R2 is the first partition routed to GDS, on the 168 x 148.96 um outline.
+R3 is the partition on the frozen 168 x 142.88 um outline, with the fixes
+that R2's sign-off run asked for. T2 is the top on R3's views, through its
+clock tree, whose global route did not converge.
+
 2 Sign-off runs
 ===============
+
+R3's whole run (``signoff run signoff/ceq_part.toml``) is recorded in
+``part_signoff_r3.rst``. The top has had no whole run.
 
 The function checks (``signoff run --only lock,design,bench,mutants``)
 decided the test work. Their figures are in ``mutants.rst``.

@@ -78,9 +78,14 @@ second draw, the report merge's round-robin order is not checked,
 because the specification gives no order between partitions that the
 pins show.
 
-3 Not checked
-=============
+3 Checked since
+===============
 
-An alignment count saturating at 255 needs 256 realignments and is not
-tested. The test-mode reset bypass is not simulated by the functional
-benches.
+The alignment count's saturation at 255 (partition run ``saturation``),
+the test-mode reset bypass (extra top bench ``test_mode``), the report
+merge's round-robin order at the MAC port (``reports``) and the BIST run
+length of 2,568 cycles, now given in the specification, are tested since
+commit f562bb0. With them the partition bench catches the last March
+element that also writes; at the top that mutant still survives, because
+the top bench cannot time the BIST run to the cycle. The mutant figures
+above were measured again on commit f562bb0 and are unchanged.

@@ -2,46 +2,53 @@
 
 Parisite-CEQ is the upstream OFDMA channel estimator and equalizer of a DOCSIS 3.1 headend receiver, built in ASAP7 for a core clock of 1.06 GHz (943 ps). It takes 64 upstream channels of 96 MHz from eight FFT engines, forms least-squares estimates at the minislot pilots, interpolates them within each grant, inverts them, equalizes, tracks the residual phase with a decision-directed loop on data up to 4096-QAM, and hands the equalized subcarriers to eight LDPC decoders. The chip is one top level, `ceq_top`, with eight instances of the hardened partition `ceq_part` (13 SRAM macros each, 104 in all) in two rows of four around a spine.
 
-![Placed partition](runs/ceq_part_place.png)
+![Routed partition](runs/ceq_part_final.png)
 
-The picture shows the placed partition: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line at the west end and the burst contexts at the east end. The top's floorplan, with the eight partitions in two rows around the spine, is in `runs/ceq_top_floorplan.png`. The design is not signed off.
+The picture shows the routed partition of run R3: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The top's floorplan, with the eight partitions in two rows around the spine, is in `runs/ceq_top_floorplan.png` (an earlier, taller outline). The design is not signed off: the partition has three open sign-off items, and the top has not been routed.
+
+The RTL is frozen at commit 886f067 (specification, section 12).
 
 ## Targets and measured results
 
-The table gives each target of the requirements against the latest measured figure, with the run that made it (`runs/README.rst`). P5 is the partition placed by `make ceq_part-place` at commit 74f6ac6; C1 and R1 are the trial through clock tree and routing of `runs/part_route_trial.rst`, on RTL 164352a. The function figures are from `signoff run --only lock,design,bench,mutants` on the working state of commit 74f6ac6.
+The table gives each target of the requirements against the latest measured figure and the run that made it (`runs/README.rst`). R3 is the partition built by `make ceq_part-gds` with the flow of commit 2faf1a4 on RTL 886f067, and its figures are from one whole `signoff run signoff/ceq_part.toml` on it (`runs/part_signoff_r3.rst`). T2 is the top on R3's views, through its clock tree (`runs/top_first_pass.rst`). The function figures are from `make signoff-function` on commit f562bb0.
 
 | Target | Value | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | +0.9 ps at placement (P5); -1.7 ps at global route after the clock tree (C1, RTL 164352a) | P5, C1 | not signed off |
-| Hold at SS and FF | >= 0 | +47.7 ps (SS), +20.0 ps (FF) at global route after hold repair | C1 | not signed off |
-| Partition utilization | 53% | 42.0% placed (59.0% by sign-off's `utilisation_pct`); 52.7% at global route (67%) | P5, C1 | not signed off |
-| SLVT cells | at most 32% | 13.8% of synthesized cells | P5 synthesis | met at synthesis |
-| Clock skew | 80 ps partition, 100 ps hierarchy | 43.1 ps (SS) and 24.3 ps (FF) across the partition's flops at global route; hierarchy not built | C1 | open |
-| Static IR at 1.25 x virus | 3% per rail (0.48% partition, 1.92% top at virus power) | not run | | open |
-| Throughput | `bench_channel_msps` at least 102.4 | 102.4 (sustained run, both levels) | `signoff --only bench` | met |
-| Size | about 26,000 cells a partition, 14,000 top | 53,297 a partition, 21,919 top (448,295 in all, planned 222,000) | P5 and top synthesis | off plan, recorded |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | partition +4.0 ps (sign-off, extracted); top -106 ps after its clock tree (flow, estimated) | R3, T2 | partition met, top open |
+| Hold at SS and FF | slack >= 0 | partition +4.1 ps SS, +6.0 ps FF (sign-off); top +7.9 / +4.6 ps after its clock tree | R3, T2 | partition met, top open |
+| Partition utilization | 53% | 52.4% after routing (8,499 um2 of cells on 16,212 um2 of core less macros); sign-off's `utilisation_pct` 66.9% | R3 (`make utilization`) | met |
+| SLVT cells | at most 32% | partition 13.4% of its routed cells; whole chip not counted (no routed top) | R3 | partition met |
+| Clock skew | 80 ps partition, 100 ps hierarchy | partition 37.7 ps (sign-off `clock_skew_ns`); top registers within 85 ps of the partition flops at the top's clock stage | R3, T2 | partition met, hierarchy open |
+| Static IR, partition | 0.48% per rail at virus power (0.6% at 1.25 x) | 0.714% VDD, 0.658% VSS, at the delay line's macro | R3 | missed |
+| Static IR, top and combined | 1.92% top, 3% combined at 1.25 x | not run (no routed top) | | open |
+| Throughput | `bench_channel_msps` at least 102.4 | 102.4 (sustained run, both levels) | sign-off bench | met |
+| DRC, LVS (partition) | clean | 0 router violations, drc clean (29,810 markers in the 13 rules that stock blocks break too, not judged), lvs clean | R3 | met |
+| DRC, LVS (top) | clean | no GDS | | open |
+| Size | about 26,000 cells a partition, 14,000 top | 53,284 a partition, 21,919 top (448,191 in all, planned 222,000) | synthesis | off plan, recorded |
 | Macros | 104 SRAMs | 13 a partition, 104 in all | synthesis | met |
-| Mutants (partition bench) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants` | met |
-| Mutants (top bench) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants` | met, no margin |
-| DRC, LVS | clean | detailed routing reached 0 violations, database lost at fill; no GDS | R1 | open |
-
+| Coverage (lines, branches) | 90%, 90% | partition 99.6%, 99.6%; top 99.4%, 99.3% | `make signoff-function` | met |
+| Mutants (partition bench) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R3 sign-off | met |
+| Mutants (top bench) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `make signoff-function` | met, no margin |
+| Virus power | reported as a ratio to the sustained run | partition 84.4 mW at virus, 79.2 mW sustained, ratio 1.066 (`scripts/power_ratio.py`); top not run | R3 | partition reported, top open |
 
 ## Status
 
-The trial netlist is complete at full size: both levels' RTL with scan ports, clock gates and memory BIST, the bit-accurate reference model, both testbenches, constraints for both modes, and the flow through placement of the partition and floorplan of the top, with a first trial of the partition through scan, clock tree and routing. Every testbench run passes at both levels, and the placed partition meets setup at SS before the clock tree. The design is not signed off.
+Both levels' RTL, benches, constraints and flow are complete, and the RTL is frozen. The partition goes from RTL to GDS with `make ceq_part-gds`, and its whole sign-off run passes every check but three: IR drop (0.714% against 0.48%, at the delay line's macro), slew on 74 pins and two unbuffered inputs, and the record. The top goes through floorplan, placement, scan and clock tree, and its global route overflows (11,551 cells, mostly M7 over the south partitions), so it has no routed database, GDS or sign-off run yet.
 
 Closed:
-- Specification, interface, integration notes, physical plan and design review (`doc/`).
+- Specification, interface, integration notes, physical plan and design review (`doc/`); RTL freeze with the partition outline 168 x 142.88 um and the die 732 x 333.728 um.
 - Reference model and word-length study (`COEF_W` = 12, `doc/wordlength.rst`).
-- Both testbenches, the X check after reset (`scripts/xcheck.sh`), the unit benches (`make unit`) and the mutant bars of both benches.
-- Partition floorplan and placement, held to the floorplan targets by `scripts/check_floorplan.tcl`.
-- `signoff run --early` on the placed partition and the synthesized top.
+- Both testbenches with coverage and mutants, the X check after reset (`make xcheck`), the unit benches (`make unit`).
+- Partition flow to GDS: scan (4 chains of 2,399 flops), clock tree, routing with repair, a routed repair by threshold-voltage swaps, abstract views (LEF with the M6 band open, Liberty one corner a session).
+- Scan shift simulation through the partition's four chains on its routed netlist of R3 (4 x 2,399 flops, 5 minutes in Icarus; `scripts/scan_shift.sh`, whose fault target refuses a cut chain).
+- Partition utilization (`make utilization`).
 
 Open (the sign-off items among them are rows of `signoff/pending`):
-- The design is about twice its planned size at every `COEF_W` from 10 to 14; the partition outline is 168 x 148.96 um and the die 732 x 345.9 um instead of about 168 x 103 and 732 x 250 (`runs/part_size_and_outline.rst`).
-- A routed database and GDS of either level, and with them power, IR drop, DRC, LVS and every sign-off check that needs a routed database. The partition's trial reached zero detailed-routing violations, but the database was lost at filler placement (`runs/part_route_trial.rst`). The top has no clock tree or routing scripts yet.
-- Coverage is measured from RTL freeze on, which has not been declared.
-
+- Partition: IR drop, slew and two input buffers, the record.
+- Top: global route, detailed route, GDS and every sign-off check; hold repair adds about 10,000 buffers.
+- The project's flat timing, skew across the hierarchy, whole-chip SLVT share, combined IR drop and the top's virus-to-sustained power ratio, which need the routed top (`make project-checks`, `make combined-ir`, `make power-ratio`).
+- The virus run draws only 6.6% more than the sustained run at the partition, because both drive every channel at the full rate and the macros' planned minimum power is a fixed part of both; the virus load may not bound the grid as the plan meant.
+- The design is about twice its planned size at every `COEF_W` from 10 to 14 (`runs/part_size_and_outline.rst`); the virus power of a partition is 84.4 mW, against the plan's 40 mW.
 
 ## Layout of the repository
 
@@ -68,4 +75,6 @@ The project needs the installed `signoff` command, which is its sign-off; only a
 .ci/run
 ```
 
-It installs what it uses and runs `make ci`: scenario generation, `signoff run --only lock,design,bench,mutants` at both levels, the flow of `ceq_part` through global placement, `signoff run --early` on both levels, and the floorplan check.
+It installs what it uses and runs `make ci`: scenario generation, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the flow of `ceq_part` through global placement, `signoff run --early` on both levels, the floorplan check and its fault, and the unit benches.
+
+`make signoff` builds both levels from the sources to GDS, runs the command at each level, then the project's own checks (power ratio, combined IR drop, scan shift, X check, flat timing, skew, utilization and SLVT share), each with the fault run that it must refuse. It takes hours and runs outside CI.
