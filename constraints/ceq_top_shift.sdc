@@ -117,10 +117,3 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_max_delay 943 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-
-# Each reset pin also reaches the other domain's synchronizer, where the
-# crossing bound starts after the tester's 2.0 ns input budget
-set_max_delay [expr {$shift_budget + 943}] -ignore_clock_latency \
-    -from [get_ports core_rst_n] -to [get_clocks fabric_clk]
-set_max_delay [expr {$shift_budget + 943}] -ignore_clock_latency \
-    -from [get_ports fabric_rst_n] -to [get_clocks core_clk]

@@ -74,5 +74,13 @@ mac_in feeds 16 FIFO entries directly. A shorter tree, or balancing at
 FF as well as SS, is the next step. scan_en and test_mode have no port
 buffer, because buffer_ports skips inputs under case analysis.
 
+In a flat trial of the placed top before scan, the shift-mode path from
+core_rst_n (2.0 ns input budget) to the fabric side's reset-state
+synchronizer fell under the 943 ps crossing bound and missed it by about
+4.9 ns. A bound of the input budget plus 943 ps broke the specification's
+limit of 0.943 ns on set_max_delay (early sign-off, sdc:limits/shift)
+and was taken out again. Whether the path stands once the scan flop's
+scan enable selects the chain in shift mode has not been checked.
+
 Not run: detailed route, the eco and final stages, GDS, and every
 sign-off check of the top.
