@@ -58,7 +58,9 @@ clock tree, whose global route did not converge.
 ===============
 
 R3's whole run (``signoff run signoff/ceq_part.toml``) is recorded in
-``part_signoff_r3.rst``. The top has had no whole run.
+``part_signoff_r3.rst``. ``signoff.csv`` is written by ``signoff run
+signoff/ceq_part.toml --record`` on R3, and the command's record check
+compares later runs with it. The top has had no whole run.
 
 The function checks (``signoff run --only lock,design,bench,mutants``)
 decided the test work. Their figures are in ``mutants.rst``.

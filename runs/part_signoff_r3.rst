@@ -31,8 +31,10 @@ new cell and no new wire.
 2 Sign-off
 ==========
 
-The command's figures on R3 are below. Its checks passed except three,
-which stand in ``signoff/pending``.
+The command's figures on R3 are below. A second whole run with
+``--record`` gave the same figures and wrote them to ``runs/signoff.csv``:
+26 checks passed, and ir and electrical stand open in
+``signoff/pending``.
 
 ============================ =====================================
 Figure                       Value
@@ -86,5 +88,5 @@ the virus run draws 1.066 times as much. Both runs drive every channel at
 the full rate, and the macros' planned minimum of 45.8 mW and 41.1 mW is
 most of both, so the virus load is only slightly heavier.
 
-Not run on R3: the record (``--record``), and the project's flat timing,
+Not run on R3: the project's flat timing,
 skew across the hierarchy and combined IR drop, which need the top.

@@ -4,7 +4,7 @@ Parisite-CEQ is the upstream OFDMA channel estimator and equalizer of a DOCSIS 3
 
 ![Routed partition](runs/ceq_part_final.png)
 
-The picture shows the routed partition of run R3: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The top's floorplan, with the eight partitions in two rows around the spine, is in `runs/ceq_top_floorplan.png` (an earlier, taller outline). The design is not signed off: the partition has three open sign-off items, and the top has not been routed.
+The picture shows the routed partition of run R3: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The top's floorplan, with the eight partitions in two rows around the spine, is in `runs/ceq_top_floorplan.png` (an earlier, taller outline). The design is not signed off: the partition has two open sign-off items, and the top has not been routed.
 
 The RTL is frozen at commit 886f067 (specification, section 12).
 
@@ -33,7 +33,7 @@ The table gives each target of the requirements against the latest measured figu
 
 ## Status
 
-Both levels' RTL, benches, constraints and flow are complete, and the RTL is frozen. The partition goes from RTL to GDS with `make ceq_part-gds`, and its whole sign-off run passes every check but three: IR drop (0.714% against 0.48%, at the delay line's macro), slew on 74 pins and two unbuffered inputs, and the record. The top goes through floorplan, placement, scan and clock tree, and its global route overflows (11,551 cells, mostly M7 over the south partitions), so it has no routed database, GDS or sign-off run yet.
+Both levels' RTL, benches, constraints and flow are complete, and the RTL is frozen. The partition goes from RTL to GDS with `make ceq_part-gds`, and its whole sign-off run passes every check but two: IR drop (0.714% against 0.48%, at the delay line's macro), and slew on 74 pins with two unbuffered inputs. Its figures are recorded in `runs/signoff.csv`. The top goes through floorplan, placement, scan and clock tree, and its global route overflows (11,551 cells, mostly M7 over the south partitions), so it has no routed database, GDS or sign-off run yet.
 
 Closed:
 - Specification, interface, integration notes, physical plan and design review (`doc/`); RTL freeze with the partition outline 168 x 142.88 um and the die 732 x 333.728 um.
@@ -44,7 +44,7 @@ Closed:
 - Partition utilization (`make utilization`).
 
 Open (the sign-off items among them are rows of `signoff/pending`):
-- Partition: IR drop, slew and two input buffers, the record.
+- Partition: IR drop, slew and two input buffers.
 - Top: global route, detailed route, GDS and every sign-off check; hold repair adds about 10,000 buffers.
 - The project's flat timing, skew across the hierarchy, whole-chip SLVT share, combined IR drop and the top's virus-to-sustained power ratio, which need the routed top (`make project-checks`, `make combined-ir`, `make power-ratio`).
 - The virus run draws only 6.6% more than the sustained run at the partition, because both drive every channel at the full rate and the macros' planned minimum power is a fixed part of both; the virus load may not bound the grid as the plan meant.
