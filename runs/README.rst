@@ -8,7 +8,7 @@ Parisite-CEQ runs
 The table lists every flow run that decided something, in order. The
 RTL column gives the commit of the RTL. WNS, TNS and hold are at SS; up
 to C1 they are with ideal clocks and the placement's wire estimate, for
-R2 and R3 they are the sign-off command's on extracted parasitics (hold
+R2 to R6 they are the sign-off command's on extracted parasitics (hold
 the worse of SS and FF), and for T2 the flow's after the clock tree.
 Overflow counts the overflowing routing cells of global routing. R2 and
 R3 had no violation left after detailed routing. Cells are the
@@ -34,6 +34,9 @@ R2     part    886f067     final      -24.8     -0.166    +7.5     0         53,
 R3     part    886f067     final      +4.0      0         +4.1     0         53,284   part_signoff_r3.rst
 T2     top     886f067     clock      -106.2    -1.005    +4.6     11,551    21,919   top_first_pass.rst
 T3     top     886f067     final      -1,034.7  -29.2     -225.6   5         21,919   top_route_t3.rst
+R4     part    886f067     final      +2.9      0         +2.6     0         53,284   part_signoff_r6.rst
+R5     part    886f067     final      +4.3      0         -0.3     0         53,284   part_signoff_r6.rst
+R6     part    886f067     final      +3.3      0         +9.3     0         53,284   part_signoff_r6.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -57,7 +60,10 @@ clock tree, whose global route did not converge. T3 is the top on R3's views
 with the global route opened over the partitions (flow of commit 773b98c
 and the route and groute changes after it), routed with 754 markers left,
 and its figures are the sign-off command's (setup and hold at SS,
-extracted); its overflow is that of the second global route.
+extracted); its overflow is that of the second global route. R4 to R6
+are the partition with its own straps over the end macros and slew and
+hold repair after the last global route; R6 passes its whole sign-off
+run, and its figures are the command's.
 
 2 Sign-off runs
 ===============

@@ -80,6 +80,8 @@ proc open_m6_band {lef} {
     set rects [list [list [$die xMin] [$die yMin] [$die xMax] $band_y0]]
     set straps 0
     set wires  0
+    set port_wires 0
+    set ports  [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             foreach swire [$net getSWires] {
@@ -93,7 +95,14 @@ proc open_m6_band {lef} {
                 }
             }
         } else {
-            foreach rect [band_shapes $net $band] {
+            set shapes [band_shapes $net $band]
+            set bterms [$net getBTerms]
+            if {[llength $bterms] == 1 && [llength $shapes]} {
+                dict set ports [[lindex $bterms 0] getName] $shapes
+                incr port_wires [llength $shapes]
+                continue
+            }
+            foreach rect $shapes {
                 lappend rects $rect
                 incr wires
             }
@@ -112,10 +121,28 @@ proc open_m6_band {lef} {
         error "no M6 obstruction in $lef"
     }
     regsub $pattern $text "\\1[join $lines \n]\n" text
+
+    # A pin net's own M6 wire in the band end becomes part of the pin's port:
+    # as an obstruction of no net it put the top's wire that ends on the pin
+    # in breach of the M6 end-of-line keep-out against its own net
+    dict for {name shapes} $ports {
+        set start [string first "  PIN $name\n" $text]
+        set stop  [string first "  END $name\n" $text $start]
+        set layer [string first "      LAYER M6 ;\n" $text $start]
+        if {$start < 0 || $stop < 0 || $layer < 0 || $layer > $stop} {
+            error "pin $name has no M6 port in $lef"
+        }
+        set at [expr {$layer + [string length "      LAYER M6 ;\n"]}]
+        set port_lines {}
+        foreach rect $shapes {
+            lappend port_lines [format "        RECT  %s ;" [join [lmap value $rect {expr {$value / double($dbu)}}] " "]]
+        }
+        set text "[string range $text 0 [expr {$at - 1}]][join $port_lines \n]\n[string range $text $at end]"
+    }
     set channel [open $lef w]
     puts -nonewline $channel $text
     close $channel
-    puts "M6 band opened: $straps strap and $wires wire rectangles kept"
+    puts "M6 band opened: $straps strap and $wires wire rectangles kept, $port_wires pin wire rectangles on [dict size $ports] pins"
 }
 
 if {$view eq "lef"} {

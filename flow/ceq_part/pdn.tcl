@@ -34,10 +34,27 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # -----------------------------------------------------------------------------
-# Macros
+# End macros
 # -----------------------------------------------------------------------------
 
-# The M5 straps pass over every macro and take its M4 rails
+# The maps, the delay line and the contexts take straps of their own, which
+# replace the logic straps over them and their halo. The vias stay one bar
+# deep in the M4 rails and three bars wide in the straps, so that every cut
+# keeps its enclosure on all four sides.
+set end_masters [list $map_master $delay_master $context_master]
+set end_spacing [expr {$strap_pitch_ends / 2}]
+define_pdn_grid -name ends -macro -cells $end_masters -voltage_domains CORE \
+    -halo [list $end_halo $end_halo $end_halo $end_halo] -grid_over_boundary
+add_pdn_stripe -grid ends -layer M5 -width $strap_width_ends -spacing [expr {$end_spacing - $strap_width_ends}] \
+    -pitch $strap_pitch_ends -offset 0.300
+add_pdn_connect -grid ends -layers {M4 M5} -max_rows 1
+add_pdn_connect -grid ends -layers {M5 M6} -max_columns 3
+
+# -----------------------------------------------------------------------------
+# State banks
+# -----------------------------------------------------------------------------
+
+# The M5 straps pass over every bank and take its M4 rails
 define_pdn_grid -name macros -macro -default -voltage_domains CORE \
     -halo [list $end_halo $end_halo $end_halo $end_halo]
 add_pdn_connect -grid macros -layers {M4 M5}

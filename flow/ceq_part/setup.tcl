@@ -59,6 +59,14 @@ set pin_layer_south  M5
 set strap_pitch_logic  2.700
 set strap_pitch_banks  5.400
 
+# The drop at an end macro lies in its M4 rails, from their middle to the
+# nearest M5 strap, and in the V4 cuts there. Over those macros the straps are
+# 0.216 wide, which takes a V4 bar of eight cuts where a 0.12 strap takes two
+# cuts, and half the logic pitch apart, which halves the longest rail run to
+# 0.675 um.
+set strap_pitch_ends   1.350
+set strap_width_ends   0.216
+
 # -----------------------------------------------------------------------------
 # Placement and routing
 # -----------------------------------------------------------------------------
@@ -66,9 +74,17 @@ set strap_pitch_banks  5.400
 set min_routing_layer  M2
 set max_routing_layer  M6
 set place_density      0.60
+set port_buffer_cell   BUFx2_ASAP7_75t_R
 set hold_margin_ps     10
+# Hold after extraction read up to 10.3 ps below the global-route estimate,
+# on a scan hop into a gated clock, so the hold repair at global route keeps
+# 15 ps
+set groute_hold_margin_ps 15
 # Extraction after detailed routing read 17 ps worse than the global-route
 # estimate on the first routed run, so repair at global route keeps 10 ps
 set setup_margin_ps    10
 # The routed repair reads the same extraction rules as sign-off
 set eco_setup_margin_ps 2
+# Slew after extraction read up to 28% above the global-route estimate on
+# run R3, so the last slew repair aims 25% under the limit
+set final_slew_margin_pct 25
