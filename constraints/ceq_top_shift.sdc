@@ -117,3 +117,10 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_max_delay 943 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# A reset pin reaches the other domain only through that domain's
+# synchronizer, which test mode does not bypass. The tester's budget on the
+# pin belongs to its own clock, so the path into the other domain is left
+# untimed in shift.
+set_false_path -setup -from [get_ports core_rst_n] -to [get_clocks fabric_clk]
+set_false_path -setup -from [get_ports fabric_rst_n] -to [get_clocks core_clk]

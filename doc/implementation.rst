@@ -131,6 +131,8 @@ partition. The partition's M5 and M6 power straps continue through the
 band. Over the first and last 3 um of the band, where the FFT and LDPC pin
 nets enter the partition on M6, the partition's view obstructs only its
 own M6 wires, so that the top's buses can cross the band's whole width.
+A pin net's own M6 wire there is part of the pin's port in the view, so
+that the top's wire that ends on the pin is judged against its own net.
 
 3.4 Pins
 --------
@@ -180,7 +182,11 @@ merge, both CDC FIFOs and the MAC framing, with the configuration and
 report buses and the clock trunk. A 24 um spine has 500 M4 and 375 M6
 tracks. The channels hold only repeaters, the retiming flops of the edge
 pipeline (2 x 8 x 33 for the FFT buses and 2 x 8 x 41 for the LDPC
-buses) and the port registers at the die edges.
+buses) and the port registers at the die edges. Each bit's two retiming
+flops stand in the channels nearest the thirds of its run from the
+partition pin to its port register, so that no stage spans more than
+about 190 um of the band. The placement stage places them before global
+placement, in rows around the line from the pin to the port register.
 
 The FFT buses enter at the west edge at the height of their row's M6
 band, and the LDPC buses leave at the east edge in the same way. Soft
@@ -283,8 +289,12 @@ grid, and each is fed over its pad area. M8 and M9 form a mesh, and M7
 straps join it to the partitions' M6 straps, which are the partition's
 power pins. Inside the partition, the M5 and M6 straps are denser over
 the logic region below the bank row, where the multipliers draw the most
-current. The widths of the M8 and M9 straps are set from the first power
-figure.
+current. The maps, the delay line and the contexts take M5 straps of
+their own, 0.216 um wide at 1.35 um, so that the longest run of their M4
+rails to a strap is 0.675 um and each rail takes a bar of eight V4 cuts.
+With the logic pitch over them the drop peaked at 0.714% beside the delay
+line (run R3); with these straps it is 0.301% (run R6). The widths of the
+M8 and M9 straps are set from the first power figure.
 
 7.2 IR split
 ------------

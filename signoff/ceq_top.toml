@@ -70,6 +70,17 @@ name  = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+# Headers (8'hA1) and abort beats (8'hAB) have bit 62 low, and the spine
+# drops bits 63:62 of the report words
+[[allow]]
+what   = "constant_output"
+names  = ["mac_out_tkeep", "mac_out_tdata[62]"]
+reason = "tkeep is 8'hFF on every outbound beat, and headers, report words and abort beats all leave bit 62 at zero (Parisite-CEQ channel estimator and equalizer, sections 4.2 Outbound packets, 4.4 AXI4-Stream rules at the MAC and 8.3 Report words)"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -101,11 +112,22 @@ scheme = "synchroniser"
 from   = ["u_reset.core_hold_n", "u_reset.fabric_hold_n"]
 reason = "each domain's reset state seen in the other"
 
+# CDC FIFO pointers. Synthesis names each write pointer's Gray flops after
+# the synchronizer input (u_wr_to_rd.d), and keeps the read pointer's top
+# Gray bit in rd_binary[4], which always equals it.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_inbound_fifo.wr_gray*", "u_inbound_fifo.wr_run", "u_inbound_fifo.rd_gray*", "u_inbound_fifo.rd_run",
-          "u_outbound_fifo.wr_gray*", "u_outbound_fifo.wr_run", "u_outbound_fifo.rd_gray*", "u_outbound_fifo.rd_run"]
-reason = "Gray pointers and run states of the CDC FIFOs"
+from   = ["u_inbound_fifo.u_wr_to_rd.d", "u_inbound_fifo.rd_gray", "u_inbound_fifo.rd_binary[4]",
+          "u_outbound_fifo.u_wr_to_rd.d", "u_outbound_fifo.rd_gray", "u_outbound_fifo.rd_binary[4]"]
+reason = "registered Gray pointers that change one bit for each word; a side clears its pointer only while it sees the other side stopped"
+
+# CDC FIFO run flags. The netlist names three of them after the top's nets
+# (in_wr_running is the inbound writer's, out_wr_running and out_rd_running
+# the outbound FIFO's).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["in_wr_running", "u_inbound_fifo.rd_run", "out_wr_running", "out_rd_running"]
+reason = "registered levels that change only when a side stops or restarts, and a restart waits for the other side's flag and zero pointer"
 
 [[crossing]]
 scheme = "qualified"

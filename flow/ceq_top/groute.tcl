@@ -53,6 +53,30 @@ set report [open $out/groute_repair_congestion.rpt]
 set overflow [regexp -all {overflow:} [read $report]]
 close $report
 puts "routing cells over capacity after repair: $overflow"
+
+# -----------------------------------------------------------------------------
+# Repair on the final routes
+# -----------------------------------------------------------------------------
+
+# Repair made on the first route's parasitics did not survive the second
+# full route on T3 (-151 ps became -1,255 ps, and 231 pins broke the slew
+# limit after extraction), so the block is repaired once more on the routes
+# that detailed routing follows, and the changed nets are routed
+# incrementally. Should the incremental router stop, the block is routed
+# again in full.
+set final_slew_margin_pct 20
+estimate_parasitics -global_routing
+report_stage groute_rerouted
+global_route -start_incremental
+repair_design -slew_margin $final_slew_margin_pct
+repair_timing -setup -setup_margin $setup_margin_ps -sequence "sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 50
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file $out/groute_final_congestion.rpt} message]} {
+    puts "incremental route stopped: $message"
+    global_route -congestion_iterations 50 -congestion_report_file $out/groute_final_congestion.rpt \
+        -allow_congestion
+}
 check_placement -verbose
 
 global_connect

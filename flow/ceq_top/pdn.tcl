@@ -26,7 +26,9 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
     -offset $mesh_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stack from the rails to M7 took the default V6 array, 34 nm apart,
+# against the 45 nm spacing rule (87,204 markers on run T3)
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # The default via array breaks the V8 spacing rule
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

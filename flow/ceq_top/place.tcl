@@ -48,6 +48,7 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set inset [expr {round(1.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set edge_registers {}
+set edge_sides {}
 foreach {side ports} [list west [get_ports {fft*_data* fft*_valid}] east [get_ports {ldpc*_data* ldpc*_valid}]] {
     foreach port $ports {
         set bterm [$block findBTerm [get_full_name $port]]
@@ -70,36 +71,149 @@ foreach {side ports} [list west [get_ports {fft*_data* fft*_valid}] east [get_po
         $register setLocation $x $pin_y
         $register setPlacementStatus FIRM
         lappend edge_registers $register
+        lappend edge_sides $side
     }
 }
 puts "[llength $edge_registers] edge registers placed at their pins"
 
 # -----------------------------------------------------------------------------
-# Partition outputs at ports
+# Retiming stages
 # -----------------------------------------------------------------------------
 
-# The scan outputs of chains 0 to 31 run from a partition pin straight to a
-# south-edge port. Repair left these nets unbuffered, with 85 fF and 1.5 ns
-# of slew at the port, so each gets a buffer at the partition pin. The port
-# buffers below give the long net behind it a load with a slew limit.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] \
-        port_buffer_[incr port_buffers]]
-    set box [$driver getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    set port_net [odb::dbNet_create $block port_buffer_${port_buffers}_net]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+# Each FFT and LDPC bit passes two retiming flops between the partition pin
+# and its port register, and the buses cross up to three partitions in the
+# M6 band. Left to the placer, both flops of a west partition's LDPC bit sat
+# in the first channel, 540 um before the port register. The flops therefore
+# go to the channels nearest the thirds of each bit's run, packed in rows
+# around the line from the pin to the port register, and are held during
+# global placement.
+proc bus_step {iterm forward} {
+    if {$forward} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+        set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        return [expr {[llength $loads] == 1 ? [lindex $loads 0] : {}}]
+    }
+    set net [$iterm getNet]
+    return [expr {$net eq "NULL" ? {} : [$net getFirstOutput]}]
 }
-puts "$port_buffers partition outputs buffered at their pins"
+
+proc flop_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+# The flops from a port register to its partition pin, and that pin, or an
+# empty list where other logic stands between
+proc bus_chain {register forward} {
+    set flops {}
+    set iterm [expr {$forward ? [flop_output $register] : [$register findITerm D]}]
+    while 1 {
+        set iterm [bus_step $iterm $forward]
+        if {$iterm eq {} || $iterm eq "NULL"} {
+            return {}
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} {
+            return [list $flops $iterm]
+        } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+            lappend flops $inst
+            set iterm [expr {$forward ? [flop_output $inst] : [$inst findITerm D]}]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set iterm [expr {$forward ? [$inst findITerm Y] : [$inst findITerm A]}]
+        } else {
+            return {}
+        }
+    }
+}
+
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
+set part_boxes [lmap inst [macros_of $part_master] {$inst getBBox}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set flop_pitch [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth] + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set clearance  [expr {round(($part_halo + 0.300) * $dbu)}]
+set register_column [expr {$inset + $flop_pitch + round(0.200 * $dbu)}]
+
+# Free columns beside the partitions, the strips at the west and east edge
+# less their port registers' column
+set west_edges [lsort -integer [lmap box $part_boxes {$box xMin}]]
+set east_edges [lsort -integer [lmap box $part_boxes {$box xMax}]]
+set gaps [list [list [expr {[$core xMin] + $register_column}] [expr {[lindex $west_edges 0] - $clearance}]]]
+foreach east [lsort -unique -integer $east_edges] {
+    set next [lindex [lsort -integer [lmap west $west_edges {expr {$west > $east ? $west : [continue]}}]] 0]
+    if {$next eq {}} {
+        lappend gaps [list [expr {$east + $clearance}] [expr {[$core xMax] - $register_column}]]
+    } else {
+        lappend gaps [list [expr {$east + $clearance}] [expr {$next - $clearance}]]
+    }
+}
+
+proc nearest_gap {x} {
+    set best 0
+    set distance Inf
+    foreach gap $::gaps index [lsearch -all $::gaps *] {
+        set middle [expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0}]
+        if {abs($middle - $x) < $distance} {
+            set distance [expr {abs($middle - $x)}]
+            set best $index
+        }
+    }
+    return $best
+}
+
+# Slots in a gap's rows, taken from the target row outwards
+array set taken {}
+proc place_in_gap {inst index target_y} {
+    global gaps taken flop_pitch row_height core
+    lassign [lindex $gaps $index] x_low x_high
+    set slots [expr {int(($x_high - $x_low) / $flop_pitch)}]
+    set rows  [expr {int(([$core yMax] - [$core yMin]) / $row_height)}]
+    set home  [expr {int(($target_y - [$core yMin]) / $row_height)}]
+    for {set offset 0} {$offset < $rows} {incr offset} {
+        foreach row [list [expr {$home + $offset}] [expr {$home - $offset}]] {
+            if {$row < 0 || $row >= $rows} continue
+            set used [expr {[info exists taken($index,$row)] ? $taken($index,$row) : 0}]
+            if {$used < $slots} {
+                set taken($index,$row) [expr {$used + 1}]
+                $inst setLocation [expr {$x_low + $used * $flop_pitch}] [expr {[$core yMin] + $row * $row_height}]
+                $inst setPlacementStatus FIRM
+                return
+            }
+        }
+    }
+    error "no room for [$inst getName] in the column at [expr {$x_low / 1000.0}] um"
+}
+
+set stage_flops {}
+set unplaced 0
+foreach register $edge_registers side $edge_sides {
+    set chain [bus_chain $register [expr {$side eq "west"}]]
+    if {$chain eq {} || [llength [lindex $chain 0]] != 2} {
+        incr unplaced
+        continue
+    }
+    lassign $chain flops pin
+    lassign [box_centre [$register getBBox]] register_x register_y
+    lassign [box_centre [$pin getBBox]] pin_x pin_y
+    foreach flop $flops share {0.3333 0.6667} {
+        set x [expr {$register_x + ($pin_x - $register_x) * $share}]
+        set y [expr {$register_y + ($pin_y - $register_y) * $share}]
+        place_in_gap $flop [nearest_gap $x] $y
+        lappend stage_flops $flop
+    }
+}
+puts "[llength $stage_flops] retiming flops placed in the channels, $unplaced bits with other logic left to the placer"
 
 # -----------------------------------------------------------------------------
 # Channels
@@ -112,8 +226,6 @@ puts "$port_buffers partition outputs buffered at their pins"
 # overflowed. Soft blockages keep global placement out of the strips and of
 # the channels beside the partitions, except at the height of the M6 band,
 # where the FFT and LDPC stages lie. Repair buffers are still legalized there.
-set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
-set part_boxes [lmap inst [macros_of $part_master] {$inst getBBox}]
 set north_low  [tcl::mathfunc::min {*}[lmap box $part_boxes {expr {[$box yMin] > [$core yMax] / 2 ? [$box yMin] : [continue]}}]]
 set north_high [tcl::mathfunc::max {*}[lmap box $part_boxes {$box yMax}]]
 set south_low  [tcl::mathfunc::min {*}[lmap box $part_boxes {$box yMin}]]
@@ -145,7 +257,7 @@ puts "[llength [$block getBlockages]] soft blockages over the strips and channel
 # -----------------------------------------------------------------------------
 
 global_placement -density $place_density -routability_driven
-foreach register $edge_registers {
+foreach register [concat $edge_registers $stage_flops] {
     $register setPlacementStatus PLACED
 }
 buffer_ports

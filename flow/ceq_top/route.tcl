@@ -22,6 +22,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 if {![grt::have_routes]} {
     error "groute.odb holds no global routes"
 }
-detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 8 -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 12 -verbose 1
 check_antennas -report_file $out/route_antennas.rpt
 save_stage route

@@ -152,8 +152,9 @@ dict for {clock numbers} $scan_chains {
 # -----------------------------------------------------------------------------
 
 # The test outputs were tied low in the netlist. Their drivers go, and each
-# port joins the last flop's output net. SDFHx1 has only QN, so every chain
-# inverts from one flop to the next, which the shift test allows for.
+# port is driven from the last flop through a buffer at the port, under the
+# port's own net name. SDFHx1 has only QN, so every chain inverts from one
+# flop to the next, which the shift test allows for.
 dict for {number chain} $chains {
     set scan_in  [$block findBTerm "scan_in\[$number\]"]
     set scan_out [$block findBTerm "scan_out\[$number\]"]
@@ -169,12 +170,21 @@ dict for {number chain} $chains {
     }
 
     set tied [$scan_out getNet]
+    set name [$tied getName]
     foreach iterm [$tied getITerms] {
         odb::dbInst_destroy [$iterm getInst]
     }
     $scan_out disconnect
     odb::dbNet_destroy $tied
-    $scan_out connect $net
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] scan_out_buffer_$number]
+    set pin [lindex [[lindex [$scan_out getBPins] 0] getBoxes] 0]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block $name]
+    $scan_out connect $port_net
+    [$buffer findITerm Y] connect $port_net
     puts "chain $number: [llength $chain] flops, last [[lindex $chain end] getName]"
 }
 

@@ -53,6 +53,7 @@ set join_width       0.544
 set min_routing_layer  M2
 set max_routing_layer  M7
 set place_density      0.60
+set port_buffer_cell   BUFx4_ASAP7_75t_R
 set hold_margin_ps     10
 set setup_margin_ps    10
 set eco_setup_margin_ps 2
