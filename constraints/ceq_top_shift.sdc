@@ -104,12 +104,13 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 # Resets and crossings
 # -----------------------------------------------------------------------------
 
-# The tester drives each reset pin in its own domain, past the bypassed
-# synchronizers
-set_input_delay {*}$core_outside -max $shift_budget [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_outside -max $shift_budget [get_ports fabric_rst_n]
-set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
+# The reset pins are held by the tester during shift. In test mode each one
+# reaches its own domain's flops past the bypassed synchronizer, and the
+# other domain's synchronizer directly, so they take the functional bound of
+# one core cycle from the pin rather than an input budget against one clock.
+set reset_ports [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay 943 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
 
 # The tester's clocks have no fixed phase, and the crossings keep the same
 # bound as in functional mode, one core cycle of 943 ps, with no hold check
@@ -117,10 +118,3 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_max_delay 943 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-
-# A reset pin reaches the other domain only through that domain's
-# synchronizer, which test mode does not bypass. The tester's budget on the
-# pin belongs to its own clock, so the path into the other domain is left
-# untimed in shift.
-set_false_path -setup -from [get_ports core_rst_n] -to [get_clocks fabric_clk]
-set_false_path -setup -from [get_ports fabric_rst_n] -to [get_clocks core_clk]

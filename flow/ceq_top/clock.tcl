@@ -60,8 +60,12 @@ foreach inst $parts {
     lappend part_pins $iterm
 }
 
+# Leaf clusters hold at most eight flops within 20 um. With the default
+# clustering a FIFO entry's leaf buffer in the central channel drove flops
+# up to 110 um away in the spine.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 20 \
+    -apply_ndr none
 
 # -----------------------------------------------------------------------------
 # Partition trunk
@@ -111,9 +115,12 @@ foreach side {west east} {
     }
 }
 
+# Repeaters every 60 um keep the long runs through the channels mostly cell
+# delay. Wire delay does not scale with the corner as the balancing buffers
+# do, so edge registers fed over long wires came out late at FF.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 60
 detailed_placement
 estimate_parasitics -placement
 

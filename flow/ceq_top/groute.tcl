@@ -55,11 +55,17 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin [expr {$hold_margin_ps}]
 detailed_placement
-global_route -congestion_iterations 50 -congestion_report_file $out/groute_repair_congestion.rpt \
+file delete -force $out/groute_repair_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $out/groute_repair_congestion.rpt -verbose \
     -allow_congestion
-set report [open $out/groute_repair_congestion.rpt]
-set overflow [regexp -all {overflow:} [read $report]]
-close $report
+
+# The router writes its report only when it leaves cells over capacity
+set overflow 0
+if {[file exists $out/groute_repair_congestion.rpt]} {
+    set report [open $out/groute_repair_congestion.rpt]
+    set overflow [regexp -all {overflow:} [read $report]]
+    close $report
+}
 puts "routing cells over capacity after repair: $overflow"
 
 # -----------------------------------------------------------------------------

@@ -226,6 +226,12 @@ puts "[llength $stage_flops] retiming flops placed in the channels, $unplaced bi
 # overflowed. Soft blockages keep global placement out of the strips and of
 # the channels beside the partitions, except at the height of the M6 band,
 # where the FFT and LDPC stages lie. Repair buffers are still legalized there.
+#
+# The central channel is blocked over the full height of both rows. With its
+# band rows open, the placer pulled the inbound FIFO (317 entry cells on T4)
+# and 490 more spine cells into them, right under the MAC pins. The
+# blockages stay soft, because the fabric clock and MAC wires need their
+# repeaters in the channel, and only global placement honours them.
 set north_low  [tcl::mathfunc::min {*}[lmap box $part_boxes {expr {[$box yMin] > [$core yMax] / 2 ? [$box yMin] : [continue]}}]]
 set north_high [tcl::mathfunc::max {*}[lmap box $part_boxes {$box yMax}]]
 set south_low  [tcl::mathfunc::min {*}[lmap box $part_boxes {$box yMin}]]
@@ -246,9 +252,15 @@ foreach box [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $part
     }
 }
 lappend channel_edges [$core xMax]
+set mac_x [lindex [box_centre [[lindex [[$block findBTerm fabric_clk] getBPins] 0] getBBox]] 0]
 foreach {x_low x_high} $channel_edges {
-    soft_blockage $x_low $north_low $x_high [expr {$north_high - $band}]
-    soft_blockage $x_low [expr {$south_low + $band}] $x_high $south_high
+    if {$x_low <= $mac_x && $mac_x < $x_high} {
+        soft_blockage $x_low $north_low $x_high $north_high
+        soft_blockage $x_low $south_low $x_high $south_high
+    } else {
+        soft_blockage $x_low $north_low $x_high [expr {$north_high - $band}]
+        soft_blockage $x_low [expr {$south_low + $band}] $x_high $south_high
+    }
 }
 puts "[llength [$block getBlockages]] soft blockages over the strips and channels"
 
