@@ -190,9 +190,10 @@ placement, in rows around the line from the pin to the port register.
 
 The FFT buses enter at the west edge at the height of their row's M6
 band, and the LDPC buses leave at the east edge in the same way. Soft
-placement blockages keep global placement out of the edge strips and of
-the channels outside the band rows, so the MAC port registers and FIFOs
-stand in the spine near its centre. Their wires to the MAC pins run
+placement blockages keep global placement out of the edge strips, of the
+channels outside the band rows, and of the whole central channel of each
+row, under the MAC pins, so the MAC port registers and FIFOs stand in the
+spine near its centre. Their wires to the MAC pins run
 through the central channel of the north row and over the partitions on
 M7, within the 1.0 ns budget of the fabric ports.
 
@@ -258,7 +259,11 @@ clock buffers are spread over the logic region below the bank row rather
 than bunched near the banks, where they would deepen the hot spot of the
 multipliers. The top's own registers in the spine and channels are
 clocked from the same trunk, with their latency balanced to that of the
-partitions' registers.
+partitions' registers. Their tree's leaf clusters hold at most eight
+flops within 20 um, and every clock net longer than 60 um takes a
+repeater. With the tool's default clusters, a FIFO entry's leaf buffer
+in the central channel drove flops up to 110 um away in the spine, and
+on run T3 the clock slew reached 210 ps against the 60 ps limit.
 
 6.2 Fabric clock
 ----------------

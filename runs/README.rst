@@ -37,6 +37,8 @@ T3     top     886f067     final      -1,034.7  -29.2     -225.6   5         21,
 R4     part    886f067     final      +2.9      0         +2.6     0         53,284   part_signoff_r6.rst
 R5     part    886f067     final      +4.3      0         -0.3     0         53,284   part_signoff_r6.rst
 R6     part    886f067     final      +3.3      0         +9.3     0         53,284   part_signoff_r6.rst
+T4     top     886f067     groute     -1,504.9  -56.1     -501.6   96        21,919   top_route_t5.rst
+T5     top     886f067     final      -3.2      -0.008    -23.7    0         21,919   top_route_t5.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -63,7 +65,10 @@ and its figures are the sign-off command's (setup and hold at SS,
 extracted); its overflow is that of the second global route. R4 to R6
 are the partition with its own straps over the end macros and slew and
 hold repair after the last global route; R6 passes its whole sign-off
-run, and its figures are the command's.
+run, and its figures are the command's. T4 and T5 are the top on R6's
+views; T4 was stopped in its groute stage, whose figures are the first
+route's estimate before repair, and T5's figures are the sign-off
+command's.
 
 2 Sign-off runs
 ===============

@@ -14,6 +14,18 @@ ALONG = (-6.0, -3.0, 0.0, 3.0, 6.0)
 # pitch, so each rail's array sits half a pitch off the other's
 ORIGINS = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 
+# The M9 straps end at the last M8 strap inside the core, so a feed point
+# of the top bump row beyond it would lie on no wire
+MESH_FIRST = 5.0
+MESH_PITCH = 10.0
+MESH_WIDTH = 1.6
+CORE_MARGIN = 1.08
+
+
+def mesh_top(height):
+    rows = int((height - CORE_MARGIN - MESH_WIDTH / 2 - MESH_FIRST) // MESH_PITCH)
+    return MESH_FIRST + rows * MESH_PITCH
+
 
 def bumps(origin, width, height):
     x0, y0 = origin
@@ -38,7 +50,8 @@ def main():
         "[power.sources]",
     ]
     for net, origin in ORIGINS.items():
-        points = [f'["M9", {x:.1f}, {y + dy:.1f}]' for x, y in bumps(origin, width, height) for dy in ALONG]
+        points = [f'["M9", {x:.1f}, {y + dy:.1f}]' for x, y in bumps(origin, width, height) for dy in ALONG
+                  if MESH_FIRST <= y + dy <= mesh_top(height)]
         lines.append(f"{net} = [")
         lines += [f"    {point}," for point in points]
         lines.append("]")

@@ -4,50 +4,51 @@ Parisite-CEQ is the upstream OFDMA channel estimator and equalizer of a DOCSIS 3
 
 ![Routed partition](runs/ceq_part_final.png)
 
-The picture shows the routed partition of run R6: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The top's floorplan, with the eight partitions in two rows around the spine, is in `runs/ceq_top_floorplan.png` (an earlier, taller outline). The design is not signed off: the partition passes its whole sign-off run (run R6) but misses the project's utilization target by 0.7 points, and the routed top misses most of its checks. The routed top is in `runs/ceq_top_final.png`.
+The picture shows the routed partition of run R6: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The top's floorplan, with the eight partitions in two rows around the spine, is in `runs/ceq_top_floorplan.png` (an earlier, taller outline), and the routed top of run T5 in `runs/ceq_top_final.png`. The design is not signed off: the partition passes its whole sign-off run (run R6) but misses the project's utilization target by 0.7 points, and the routed top (run T5) still misses routing, DRC, LVS, IR drop, slack by a few picoseconds, clock skew and slew.
 
 The RTL is frozen at commit 886f067 (specification, section 12).
 
 ## Targets and measured results
 
-The table gives each target of the requirements against the latest measured figure and the run that made it (`runs/README.rst`). R6 is the partition built by `make ceq_part-gds` on RTL 886f067 with the partition flow of the commit that added `runs/part_signoff_r6.rst`, and its figures are from one whole `signoff run signoff/ceq_part.toml -j 8 --record` on it (SIGNOFF PASS). R3 is the partition of the flow of commit 2faf1a4 (`runs/part_signoff_r3.rst`), whose views the top runs T2 and T3 read. T2 is the top on R3's views, through its clock tree (`runs/top_first_pass.rst`). T3 is the top on R3's views routed to GDS with the flow of commit 773b98c and the groute and route changes after it, and its figures are from a `signoff run signoff/ceq_top.toml` on it that had not finished its routing, drc and levels checks when they were taken (`runs/top_route_t3.rst`). The function figures are from `make signoff-function` on commit f562bb0.
+The table gives each target of the requirements against the latest measured figure and the run that made it (`runs/README.rst`). R6 is the partition built by `make ceq_part-gds` on RTL 886f067 with the partition flow of the commit that added `runs/part_signoff_r6.rst`, and its figures are from one whole `signoff run signoff/ceq_part.toml -j 8 --record` on it (SIGNOFF PASS). R3 is the partition of the flow of commit 2faf1a4 (`runs/part_signoff_r3.rst`), whose views the top runs T2 and T3 read. T3 is the top on R3's views routed to GDS (`runs/top_route_t3.rst`). T5 is the top on R6's views, placed to global route at 4 threads and routed to GDS at 8 with the flow of commit 3dcd3c0, and its figures are from one whole `signoff run signoff/ceq_top.toml -j 8 --record` on it, a second pass of the slack, constraint and IR checks with the shift constraints and bump map of the commit that added `runs/top_route_t5.rst`, and the project's checks on its final views (`runs/top_route_t5.rst`). The function figures are from `make signoff-function` on commit f562bb0.
 
 | Target | Value | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | partition +3.3 ps (sign-off, extracted); top -1,034.7 ps (sign-off, extracted), -1,641 ps in flat timing | R6, T3 | partition met, top missed |
-| Hold at SS and FF | slack >= 0 | partition +29.3 ps SS, +9.3 ps FF (sign-off); top -225.6 ps SS, -209.4 ps FF on FIFO scan paths (sign-off) | R6, T3 | partition met, top missed |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | partition +3.3 ps (sign-off, extracted); top -3.2 ps (sign-off, extracted, 4 endpoints), -28.9 ps in flat timing | R6, T5 | partition met, top missed |
+| Hold at SS and FF | slack >= 0 | partition +29.3 ps SS, +9.3 ps FF (sign-off); top -23.7 ps SS, -16.2 ps FF on report-merge and scan-input paths (sign-off), -30.1 ps in flat timing | R6, T5 | partition met, top missed |
 | Partition utilization | 53% | 53.7% after routing (8,698.6 um2 of cells on 16,211.9 um2 of core less macros, 2,521 of them hold buffers of a 15 ps margin); sign-off's `utilisation_pct` 67.8% | R6 (`make utilization`) | missed |
-| SLVT cells | at most 32% | partition 13.4% of its routed cells; whole chip not counted (no routed top) | R3 | partition met |
-| Clock skew | 80 ps partition, 100 ps hierarchy | partition 44.4 ps (sign-off `clock_skew_ns`, R6); 24.2 ps in each partition instance and 88.7 ps SS, 91.3 ps FF across the hierarchy (`make clock-skew` on T3 with R3) | R6, T3 | met |
+| SLVT cells | at most 32% | partition 12.9%, top's own cells 5.4%, chip 12.3% (`make slvt-share`) | R6, T5 | met |
+| Clock skew | 80 ps partition, 100 ps hierarchy | partition 44.4 ps (sign-off `clock_skew_ns`); 44.4 ps in each partition instance, and 107.2 ps SS, 67.6 ps FF across the hierarchy (`make clock-skew`) | R6, T5 | partition met, hierarchy missed at SS |
 | Static IR, partition | 0.48% per rail at virus power (0.6% at 1.25 x) | 0.301% VDD, 0.275% VSS, at the contexts' write clock gates | R6 | met |
-| Static IR, top and combined | 1.92% top, 3% combined at 1.25 x | not measured: the top's bench does not build on its final netlist (scan_out loop) | T3 | open |
+| Static IR, top and combined | 1.92% top, 3% combined at 1.25 x | top 3.364% VDD, 3.347% VSS; combined 4.552% at 1.25 x (u_part0, VDD; `make combined-ir` on the second pass) | T5 | missed |
 | Throughput | `bench_channel_msps` at least 102.4 | 102.4 (sustained run, both levels) | sign-off bench | met |
 | DRC, LVS (partition) | clean | 0 router violations, drc clean, lvs clean | R6 | met |
-| DRC, LVS (top) | clean | 754 router markers left; lvs 2 shorts; drc not finished | T3 | missed |
+| DRC, LVS (top) | clean | 88 router markers (M3 shorts to the rails in the spine); drc 5,826 M4.W.3 markers; lvs 2 shorts | T5 | missed |
 | Size | about 26,000 cells a partition, 14,000 top | 53,284 a partition, 21,919 top (448,191 in all, planned 222,000) | synthesis | off plan, recorded |
 | Macros | 104 SRAMs | 13 a partition, 104 in all | synthesis | met |
 | Coverage (lines, branches) | 90%, 90% | partition 99.6%, 99.6%; top 99.4%, 99.3% | `make signoff-function` | met |
 | Mutants (partition bench) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R6 sign-off | met |
 | Mutants (top bench) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `make signoff-function` | met, no margin |
-| Virus power | reported as a ratio to the sustained run | partition 84.4 mW at virus, 79.2 mW sustained, ratio 1.066 (`scripts/power_ratio.py`); top not run | R3 | partition reported, top open |
+| Virus power | reported as a ratio to the sustained run | partition 84.8 mW at virus, 79.6 mW sustained, ratio 1.066; top 702.5 mW at virus, 700.3 mW sustained, ratio 1.003 (`scripts/power_ratio.py`) | R6, T5 | reported |
 
 ## Status
 
-Both levels' RTL, benches, constraints and flow are complete, and the RTL is frozen. The partition goes from RTL to GDS with `make ceq_part-gds`, and its whole sign-off run passes (run R6, figures in `runs/signoff.csv`). Its routed cells take 53.7% of the core less the macros, against the specification's 53%, because its hold repair at global route keeps a 15 ps margin. The top goes from RTL to GDS with `make ceq_top-gds` (run T3): its global route converges once M7 and the partitions' M6 band are open to it, and the detailed router leaves 754 markers. Its sign-off run fails on scan_out loops made by its placement stage, on 1.0 ns of setup on the LDPC buses, whose repeaters and wires leave the band, and on hold of FIFO scan paths.
+Both levels' RTL, benches, constraints and flow are complete, and the RTL is frozen. The partition goes from RTL to GDS with `make ceq_part-gds`, and its whole sign-off run passes (run R6, figures in `runs/signoff.csv`). Its routed cells take 53.7% of the core less the macros, against the specification's 53%, because its hold repair at global route keeps a 15 ps margin. The top goes from RTL to GDS with `make ceq_top-gds` (run T5): its retiming flops stand in the channels, the MAC FIFOs in the spine, and its global routes finish without overflow. In its whole sign-off run every item of structure, equivalence, gate simulation, power, crossings, grid and placement passes (the first four reported FAIL only because their pending rows no longer covered anything; the rows are removed), and the run misses setup by 3.2 ps and hold by 23.7 ps, routing and LVS on M3 shorts to the rails in the spine centre, DRC on an M4 width rule, IR drop on the top's mesh (3.36% against 1.92%), clock skew and slew by a few tens of picoseconds, and slew on 21 pins.
 
 Closed:
 - Specification, interface, integration notes, physical plan and design review (`doc/`); RTL freeze with the partition outline 168 x 142.88 um and the die 732 x 333.728 um.
 - Reference model and word-length study (`COEF_W` = 12, `doc/wordlength.rst`).
 - Both testbenches with coverage and mutants, the X check after reset (`make xcheck`), the unit benches (`make unit`).
 - Partition flow to GDS and its whole sign-off run (R6): scan (4 chains of 2,399 flops), clock tree, routing with repair, slew and hold repair after the last global route, a routed repair by threshold-voltage swaps, the grid over the end macros (IR drop 0.301%), abstract views (LEF with the M6 band open and the pin nets' band wires in their ports, Liberty one corner a session).
-- Scan shift simulation through the partition's four chains on its routed netlist of R3 (4 x 2,399 flops, 5 minutes in Icarus; `scripts/scan_shift.sh`, whose fault target refuses a cut chain).
+- Scan shift simulation through the partition's four chains on its routed netlist of R6 (4 x 2,399 flops, 64 bits compared a chain, 4 minutes in Icarus), and through all 40 chains of the routed top T5 with its partitions (Verilator); `scripts/scan_shift.sh`, whose fault target refuses a cut chain.
+- Top flow to GDS (run T5) with full scan (40 chains), retiming flops in the channels, FIFOs kept in the spine, global routes without overflow, and the whole sign-off run recorded; SLVT share 12.3% over the chip; power ratio at both levels.
 
 Open (the sign-off items among them are rows of `signoff/pending`):
 - Partition: utilization 53.7% against 53% (2,521 hold buffers from the 15 ps hold margin at global route; an ECO on the routed database for the last hold misses would cost less). The outer banks leave 0.16 and 0.13 um to the core's edge, where a repair buffer can be legalized onto a macro; the flow holds those nets instead.
-- Top (run T3): scan_out loops and double drivers from the placement stage's scan-output buffers; setup -1.0 ns on the LDPC buses across the partitions; hold -226 ps on FIFO scan paths; 754 router markers (720 eolKeepOut at the partitions' LDPC pins, whose own wires the view shows as obstructions of no net); 2 shorts; port skew and clock slew of the FIFO entry clocks; 15 unlisted FIFO crossings; hold repair adds about 11,000 buffers.
-- Flat timing ran on T3 and R3 and fails (setup -1,641 ps, hold -225.6 ps at SS); the whole-chip SLVT share, combined IR drop, the top's scan shift and the top's power ratio were not run on T3.
-- The virus run draws only 6.6% more than the sustained run at the partition, because both drive every channel at the full rate and the macros' planned minimum power is a fixed part of both; the virus load may not bound the grid as the plan meant.
-- The design is about twice its planned size at every `COEF_W` from 10 to 14 (`runs/part_size_and_outline.rst`); the virus power of a partition is 84.4 mW, against the plan's 40 mW.
+- Top (run T5): 88 router markers and 2 LVS shorts, M3 against the rails in the spine centre; 5,826 DRC markers of M4.W.3 in the top's own shapes; IR drop 3.36% against 1.92% on both rails and 4.55% combined at 1.25 times against 3%; setup -3.2 ps and hold -23.7 ps at SS; core clock port skew 58.1 ps against 47.2 and clock slew 80.8 ps against 60; 21 slew pins; the crossing buses run in the strips beside the partitions rather than in the M6 band; hold repair adds about 10,800 buffers.
+- Flat timing (`make flat-timing`, T5 with R6) fails by up to 30 ps of hold and 29 ps of setup on scan-input and report-merge paths; skew across the hierarchy is 107.2 ps at SS.
+- The virus run draws only 6.6% more than the sustained run at the partition and 0.3% more at the top, because both drive every channel at the full rate and the macros' planned minimum power is a fixed part of both; the virus load may not bound the grid as the plan meant.
+- The design is about twice its planned size at every `COEF_W` from 10 to 14 (`runs/part_size_and_outline.rst`); the virus power of a partition is 84.8 mW, against the plan's 40 mW.
 
 ## Layout of the repository
 
