@@ -23,4 +23,4 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # last misses are repaired here on the extracted parasitics
 extract_block $out/route.spef
 report_stage route
-repair_routed $eco_setup_margin_ps $out/eco_swaps.tcl
+repair_routed $eco_setup_margin_ps $eco_hold_margin_ps $out/eco_swaps.tcl

@@ -22,6 +22,106 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 source $out/eco_swaps.tcl
 
 # -----------------------------------------------------------------------------
+# Router markers
+# -----------------------------------------------------------------------------
+
+# Markers that detailed routing left (run R7: one M4 short of a net against
+# a bank's edge after 64 passes) are routed again: the marked nets and the
+# nets of the cells within 3 um of each marker lose their wires, and the
+# router runs on the block once more, keeping everything else.
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set report [open $out/route_drc.rpt]
+set text [read $report]
+close $report
+set marked {}
+set windows {}
+foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+        {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    foreach source $sources {
+        if {[string match net:* $source]} {
+            lappend marked [string map {\\ {}} [string range $source 4 end]]
+        }
+    }
+    lappend windows [lmap value [list [expr {$x0 - 3}] [expr {$y0 - 3}] [expr {$x1 + 3}] [expr {$y1 + 3}]] {
+        expr {round($value * $dbu)}
+    }]
+}
+if {[regexp -all {violation type} $text] != [llength $windows]} {
+    error "route_drc.rpt: [regexp -all {violation type} $text] markers, [llength $windows] read"
+}
+if {$windows ne {}} {
+    set nets {}
+    foreach name $marked {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "route_drc.rpt names net $name, which the database does not hold"
+        }
+        if {[$net getSigType] eq "SIGNAL"} {
+            dict set nets $name $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+                break
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "router markers: [llength $windows], [dict size $nets] nets routed again"
+
+    # The router stopped on R7 at a pin that had lost its access point
+    # (DRT-1231) on a net that was not touched. That pin's net loses its
+    # wire too, and the router runs again.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $out/final_drc.rpt -droute_end_iter 20 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {$attempt >= 4 || $pins eq ""} {
+            error "second detailed route: $message"
+        }
+        foreach {match name} $pins {
+            set slash [string last / $name]
+            set inst_name [string range $name 0 [expr {$slash - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $name, which the database does not hold"
+            }
+            set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+            puts "pin $name without access: its net is routed again"
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    set left [regexp -all {violation type} [read [set channel [open $out/final_drc.rpt]]]]
+    close $channel
+    puts "router markers after the second route: $left"
+}
+
+# -----------------------------------------------------------------------------
 # Filler and views
 # -----------------------------------------------------------------------------
 

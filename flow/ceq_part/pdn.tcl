@@ -60,3 +60,4 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE \
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+fix_m4_via_heights

@@ -77,14 +77,16 @@ set place_density      0.60
 set port_buffer_cell   BUFx2_ASAP7_75t_R
 set hold_margin_ps     10
 # Hold after extraction read up to 10.3 ps below the global-route estimate,
-# on a scan hop into a gated clock, so the hold repair at global route keeps
-# 15 ps
-set groute_hold_margin_ps 15
+# on a scan hop into a gated clock (run R5). A margin of 15 ps at global
+# route (run R6) cost 2,521 buffers and the utilization limit, so it keeps
+# 10 ps, and the routed repair mends the last misses by slower flavors.
+set groute_hold_margin_ps 10
 # Extraction after detailed routing read 17 ps worse than the global-route
 # estimate on the first routed run, so repair at global route keeps 10 ps
 set setup_margin_ps    10
 # The routed repair reads the same extraction rules as sign-off
 set eco_setup_margin_ps 2
+set eco_hold_margin_ps  2
 # Slew after extraction read up to 28% above the global-route estimate on
 # run R3, so the last slew repair aims 25% under the limit
 set final_slew_margin_pct 25

@@ -43,7 +43,7 @@ proc extract_block {spef} {
 # the worst path are swapped to SLVT, one path at a time, and registers
 # keep their flavor, because a faster clock-to-output broke hold on the
 # scan path to the next flop of the chain.
-proc repair_routed {setup_margin_ps swap_file} {
+proc repair_routed {setup_margin_ps hold_margin_ps swap_file} {
     set hold_before [sta::worst_slack -min]
     set swapped {}
     set seen {}
@@ -83,8 +83,19 @@ proc repair_routed {setup_margin_ps swap_file} {
     set hold_after [sta::worst_slack -min]
     if {$hold_after < 0 && $hold_after < $hold_before} {
         puts [format "routed repair taken back: hold %.1f ps after it, %.1f ps before" $hold_after $hold_before]
+        foreach entry $swapped {
+            lassign $entry cell master
+            $cell swapMaster [[ord::get_db] findMaster $master]
+        }
         set swapped {}
     }
+
+    # Hold misses are mended the same way, by slower flavors (SLVT to LVT,
+    # LVT to RVT) on the data path, its registers included, since a scan hop
+    # has no other cell. A swap stands only where worst hold gets no worse
+    # and setup stays at or above the lower of the margin and its figure
+    # before the swap.
+    set swapped [concat $swapped [repair_routed_hold $setup_margin_ps $hold_margin_ps]]
 
     # The swaps are applied to the routed database in a session of its own,
     # since extraction has dropped the router's patches from this one
@@ -94,6 +105,70 @@ proc repair_routed {setup_margin_ps swap_file} {
         puts $channel [list swap_cell [$cell getName] [[$cell getMaster] getName]]
     }
     close $channel
+}
+
+# A cell of a clock tree stays as it is
+proc drives_clock {cell} {
+    foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc repair_routed_hold {setup_margin_ps hold_margin_ps} {
+    set slower {SL L L R}
+    set swapped {}
+    set tried {}
+    for {set round 0} {$round < 50} {incr round} {
+        set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 -endpoint_path_count 1 \
+                       -slack_max [expr {$hold_margin_ps - 1e-3}]]
+        if {$paths eq ""} {
+            break
+        }
+        # The cells are read off the paths first, since timing again after
+        # a swap frees the path objects
+        set cells {}
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                if {![catch {sta::sta_to_db_inst [[get_property $point pin] instance]} cell] && $cell ne "NULL"} {
+                    lappend cells $cell
+                }
+            }
+        }
+        set count [llength $swapped]
+        foreach cell [lsort -unique $cells] {
+            if {[dict exists $tried [$cell getName]] || [drives_clock $cell]} {
+                continue
+            }
+            dict set tried [$cell getName] 1
+            set master [[$cell getMaster] getName]
+            if {[regexp {^ICG} $master] || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+                continue
+            }
+            set slow [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $slower $vt]]
+            if {$slow eq "NULL"} {
+                continue
+            }
+            set setup_before [sta::worst_slack -max]
+            set hold_before [sta::worst_slack -min]
+            $cell swapMaster $slow
+            if {[sta::worst_slack -max] < min($setup_before, $setup_margin_ps) || [sta::worst_slack -min] < $hold_before} {
+                $cell swapMaster [[ord::get_db] findMaster $master]
+            } else {
+                lappend swapped [list $cell $master]
+                dict unset tried [$cell getName]
+            }
+        }
+        if {[llength $swapped] == $count} {
+            break
+        }
+    }
+    puts [format "routed hold repair: %d swaps to slower flavors, hold %.1f ps, setup %.1f ps" \
+        [llength $swapped] [sta::worst_slack -min] [sta::worst_slack -max]]
+    return $swapped
 }
 
 proc swap_cell {name master} {

@@ -69,3 +69,31 @@ proc nearest_track_x {layer x} {
     }
     return $best
 }
+
+# The deck forbids an M4 shape whose height is an even multiple of the
+# 24 nm minimum width (M4.W.3). pdngen sizes the M4 of a via into a macro's
+# 96 nm M4 rail to the rail, and the macros' layouts draw no rail under it,
+# so each such via stood alone in the GDS at 96 nm. Its enclosure across
+# the rail shrinks by 12 nm, which keeps the cut's 11 nm enclosure and the
+# shape inside the rail. Returns the number of vias changed.
+proc fix_m4_via_heights {} {
+    set changed 0
+    foreach via [[ord::get_db_block] getVias] {
+        if {![$via hasParams]} continue
+        set params [$via getViaParams]
+        if {[[$params getBottomLayer] getName] ne "M4"} continue
+        set rows   [$params getNumCutRows]
+        set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing] \
+                          + 2 * [$params getYBottomEnclosure]}]
+        if {$height % 48 != 0} continue
+        set enclosure [expr {[$params getYBottomEnclosure] - 12}]
+        if {$enclosure < 11} {
+            set enclosure [expr {$enclosure + 24}]
+        }
+        $params setYBottomEnclosure $enclosure
+        $via setViaParams $params
+        incr changed
+        puts "via [$via getName]: M4 height $height nm, enclosure across the rail now $enclosure nm"
+    }
+    return $changed
+}
