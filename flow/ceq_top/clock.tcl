@@ -190,18 +190,54 @@ proc latest_below {net} {
     return $worst
 }
 
+# Registers that meet a port directly or through one buffer. Sign-off
+# bounds the spread of their clock arrivals (port skew, 58 ps against
+# 47 ps on T5), so each of them that is one buffer early gets its own.
+proc port_registers {} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set nets [list $net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] ne "NULL" && [$other getNet] ne $net && ([$other isInputSignal] || [$other isOutputSignal])} {
+                        lappend nets [$other getNet]
+                    }
+                }
+            }
+        }
+        foreach other_net $nets {
+            foreach iterm [$other_net getITerms] {
+                set inst [$iterm getInst]
+                if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                    dict set names [$inst getName] 1
+                }
+            }
+        }
+    }
+    return $names
+}
+set port_register_names [port_registers]
+puts "[dict size $port_register_names] port registers"
+
 # Each node gets as many delay buffers as fit below the target after those
 # that its parents got, so that whole subtrees are delayed at their root. A
-# sink that is still two buffers early gets its own.
-proc delay_nodes {net target added} {
+# sink that is still two buffers early gets its own, a port register one.
+proc delay_nodes {net target added fraction} {
     global latest step delay_count
     foreach {kind iterm below} [clock_loads $net] {
         if {$latest($iterm) < 0} continue
-        set count [expr {int(floor(($target - $latest($iterm) - $added) / $step))}]
-        if {$kind eq "sink" && $count < 2} continue
+        set count [expr {int(floor($fraction * ($target - $latest($iterm) - $added) / $step))}]
+        if {$kind eq "sink" && $count < ([dict exists $::port_register_names [[$iterm getInst] getName]] ? 1 : 2)} continue
         if {$count > 0} {
-            set inst [$iterm getInst]
-            lassign [$inst getOrigin] x y
+            # The chain stands at the pin: a partition's origin is its
+            # corner, some 90 um from its clock pin
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
             set input [$iterm getNet]
             $iterm disconnect
             for {set index 0} {$index < $count} {incr index} {
@@ -213,19 +249,22 @@ proc delay_nodes {net target added} {
             set count 0
         }
         if {$kind eq "node"} {
-            delay_nodes $below $target [expr {$added + $count * $step}]
+            delay_nodes $below $target [expr {$added + $count * $step}] $fraction
         }
     }
 }
 
 # Every subtree of a clock, the partition trunk among them, is delayed to
-# the first round's latest sink in up to three rounds. A BUFx2 in series
-# adds about 20 ps at the slow corner. The target stays, so that a subtree
-# that overshoots does not pull the others after it.
+# the first round's latest sink in up to four rounds. A BUFx2 in series
+# adds about 20 ps at the slow corner, but up to a quarter more in a long
+# chain: on a trial of T6 long chains overshot the target by up to 38 ps.
+# The rounds therefore fill 80%, 90% and then all of each gap. The target
+# stays, so that a subtree that overshoots does not pull the others after
+# it.
 set delay_count 0
 set step 20.0
 foreach clock_net [list $core_net [[$block findBTerm fabric_clk] getNet]] {
-    for {set round 0} {$round < 3} {incr round} {
+    foreach round {0 1 2 3} fraction {0.8 0.9 1.0 1.0} {
         sta::worst_slack_cmd max
         array unset latest
         set sink_arrivals {}
@@ -237,7 +276,7 @@ foreach clock_net [list $core_net [[$block findBTerm fabric_clk] getNet]] {
             [$clock_net getName] $round [tcl::mathfunc::min {*}$sink_arrivals] \
             [tcl::mathfunc::max {*}$sink_arrivals] $latest_sink]
         set before $delay_count
-        delay_nodes $clock_net $target 0.0
+        delay_nodes $clock_net $target 0.0 $fraction
         puts "[expr {$delay_count - $before}] delay buffers"
         if {$delay_count == $before} break
         detailed_placement

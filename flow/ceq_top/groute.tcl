@@ -51,7 +51,10 @@ report_stage groute_before
 # partition's edge, where the view has no track, and stopped the stage
 # after an hour. A few such cells are left to the detailed router, which
 # sees the partition's real shapes, and their count is printed here.
+# The test mode net is repaired as in placement, with its case lifted
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin_ps -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin [expr {$hold_margin_ps}]
 detailed_placement
@@ -82,7 +85,9 @@ set final_slew_margin_pct 20
 estimate_parasitics -global_routing
 report_stage groute_rerouted
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $final_slew_margin_pct
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin_ps -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 50
 detailed_placement

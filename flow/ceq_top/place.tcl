@@ -272,9 +272,14 @@ global_placement -density $place_density -routability_driven
 foreach register [concat $edge_registers $stage_flops] {
     $register setPlacementStatus PLACED
 }
+# The test mode input is a constant under case analysis, so neither
+# buffer_ports nor repair_design would touch its net (T5: 21 pins at up to
+# 981 ps of slew). It is buffered and repaired with the case lifted.
+unset_case_analysis [get_ports test_mode]
 buffer_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

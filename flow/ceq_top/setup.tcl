@@ -38,11 +38,14 @@ set pin_layer_south  M7
 # -----------------------------------------------------------------------------
 
 # Each rail's bumps stand on a 50 um grid, VDD at (25, 25) and VSS at (50, 50)
-# from the die origin, so every bump sits on an M8 and an M9 strap of its own
-# rail at a 10 um pitch
+# from the die origin. Each rail's M8 and M9 straps, 2 um wide (the deck's
+# widest), repeat every 6.25 um, the two rails 1.125 um apart (the deck's
+# 1 um spacing beside long edges). A VDD pad then covers three M9 straps of
+# its rail and a VSS pad two. Run T5's mesh of 1.6 um straps at 10 um, one
+# under each pad, dropped 3.36% at the partitions' 85 mW each.
 set bump_pitch      50.0
-set mesh_pitch      10.0
-set mesh_width       1.600
+set mesh_pitch       6.250
+set mesh_width       2.000
 set join_pitch       5.400
 set join_width       0.544
 
@@ -57,3 +60,4 @@ set port_buffer_cell   BUFx4_ASAP7_75t_R
 set hold_margin_ps     10
 set setup_margin_ps    10
 set eco_setup_margin_ps 2
+set eco_hold_margin_ps  2
