@@ -94,13 +94,8 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Shift mode bypasses the synchronizers, so the tester times the pins
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "fabric_rst_n"]
-modes  = ["shift"]
-reason = "test_mode drives each domain's reset straight from its pin"
-
+# The reset pins in functional mode. Shift mode holds them at 1 by case
+# analysis, so they make no crossing there.
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]

@@ -43,11 +43,17 @@ proc unroute_net {net touched_name} {
     }
 }
 
+# The ECO is off. On T5's routed database it added 100 buffers, and the
+# detailed router then routed the whole block again: 24,454 markers after
+# its first pass, as many as the first route's 20,850, so the ECO costs a
+# full detailed route (about 50 minutes at 8 threads) and the DRT-1231
+# retries on top. Run T6 was routed without it.
+set eco_hold_buffers 0
 read_spef -corner slow $out/route.spef
 read_spef -corner fast $out/route.spef
 set hold_before [sta::worst_slack -min]
 puts [format "hold before the buffer ECO: %.1f ps" $hold_before]
-if {$hold_before < $eco_hold_margin_ps} {
+if {$eco_hold_buffers && $hold_before < $eco_hold_margin_ps} {
     set before {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict set before [$inst getName] 1
