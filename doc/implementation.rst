@@ -13,9 +13,9 @@ contains 13 macros and about 26,000 cells. The top's own logic, about
 14,000 cells, sits in the spine, and its repeaters, retiming flops and
 port registers in the channels around the partitions.
 
-Every figure in this document is planned. No layout run has been made
-yet, so the partition outline is not fixed. Measured figures will be
-recorded with the runs that produce them.
+This document began as the plan, before any layout run. Where a run has
+since measured a figure, the text names the run, and the run records in
+``runs/`` hold its report excerpts; the other figures are planned.
 
 2 Partition outline
 ===================
@@ -258,12 +258,29 @@ Each partition builds its own tree from its south-centre clock pin. The
 clock buffers are spread over the logic region below the bank row rather
 than bunched near the banks, where they would deepen the hot spot of the
 multipliers. The top's own registers in the spine and channels are
-clocked from the same trunk, with their latency balanced to that of the
-partitions' registers. Their tree's leaf clusters hold at most eight
-flops within 20 um, and every clock net longer than 60 um takes a
-repeater. With the tool's default clusters, a FIFO entry's leaf buffer
-in the central channel drove flops up to 110 um away in the spine, and
-on run T3 the clock slew reached 210 ps against the 60 ps limit.
+clocked from the same port, by a tree of their own, with their latency
+balanced to that of the partitions' registers by chains of BUFx2 at the
+node or pin. The chains fill 80%, 90% and then all of each gap in up to
+four rounds, and a register that meets a port gets its own buffer once
+it is 20 ps early, because sign-off bounds the spread of those registers
+(port skew, 58 ps against 47 ps on T5). Their tree's leaf clusters hold
+at most eight flops within 20 um, and every clock net longer than 60 um
+takes a repeater. With the tool's default clusters, a FIFO entry's leaf
+buffer in the central channel drove flops up to 110 um away in the spine,
+and on run T3 the clock slew reached 210 ps against the 60 ps limit.
+
+The two levels' trees part at the port, some 780 ps above the registers,
+so the 5% derates put about 70 ps of hold pessimism on every path across
+the levels, and the tree stage of T5 added 10,003 hold buffers. A trial
+on T5's placement hung the top registers below the partitions' trunk
+drivers instead, each on a tap beside the driver of the nearest
+partition pin. It cut the hold endpoints at the tree stage from 6,109 to
+4,649 and the buffers to 8,077, most of the rest being the die-edge
+input registers, whose hold budget of zero from the mean arrival meets
+the same derates. But paths between registers under different taps lost
+their common clock, and at global route that trial read -69.2 ps of
+setup at SS and -19.1 ps of hold at FF that repair could not mend,
+against -13.5 and +0.9 ps on T5. The flow keeps the tree from the port.
 
 6.2 Fabric clock
 ----------------
@@ -298,8 +315,28 @@ current. The maps, the delay line and the contexts take M5 straps of
 their own, 0.216 um wide at 1.35 um, so that the longest run of their M4
 rails to a strap is 0.675 um and each rail takes a bar of eight V4 cuts.
 With the logic pitch over them the drop peaked at 0.714% beside the delay
-line (run R3); with these straps it is 0.301% (run R6). The widths of the
-M8 and M9 straps are set from the first power figure.
+line (run R3); with these straps it is 0.301% (run R6). The M4 of each
+V4 bar into a macro's 96 nm rail is 72 nm tall, inside the rail: pdngen
+sized it to the rail, the macros' layouts draw no rail under it, and the
+deck forbids an M4 height of an even multiple of 24 nm (M4.W.3; 5,826
+markers in the windows that the sign-off run of T5 drew).
+
+The M8 and M9 straps were sized from the first power figure. Run T5 had
+1.6 um straps every 10 um per rail, one under each 16 um pad, and
+dropped 3.36% at the partitions, whose virus power is 84.8 mW, twice
+the plan's. Each rail's M8 and M9 straps are now 2 um wide (the deck's
+widest) every 6.25 um, the two rails 1.125 um apart (the deck's 1 um
+spacing beside long edges), so that a VDD pad covers three M9 straps of
+its rail and a VSS pad two, and each bump feeds all of them. Before the
+run, OpenROAD's grid analysis of the new floorplan alone, with each
+partition at R6's virus power and the top's own cells left out, read
+1.82% on each rail against 3.38% for T5's grid in the same analysis;
+with the M7 straps and the V6 and V7 cuts at a tenth of their resistance
+it read 1.58%, so the mesh and the bumps' feed make most of the drop.
+These were exploratory runs, not sign-off figures. The sign-off run of
+the routed top T6 read 1.71% on VDD and 1.82% on VSS, and with R7's own
+0.301% and 0.275% the worst instance drops 2.615% at 1.25 times the
+virus power (``runs/top_route_t6.rst``).
 
 7.2 IR split
 ------------
@@ -338,8 +375,8 @@ is the top's drop at its pins plus the partition's own, and is held to
 8 Targets
 =========
 
-The physical targets are these. All are planned, and none has been
-measured yet.
+The physical targets are these. Their measured figures, with the run
+that made each, are in the README's table of targets.
 
 ========================== ============================================ =====================
 Target                     Value                                        Checked by

@@ -39,6 +39,9 @@ R5     part    886f067     final      +4.3      0         -0.3     0         53,
 R6     part    886f067     final      +3.3      0         +9.3     0         53,284   part_signoff_r6.rst
 T4     top     886f067     groute     -1,504.9  -56.1     -501.6   96        21,919   top_route_t5.rst
 T5     top     886f067     final      -3.2      -0.008    -23.7    0         21,919   top_route_t5.rst
+R7     part    886f067     final      +6.8      0         +4.0     0         53,284   part_signoff_r7.rst
+T6a    top     886f067     groute     -69.2     -0.443    -19.1    0         21,919   top_route_t6.rst
+T6     top     886f067     final      -5.9      -0.011    -13.5    0         21,919   top_route_t6.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -68,7 +71,13 @@ hold repair after the last global route; R6 passes its whole sign-off
 run, and its figures are the command's. T4 and T5 are the top on R6's
 views; T4 was stopped in its groute stage, whose figures are the first
 route's estimate before repair, and T5's figures are the sign-off
-command's.
+command's. R7 is the partition with a 10 ps hold margin at global route
+and hold swaps on the routed block; its figures are the sign-off
+command's. T6a is a trial of the top on R6's views with the top
+registers' trees hung below the partitions' trunk drivers, stopped after
+global route; its figures are the flow's estimate after global route.
+T6 is the top on R7's views with the new mesh and two-cut rail stacks;
+its figures are the sign-off command's.
 
 2 Sign-off runs
 ===============

@@ -5,18 +5,18 @@ ceq_part,bench_virus_end_ns,17781.7
 ceq_part,bench_virus_start_ns,16461.5
 ceq_part,bench_window_end_ns,21161.4
 ceq_part,bench_window_start_ns,1162.25
-ceq_part,cell_area_um2,8589.3
+ceq_part,cell_area_um2,8418.38
 ceq_part,core_area_um2,23327.9
 ceq_part,die_area_um2,24003.8
 ceq_part,excepted_endpoints,0
 ceq_part,exceptions,4
-ceq_part,hold_slack_ns,0.009345
+ceq_part,hold_slack_ns,0.004037
 ceq_part,period_ns,0.943
-ceq_part,power_mw,84.7914
-ceq_part,setup_slack_ns,0.003317
+ceq_part,power_mw,84.4461
+ceq_part,setup_slack_ns,0.006846
 ceq_part,synth_cells,53284
 ceq_part,timed_endpoints,40594
-ceq_part,wire_length_um,337785
+ceq_part,wire_length_um,335841
 ceq_top,bench_channel_msps,102.404
 ceq_top,bench_cycles,23408
 ceq_top,bench_virus_end_ns,17781.7
@@ -24,16 +24,16 @@ ceq_top,bench_virus_input_msps,132.556
 ceq_top,bench_virus_start_ns,16461.5
 ceq_top,bench_window_end_ns,21161.4
 ceq_top,bench_window_start_ns,1162.25
-ceq_top,cell_area_um2,5919.99
+ceq_top,cell_area_um2,5850.69
 ceq_top,core_area_um2,241976
 ceq_top,die_area_um2,244289
 ceq_top,excepted_endpoints,628
-ceq_top,exceptions,21
-ceq_top,hold_slack_ns,-0.023703
+ceq_top,exceptions,15
+ceq_top,hold_slack_ns,-0.013498
 ceq_top,max_delays_ns,0.943
 ceq_top,period_ns,0.943
-ceq_top,power_mw,702.53
-ceq_top,setup_slack_ns,-1.59467
+ceq_top,power_mw,699.379
+ceq_top,setup_slack_ns,-0.00587
 ceq_top,synth_cells,21597
 ceq_top,timed_endpoints,32549
-ceq_top,wire_length_um,566106
+ceq_top,wire_length_um,552159

@@ -4,51 +4,52 @@ Parisite-CEQ is the upstream OFDMA channel estimator and equalizer of a DOCSIS 3
 
 ![Routed partition](runs/ceq_part_final.png)
 
-The picture shows the routed partition of run R6: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The top's floorplan, with the eight partitions in two rows around the spine, is in `runs/ceq_top_floorplan.png` (an earlier, taller outline), and the routed top of run T5 in `runs/ceq_top_final.png`. The design is not signed off: the partition passes its whole sign-off run (run R6) but misses the project's utilization target by 0.7 points, and the routed top (run T5) still misses routing, DRC, LVS, IR drop, slack by a few picoseconds, clock skew and slew.
+The picture shows the routed partition of run R6: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line in the south-west corner and the burst contexts in the south-east corner (R7 has the same floorplan). The top's floorplan, with the eight partitions in two rows around the spine, is in `runs/ceq_top_floorplan.png` (an earlier, taller outline), and the routed top of run T6 in `runs/ceq_top_final.png`. The design is not signed off. The partition (run R7) meets its utilization target and fails its whole sign-off run only on one M4 short into a bank macro's pin. The routed top (run T6, on R7's views) routes without a marker and passes LVS; it still misses slack by a few picoseconds (setup 5.9 ps, hold 13.5 ps), port skew, clock slew, 12 slew pins, and it fails the levels check because the partition does.
 
 The RTL is frozen at commit 886f067 (specification, section 12).
 
 ## Targets and measured results
 
-The table gives each target of the requirements against the latest measured figure and the run that made it (`runs/README.rst`). R6 is the partition built by `make ceq_part-gds` on RTL 886f067 with the partition flow of the commit that added `runs/part_signoff_r6.rst`, and its figures are from one whole `signoff run signoff/ceq_part.toml -j 8 --record` on it (SIGNOFF PASS). R3 is the partition of the flow of commit 2faf1a4 (`runs/part_signoff_r3.rst`), whose views the top runs T2 and T3 read. T3 is the top on R3's views routed to GDS (`runs/top_route_t3.rst`). T5 is the top on R6's views, placed to global route at 4 threads and routed to GDS at 8 with the flow of commit 3dcd3c0, and its figures are from one whole `signoff run signoff/ceq_top.toml -j 8 --record` on it, a second pass of the slack, constraint and IR checks with the shift constraints and bump map of the commit that added `runs/top_route_t5.rst`, and the project's checks on its final views (`runs/top_route_t5.rst`). The function figures are from `make signoff-function` on commit f562bb0.
+The table gives each target of the requirements against the latest measured figure and the run that made it (`runs/README.rst`). R7 is the partition built by `make ceq_part-gds` at 8 threads on RTL 886f067 with the partition flow of commit dabf7cf, and its figures are from one whole `signoff run signoff/ceq_part.toml -j 6 --record` on it (`runs/part_signoff_r7.rst`). R6 is the partition of the flow of the commit that added `runs/part_signoff_r6.rst`, which passed its whole sign-off run. T6 is the top on R7's views, built by `make ceq_top-gds` at 8 threads with the top flow of commit 4b377bf and the final stage of the commit that added `runs/top_route_t6.rst` (the hold-buffer ECO off), and its figures are from one whole `signoff run signoff/ceq_top.toml -j 14 --record` on it, a second run of the crossings check with that commit's sign-off configuration, and the project's checks on its final views (`runs/top_route_t6.rst`). T5 is the top on R6's views (`runs/top_route_t5.rst`). The function figures are from `make signoff-function` on commit f562bb0.
 
 | Target | Value | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | partition +3.3 ps (sign-off, extracted); top -3.2 ps (sign-off, extracted, 4 endpoints), -28.9 ps in flat timing | R6, T5 | partition met, top missed |
-| Hold at SS and FF | slack >= 0 | partition +29.3 ps SS, +9.3 ps FF (sign-off); top -23.7 ps SS, -16.2 ps FF on report-merge and scan-input paths (sign-off), -30.1 ps in flat timing | R6, T5 | partition met, top missed |
-| Partition utilization | 53% | 53.7% after routing (8,698.6 um2 of cells on 16,211.9 um2 of core less macros, 2,521 of them hold buffers of a 15 ps margin); sign-off's `utilisation_pct` 67.8% | R6 (`make utilization`) | missed |
-| SLVT cells | at most 32% | partition 12.9%, top's own cells 5.4%, chip 12.3% (`make slvt-share`) | R6, T5 | met |
-| Clock skew | 80 ps partition, 100 ps hierarchy | partition 44.4 ps (sign-off `clock_skew_ns`); 44.4 ps in each partition instance, and 107.2 ps SS, 67.6 ps FF across the hierarchy (`make clock-skew`) | R6, T5 | partition met, hierarchy missed at SS |
-| Static IR, partition | 0.48% per rail at virus power (0.6% at 1.25 x) | 0.301% VDD, 0.275% VSS, at the contexts' write clock gates | R6 | met |
-| Static IR, top and combined | 1.92% top, 3% combined at 1.25 x | top 3.364% VDD, 3.347% VSS; combined 4.552% at 1.25 x (u_part0, VDD; `make combined-ir` on the second pass) | T5 | missed |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | partition +6.8 ps (sign-off, extracted); top -5.9 ps (sign-off, extracted, 4 endpoints from fft5_data into their first retiming flop), -124.4 ps in flat timing (a scan input into a partition's scan input, which flat timing times in functional mode) | R7, T6 | partition met, top missed |
+| Hold at SS and FF | slack >= 0 | partition +15.8 ps SS, +4.0 ps FF (sign-off); top -13.5 ps SS (4 endpoints, report merge), -12.3 ps FF (19 endpoints, edge pipeline scan hops) (sign-off), -25.2 ps in flat timing | R7, T6 | partition met, top missed |
+| Partition utilization | 53% | 52.6% after routing (`make utilization`); sign-off's `utilisation_pct` 67.1% | R7 | met |
+| SLVT cells | at most 32% | partition 13.4%, top's own cells 5.2%, chip 12.8% (`make slvt-share`) | R7, T6 | met |
+| Clock skew | 80 ps partition, 100 ps hierarchy | 47.6 ps in each partition instance, and 92.2 ps SS, 69.3 ps FF across the hierarchy (`make clock-skew`) | R7, T6 | met |
+| Static IR, partition | 0.48% per rail at virus power (0.6% at 1.25 x) | 0.301% VDD, 0.275% VSS, at the contexts' write clock gates | R7 | met |
+| Static IR, top and combined | 1.92% top, 3% combined at 1.25 x | top 1.71% VDD, 1.82% VSS (sign-off); combined 2.615% at 1.25 x (u_part5, VSS: 1.817% top, 0.275% partition; `make combined-ir`) | T6 with R7 | met |
 | Throughput | `bench_channel_msps` at least 102.4 | 102.4 (sustained run, both levels) | sign-off bench | met |
-| DRC, LVS (partition) | clean | 0 router violations, drc clean, lvs clean | R6 | met |
-| DRC, LVS (top) | clean | 88 router markers (M3 shorts to the rails in the spine); drc 5,826 M4.W.3 markers; lvs 2 shorts | T5 | missed |
+| DRC, LVS (partition) | clean | 1 M4 short of one net into a bank macro's pin (routing and lvs fail); DRC deck passes on its 51 sampled windows, and the M4.W.3 shapes that T5 found in the partitions are gone | R7 | missed |
+| DRC, LVS (top) | clean | 0 router markers; DRC deck passes on its 504 sampled windows; LVS passes; the routing check passes | T6 | met |
 | Size | about 26,000 cells a partition, 14,000 top | 53,284 a partition, 21,919 top (448,191 in all, planned 222,000) | synthesis | off plan, recorded |
 | Macros | 104 SRAMs | 13 a partition, 104 in all | synthesis | met |
 | Coverage (lines, branches) | 90%, 90% | partition 99.6%, 99.6%; top 99.4%, 99.3% | `make signoff-function` | met |
 | Mutants (partition bench) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R6 sign-off | met |
 | Mutants (top bench) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `make signoff-function` | met, no margin |
-| Virus power | reported as a ratio to the sustained run | partition 84.8 mW at virus, 79.6 mW sustained, ratio 1.066; top 702.5 mW at virus, 700.3 mW sustained, ratio 1.003 (`scripts/power_ratio.py`) | R6, T5 | reported |
+| Virus power | reported as a ratio to the sustained run | partition 84.4 mW at virus, 79.2 mW sustained, ratio 1.066; top 699.4 mW at virus, 697.2 mW sustained, ratio 1.003 (`scripts/power_ratio.py`) | R7, T6 | reported |
 
 ## Status
 
-Both levels' RTL, benches, constraints and flow are complete, and the RTL is frozen. The partition goes from RTL to GDS with `make ceq_part-gds`, and its whole sign-off run passes (run R6, figures in `runs/signoff.csv`). Its routed cells take 53.7% of the core less the macros, against the specification's 53%, because its hold repair at global route keeps a 15 ps margin. The top goes from RTL to GDS with `make ceq_top-gds` (run T5): its retiming flops stand in the channels, the MAC FIFOs in the spine, and its global routes finish without overflow. In its whole sign-off run every item of structure, equivalence, gate simulation, power, crossings, grid and placement passes (the first four reported FAIL only because their pending rows no longer covered anything; the rows are removed), and the run misses setup by 3.2 ps and hold by 23.7 ps, routing and LVS on M3 shorts to the rails in the spine centre, DRC on an M4 width rule, IR drop on the top's mesh (3.36% against 1.92%), clock skew and slew by a few tens of picoseconds, and slew on 21 pins.
+Both levels' RTL, benches, constraints and flow are complete, and the RTL is frozen. The partition goes from RTL to GDS with `make ceq_part-gds` (run R7): its routed cells take 52.6% of the core less the macros, and its whole sign-off run passes every check but routing and LVS, which fail on one M4 short of a repeater's net into a bank macro's pin that the router left and a second route of that net did not mend. The top goes from RTL to GDS with `make ceq_top-gds` (run T6, on R7's views): its new M8 and M9 mesh holds the top's drop to 1.82%, its rail stacks with two cuts a layer let detailed routing finish without a marker, and its whole sign-off run passes routing, DRC, LVS, IR drop, crossings (on a second run with this configuration), grid, placement, power, constraints and every function check. It misses setup by 5.9 ps and hold by 13.5 ps (SS) and 12.3 ps (FF) on a few endpoints, the port skew of the core clock (57.6 ps against 47.2), the clock slew of the outbound FIFO's read registers (109 ps against 60 at TT), and slew on 12 pins.
 
 Closed:
 - Specification, interface, integration notes, physical plan and design review (`doc/`); RTL freeze with the partition outline 168 x 142.88 um and the die 732 x 333.728 um.
 - Reference model and word-length study (`COEF_W` = 12, `doc/wordlength.rst`).
 - Both testbenches with coverage and mutants, the X check after reset (`make xcheck`), the unit benches (`make unit`).
-- Partition flow to GDS and its whole sign-off run (R6): scan (4 chains of 2,399 flops), clock tree, routing with repair, slew and hold repair after the last global route, a routed repair by threshold-voltage swaps, the grid over the end macros (IR drop 0.301%), abstract views (LEF with the M6 band open and the pin nets' band wires in their ports, Liberty one corner a session).
-- Scan shift simulation through the partition's four chains on its routed netlist of R6 (4 x 2,399 flops, 64 bits compared a chain, 4 minutes in Icarus), and through all 40 chains of the routed top T5 with its partitions (Verilator); `scripts/scan_shift.sh`, whose fault target refuses a cut chain.
-- Top flow to GDS (run T5) with full scan (40 chains), retiming flops in the channels, FIFOs kept in the spine, global routes without overflow, and the whole sign-off run recorded; SLVT share 12.3% over the chip; power ratio at both levels.
+- Partition flow to GDS (R7): scan (4 chains of 2,399 flops), clock tree, routing with repair, slew and hold repair after the last global route, a routed repair by threshold-voltage swaps for setup and hold, the grid over the end macros (IR drop 0.301%) with V4 bars inside the macros' rails, abstract views (LEF with the M6 band open and the pin nets' band wires in their ports, Liberty one corner a session); utilization 52.6%.
+- Scan shift simulation through the partition's four chains on its routed netlist of R7 (4 x 2,399 flops, 64 bits compared a chain, 4 minutes in Icarus), and through all 40 chains of the routed top T6 with its R7 partitions (Verilator); `scripts/scan_shift.sh`, whose fault target refuses a cut chain.
+- Top flow to GDS (run T6) with full scan (40 chains), retiming flops in the channels, FIFOs kept in the spine, global and detailed routes without overflow or marker, the top's mesh and bump feed within the IR share, and the whole sign-off run recorded; SLVT share 12.8% over the chip; clock skew within 100 ps across the hierarchy.
 
 Open (the sign-off items among them are rows of `signoff/pending`):
-- Partition: utilization 53.7% against 53% (2,521 hold buffers from the 15 ps hold margin at global route; an ECO on the routed database for the last hold misses would cost less). The outer banks leave 0.16 and 0.13 um to the core's edge, where a repair buffer can be legalized onto a macro; the flow holds those nets instead.
-- Top (run T5): 88 router markers and 2 LVS shorts, M3 against the rails in the spine centre; 5,826 DRC markers of M4.W.3 in the top's own shapes; IR drop 3.36% against 1.92% on both rails and 4.55% combined at 1.25 times against 3%; setup -3.2 ps and hold -23.7 ps at SS; core clock port skew 58.1 ps against 47.2 and clock slew 80.8 ps against 60; 21 slew pins; the crossing buses run in the strips beside the partitions rather than in the M6 band; hold repair adds about 10,800 buffers.
-- Flat timing (`make flat-timing`, T5 with R6) fails by up to 30 ps of hold and 29 ps of setup on scan-input and report-merge paths; skew across the hierarchy is 107.2 ps at SS.
-- The virus run draws only 6.6% more than the sustained run at the partition and 0.3% more at the top, because both drive every channel at the full rate and the macros' planned minimum power is a fixed part of both; the virus load may not bound the grid as the plan meant.
-- The design is about twice its planned size at every `COEF_W` from 10 to 14 (`runs/part_size_and_outline.rst`); the virus power of a partition is 84.8 mW, against the plan's 40 mW.
+- Partition (R7): one M4 short of `net2947` into the `wd_in[50]` pin of bank 7's macro. A second detailed route of the marked nets with a 3 um reach left three markers, and with a 6 um reach nine; R7's timing views changed slightly with the first of those reroutes, so a further one calls for a new top run.
+- Top (run T6): setup -5.9 ps at SS on four FFT input bits into their first retiming flop; hold -13.5 ps at SS on four report-merge paths and -12.3 ps at FF on 19 scan hops in the edge pipeline (hold reads about 35 ps worse on the extracted routes than on the global routes it is repaired on; the routed repair's flavor swaps took it from -23.3 to -14.5 ps, and the hold-buffer ECO of the final stage is off because a detailed route of the routed top routes the whole block again); port skew of the core clock 57.6 ps against 47.2 on 5 of 602 port registers; clock slew 109 ps against 60 at TT on 55 clock pins of the outbound FIFO's read registers (fabric clock); slew on 12 pins at SS, worst 413 ps into an LDPC retiming flop.
+- Flat timing (`make flat-timing`, T6 with R7) fails by up to 25.2 ps of hold (a scan input into a report-merge flop's scan input, and a partition's LDPC output into its first retiming flop at FF) and by 124.4 ps of setup on a scan input into a partition's scan input, which flat timing times in functional mode while sign-off holds the scan enable.
+- The crossing buses run in the strips beside the partitions rather than in the M6 band; hold repair adds about 10,600 buffers at the top.
+- The virus run draws only a few percent more than the sustained run at both levels, because both drive every channel at the full rate and the macros' planned minimum power is a fixed part of both; the virus load may not bound the grid as the plan meant.
+- The design is about twice its planned size at every `COEF_W` from 10 to 14 (`runs/part_size_and_outline.rst`); the virus power of a partition is 84.4 mW, against the plan's 40 mW.
 
 ## Layout of the repository
 
