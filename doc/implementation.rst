@@ -321,6 +321,19 @@ sized it to the rail, the macros' layouts draw no rail under it, and the
 deck forbids an M4 height of an even multiple of 24 nm (M4.W.3; 5,826
 markers in the windows that the sign-off run of T5 drew).
 
+No M5 strap runs over a macro's pin column. On R7 a VDD strap of the
+core grid (x 150.012 to 150.132 um) lay over the M4 pins of bank 7 (x
+150.066 to 150.090 um): the router had no room to leave the pin
+``wd_in[50]`` on M4 and shorted its net to the macro and the strap, and
+pdngen found no room for 55 of that strap's vias either (PDN-0110). The
+floorplan now puts a temporary M5 obstruction over each macro's pin column
+with two M5 tracks (96 nm) of clearance on each side, reaching the die
+edge where the column ends within 1 um of the core edge. pdngen cuts its
+straps there, and the obstructions go once the grid stands. On the 13
+macros of the partition that cuts the VDD strap over bank 0, the VSS strap
+over bank 1 and both straps over bank 7 along the bank row, and the
+PDN-0110 warnings are gone.
+
 The M8 and M9 straps were sized from the first power figure. Run T5 had
 1.6 um straps every 10 um per rail, one under each 16 um pad, and
 dropped 3.36% at the partitions, whose virus power is 84.8 mW, twice

@@ -86,38 +86,8 @@ if {$windows ne {}} {
     puts "router markers: [llength $windows], [dict size $nets] nets routed again"
 
     # The router stopped on R7 at a pin that had lost its access point
-    # (DRT-1231) on a net that was not touched. That pin's net loses its
-    # wire too, and the router runs again.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $out/final_drc.rpt -droute_end_iter 20 -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-        if {$attempt >= 4 || $pins eq ""} {
-            error "second detailed route: $message"
-        }
-        foreach {match name} $pins {
-            set slash [string last / $name]
-            set inst_name [string range $name 0 [expr {$slash - 1}]]
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $inst_name]]
-            }
-            if {$inst eq "NULL"} {
-                error "DRT-1231 names $name, which the database does not hold"
-            }
-            set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-            puts "pin $name without access: its net is routed again"
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    set left [regexp -all {violation type} [read [set channel [open $out/final_drc.rpt]]]]
-    close $channel
+    # (DRT-1231) on a net that was not touched (reroute_block)
+    set left [reroute_block $out/final_drc.rpt 20 4]
     puts "router markers after the second route: $left"
 }
 

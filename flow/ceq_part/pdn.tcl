@@ -59,5 +59,9 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE \
     -halo [list $end_halo $end_halo $end_halo $end_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# No M5 strap runs over a macro's pin column (keep_straps_off_pin_columns):
+# two M5 tracks of clearance beside the pins
+set pin_columns [keep_straps_off_pin_columns M5 0.096]
 pdngen
+release_pin_columns $pin_columns
 fix_m4_via_heights

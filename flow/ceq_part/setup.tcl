@@ -86,7 +86,10 @@ set groute_hold_margin_ps 10
 set setup_margin_ps    10
 # The routed repair reads the same extraction rules as sign-off
 set eco_setup_margin_ps 2
-set eco_hold_margin_ps  2
+# The routed repair keeps 6 ps of hold, a margin for the chip's flat
+# timing, which times the block on the top's clock and loads rather than on
+# the block's own constraints
+set eco_hold_margin_ps  6
 # Slew after extraction read up to 28% above the global-route estimate on
 # run R3, so the last slew repair aims 25% under the limit
 set final_slew_margin_pct 25

@@ -17,6 +17,54 @@ proc route_block {} {
     check_antennas -report_file $::out/route_antennas.rpt
 }
 
+# A second detailed route on a routed block, after some nets lost their
+# wires. The router can stop on a pin without an access point (DRT-1231) on
+# a net that was not touched (partition R7, top T5); that pin's net loses its
+# wire too and the router runs again, up to the given number of attempts.
+# With global set, the incremental global router routes the unrouted nets
+# again before each further attempt. Returns the number of markers left.
+proc reroute_block {drc_report iterations attempts {global 0}} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {$attempt >= $attempts || $pins eq ""} {
+            error "detailed route after [expr {$attempt - 1}] retries: $message"
+        }
+        if {$global} {
+            global_route -start_incremental
+        }
+        foreach {match name} $pins {
+            set slash [string last / $name]
+            set inst_name [string range $name 0 [expr {$slash - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $name, which the database does not hold"
+            }
+            set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+            puts "pin $name without access: its net is routed again"
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        if {$global} {
+            global_route -end_incremental
+        }
+    }
+    set channel [open $drc_report]
+    set left [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $left
+}
+
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------

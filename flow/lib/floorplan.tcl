@@ -97,3 +97,61 @@ proc fix_m4_via_heights {} {
     }
     return $changed
 }
+
+# A macro whose pins stand in one column on its edge is reached on the pins'
+# layer, or by a via from the layer above onto the pin. A strap of the layer
+# above that runs along the column takes the vias away and leaves the pins
+# to planar access alone: on run R7 the one state bank with an M5 strap over
+# its pin column had the run's only routing short, at one of those pins. The
+# proc puts an obstruction of the layer over each macro's pin column, with
+# clearance on each side, which pdngen cuts its straps at, and returns the
+# obstructions, which release_pin_columns removes once the grid is built so
+# that the router may use the layer there. A column reaching within a micron
+# of the core's edge is extended to the die's edge, so that no strap stub
+# is left beyond it.
+proc keep_straps_off_pin_columns {layer_name clearance} {
+    set block  [ord::get_db_block]
+    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+    set layer  [[ord::get_db_tech] findLayer $layer_name]
+    set margin [expr {round($clearance * $dbu)}]
+    set core   [$block getCoreArea]
+    set die    [$block getDieArea]
+    set reach  [expr {round(1.0 * $dbu)}]
+    set obstructions {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set x0 {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set box [$iterm getBBox]
+            if {$x0 eq {}} {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            } else {
+                set x0 [expr {min($x0, [$box xMin])}]
+                set y0 [expr {min($y0, [$box yMin])}]
+                set x1 [expr {max($x1, [$box xMax])}]
+                set y1 [expr {max($y1, [$box yMax])}]
+            }
+        }
+        if {$x0 eq {}} continue
+        if {$x1 - $x0 > $reach} {
+            error "[$inst getName]: its pins span [expr {($x1 - $x0) / double($dbu)}] um across, not one column"
+        }
+        set x0 [expr {$x0 - $margin}]
+        set x1 [expr {$x1 + $margin}]
+        set y0 [expr {$y0 - $margin}]
+        set y1 [expr {$y1 + $margin}]
+        if {$y0 - [$core yMin] < $reach} { set y0 [$die yMin] }
+        if {[$core yMax] - $y1 < $reach} { set y1 [$die yMax] }
+        lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        puts [format "pin column of %s: %s obstructed at x %.3f to %.3f um" [$inst getName] $layer_name \
+            [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
+    }
+    return $obstructions
+}
+
+proc release_pin_columns {obstructions} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
