@@ -190,36 +190,6 @@ proc latest_below {net} {
     return $worst
 }
 
-# Registers that meet a port directly or through one buffer. Sign-off
-# bounds the spread of their clock arrivals (port skew, 58 ps against
-# 47 ps on T5), so each of them that is one buffer early gets its own.
-proc port_registers {} {
-    set names {}
-    foreach bterm [$::block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set nets [list $net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                foreach other [$inst getITerms] {
-                    if {[$other getNet] ne "NULL" && [$other getNet] ne $net && ([$other isInputSignal] || [$other isOutputSignal])} {
-                        lappend nets [$other getNet]
-                    }
-                }
-            }
-        }
-        foreach other_net $nets {
-            foreach iterm [$other_net getITerms] {
-                set inst [$iterm getInst]
-                if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-                    dict set names [$inst getName] 1
-                }
-            }
-        }
-    }
-    return $names
-}
 set port_register_names [port_registers]
 puts "[dict size $port_register_names] port registers"
 

@@ -22,125 +22,276 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 source $out/eco_swaps.tcl
 
 # -----------------------------------------------------------------------------
-# Hold buffers on the routed block
+# Buffer ECO on the extracted routes
 # -----------------------------------------------------------------------------
 
-# Hold read 35 ps (slow) and 21 ps (fast) worse on the extracted routes of
-# T5 than on the global routes it was repaired on, and the flavor swaps of
-# the routed repair cannot lengthen a path by that much. The misses left
-# are mended by hold buffers on the extracted parasitics of the routed
-# block: the buffers' nets lose their wires and are routed again by the
-# incremental global router and the detailed router. No filler stands yet.
-proc unroute_net {net touched_name} {
-    upvar $touched_name touched
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]]} {
-        return
+# The routed block is timed on its extraction, and the global-route
+# estimates that the stages before worked on are put right where they
+# misled. On T6 the clock arrived 25 to 99 ps earlier at the top's
+# registers once extracted than on the global routes, region by region, so
+# that hold read 33 ps worse, some FFT input registers at the west edge
+# arrived 58 ps before the mean (the limit is 47 ps), and 12 pins broke the
+# slew limit; three leaf buffers of the fabric clock stood 50 um from their
+# registers, whose clock pins read up to 109 ps (the limit is 60 ps).
+# - Port registers well before their clock's mean get delay buffers on
+#   their clock pin.
+# - Clock buffers far from registers with too much slew move to them.
+# - Drivers of pins over the slew limit get a stronger flavor.
+# - Hold misses get hold buffers.
+# No filler stands yet. The old cells keep their places and the new and
+# changed ones are legalised around them. Their nets lose their wires; the
+# incremental global router routes those nets alone, and the detailed
+# router the rest of the way, keeping every other wire.
+
+# A cell's drive, read off its name: x2 is 2, xp5 is 0.5, x1p5 is 1.5
+proc drive_of {master} {
+    if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)f?_ASAP7_75t_([A-Z]+)$} $master -> family drive vt]} {
+        return {}
     }
-    dict set touched [$net getName] 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    set value [string map {p .} $drive]
+    if {[string index $value 0] eq "."} {
+        set value 0$value
     }
+    return [list $family $value $vt]
 }
 
-# The ECO is off. On T5's routed database it added 100 buffers, and the
-# detailed router then routed the whole block again: 24,454 markers after
-# its first pass, as many as the first route's 20,850, so the ECO costs a
-# full detailed route (about 50 minutes at 8 threads) and the DRT-1231
-# retries on top. Run T6 was routed without it.
-set eco_hold_buffers 0
-read_spef -corner slow $out/route.spef
-read_spef -corner fast $out/route.spef
-set hold_before [sta::worst_slack -min]
-puts [format "hold before the buffer ECO: %.1f ps" $hold_before]
-if {$eco_hold_buffers && $hold_before < $eco_hold_margin_ps} {
-    set before {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set before [$inst getName] 1
+# The weakest flavor of the cell's family and Vt with at least factor times
+# its drive and the same pins, or the strongest if none has that much, of
+# the cells that the flow may use
+proc stronger_flavor {master factor} {
+    lassign [drive_of $master] family drive vt
+    if {$family eq ""} {
+        return ""
     }
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5
-    set added {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $before [$inst getName]]} {
-            lappend added $inst
+    set pins [lsort [lmap mterm [[[ord::get_db] findMaster $master] getMTerms] {$mterm getName}]]
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            lassign [drive_of [$candidate getName]] other value other_vt
+            if {$other ne $family || $other_vt ne $vt || $value <= $drive} continue
+            set barred 0
+            foreach pattern $::kit_dont_use_scan {
+                if {[string match $pattern [$candidate getName]]} {
+                    set barred 1
+                }
+            }
+            if {$barred} continue
+            if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} continue
+            if {$value >= $factor * $drive} {
+                if {$best eq "" || $best_drive < $factor * $drive || $value < $best_drive} {
+                    set best [$candidate getName]
+                    set best_drive $value
+                }
+            } elseif {$best eq "" || ($best_drive < $factor * $drive && $value > $best_drive)} {
+                set best [$candidate getName]
+                set best_drive $value
+            }
         }
     }
-    # Only the new buffers move in legalization
+    return $best
+}
+
+set eco_buffers 1
+read_spef -corner slow $out/route.spef
+read_spef -corner fast $out/route.spef
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+proc eco_figures {label} {
+    puts [format "%s: setup %.1f ps, hold %.1f ps (slow) %.1f ps (fast), %d slew and %d capacitance misses" $label \
+        [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+eco_figures "before the buffer ECO"
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+
+# Port registers that arrive more than 30 ps before their clock's mean at
+# the slow corner (the limit is 47 ps at every corner) get BUFx2 delay
+# buffers on their clock pin, enough to come within 10 ps of it
+if {$eco_buffers} {
+    set step 17.0
+    set delayed 0
+    set eco_delay_count 0
+    set means {}
+    foreach clock [all_clocks] {
+        dict set means [get_name $clock] [mean_clock_arrival [get_name $clock] slow]
+    }
+    dict for {name flag} [port_registers] {
+        set inst  [$block findInst $name]
+        set iterm [$inst findITerm CLK]
+        set clocks [get_property [get_pins $name/CLK] clocks]
+        if {[llength $clocks] != 1} continue
+        set clock [get_name [lindex $clocks 0]]
+        set mean [dict get $means $clock]
+        # The latency midway between early and late, as the port budgets
+        # count it (mean_clock_arrival)
+        set pin [sta::find_pin "$name/CLK"]
+        set latencies [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $latencies $clock slow]} continue
+        set arrival [sta::time_sta_ui [dict get $latencies $clock slow]]
+        if {$mean - $arrival <= 30.0} continue
+        set count [expr {max(1, round(($mean - 10.0 - $arrival) / $step))}]
+        set box [$inst getBBox]
+        set input [$iterm getNet]
+        $iterm disconnect
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_clock_delay_[incr eco_delay_count]]
+            set output [odb::dbNet_create $block eco_clock_delay_net_$eco_delay_count]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            set input $output
+        }
+        $iterm connect $input
+        incr delayed
+        puts [format "port register %s: %.1f ps before the mean of %s, %d delay buffers" $name \
+            [expr {$mean - $arrival}] $clock $count]
+    }
+    puts "port registers delayed: $delayed"
+}
+
+# A clock buffer whose register pins see more than 60 ps of slew (sign-off's
+# limit for clock pins, at the typical corner, is 60 ps) moves to the middle
+# of its loads, when it stands more than 10 um from there. On T6 three
+# buffers of the fabric clock stood 25 to 60 um from the outbound FIFO's
+# read registers that they drive, and 55 clock pins there read 109 ps.
+set moved {}
+if {$eco_buffers} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver {}
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} continue
+        set worst 0.0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $sinks {
+            set slew [get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max_rise]
+            set worst [expr {max($worst, $slew)}]
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        if {$worst <= 60.0} continue
+        set x [expr {round($sum_x / double([llength $sinks]))}]
+        set y [expr {round($sum_y / double([llength $sinks]))}]
+        lassign [$driver getLocation] old_x old_y
+        set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+        if {$distance <= 10.0} continue
+        $driver setLocation $x $y
+        dict set moved [$driver getName] 1
+        puts [format "clock buffer %s: %.1f ps at its %d registers, moved %.1f um to their middle" \
+            [$driver getName] $worst [llength $sinks] $distance]
+    }
+    puts "clock buffers moved: [dict size $moved]"
+}
+
+if {$eco_buffers} {
+    # The test mode net is repaired with its case lifted, as at global route
+    unset_case_analysis [get_ports test_mode]
+    repair_design
+    set_case_analysis 0 [get_ports test_mode]
+
+    # The resizer judges slew on its own estimates (EST-0027), which missed
+    # the misses on the extraction of T6, so the driver of each pin still
+    # over its limit takes the next flavor of its cell with at least twice
+    # the drive
+    set text [sta::with_output_to_variable report {report_check_types -max_slew -violators}]
+    set drivers {}
+    foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set stronger [stronger_flavor $master 1.9]
+        if {$stronger eq ""} {
+            puts "slew: $name ($master) has no stronger flavor"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+        dict set moved $name 1
+        puts "slew: $name from $master to $stronger"
+    }
+    repair_timing -hold -hold_margin $eco_buffer_hold_margin_ps -max_buffer_percent 5
+    eco_figures "after the buffer ECO, before legalisation"
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || [dict exists $moved [$inst getName]]} {
+        lappend added $inst
+    }
+}
+if {[llength $added]} {
+    # Only the new and moved cells move in legalisation, with a site of
+    # room on each side: on T6's trial the router stopped (DRT-1231) on the
+    # scan enable pin of a flop that a new buffer had come to abut, and
+    # retried on the whole block
     set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $before [$inst getName]]} continue
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]] || [dict exists $moved [$inst getName]]} continue
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
+    set_placement_padding -instances [lmap inst $added {$inst getName}] -left 1 -right 1
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    # The buffers' nets lose their wires, and so do the nets of the cells
-    # beside each buffer: on T5 the router stopped on a neighbouring flop's
-    # pin that had lost its access point (DRT-1231).
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set reach [expr {round(1.0 * $dbu)}]
-    set windows {}
+
+    # The nets of the new and moved cells lose their wires
+    set touched {}
     foreach inst $added {
-        set box [$inst getBBox]
-        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                              [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    set nearby $added
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        foreach window $windows {
-            lassign $window x0 y0 x1 y1
-            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-                lappend nearby $inst
-                break
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $touched [$net getName]]} continue
+            dict set touched [$net getName] $iterm
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
             }
         }
     }
-    set touched {}
-    foreach inst $nearby {
-        foreach iterm [$inst getITerms] {
-            unroute_net [$iterm getNet] touched
-        }
+    puts "buffer ECO: [llength $added] new or moved cells, [dict size $touched] nets routed again"
+
+    # The incremental global router routes the touched nets alone: each is
+    # marked by taking one pin off it and putting it back
+    global_route -start_incremental
+    dict for {name iterm} $touched {
+        set net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
     }
-    puts "hold buffer ECO: [llength $added] buffers, [dict size $touched] nets routed again"
     global_route -end_incremental
 
-    # Should the router still find a pin without an access point, that
-    # pin's net loses its wire too and the router runs again
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $out/final_eco_drc.rpt -droute_end_iter 12 -verbose 1} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {$attempt >= 3 || $pins eq ""} {
-            error "detailed route of the hold buffer ECO: $message"
-        }
-        foreach {match name} $pins {
-            set slash [string last / $name]
-            set inst_name [string range $name 0 [expr {$slash - 1}]]
-            set inst [[ord::get_db_block] findInst $inst_name]
-            if {$inst eq "NULL"} {
-                set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
-            }
-            if {$inst eq "NULL"} {
-                error "DRT-1231 names $name, which the database does not hold"
-            }
-            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-            puts "pin $name without access: its net is routed again"
-            unroute_net [$iterm getNet] touched
-        }
-        global_route -start_incremental
-        global_route -end_incremental
-    }
+    # Should the router find a pin without an access point, that pin's net
+    # loses its wire too and the router runs again (reroute_block), without
+    # the global router: on T6's trials, a retry with the incremental global
+    # router routed the whole block again (14,388 markers after the first
+    # pass), one without it left 926 markers after the first pass, and the
+    # router's further passes brought them down
+    set left [reroute_block $out/final_eco_drc.rpt 12 3]
+    puts "router markers after the buffer ECO: $left"
 }
 
 # -----------------------------------------------------------------------------

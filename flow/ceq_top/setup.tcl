@@ -61,3 +61,43 @@ set hold_margin_ps     10
 set setup_margin_ps    10
 set eco_setup_margin_ps 2
 set eco_hold_margin_ps  2
+# The buffer ECO of the final stage keeps 5 ps of hold, for the changes of
+# its second detailed route
+set eco_buffer_hold_margin_ps 5
+
+# -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# Registers on the timed paths from the data and scan inputs and to the
+# data and scan outputs. Sign-off bounds the spread of their clock arrivals
+# (port skew: 5% of the period from the clock's mean). On T6 the flow
+# counted only registers that meet a port directly or through one buffer,
+# 272 of them, while sign-off counted 602, and 5 of the others missed it.
+proc port_registers {} {
+    set inputs  {}
+    set outputs {}
+    foreach port [all_inputs] {
+        if {![regexp {clk|rst|^scan_en$|^test_mode$} [get_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    foreach port [all_outputs] {
+        lappend outputs $port
+    }
+    set names {}
+    set pins {}
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        lappend pins [get_property $path endpoint]
+    }
+    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        lappend pins [get_property $path startpoint]
+    }
+    foreach pin $pins {
+        if {[catch {sta::sta_to_db_inst [$pin instance]} inst]} continue
+        if {$inst ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            dict set names [$inst getName] 1
+        }
+    }
+    return $names
+}
