@@ -124,3 +124,31 @@ if {$mode eq "shift"} {
     }
     puts "scan enable held at [llength $scan_enables] scan flops, free at [llength $free_enables] clock gates"
 }
+
+# In the functional mode the scan enable port is held at 0. The kit's scan
+# flop stores next_state = (!D * !SE) + (!D * !SI) + (SE * !SI) in its
+# inverted state, which with SE at 0 is !D whatever SI is, so its scan input
+# reaches no state and its setup and hold checks (which the kit's Liberty
+# gives without a condition) are void in this mode. They are switched off at
+# each scan flop whose SE the case analysis holds at 0, and no other; the
+# shift mode times them. Flops whose SE is not held are counted and stay
+# timed.
+set untimed_scan_inputs 0
+set unheld_scan_enables {}
+if {$mode eq "func"} {
+    foreach flop [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*" *] {
+        set name [get_full_name $flop]
+        set enable [sta::find_pin $name/SE]
+        if {$enable eq "NULL"} {
+            error "scan flop $name has no SE pin"
+        }
+        if {[sta::pin_sim_logic_value $enable] eq "0"} {
+            set_disable_timing -from CLK -to SI $flop
+            incr untimed_scan_inputs
+        } else {
+            lappend unheld_scan_enables $name/SE
+        }
+    }
+    puts "scan inputs untimed at $untimed_scan_inputs scan flops whose scan enable is held at 0,\
+        [llength $unheld_scan_enables] scan enables not held"
+}

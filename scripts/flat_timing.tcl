@@ -65,10 +65,13 @@ judge unconstrained_endpoints [expr {[llength $open] == 0}] [llength $open] 0
 lappend results [format "%-30s %-14s %-12s %s" max_delay_endpoints [llength $bounded] "" "counted"]
 if {$mode eq "shift"} {
     lappend results [format "%-30s %-14s %-12s %s" free_test_enables [llength $freed] "" "counted"]
+} else {
+    lappend results [format "%-30s %-14s %-12s %s" untimed_scan_inputs $untimed_scan_inputs "" "counted"]
+    judge unheld_scan_enables [expr {[llength $unheld_scan_enables] == 0}] [llength $unheld_scan_enables] 0
 }
 set channel [open $paths w]
 foreach {title names} [list "Unconstrained endpoints" $open "Endpoints bounded only by set_max_delay" $bounded \
-        "Clock gate test enables left free" $freed] {
+        "Clock gate test enables left free" $freed "Scan enables not held at 0 in the functional mode" $unheld_scan_enables] {
     if {[llength $names]} {
         puts $channel "$title\n[join $names \n]\n"
     }
