@@ -42,6 +42,7 @@ T5     top     886f067     final      -3.2      -0.008    -23.7    0         21,
 R7     part    886f067     final      +6.8      0         +4.0     0         53,284   part_signoff_r7.rst
 T6a    top     886f067     groute     -69.2     -0.443    -19.1    0         21,919   top_route_t6.rst
 T6     top     886f067     final      -5.9      -0.011    -13.5    0         21,919   top_route_t6.rst
+R8     part    886f067     final      +5.6      0         +2.5     0         53,284   part_signoff_r8.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -78,6 +79,8 @@ registers' trees hung below the partitions' trunk drivers, stopped after
 global route; its figures are the flow's estimate after global route.
 T6 is the top on R7's views with the new mesh and two-cut rail stacks;
 its figures are the sign-off command's.
+R8 is the partition with no M5 strap over a macro's pin column; it
+passes its whole sign-off run, and its figures are the command's.
 
 2 Sign-off runs
 ===============

@@ -92,7 +92,14 @@ proc stronger_flavor {master factor} {
     return $best
 }
 
-set eco_buffers 1
+# The ECO is off. On T7's routed database it added 178 clock delay chains,
+# moved 4 clock buffers, swapped 13 drivers and added 133 hold buffers (hold
+# 5.1 and 5.0 ps before legalisation), but the detailed router had 713
+# markers at 90% of its first pass and stopped on DRT-1231 at a report
+# merge flop's D pin, and its retry left 1,466 markers after the first pass
+# and about 1,050 well into the second, when the run was stopped for time.
+# T7 was signed off without it, as T6 was.
+set eco_buffers 0
 read_spef -corner slow $out/route.spef
 read_spef -corner fast $out/route.spef
 set block [ord::get_db_block]
