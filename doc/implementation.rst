@@ -261,9 +261,15 @@ multipliers. The top's own registers in the spine and channels are
 clocked from the same port, by a tree of their own, with their latency
 balanced to that of the partitions' registers by chains of BUFx2 at the
 node or pin. The chains fill 80%, 90% and then all of each gap in up to
-four rounds, and a register that meets a port gets its own buffer once
-it is 20 ps early, because sign-off bounds the spread of those registers
-(port skew, 58 ps against 47 ps on T5). Their tree's leaf clusters hold
+four rounds, and a port register gets its own buffer once it is 20 ps
+early, because sign-off bounds the spread of those registers (port skew,
+58 ps against 47 ps on T5). The port registers are those on the timed
+paths from the data and scan inputs and to the outputs (1,811 at the
+tree stage of T7; counting only those that meet a port directly or
+through one buffer gave 272 on T6, where sign-off counts 602 on the core
+clock alone). On T7 the top's registers stood 30 ps over the partitions'
+on the mean after the tree stage (18 ps on T6), and the skew across the
+hierarchy at SS rose to 112.4 ps against the 100 ps target. Their tree's leaf clusters hold
 at most eight flops within 20 um, and every clock net longer than 60 um
 takes a repeater. With the tool's default clusters, a FIFO entry's leaf
 buffer in the central channel drove flops up to 110 um away in the spine,
