@@ -240,6 +240,9 @@ own delay buffer to each of 1,811 port registers that is 20 ps early
 - Clock slew at TT on the outbound FIFO's read registers (fabric clock):
   69.0 ps on 28 pins (T6: 109 ps on 55).
 - Slew at SS on 22 pins, worst 368 ps.
+- The partition's timing views carry no max_transition on any pin (SS,
+  TT and FF views read), so the top's slew check does not judge the partition
+  inputs; ``u_part3``'s ``scan_in[0]`` reads 883 ps.
 - Clock skew across the hierarchy at SS, 112.4 ps against 100 ps.
 - Flat timing: the -137.1 ps setup on the configuration address's
   broadcast net is not seen by sign-off's top run; which reading holds

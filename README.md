@@ -48,6 +48,7 @@ Open (the sign-off items among them are rows of `signoff/pending`):
 - Top hold (T7, sign-off): -14.1 ps at SS from `scan_in[33]` into a report-merge scan input; -6.8 ps at FF in the edge pipeline's FFT stages and scan hops, and on two MAC output scan hops. Hold reads about 30 ps worse on the extracted routes than on the global routes it is repaired on (T5 to T7 alike).
 - Top clocks (T7, sign-off): port skew of the core clock 48.1 ps at SS on 1 of 602 port registers and 48.7 ps at FF on 8, against 47.2; clock slew 69.0 ps against 60 at TT on 28 clock pins of the outbound FIFO's read registers (fabric clock).
 - Slew on 22 pins at SS (T7, sign-off), worst 368 ps at `_31663_` against 320.
+- The partition's timing views, written by OpenROAD's `write_timing_model`, carry no max_transition on any pin, so the top's slew check does not judge the partition inputs: `u_part3`'s `scan_in[0]` reads 883 ps of slew on T7.
 - Clock skew across the hierarchy 112.4 ps at SS against 100 (`make clock-skew`): the top's registers stand 30 ps over the partitions' on the mean after the tree stage (18 ps on T6), most likely because the 1,811 port registers found from the timed paths take their own delay buffer there (not measured apart).
 - The buffer ECO of the top's final stage: on T7 its detailed route stopped on DRT-1231 and its retry still had about 1,050 markers in its second pass after 38 minutes.
 - Flat timing (`make flat-timing`, T7 with R8) fails: setup -137.1 ps at func SS from the top's `cfg_addr_part[15]` register into `u_part3` and `u_part7`, with 494 ps on the net across the partition pin, which sign-off's top run does not show on the partition views; hold -9.6 ps (func SS), -17.4 ps (func FF), -49.4 ps (shift SS, the scan input above) and -17.9 ps (shift FF). It now leaves out the scan flops' scan-input checks in the functional mode where the case analysis holds the scan enable at 0.
