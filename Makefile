@@ -43,7 +43,9 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 abstracts    = $(foreach hard,$(1),build/$(hard)/abstract/$(hard).lef $(foreach corner,$(CORNERS),build/$(hard)/abstract/$(hard)_$(corner).lib))
 
 # A stage runs again only when the content of its inputs changes. Its
-# signature file is rewritten only then, so its date tells make.
+# signature file is rewritten only then, so its date tells make. Every
+# stage of a level reads its hardened blocks' views, whose Liberty can
+# change while the floorplan database does not.
 define signature
 	@mkdir -p $(@D)
 	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
@@ -82,43 +84,43 @@ build/$(1)/floorplan.odb: build/$(1)/floorplan.sig
 	$$(call run,build/$(1)/floorplan.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/floorplan.tcl)
 
 build/$(1)/place.sig: build/$(1)/floorplan.odb FORCE
-	$$(call signature,build/$(1)/floorplan.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl,threads=$(NUM_THREADS))
+	$$(call signature,build/$(1)/floorplan.odb $$(call abstracts,$$($(1)_HARD)) $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl,threads=$(NUM_THREADS))
 
 build/$(1)/place.odb: build/$(1)/place.sig
 	$$(call run,build/$(1)/place.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/place.tcl)
 
 build/$(1)/scan.sig: build/$(1)/place.odb FORCE
-	$$(call signature,build/$(1)/place.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/scan.tcl,threads=$(NUM_THREADS))
+	$$(call signature,build/$(1)/place.odb $$(call abstracts,$$($(1)_HARD)) $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/scan.tcl,threads=$(NUM_THREADS))
 
 build/$(1)/scan.odb: build/$(1)/scan.sig
 	$$(call run,build/$(1)/scan.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/scan.tcl)
 
 build/$(1)/clock.sig: build/$(1)/scan.odb FORCE
-	$$(call signature,build/$(1)/scan.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl,threads=$(NUM_THREADS))
+	$$(call signature,build/$(1)/scan.odb $$(call abstracts,$$($(1)_HARD)) $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl,threads=$(NUM_THREADS))
 
 build/$(1)/clock.odb: build/$(1)/clock.sig
 	$$(call run,build/$(1)/clock.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/clock.tcl)
 
 build/$(1)/groute.sig: build/$(1)/clock.odb FORCE
-	$$(call signature,build/$(1)/clock.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/groute.tcl,threads=$(NUM_THREADS))
+	$$(call signature,build/$(1)/clock.odb $$(call abstracts,$$($(1)_HARD)) $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/groute.tcl,threads=$(NUM_THREADS))
 
 build/$(1)/groute.odb: build/$(1)/groute.sig
 	$$(call run,build/$(1)/groute.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/groute.tcl)
 
 build/$(1)/route.sig: build/$(1)/groute.odb FORCE
-	$$(call signature,build/$(1)/groute.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl,threads=$(NUM_THREADS))
+	$$(call signature,build/$(1)/groute.odb $$(call abstracts,$$($(1)_HARD)) $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl,threads=$(NUM_THREADS))
 
 build/$(1)/route.odb: build/$(1)/route.sig
 	$$(call run,build/$(1)/route.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/route.tcl)
 
 build/$(1)/eco.sig: build/$(1)/route.odb FORCE
-	$$(call signature,build/$(1)/route.odb $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl,threads=$(NUM_THREADS))
+	$$(call signature,build/$(1)/route.odb $$(call abstracts,$$($(1)_HARD)) $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl,threads=$(NUM_THREADS))
 
 build/$(1)/eco_swaps.tcl: build/$(1)/eco.sig
 	$$(call run,build/$(1)/eco.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/eco.tcl)
 
 build/$(1)/final.sig: build/$(1)/eco_swaps.tcl FORCE
-	$$(call signature,build/$(1)/route.odb build/$(1)/eco_swaps.tcl $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/final.tcl,threads=$(NUM_THREADS))
+	$$(call signature,build/$(1)/route.odb build/$(1)/eco_swaps.tcl $$(call abstracts,$$($(1)_HARD)) $$($(1)_SDC) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/final.tcl,threads=$(NUM_THREADS))
 
 build/$(1)/final.odb: build/$(1)/final.sig
 	$$(call run,build/$(1)/final.log,env BLOCK=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/final.tcl)
@@ -192,7 +194,7 @@ synth floorplan place scan clock route picture congestion: %: $(BLOCK)-%
 # Each timing view is written in a session with one corner loaded, because
 # with several the fast view takes the slow clock-to-output
 build/ceq_part/abstract.sig: build/ceq_part/final.odb FORCE
-	$(call signature,build/ceq_part/final.odb build/ceq_part/final.spef constraints/ceq_part_func.sdc $(FLOW_LIB) flow/ceq_part/abstract.tcl,)
+	$(call signature,build/ceq_part/final.odb build/ceq_part/final.spef constraints/ceq_part_func.sdc $(FLOW_LIB) flow/views.tcl flow/ceq_part/abstract.tcl,)
 
 build/ceq_part/abstract/ceq_part.lef: build/ceq_part/abstract.sig
 	@mkdir -p $(@D)
@@ -222,7 +224,13 @@ check-floorplan: build/ceq_part/place.odb
 	$(call run,build/ceq_part/check_floorplan.log,env BLOCK=ceq_part OUT=build/ceq_part DATABASE=build/ceq_part/place.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	@cat build/ceq_part/check_floorplan.txt
 
-.PHONY: FORCE synth floorplan place scan clock route picture congestion abstract check-floorplan
+# The routed top with its grid hidden and its clock trunk and tree marked
+build/ceq_top/final_clock.png: build/ceq_top/final.def build/ceq_top/place.def scripts/picture.py
+	$(call run,build/ceq_top/picture_clock.log,klayout -zz -r scripts/picture.py -rd layout=build/ceq_top/final.def -rd lefs=build/ceq_top/lefs.txt -rd clock=1 -rd png=$@)
+
+top-clock-picture: build/ceq_top/final_clock.png
+
+.PHONY: FORCE synth floorplan place scan clock route picture congestion abstract check-floorplan top-clock-picture
 FORCE:
 
 # The same check on a copy with bank 0 turned to face away from its channel,
@@ -329,6 +337,16 @@ clock-skew:
 	done; \
 	test $$failed -eq 0
 
+# Insertion delay by segment of the trunk and trees, a report without limit
+clock-latency:
+	@mkdir -p $(CHECKS)
+	@for corner in SS FF; do \
+		echo "scripts/clock_latency.tcl, $$corner"; \
+		$(FLAT) CORNER=$$corner REPORT_DIR=$(CHECKS) $(STA) scripts/clock_latency.tcl > $(CHECKS)/clock_latency_$$corner.log 2>&1 \
+			|| { tail -5 $(CHECKS)/clock_latency_$$corner.log; exit 1; }; \
+		cat $(CHECKS)/clock_latency_$$corner.txt; \
+	done
+
 utilization:
 	@mkdir -p $(CHECKS)
 	$(call run,$(CHECKS)/utilization.log,env DATABASE=$(PART_DATABASE) SIGNOFF_REPORT=$(SIGNOFF_REPORT) REPORT=$(CHECKS)/utilization.txt $(CHECK_OPENROAD) scripts/utilization.tcl)
@@ -392,7 +410,7 @@ project-checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: netlists flat-timing clock-skew utilization slvt-share project-checks \
+.PHONY: netlists flat-timing clock-skew clock-latency utilization slvt-share project-checks \
         flat-timing-fault clock-skew-fault utilization-fault slvt-share-fault
 
 # ------------------------------------------------------------------------------
@@ -440,7 +458,8 @@ power-ratio:
 	signoff run signoff/ceq_part.toml --only power $(SUSTAINED) --out build/signoff/ceq_part_sustained -j $(NUM_THREADS)
 	signoff run signoff/ceq_top.toml --only power $(SUSTAINED) --out build/signoff/ceq_top_sustained -j $(NUM_THREADS)
 	python3 scripts/power_ratio.py ceq_part build/signoff/ceq_part/report.json build/signoff/ceq_part_sustained/report.json
-	python3 scripts/power_ratio.py ceq_top build/signoff/ceq_top/report.json build/signoff/ceq_top_sustained/report.json
+	python3 scripts/power_ratio.py ceq_top build/signoff/ceq_top/report.json build/signoff/ceq_top_sustained/report.json \
+		--block ceq_part build/signoff/ceq_part/report.json build/signoff/ceq_part_sustained/report.json
 
 # The ratio check must refuse a virus run that draws less than the sustained one
 power-ratio-fault:
@@ -457,6 +476,35 @@ combined-ir-fault:
 	! python3 scripts/combined_ir.py --add-drop 3.0 build/signoff/ceq_top build/signoff/ceq_part u_part
 	@echo "combined_ir refused the added drop, as it must"
 
+# Each instance's worst drop per rail at its own place on the top's grid,
+# as the table that the integration notes quote
+IR_TOP_RUN  ?= build/signoff/ceq_top
+IR_PART_RUN ?= build/signoff/ceq_part
+
+instance-ir:
+	@mkdir -p $(CHECKS)
+	python3 scripts/combined_ir.py --table $(CHECKS)/instance_ir.rst $(IR_TOP_RUN) $(IR_PART_RUN) u_part
+
+# The same on a copy of the top's run whose VDD voltage file lacks u_part3's
+# point, which must fail on that instance
+IR_FAULT := $(CHECKS)/fault/instance_ir
+
+instance-ir-fault:
+	@rm -rf $(IR_FAULT)
+	@mkdir -p $(IR_FAULT)/ir $(IR_FAULT)/layout
+	@for file in report.json layout/final.def ir/VDD.log ir/VSS.log ir/VSS.voltage.csv; do \
+		ln -s $(abspath $(IR_TOP_RUN))/$$file $(IR_FAULT)/$$file; \
+	done
+	@grep -v '^u_part3,' $(IR_TOP_RUN)/ir/VDD.voltage.csv > $(IR_FAULT)/ir/VDD.voltage.csv
+	@test $$(( $$(wc -l < $(IR_TOP_RUN)/ir/VDD.voltage.csv) - $$(wc -l < $(IR_FAULT)/ir/VDD.voltage.csv) )) -eq 1 \
+		|| { echo "u_part3's point was not taken out"; exit 1; }
+	@python3 scripts/combined_ir.py $(IR_FAULT) $(IR_PART_RUN) u_part > $(IR_FAULT).log 2>&1 \
+		&& { echo "combined_ir passed without u_part3's point"; exit 1; } || true
+	@grep "u_part3 VDD: no point" $(IR_FAULT).log || { echo "combined_ir did not refuse the missing point"; exit 1; }
+	@echo "combined_ir refused u_part3 without a point, as it must"
+
+.PHONY: instance-ir instance-ir-fault
+
 # Four-state simulation of the top: no control output unknown after reset,
 # and the same without reset, which must fail
 xcheck:
@@ -472,7 +520,8 @@ xcheck-fault:
 # project's own checks. A failing step does not stop the others, and the
 # target fails at the end.
 SIGNOFF_STEPS := signoff-part signoff-top power-ratio power-ratio-fault combined-ir combined-ir-fault \
-                 scan-shift scan-shift-fault xcheck xcheck-fault project-checks
+                 instance-ir instance-ir-fault scan-shift scan-shift-fault xcheck xcheck-fault project-checks \
+                 clock-latency
 
 signoff:
 	@passed=0; failed=0; \
@@ -481,6 +530,96 @@ signoff:
 	test $$failed -eq 0
 
 .PHONY: signoff signoff-part signoff-top power-ratio power-ratio-fault
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each level's whole sign-off run, whose parasitics the hand-off takes. The
+# top's levels check reads the partition's run. A run that ended in SIGNOFF
+# FAIL is kept for its report, and the hand-off refuses its parasitics.
+build/signoff/ceq_part/report.json: build/ceq_part/final.gds
+	signoff run signoff/ceq_part.toml -j $(NUM_THREADS)
+
+build/signoff/ceq_top/report.json: build/ceq_top/final.gds build/signoff/ceq_part/report.json
+	signoff run signoff/ceq_top.toml -j $(NUM_THREADS)
+
+.PRECIOUS: build/signoff/ceq_part/report.json build/signoff/ceq_top/report.json
+
+HANDOFF := build/handoff
+
+handoff_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).odb $(1).def $(1).lef $(1).v $(1)_pg.v \
+                $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+                $(foreach mode,func shift,$(1)_$(mode).sdc))
+
+# A sign-off run that ended in SIGNOFF FAIL gives no view
+handoff_run_ok = grep -Eq '"verdict": "(PASS|OPEN)"' $(1) || { echo "$(1): no passing or open sign-off run"; exit 1; }
+
+# The netlists and parasitics are sign-off's own export and extraction, so
+# that their names agree. The flow's netlist also holds every filler cell.
+define handoff_rules
+
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).odb: build/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).def: build/$(1)/final.def
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: build/signoff/$(1)/report.json
+	@mkdir -p $$(@D)
+	@$$(call handoff_run_ok,$$<)
+	cp build/signoff/$(1)/layout/final.v $$@
+
+$(HANDOFF)/$(1)/$(1)_pg.v: build/signoff/$(1)/report.json
+	@mkdir -p $$(@D)
+	@$$(call handoff_run_ok,$$<)
+	cp build/signoff/$(1)/layout/final.pg.v $$@
+
+$(HANDOFF)/$(1)/$(1)_%.spef: build/signoff/$(1)/report.json
+	@mkdir -p $$(@D)
+	@$$(call handoff_run_ok,$$<)
+	cp build/signoff/$(1)/parasitics/$$*.spef $$@
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+endef
+
+$(foreach level,ceq_part ceq_top,$(eval $(call handoff_rules,$(level))))
+
+# The partition's LEF and Liberty views are those that the top is built with
+$(HANDOFF)/ceq_part/ceq_part.lef: build/ceq_part/abstract/ceq_part.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/ceq_part/ceq_part_%.lib: build/ceq_part/abstract/ceq_part_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The top's views are written from its final database, each Liberty view in
+# a session of its own
+TOP_VIEW_INPUTS := build/ceq_top/final.odb $(call abstracts,ceq_part) constraints/ceq_top_func.sdc \
+                   $(FLOW_LIB) flow/views.tcl flow/ceq_top/setup.tcl flow/ceq_top/abstract.tcl
+
+$(HANDOFF)/ceq_top/ceq_top.lef: $(TOP_VIEW_INPUTS)
+	@mkdir -p $(@D)
+	$(call run,$(HANDOFF)/ceq_top/lef.log,env BLOCK=ceq_top OUT=build/ceq_top HANDOFF=$(HANDOFF)/ceq_top VIEW=lef $(OPENROAD) flow/ceq_top/abstract.tcl)
+
+$(HANDOFF)/ceq_top/ceq_top_%.lib: $(TOP_VIEW_INPUTS)
+	@mkdir -p $(@D)
+	$(call run,$(HANDOFF)/ceq_top/lib_$*.log,env BLOCK=ceq_top OUT=build/ceq_top HANDOFF=$(HANDOFF)/ceq_top VIEW=$* $(OPENROAD) flow/ceq_top/abstract.tcl)
+
+handoff: $(call handoff_views,ceq_part) $(call handoff_views,ceq_top)
+	@ls -l $(HANDOFF)/ceq_part $(HANDOFF)/ceq_top
+
+.PHONY: handoff
 
 # ------------------------------------------------------------------------------
 # CI

@@ -4,8 +4,10 @@
 # =============================================================================
 
 # Run as: klayout -zz -r scripts/picture.py -rd layout=FILE.def -rd lefs=FILE -rd png=FILE
-# [-rd congestion=FILE], where lefs lists the LEF files and congestion is the
-# global router's congestion report, whose overflowing cells are drawn in red
+# [-rd congestion=FILE] [-rd clock=1], where lefs lists the LEF files and
+# congestion is the global router's congestion report, whose overflowing
+# cells are drawn in red. With clock set, the grid's straps are hidden and
+# the clock trunk, its taps and the clock tree's buffers are marked.
 
 import os
 import re
@@ -67,7 +69,40 @@ if "congestion" in globals():
             layer.frame_color = 0xff0000
             layer.dither_pattern = 0
 
+# Clock trunk and tree buffers, from the DEF's components
+if "clock" in globals():
+    layout_object = view.active_cellview().layout()
+    top = view.active_cellview().cell
+    trunk = layout_object.layer(pya.LayerInfo(1001, 0, "TRUNK"))
+    tree = layout_object.layer(pya.LayerInfo(1002, 0, "TREE"))
+    units = 1000.0
+    text = open(layout).read()
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if match:
+        units = float(match.group(1))
+    components = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+    pattern = r"- (clock_trunk_\S+|clock_tap_\S+|clkbuf_\S+|clock_delay_\S+|clock_split_\S+) \S+.*?\( (-?\d+) (-?\d+) \)"
+    for name, x, y in re.findall(pattern, components):
+        x, y = float(x) / units, float(y) / units
+        if name.startswith(("clock_trunk_", "clock_tap_")):
+            top.shapes(trunk).insert(pya.DBox(x - 4, y - 4, x + 4, y + 4))
+        else:
+            top.shapes(tree).insert(pya.DBox(x - 1, y - 1, x + 1, y + 1))
+    view.add_missing_layers()
+    for layer in view.each_layer():
+        name = re.match(r"[\w.]+", layer.source).group(0)
+        if name in ("M5", "M6"):
+            layer.visible = False
+        if name == "OUTLINE":
+            layer.frame_color = 0xc0c0c0
+        for prefix, colour in (("TRUNK", 0xd50000), ("TREE", 0xff9100)):
+            if layer.source.startswith(prefix):
+                layer.visible = True
+                layer.fill_color = colour
+                layer.frame_color = colour
+                layer.dither_pattern = 0
+
 view.zoom_fit()
-box = view.box()
+box = view.active_cellview().cell.dbbox()
 width = 1600
 view.save_image(png, width, int(width * box.height() / box.width()))

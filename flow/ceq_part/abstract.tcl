@@ -4,6 +4,7 @@
 # =============================================================================
 
 source flow/lib/session.tcl
+source flow/views.tcl
 source flow/ceq_part/setup.tcl
 
 set view  $::env(VIEW)
@@ -177,3 +178,6 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ceq_part_$view -cell_name ceq_part \
     $out/abstract/ceq_part_$view.lib
+
+# Pin limits
+view_pin_limits $out/abstract/ceq_part_$view.lib $view

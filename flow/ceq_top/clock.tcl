@@ -44,12 +44,11 @@ set part_insertion [expr {($part_earliest + $part_latest) / 2.0}]
 puts [format "partition flops %.1f to %.1f ps after the pin" $part_earliest $part_latest]
 
 # -----------------------------------------------------------------------------
-# Register trees
+# Partition trunk
 # -----------------------------------------------------------------------------
 
-# The partitions leave the core clock net while the trees are built, since
-# the tree builder would put them on a macro tree of their own. They get a
-# trunk below.
+# The partitions leave the core clock net for a trunk of their own, since
+# the tree builder would put them on a macro tree
 set parts [macros_of $part_master]
 expect_count $parts 8 "partitions"
 set core_net [[$block findBTerm core_clk] getNet]
@@ -59,17 +58,6 @@ foreach inst $parts {
     $iterm disconnect
     lappend part_pins $iterm
 }
-
-# Leaf clusters hold at most eight flops within 20 um. With the default
-# clustering a FIFO entry's leaf buffer in the central channel drove flops
-# up to 110 um away in the spine.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 20 \
-    -apply_ndr none
-
-# -----------------------------------------------------------------------------
-# Partition trunk
-# -----------------------------------------------------------------------------
 
 proc clock_buffer {name master x y input} {
     global block dbu
@@ -103,16 +91,85 @@ set middle_x [expr {[tcl::mathop::+ {*}[lmap place $pin_places {lindex $place 1}
 
 set head_net   [clock_buffer clock_trunk_head $trunk_master $pin_x [expr {$pin_y + 1.0}] $core_net]
 set centre_net [clock_buffer clock_trunk_centre $trunk_master $middle_x $spine_y $head_net]
+set side_places {}
 foreach side {west east} {
     set members [lmap place $pin_places {
         expr {($side eq "west") == ([lindex $place 1] < $middle_x) ? $place : [continue]}
     }]
     set side_x [expr {[tcl::mathop::+ {*}[lmap place $members {lindex $place 1}]] / [llength $members]}]
     set side_net [clock_buffer clock_trunk_$side $trunk_master $side_x $spine_y $centre_net]
+    dict set side_places $side [list $side_net $side_x]
     foreach place $members {
         lassign $place iterm x y
         $iterm connect [clock_buffer clock_trunk_[[$iterm getInst] getName] $driver_master $x $spine_y $side_net]
     }
+}
+
+# -----------------------------------------------------------------------------
+# Register trees
+# -----------------------------------------------------------------------------
+
+# The top's registers hang from the trunk beside the partition column
+# nearest to them, so that they share the trunk with the partitions' flops
+# down to there. On T7 the two trees parted at the clock pin, and the 5%
+# derates then took about 80 ps off every path between the levels, which
+# 10,600 hold buffers paid for. A tree for each column is also shorter than
+# one for the die, so fewer delay buffers bring it to the partitions' flops.
+set columns [lsort -unique -real [lmap place $pin_places {expr {round([lindex $place 1])}}]]
+set tap_nets [dict create]
+foreach column $columns {
+    set side [expr {$column < $middle_x ? "west" : "east"}]
+    set side_net [lindex [dict get $side_places $side] 0]
+    dict set tap_nets $column [clock_buffer clock_tap_$column $trunk_master $column [expr {$spine_y - 2.0}] $side_net]
+}
+set moved [dict create]
+foreach iterm [$core_net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clock_trunk_head"} continue
+    lassign [centre [$iterm getBBox]] x y
+    set nearest [lindex [lsort -real -index 1 [lmap column $columns {list $column [expr {abs($x - $column)}]}]] 0 0]
+    $iterm disconnect
+    $iterm connect [dict get $tap_nets $nearest]
+    dict incr moved $nearest
+}
+puts "core clock sinks on the taps by column: $moved"
+if {[llength [$core_net getITerms]] != 1} {
+    error "core_clk still drives [llength [$core_net getITerms]] pins besides the trunk"
+}
+
+# The tree builder builds only the listed nets, so each clock gate's output
+# below a listed net is listed too
+set fabric_net [[$block findBTerm fabric_clk] getNet]
+set tree_nets [concat [dict values $tap_nets] [list $fabric_net]]
+set added 1
+while {$added} {
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set input  [[$inst findITerm CLK] getNet]
+        set output [[$inst findITerm GCLK] getNet]
+        if {$input in $tree_nets && $output ne "NULL" && $output ni $tree_nets} {
+            lappend tree_nets $output
+            set added 1
+        }
+    }
+}
+puts "[llength $tree_nets] nets for the tree builder"
+
+# Leaf clusters hold at most eight flops within 20 um. With the default
+# clustering a FIFO entry's leaf buffer in the central channel drove flops
+# up to 110 um away in the spine. The tree builder clones the driver of a
+# listed net whose sinks lie far apart, as it does a clock gate, and builds
+# no tree below the clones: on a trial of this stage 1,040 registers were
+# left on clones of the taps. Fixed drivers are not cloned.
+foreach column $columns {
+    [$block findInst clock_tap_$column] setPlacementStatus FIRM
+}
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
+    -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 20 \
+    -apply_ndr none
+foreach column $columns {
+    [$block findInst clock_tap_$column] setPlacementStatus PLACED
 }
 
 # Repeaters every 60 um keep the long runs through the channels mostly cell
@@ -121,6 +178,44 @@ foreach side {west east} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
+
+# A few tree buffers still drive far more sinks than a leaf cluster holds.
+# On T7 one such net of the fabric clock drove 24 read registers of the
+# outbound FIFO over 100 um, and their clock slew was 69 ps at TT against
+# the 60 ps limit. The sinks of a net with more than two clusters' worth are
+# split by position into clusters of at most eight, each behind a buffer at
+# its centre.
+proc split_clock_net {net limit} {
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] <= $limit} {
+        return 0
+    }
+    set places [lsort -real -index 1 [lmap iterm $sinks {concat [list $iterm] [centre [$iterm getBBox]]}]]
+    set groups [expr {int(ceil([llength $places] / double($limit)))}]
+    set size   [expr {int(ceil([llength $places] / double($groups)))}]
+    for {set first 0} {$first < [llength $places]} {incr first $size} {
+        set group [lrange $places $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 2}]] / [llength $group]}]
+        set leaf [clock_buffer clock_split_[incr ::split_count] BUFx6f_ASAP7_75t_L $x $y $net]
+        foreach place $group {
+            set iterm [lindex $place 0]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+    }
+    return 1
+}
+
+set split_count 0
+set split_nets 0
+foreach net [$block getNets] {
+    if {[llength [$net getITerms]] <= 17 || [$net getFirstOutput] eq "NULL"} continue
+    if {![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
+    if {[lsearch -exact [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}] CLK] < 0} continue
+    incr split_nets [split_clock_net $net 8]
+}
+puts "$split_nets clock nets split with $split_count buffers"
 detailed_placement
 estimate_parasitics -placement
 
@@ -129,8 +224,9 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 
 # Late clock arrival at the slow corner, in ps. A partition pin counts as
-# its latest flops, so that both levels end at the same time and spread
-# back from it.
+# the middle of its flops' spread, so that the top's registers centre on
+# the partitions' flops. On T7 they were balanced to the partitions' latest
+# flops, and the skew across the hierarchy was 112.4 ps.
 proc sink_arrival {iterm} {
     set inst [$iterm getInst]
     set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
@@ -143,7 +239,7 @@ proc sink_arrival {iterm} {
     }
     set arrival [sta::time_sta_ui [$path arrival]]
     if {[[$inst getMaster] isBlock]} {
-        set arrival [expr {$arrival + $::part_latest}]
+        set arrival [expr {$arrival + $::part_insertion}]
     }
     return $arrival
 }
@@ -297,7 +393,7 @@ puts $report [format "%-24s %9s %9s %9s" "core clock, slow corner" earliest mean
 puts $report [format "%-24s %9.1f %9.1f %9.1f" "top registers" \
     [tcl::mathfunc::min {*}$sink_arrivals] $mean [tcl::mathfunc::max {*}$sink_arrivals]]
 foreach iterm $part_pins {
-    set pin_arrival [expr {[sink_arrival $iterm] - $part_latest}]
+    set pin_arrival [expr {[sink_arrival $iterm] - $part_insertion}]
     puts $report [format "%-24s %9.1f %9.1f %9.1f" "[[$iterm getInst] getName] flops" \
         [expr {$pin_arrival + $part_earliest}] [expr {$pin_arrival + $part_insertion}] \
         [expr {$pin_arrival + $part_latest}]]

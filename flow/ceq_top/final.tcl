@@ -100,6 +100,9 @@ proc stronger_flavor {master factor} {
 # and about 1,050 well into the second, when the run was stopped for time.
 # T7 was signed off without it, as T6 was.
 set eco_buffers 0
+# Hold buffers alone, without the clock and slew changes, are a far smaller
+# change for the detailed router
+set eco_hold 0
 read_spef -corner slow $out/route.spef
 read_spef -corner fast $out/route.spef
 set block [ord::get_db_block]
@@ -237,6 +240,8 @@ if {$eco_buffers} {
         dict set moved $name 1
         puts "slew: $name from $master to $stronger"
     }
+}
+if {$eco_buffers || $eco_hold} {
     repair_timing -hold -hold_margin $eco_buffer_hold_margin_ps -max_buffer_percent 5
     eco_figures "after the buffer ECO, before legalisation"
     report_check_types -max_slew -max_capacitance -violators
