@@ -6,119 +6,125 @@ Parisite-CEQ design review
 ==============
 
 Each row below is a fault that was shown by working a concrete case
-through the plan, with its severity, its fix and the test or run that covers
-it.
+through the plan, with its severity, its fix, the test or run that covers
+it and the result. Bench results are from both testbenches on the frozen
+RTL. Flow results are those of the sign-off runs of partition run R8 and
+top run T7, with the project's checks on them.
 
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| ID  | Failing case                                   | Severity | Fix                                          | Covered by                   |
-+=====+================================================+==========+==============================================+==============================+
-| D1  | A core reset alone ends in mid-traffic and the | high     | The wheel is aligned to the stream. Input is | ``+test=core_reset``         |
-|     | wheel starts at the release, so channel 5 is   |          | dropped until a word with ``sof``, which is  | (release at each wheel       |
-|     | taken as slot 0 and runs with channel 0's map, |          | taken as slot 0, and an ``sos`` out of its   | phase), ``+test=align``      |
-|     | state and contexts. Nothing in the data shows  |          | slot counts an alignment error and forces    | (misplaced ``sos``)          |
-|     | it.                                            |          | realignment.                                 |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| D2  | The last words of map N+1 arrive after the     | high     | Map packets carry frame number and length    | ``+test=maps`` (late, early, |
-|     | ``sof`` of frame N+1, so that frame runs on    |          | and end with a commit. Only the idle map is  | truncated and oversized      |
-|     | the head of map N+1 and the tail of map N-1.   |          | written. A map not committed for the frame   | maps)                        |
-|     | An early, truncated or oversized map fails the |          | at ``sof`` leaves the frame unmapped, with   |                              |
-|     | same way, silently.                            |          | no output and a count in ``map_err``.        |                              |
-|     |                                                |          | Entries past 255 are dropped and counted.    |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| D3  | Subcarriers above a grant's last pilot wait    | high     | A fixed delay of 16 wheel turns per channel, | ``+test=grant_edges`` (25    |
-|     | for a pilot of another modem or of the next    |          | two subcarriers per word by write mask (128  | kHz spacing, 16-subcarrier   |
-|     | symbol. With 16-subcarrier minislots the eight |          | subcarriers, 16 per channel). Interpolation  | minislots on every channel)  |
-|     | channels need 120 subcarriers of look-ahead    |          | only between pilots of one grant and symbol, |                              |
-|     | against 64 entries, so writes overrun unread   |          | with the nearest estimate held beyond them.  |                              |
-|     | data.                                          |          |                                              |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| D4  | The loop enters grant B with the residual      | high     | Phase and integrator are saved per burst at  | ``+test=grant_edges``        |
-|     | rotation of grant A's modem. At the 4096-QAM   |          | a grant's last subcarrier and loaded at its  | (adjacent 4096-QAM grants    |
-|     | corner (63, 63), 0.9 degrees makes B's first   |          | first in the next symbol, from a store read  | with different phase         |
-|     | decisions wrong, and a loop gain of 1/16 needs |          | ahead of the barrel. A burst's first symbol  | offsets)                     |
-|     | about 16 subcarriers to settle, more than a    |          | starts from its pilot estimate.              |                              |
-|     | one-minislot grant holds.                      |          |                                              |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| D5  | The MAC holds ``mac_out_tready`` low during    | high     | The fabric side owns the MAC ports. An       | ``+test=core_reset``,        |
-|     | beat 3 of a six-beat report and a core reset   |          | offered beat stays valid until taken, an     | ``+test=fabric_reset`` (each |
-|     | alone drops ``mac_out_tvalid``, so the next    |          | open packet is closed by an abort beat, the  | in mid-packet both ways,     |
-|     | packet joins beat 3. A fabric reset alone cuts |          | reader of each FIFO drops a partial packet,  | protocol assertions on both  |
-|     | a map packet and the decoder takes the next    |          | and new packets start only with both domains | MAC ports)                   |
-|     | header as map data.                            |          | out of reset.                                |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| D6  | Channel 2 gets 40 small grants in a frame,     | high     | At most 16 grants per channel and frame, one | ``+test=maps`` (16 and 17    |
-|     | which fit the 256-entry map. Grants 16 to 39   |          | 128-bit context each. The commit check       | grants on one channel)       |
-|     | share contexts with earlier grants, so their   |          | refuses a map with a 17th and counts it.     |                              |
-|     | reports are wrong without a flag.              |          |                                              |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| D7  | At about 2.2 W/mm2 the top's mesh from 50 um   | high     | Shares at 1.25 times virus power of 0.6% for | sign-off ir of run R3:       |
-|     | bumps is expected to drop 1.7 to 2.1% at virus |          | the partition and 2.4% for the top. Each     | partition 0.714% (missed,    |
-|     | power against a 1.6% share, while a            |          | rail has its own bump array, each bump is    | pending); the top and the    |
-|     | partition's grid drops about 0.35% against     |          | fed over its pad, and the M8 and M9 straps   | sum per instance not run yet |
-|     | 0.8%.                                          |          | are sized from the first power figure.       |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| D8  | 168 x 89 um holds 4,153 um2 of cells at 53%,   | high     | The 53% holds after routing. The outline is  | partition placement in CI    |
-|     | but scan, the clock tree, about five hold      |          | sized from the first routed trial and fixed  | with the floorplan check     |
-|     | buffers on each of about 1,100 macro inputs    |          | at RTL freeze. The first outline is about    | script; run R3: 52.4% after  |
-|     | and repair add 20 to 40%, so the routed        |          | 168 x 103 um.                                | routing (make utilization)   |
-|     | partition reads 64 to 74%.                     |          |                                              |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| D9  | The sign-off ``utilisation_pct`` counts the    | high     | Utilization is the standard-cell area over   | floorplan check script       |
-|     | macros and reads 75% where the plan reads 53%, |          | the core less the macro footprints. The      | (prints both figures)        |
-|     | so the floorplan has no fixed target.          |          | sign-off figure is reported beside it.       |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| D10 | With ``rpt_ready`` registered, a merge that    | medium   | The report port runs on credits              | ``+test=reports`` (one       |
-|     | grants one partition in consecutive cycles     |          | (``rpt_credit``) and the top's buffer covers | partition alone at full      |
-|     | takes a word twice and later drops the word    |          | the round trip.                              | rate, then all eight)        |
-|     | after the last grant.                          |          |                                              |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| D11 | Valid in every cycle is 132.5 M subcarriers/s  | medium   | The virus run drives 102.4 M subcarriers/s   | ``+test=virus`` (input rate  |
-|     | per channel, above the FFT's 102.4, so the     |          | per channel with the FFT's symbol gaps and   | printed beside the power),   |
-|     | virus power and the grid sized from it come    |          | raises every other activity to its maximum.  | ``+test=sustained``,         |
-|     | out 29% high.                                  |          | Valid in every cycle stays a functional      | ``+test=full_valid``         |
-|     |                                                |          | test.                                        |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| D12 | A 12 um spine has 437 M4 and M6 tracks where   | medium   | A spine of about 24 um, and one broadcast    | run T2: the top's global     |
-|     | the configuration and report buses of the four |          | ``cfg_*`` bus with a valid for each          | route overflows over the     |
-|     | western partitions need about 460 wires.       |          | partition.                                   | south partitions; open       |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| R1  | At a frame start all eight words of the turn   | high     | ``sof`` is taken as slot 0 only after eight  | ``+test=align`` (release in  |
-|     | carry ``sof``. If reset ends just before       |          | watched cycles without a valid ``sof``, so a | each of the eight slots),    |
-|     | channel 3's word, the partition takes it as    |          | release inside a frame-start turn waits for  | ``+test=bist`` (realignment  |
-|     | slot 0 and runs channels 3 to 7 as 0 to 4, and |          | the next frame.                              | after a run)                 |
-|     | 0 to 2 as 5 to 7, until the next ``sof``. Only |          |                                              |                              |
-|     | seven release cycles per frame do this, so     |          |                                              |                              |
-|     | ordinary reset tests pass.                     |          |                                              |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| R2  | The FFT word carries no frame number. After a  | high     | ``FRAME_SET`` sets the number of the frame   | ``+test=core_reset`` (MAC    |
-|     | core reset alone the partition counts frames   |          | at the next ``sof``, and every ``sof`` sends | restores the number from the |
-|     | from 0 while the MAC sends the map for frame   |          | a frame report with the number and whether   | frame reports),              |
-|     | 1001, so no map matches again and every later  |          | the frame is mapped, so the MAC can check    | ``+test=maps``               |
-|     | frame is unmapped. One missed ``sof`` leaves a |          | and correct it.                              |                              |
-|     | lasting offset in the same way.                |          |                                              |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| R3  | The channels are symbol aligned, so inside a   | high     | The activity for IR drop is taken from a     | ``+test=virus``, and later   |
-|     | symbol valid is high in every cycle and the    |          | window inside a symbol of the virus run,     | run: static IR of both       |
-|     | data-dependent current is 1 / 0.773 = 1.29     |          | where valid is high in every cycle as the    | levels on the in-symbol      |
-|     | times the average over the gaps. A 2048-bin    |          | FFT delivers it. The average with gaps stays | window                       |
-|     | symbol lasts 15.4 us, far longer than the grid |          | for throughput and for the power ratio.      |                              |
-|     | takes to settle, so a grid that meets 3% on    |          |                                              |                              |
-|     | the average exceeds it in every symbol.        |          |                                              |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| R4  | An empty inbound FIFO has both pointers at 10. | high     | A reset of either domain empties both FIFOs  | ``+test=fabric_reset``,      |
-|     | A fabric reset alone returns the write pointer |          | on both sides. A side whose peer is in reset | ``+test=core_reset`` (each   |
-|     | to 0 while the read pointer stays at 10, so    |          | holds its pointers at zero, and the FIFOs    | with an access in the first  |
-|     | the core side decodes stale words, and the     |          | restart only after each side has seen the    | cycle after the reset ends), |
-|     | Gray pointer changes four bits at once through |          | other out of reset with its pointer at zero. | unit bench                   |
-|     | the synchronizer.                              |          |                                              | ``top_cdc_fifo_tb`` (both    |
-|     |                                                |          |                                              | pointers at 10, each domain  |
-|     |                                                |          |                                              | reset alone 40 times)        |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
-| R5  | Every channel has 16 grants, all 128 bursts    | medium   | The fit engine waits while the report FIFO   | ``+test=reports`` (MAC       |
-|     | end in the last symbol, and the MAC holds      |          | is full. A burst that starts on a pending    | stalled across a frame start |
-|     | ``mac_out_tready`` low into the next frame.    |          | context drops the unreported one and counts  | with all contexts in use)    |
-|     | Its first symbol reuses every context while    |          | it in ``drop_cnt``, so two bursts' sums      |                              |
-|     | their reports are blocked, and the plan did    |          | never mix.                                   |                              |
-|     | not say whether the sums then mix or the       |          |                                              |                              |
-|     | reports vanish.                                |          |                                              |                              |
-+-----+------------------------------------------------+----------+----------------------------------------------+------------------------------+
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| ID  | Failing case                                 | Severity | Fix                                        | Covered by                         | Result                 |
++=====+==============================================+==========+============================================+====================================+========================+
+| D1  | A core reset alone ends in mid-traffic and   | high     | The wheel is aligned to the stream. Input  | ``+test=core_reset`` (release at   | passes                 |
+|     | the wheel starts at the release, so channel  |          | is dropped until a word with ``sof``,      | each wheel phase), ``+test=align`` |                        |
+|     | 5 is taken as slot 0 and runs with channel   |          | which is taken as slot 0, and an ``sos``   | (misplaced ``sos``), both benches  |                        |
+|     | 0's map, state and contexts. Nothing in the  |          | out of its slot counts an alignment error  |                                    |                        |
+|     | data shows it.                               |          | and forces realignment.                    |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| D2  | The last words of map N+1 arrive after the   | high     | Map packets carry frame number and length  | ``+test=maps`` (late, early,       | passes                 |
+|     | ``sof`` of frame N+1, so that frame runs on  |          | and end with a commit. Only the idle map   | truncated and oversized maps),     |                        |
+|     | the head of map N+1 and the tail of map N-1. |          | is written. A map not committed for the    | both benches, with the partition's |                        |
+|     | An early, truncated or oversized map fails   |          | frame at ``sof`` leaves the frame          | map entry sweep (an entry          |                        |
+|     | the same way, silently.                      |          | unmapped, with no output and a count in    | rewritten at each cycle from 12    |                        |
+|     |                                              |          | ``map_err``. Entries past 255 are dropped  | before to 12 after ``sof``)        |                        |
+|     |                                              |          | and counted.                               |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| D3  | Subcarriers above a grant's last pilot wait  | high     | A fixed delay of 16 wheel turns per        | ``+test=grant_edges`` (25 kHz      | passes                 |
+|     | for a pilot of another modem or of the next  |          | channel, two subcarriers per word by write | spacing, 16-subcarrier minislots   |                        |
+|     | symbol. With 16-subcarrier minislots the     |          | mask (128 subcarriers, 16 per channel).    | on every channel), both benches    |                        |
+|     | eight channels need 120 subcarriers of       |          | Interpolation only between pilots of one   |                                    |                        |
+|     | look-ahead against 64 entries, so writes     |          | grant and symbol, with the nearest         |                                    |                        |
+|     | overrun unread data.                         |          | estimate held beyond them.                 |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| D4  | The loop enters grant B with the residual    | high     | Phase and integrator are saved per burst   | ``+test=grant_edges`` (adjacent    | passes                 |
+|     | rotation of grant A's modem. At the 4096-QAM |          | at a grant's last subcarrier and loaded at | 4096-QAM grants with different     |                        |
+|     | corner (63, 63), 0.9 degrees makes B's first |          | its first in the next symbol, from a store | phase offsets), both benches       |                        |
+|     | decisions wrong, and a loop gain of 1/16     |          | read ahead of the barrel. A burst's first  |                                    |                        |
+|     | needs about 16 subcarriers to settle, more   |          | symbol starts from its pilot estimate.     |                                    |                        |
+|     | than a one-minislot grant holds.             |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| D5  | The MAC holds ``mac_out_tready`` low during  | high     | The fabric side owns the MAC ports. An     | ``+test=core_reset``,              | passes                 |
+|     | beat 3 of a six-beat report and a core reset |          | offered beat stays valid until taken, an   | ``+test=fabric_reset`` (top bench, |                        |
+|     | alone drops ``mac_out_tvalid``, so the next  |          | open packet is closed by an abort beat,    | each in mid-packet both ways,      |                        |
+|     | packet joins beat 3. A fabric reset alone    |          | the reader of each FIFO drops a partial    | protocol assertions on both MAC    |                        |
+|     | cuts a map packet and the decoder takes the  |          | packet, and new packets start only with    | ports)                             |                        |
+|     | next header as map data.                     |          | both domains out of reset.                 |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| D6  | Channel 2 gets 40 small grants in a frame,   | high     | At most 16 grants per channel and frame,   | ``+test=maps`` (16 and 17 grants   | passes                 |
+|     | which fit the 256-entry map. Grants 16 to 39 |          | one 128-bit context each. The commit check | on one channel), both benches      |                        |
+|     | share contexts with earlier grants, so their |          | refuses a map with a 17th and counts it.   |                                    |                        |
+|     | reports are wrong without a flag.            |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| D7  | At about 2.2 W/mm2 the top's mesh from 50 um | high     | Shares at 1.25 times virus power of 0.6%   | sign-off ir on the virus run at    | met on R8 and T7:      |
+|     | bumps is expected to drop 1.7 to 2.1% at     |          | for the partition and 2.4% for the top.    | each level, and the sum per        | 0.288% and 0.291%      |
+|     | virus power against a 1.6% share, while a    |          | Each rail has its own bump array, each     | instance (``make combined-ir``)    | (0.48%), 1.71% and     |
+|     | partition's grid drops about 0.35% against   |          | bump is fed over its pad, and the M8 and   |                                    | 1.82% (1.92%), 2.636%  |
+|     | 0.8%.                                        |          | M9 straps are sized from the first power   |                                    | at 1.25 x (3%)         |
+|     |                                              |          | figure.                                    |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| D8  | 168 x 89 um holds 4,153 um2 of cells at 53%, | high     | The 53% holds after routing. The outline   | ``make utilization`` on the routed | met on R8: 52.6% after |
+|     | but scan, the clock tree, about five hold    |          | is sized from the first routed trial and   | partition, and the floorplan check | routing. The CI check  |
+|     | buffers on each of about 1,100 macro inputs  |          | fixed at RTL freeze. The first outline is  | script in CI on the placed one     | was not run for this   |
+|     | and repair add 20 to 40%, so the routed      |          | about 168 x 103 um.                        |                                    | table.                 |
+|     | partition reads 64 to 74%.                   |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| D9  | The sign-off ``utilisation_pct`` counts the  | high     | Utilization is the standard-cell area over | ``make utilization``, which prints | R8: 52.6%, sign-off's  |
+|     | macros and reads 75% where the plan reads    |          | the core less the macro footprints. The    | both figures                       | figure 67.1%           |
+|     | 53%, so the floorplan has no fixed target.   |          | sign-off figure is reported beside it.     |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| D10 | With ``rpt_ready`` registered, a merge that  | medium   | The report port runs on credits            | ``+test=reports`` (one partition   | passes                 |
+|     | grants one partition in consecutive cycles   |          | (``rpt_credit``) and the top's buffer      | alone at full rate, then all       |                        |
+|     | takes a word twice and later drops the word  |          | covers the round trip.                     | eight), both benches               |                        |
+|     | after the last grant.                        |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| D11 | Valid in every cycle is 132.5 M              | medium   | The virus run drives 102.4 M subcarriers/s | ``+test=virus`` (input rate        | passes: 102.4 M        |
+|     | subcarriers/s per channel, above the FFT's   |          | per channel with the FFT's symbol gaps and | printed beside the power),         | subcarriers/s          |
+|     | 102.4, so the virus power and the grid sized |          | raises every other activity to its         | ``+test=sustained``,               | sustained, 132.56      |
+|     | from it come out 29% high.                   |          | maximum. Valid in every cycle stays a      | ``+test=full_valid`` (top bench)   | inside the virus       |
+|     |                                              |          | functional test.                           |                                    | window of row R3       |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| D12 | A 12 um spine has 437 M4 and M6 tracks where | medium   | A spine of about 24 um, and one broadcast  | global and detailed routing of the | met on T7: no          |
+|     | the configuration and report buses of the    |          | ``cfg_*`` bus with a valid for each        | top                                | overflow, no marker    |
+|     | four western partitions need about 460       |          | partition.                                 |                                    |                        |
+|     | wires.                                       |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| R1  | At a frame start all eight words of the turn | high     | ``sof`` is taken as slot 0 only after      | ``+test=align`` (release in each   | passes                 |
+|     | carry ``sof``. If reset ends just before     |          | eight watched cycles without a valid       | of the eight slots),               |                        |
+|     | channel 3's word, the partition takes it as  |          | ``sof``, so a release inside a frame-start | ``+test=bist`` (realignment after  |                        |
+|     | slot 0 and runs channels 3 to 7 as 0 to 4,   |          | turn waits for the next frame.             | a run), both benches               |                        |
+|     | and 0 to 2 as 5 to 7, until the next         |          |                                            |                                    |                        |
+|     | ``sof``. Only seven release cycles per frame |          |                                            |                                    |                        |
+|     | do this, so ordinary reset tests pass.       |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| R2  | The FFT word carries no frame number. After  | high     | ``FRAME_SET`` sets the number of the frame | ``+test=core_reset`` (MAC restores | passes                 |
+|     | a core reset alone the partition counts      |          | at the next ``sof``, and every ``sof``     | the number from the frame          |                        |
+|     | frames from 0 while the MAC sends the map    |          | sends a frame report with the number and   | reports), ``+test=maps``, both     |                        |
+|     | for frame 1001, so no map matches again and  |          | whether the frame is mapped, so the MAC    | benches                            |                        |
+|     | every later frame is unmapped. One missed    |          | can check and correct it.                  |                                    |                        |
+|     | ``sof`` leaves a lasting offset in the same  |          |                                            |                                    |                        |
+|     | way.                                         |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| R3  | The channels are symbol aligned, so inside a | high     | The activity for IR drop is taken from a   | ``+test=virus``, and sign-off ir   | passes, drop met on R8 |
+|     | symbol valid is high in every cycle and the  |          | window inside a symbol of the virus run,   | of both levels on its in-symbol    | and T7 (row D7)        |
+|     | data-dependent current is 1 / 0.773 = 1.29   |          | where valid is high in every cycle as the  | window                             |                        |
+|     | times the average over the gaps. A 2048-bin  |          | FFT delivers it. The average with gaps     |                                    |                        |
+|     | symbol lasts 15.4 us, far longer than the    |          | stays for throughput and for the power     |                                    |                        |
+|     | grid takes to settle, so a grid that meets   |          | ratio.                                     |                                    |                        |
+|     | 3% on the average exceeds it in every        |          |                                            |                                    |                        |
+|     | symbol.                                      |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| R4  | An empty inbound FIFO has both pointers at   | high     | A reset of either domain empties both      | ``+test=fabric_reset`` (top        | passes                 |
+|     | 10. A fabric reset alone returns the write   |          | FIFOs on both sides. A side whose peer is  | bench), ``+test=core_reset`` (each |                        |
+|     | pointer to 0 while the read pointer stays at |          | in reset holds its pointers at zero, and   | with an access in the first cycle  |                        |
+|     | 10, so the core side decodes stale words,    |          | the FIFOs restart only after each side has | after the reset ends), unit bench  |                        |
+|     | and the Gray pointer changes four bits at    |          | seen the other out of reset with its       | ``top_cdc_fifo_tb`` (both pointers |                        |
+|     | once through the synchronizer.               |          | pointer at zero.                           | at 10, each domain reset alone 40  |                        |
+|     |                                              |          |                                            | times)                             |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| R5  | Every channel has 16 grants, all 128 bursts  | medium   | The fit engine waits while the report FIFO | ``+test=reports`` (MAC stalled     | passes                 |
+|     | end in the last symbol, and the MAC holds    |          | is full. A burst that starts on a pending  | across a frame start with all      |                        |
+|     | ``mac_out_tready`` low into the next frame.  |          | context drops the unreported one and       | contexts in use), both benches     |                        |
+|     | Its first symbol reuses every context while  |          | counts it in ``drop_cnt``, so two bursts'  |                                    |                        |
+|     | their reports are blocked, and the plan did  |          | sums never mix.                            |                                    |                        |
+|     | not say whether the sums then mix or the     |          |                                            |                                    |                        |
+|     | reports vanish.                              |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+

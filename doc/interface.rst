@@ -100,6 +100,11 @@ three cycles of its own clock after its pin changes. The partitions follow
 ``core_rst_n`` seven core cycles after the top pin. Because the pins are
 asynchronous, either figure can be one cycle later.
 
+With ``test_mode`` at 1 the pins bypass the synchronizers and their hold
+stage, which takes three cycles off both figures. The logic of each domain
+at the top then follows its pin at the next edge of its own clock, and the
+partitions follow ``core_rst_n`` four core cycles after the top pin.
+
 At the partition, ``core_rst_n`` is synchronous. A transfer at the
 partition's inputs (a configuration write, a credit or an FFT word) is
 taken exactly when ``core_rst_n`` is 1 at the pin in the same cycle. A
@@ -265,9 +270,14 @@ Bits     Field       Meaning
 7:0      pkt_err     inbound packets dropped, saturating at 255
 ======== =========== =============================================================
 
-The top serves the partitions round-robin, and takes all the words that a
-partition's buffer holds, up to four, into one packet. ``pkt_err`` is
-cleared by a core reset only.
+The top serves the partitions in round-robin order. Each packet goes to
+the first partition after the one served last, counting upward and from 7
+back to 0, whose buffer holds a word. After a core reset the count starts
+at partition 0. A packet carries every word that the partition's buffer
+holds when its header is formed, up to four, and a word that arrives
+while the packet is sent waits for the partition's next turn. The words
+of one partition leave in the order in which the partition sent them.
+``pkt_err`` is cleared by a core reset only.
 
 6.3 AXI4-Stream through a reset
 -------------------------------
@@ -465,6 +475,11 @@ report of frame N, and commits it more than eight cycles before the
 ``sof`` of frame N+1. A map written while its frame is already running is
 never used, because its frame number has passed.
 
+A ``MAP_ENTRY`` write within eight cycles of the FFT word with ``sof``
+either reaches the idle map before the swap, withdraws its commit and
+leaves the frame unmapped and counted, or reaches the map that the swap
+has just made idle. It never changes the map in use.
+
 10.3 Burst contexts
 -------------------
 
@@ -489,12 +504,12 @@ never mixed.
 10.4 Memory BIST and traffic
 ----------------------------
 
-A ``BIST_START`` write hands all 13 macros to the BIST for 2,560 cycles
-(ten operations on each of 256 words; the status report follows 2,568
-cycles after the write reaches the partition) and clears both maps'
-committed flags. During the run the FFT input is dropped without a count,
-``ldpc_valid`` is 0, map writes are lost without a count, and writes to
-the other registers take effect as usual. A status request is served as
+A ``BIST_START`` write hands all 13 macros to the BIST for a run of fixed
+length, which the specification gives in section 9 together with the
+cycle on which its status report leaves the partition, and clears both
+maps' committed flags. During the run the FFT input is dropped without a
+count, ``ldpc_valid`` is 0, map writes are lost without a count, and
+writes to the other registers take effect as usual. A status request is served as
 usual and shows the result of the previous run. Words of the frame in progress
 that reached the partition before the ``BIST_START`` write may or may not
 be output, so the order is free there. Burst contexts still pending when

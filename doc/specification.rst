@@ -728,8 +728,11 @@ domain. Clock gates use ``ceq_clock_gate``, whose test enable is
 ``scan_en``, so every gated register shifts. ``test_mode`` bypasses the
 reset synchronizers.
 
-11 Workloads
-============
+11 Verification
+===============
+
+11.1 Workloads
+--------------
 
 The testbench has a sustained run and a virus run. The sustained run
 drives every channel at 102.4 M subcarriers/s with mixed grant layouts,
@@ -746,6 +749,61 @@ understated by the ratio of the window's current to the average, which
 is 1 / 0.773 for the data-dependent part. Its power is reported as a
 ratio to the sustained run's. Valid in every cycle without gaps is a
 functional test only.
+
+11.2 Mutants left alive
+-----------------------
+
+The sign-off command draws 30 mutants over all modules and 20 in control
+logic at each level. The table lists those that the testbenches leave
+alive, with the reason why no test at that level can catch them. Every
+one but the last changes no output under the inputs that this
+specification allows, or changes only timing that *Parisite-CEQ
+interface* leaves free.
+
+=========== =================== ===================================== ===================================================
+Level       Unit                Mutant                                Reason
+=========== =================== ===================================== ===================================================
+partition   ``ceq_state``       bit 2 of a forwarded omega held at 0  A save is forwarded into a pilot update only when
+                                                                      the next symbol updates the word. That symbol is a
+                                                                      pilot symbol of the grant or the first of a frame,
+                                                                      so it starts from zero and the grant saves again at
+                                                                      its end. A forwarded theta or omega is never
+                                                                      loaded.
+partition   ``ceq_burst_fit``   zero-divisor flag loaded in every     The flag is read only in the result state, and the
+                                state but the divide start            divide state before it loads it from the same
+                                                                      divisor.
+both        ``ceq_burst_fit``   count loaded with 14 in every state   The wait state before the load state loads the same
+                                but the load state                    14, so the first multiply starts from the same
+                                                                      count.
+top         ``ceq_burst_fit``   accumulator cleared in every state    The wait state clears it before the first multiply,
+                                but the load state                    and no state that now clears it reads it.
+partition   ``ceq_ingest``      bit 7 of channel 0's map pointer      The inverted bit also feeds the register's hold
+                                inverted at the register output       path, so it toggles in every cycle in which the
+                                                                      pointer is not written. Channel 0 reads its pointer
+                                                                      five cycles after a write, or a multiple of eight
+                                                                      cycles later still, so it always reads the true
+                                                                      value.
+partition   ``ceq_mbist``       BIST read request to the delay line   The extra reads come only during a BIST run, and no
+                                held at 1                             compare and no output takes their data.
+top         ``ceq_cdc_fifo``    bit 2 of the outbound write pointer   A stopped writer clears its pointer once it sees
+                                left out of the restart test          its reader stopped, and restarts only after that,
+                                                                      so the pointer is zero whenever the other terms
+                                                                      hold. Only a reset shorter than the 16 cycles of
+                                                                      section 2.2 could leave it elsewhere.
+top         ``ceq_clock_gate``  read clock gate of context macro A    The macro reads only when its own read enable is
+                                held on                               set, so the gate saves power only.
+top         ``ceq_edge_pipe``   report credit taken from the first    The credit reaches the partition one cycle earlier.
+                                spine stage instead of the second     It still follows the departure of its word from the
+                                                                      top's buffer, so no word is lost or repeated, and
+                                                                      only packet timing that the interface leaves free
+                                                                      moves.
+top         ``ceq_map``         swap taken with a ``MAP_ENTRY``       This one changes an output. The partition
+                                write in the same cycle               testbench's ``maps`` run catches it by rewriting a
+                                                                      committed map's entry at every cycle from 12
+                                                                      before to 12 after ``sof``. At the top the MAC
+                                                                      cannot place a write on a partition's pins to the
+                                                                      cycle.
+=========== =================== ===================================== ===================================================
 
 12 RTL freeze and physical data
 ===============================

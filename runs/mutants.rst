@@ -89,3 +89,18 @@ commit f562bb0. With them the partition bench catches the last March
 element that also writes; at the top that mutant still survives, because
 the top bench cannot time the BIST run to the cycle. The mutant figures
 above were measured again on commit f562bb0 and are unchanged.
+
+4 Survivors settled
+===================
+
+The top bench now times each partition's first BIST run after a reset
+from the ``BIST_START`` beat at the MAC input to its status report at the
+MAC output (2,568 to 2,696 core cycles), which kills the last March
+element that also writes, and it checks the merge order of the first
+reports of all eight partitions after a reset. The partition bench's
+``maps`` run ends with a sweep of map entry writes from 12 cycles before
+to 12 after ``sof``, which catches a map swap taken with an entry write
+in the same cycle. Every mutant that still survives has its reason in
+the specification (section 11.2). The sign-off run of T8 counts 27 of 30
+and 17 of 20 at the top, and a function run with the same benches counts
+27 of 30 and 18 of 20 at the partition.

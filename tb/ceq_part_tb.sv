@@ -20,6 +20,20 @@ module ceq_part_tb;
   localparam int RESET_ACTS    = 3;
   localparam int BIST_CYCLES   = 2568;
 
+  // Map entry sweep after the case, one frame for each write offset
+  localparam int SWEEP_FIRST   = -12;
+  localparam int SWEEP_LAST    = 12;
+  localparam int SWEEP_TRIALS  = SWEEP_LAST - SWEEP_FIRST + 1;
+  localparam int SWEEP_START   = 200;
+  localparam int SWEEP_PERIOD  = 640;
+  localparam int SWEEP_BINS    = 16;
+  localparam int SWEEP_CYCLES  = RESET_CYCLES + SWEEP_START + SWEEP_TRIALS * SWEEP_PERIOD;
+  // Channel 0, grant 0, one 16-subcarrier minislot at minislot 0, QPSK,
+  // pattern 0, so 15 data subcarriers. The changed entry moves the grant to
+  // minislot 1, whose bins the sweep never drives.
+  localparam logic [31:0] SWEEP_ENTRY   = {3'd0, 4'd0, 8'd0, 4'd0, 3'd1, 2'd0, 8'd0};
+  localparam logic [31:0] SWEEP_CHANGED = {3'd0, 4'd0, 8'd1, 4'd0, 3'd1, 2'd0, 8'd0};
+
   // ===========================================================================
   // Clock
   // ===========================================================================
@@ -131,6 +145,14 @@ module ceq_part_tb;
   int            bist_start     = -1;
   bit            bist_timed     = 1'b0;
 
+  bit            sweep_wanted   = 1'b0;
+  bit            sweep_running  = 1'b0;
+  int            sweep_release  = 0;
+  int            sweep_words  [SWEEP_TRIALS];
+  int            sweep_lasts  [SWEEP_TRIALS];
+  int            sweep_mapped [SWEEP_TRIALS];
+  int            sweep_bursts [SWEEP_TRIALS];
+
   function automatic void fail(string text);
     errors++;
     $display("ERROR cycle %0d (%0t ps) %s: %s", cyc, $time, test, text);
@@ -227,6 +249,15 @@ module ceq_part_tb;
       fail({"+macro_fault given to a case without macro faults: ", macro_fault});
     end
 
+    // The maps run ends with a sweep of entry writes around sof
+    sweep_wanted = (test == "maps");
+    for (int t = 0; t < SWEEP_TRIALS; t++) begin
+      sweep_words[t]  = 0;
+      sweep_lasts[t]  = 0;
+      sweep_mapped[t] = -1;
+      sweep_bursts[t] = 0;
+    end
+
     $display("test %s: %0d control events, %0d configuration writes, end at cycle %0d",
              test, events.size(), writes.size(), end_cycle);
     if (errors > 0) begin
@@ -246,12 +277,17 @@ module ceq_part_tb;
       check_ldpc();
       check_reports();
       check_scan();
-      drive_fft();
-      drive_cfg();
-      drive_events();
+      if (sweep_running) begin
+        drive_sweep();
+      end
+      else begin
+        drive_fft();
+        drive_cfg();
+        drive_events();
+      end
       drive_credit();
       mark_windows();
-      if (cyc >= end_cycle) begin
+      if (cyc >= end_cycle && !sweep_running) begin
         end_of_run();
       end
       if (errors >= ERROR_LIMIT) begin
@@ -270,6 +306,9 @@ module ceq_part_tb;
     if (ldpc_valid === 1'b1) begin
       if ($isunknown(ldpc_data)) begin
         fail($sformatf("ldpc_data unknown while valid: %h", ldpc_data));
+      end
+      else if (sweep_running) begin
+        sweep_ldpc();
       end
       else if (!ldpc_expect.check(64'(ldpc_data))) begin
         fail(ldpc_expect.message);
@@ -291,6 +330,9 @@ module ceq_part_tb;
     if (rpt_valid === 1'b1) begin
       if ($isunknown(rpt_data)) begin
         fail($sformatf("rpt_data unknown while valid: %h", rpt_data));
+      end
+      else if (sweep_running) begin
+        sweep_report();
       end
       else if (!rpt_expect.check(rpt_data)) begin
         fail(rpt_expect.message);
@@ -431,6 +473,10 @@ module ceq_part_tb;
     end
     $display("LDPC words %0d of %0d matched, report words %0d of %0d matched",
              ldpc_expect.matched, ldpc_expect.total(), rpt_expect.matched, rpt_expect.total());
+    if (sweep_wanted && errors == 0) begin
+      start_sweep();
+      return;
+    end
     $display("FIGURE cycles %0d", cyc);
     if (meta.has("window_start") && meta.has("window_end") && meta.has("window_subcarriers")) begin
       rate = real'(meta.get("window_subcarriers", 0)) * 1000.0
@@ -440,6 +486,171 @@ module ceq_part_tb;
       end
       $display("FIGURE channel_msps %0.3f", rate);
     end
+    print_windows();
+    finish_run();
+  endfunction
+
+  // ===========================================================================
+  // Map entry sweep
+  // ===========================================================================
+
+  // Each trial commits a one-grant map and rewrites its entry at one offset
+  // from the sof at the pins, so that the offsets walk across the swap. The
+  // write must never change the map in use, so each frame runs either
+  // unmapped or on the committed map with its 15 words.
+
+  function automatic void start_sweep();
+    $display("map entry sweep: core reset, then %0d frames with the entry rewritten %0d to %0d cycles from sof",
+             SWEEP_TRIALS, SWEEP_FIRST, SWEEP_LAST);
+    sweep_running = 1'b1;
+    sweep_release = cyc + 2 + RESET_CYCLES;
+    reset_next    = 1'b0;
+    bist_start    = -1;
+    credit_due.delete();
+  endfunction
+
+  function automatic int sweep_sof(int trial);
+    return sweep_release + SWEEP_START + trial * SWEEP_PERIOD;
+  endfunction
+
+  // Inputs for cycle cyc+1
+  task automatic drive_sweep();
+    int next;
+    int trial;
+    int offset;
+    int bin;
+    next = cyc + 1;
+    if (next < sweep_release) begin
+      core_rst_n <= 1'b0;
+    end
+    else if (next == sweep_release) begin
+      core_rst_n <= 1'b1;
+      reset_next = 1'b1;
+      credits = RPT_CREDITS;
+    end
+
+    fft_valid <= 1'b0;
+    fft_data  <= '0;
+    cfg_valid <= 1'b0;
+    if (next < sweep_sof(0) - 64) begin
+      return;
+    end
+    trial  = (next - sweep_sof(0) + 64) / SWEEP_PERIOD;
+    offset = next - sweep_sof(trial);
+    if (trial >= SWEEP_TRIALS) begin
+      finish_sweep();
+      return;
+    end
+
+    // Map for this trial's frame, then the rewrite of its entry
+    if (offset == -64) begin
+      sweep_write(ADDR_MAP_HDR, {1'b0, 6'd1, 9'd1, 16'(trial)});
+    end
+    else if (offset == -62) begin
+      sweep_write(ADDR_MAP_ENTRY, SWEEP_ENTRY);
+    end
+    else if (offset == -60) begin
+      sweep_write(ADDR_MAP_COMMIT, 32'(trial));
+    end
+    else if (offset == SWEEP_FIRST + trial) begin
+      sweep_write(ADDR_MAP_ENTRY, SWEEP_CHANGED);
+    end
+
+    // One symbol of 16 bins on every channel
+    if (offset >= 0 && offset < 8 * SWEEP_BINS) begin
+      bin = offset / 8;
+      fft_valid <= 1'b1;
+      fft_data  <= {bin == 0, bin == 0, 15'h0800, 15'h0000};
+    end
+  endtask
+
+  task automatic sweep_write(logic [15:0] addr, logic [31:0] data);
+    cfg_valid <= 1'b1;
+    cfg_addr  <= addr;
+    cfg_data  <= data;
+  endtask
+
+  function automatic int sweep_trial();
+    return (cyc - sweep_release - SWEEP_START) / SWEEP_PERIOD;
+  endfunction
+
+  function automatic void sweep_ldpc();
+    int trial;
+    trial = sweep_trial();
+    if (cyc < sweep_sof(0) || trial >= SWEEP_TRIALS) begin
+      fail($sformatf("map entry sweep: LDPC word outside the trials: %h", ldpc_data));
+      return;
+    end
+    if (ldpc_data[38:36] != 3'd0) begin
+      fail($sformatf("map entry sweep, offset %0d: LDPC word of channel %0d", SWEEP_FIRST + trial, ldpc_data[38:36]));
+    end
+    sweep_words[trial]++;
+    if (ldpc_data[39]) begin
+      sweep_lasts[trial]++;
+      if (sweep_words[trial] != SWEEP_BINS - 1) begin
+        fail($sformatf("map entry sweep, offset %0d: last on word %0d", SWEEP_FIRST + trial, sweep_words[trial]));
+      end
+    end
+  endfunction
+
+  function automatic void sweep_report();
+    int trial;
+    case (rpt_data[63:60])
+      RPT_FRAME: begin
+        trial = int'(rpt_data[47:32]);
+        if (trial >= SWEEP_TRIALS || sweep_mapped[trial] >= 0) begin
+          fail($sformatf("map entry sweep: frame report %h out of turn", rpt_data));
+        end
+        else begin
+          sweep_mapped[trial] = int'(rpt_data[0]);
+        end
+      end
+      RPT_BURST: begin
+        trial = sweep_trial();
+        if (rpt_data[52:39] != 14'(SWEEP_BINS - 1) || rpt_data[59:53] != 7'd0) begin
+          fail($sformatf("map entry sweep, offset %0d: burst report %h", SWEEP_FIRST + trial, rpt_data));
+        end
+        if (trial >= 0 && trial < SWEEP_TRIALS) begin
+          sweep_bursts[trial]++;
+        end
+      end
+      default: fail($sformatf("map entry sweep: report %h", rpt_data));
+    endcase
+  endfunction
+
+  // Writes up to some offset take the commit back, and later ones go to the
+  // buffer that has just become idle
+  function automatic void finish_sweep();
+    int first_mapped;
+    int errors_before;
+    bit unmapped;
+    bit mapped;
+    first_mapped  = -1;
+    errors_before = errors;
+    for (int t = 0; t < SWEEP_TRIALS; t++) begin
+      unmapped = sweep_mapped[t] == 0 && sweep_words[t] == 0 && sweep_bursts[t] == 0;
+      mapped   = sweep_mapped[t] == 1 && sweep_words[t] == SWEEP_BINS - 1 && sweep_lasts[t] == 1
+                 && sweep_bursts[t] == 1;
+      if (!unmapped && !mapped) begin
+        fail($sformatf("map entry sweep, offset %0d: frame report mapped %0d, %0d LDPC words, %0d last, %0d bursts",
+                       SWEEP_FIRST + t, sweep_mapped[t], sweep_words[t], sweep_lasts[t], sweep_bursts[t]));
+      end
+      else if (mapped && first_mapped < 0) begin
+        first_mapped = t;
+      end
+      else if (unmapped && first_mapped >= 0) begin
+        fail($sformatf("map entry sweep, offset %0d: unmapped after the frame at offset %0d ran mapped",
+                       SWEEP_FIRST + t, SWEEP_FIRST + first_mapped));
+      end
+    end
+    if (first_mapped <= 0) begin
+      fail("map entry sweep: the offsets did not cross the swap");
+    end
+    else if (errors == errors_before) begin
+      $display("map entry sweep: rewrites %0d to %0d cycles from sof left the frame unmapped, %0d to %0d left the map in use intact",
+               SWEEP_FIRST, SWEEP_FIRST + first_mapped - 1, SWEEP_FIRST + first_mapped, SWEEP_LAST);
+    end
+    $display("FIGURE cycles %0d", cyc);
     print_windows();
     finish_run();
   endfunction
@@ -493,7 +704,7 @@ module ceq_part_tb;
   // Watchdog in simulated time, in case the run never reaches its end
   initial begin
     wait (ready);
-    #(real'(end_cycle + DRAIN_CYCLES + RESET_CYCLES + 100) * real'(period_ps));
+    #(real'(end_cycle + DRAIN_CYCLES + RESET_CYCLES + 100 + (sweep_wanted ? SWEEP_CYCLES : 0)) * real'(period_ps));
     fail("watchdog: run did not end");
     finish_run();
   end

@@ -22,6 +22,12 @@ module ceq_top_tb;
   localparam int PEER_GRACE    = 8;
   localparam int READY_RISE    = 40;
   localparam int FFT_CYCLES    = 1 << 17;
+  localparam int BIST_CYCLES   = 2568;
+  // The top adds both MAC crossings, the spine and the merge, where up to
+  // eight status reports queue. Together they stay well under this bound,
+  // while a run one March element longer comes 256 cycles late.
+  localparam int BIST_PATH     = 128;
+  localparam int ORDER_QUIET   = 64;
 
   // ===========================================================================
   // Clocks
@@ -257,6 +263,22 @@ module ceq_top_tb;
   int            merge_beats       = 0;
   bit            merge_armed       = 1'b0;
 
+  // BIST run length, from the BIST_START beat at mac_in to the status
+  // report at mac_out, for the first run of each partition after a reset
+  realtime       bist_in_time [PARTS];
+  bit            bist_pending [PARTS];
+  bit            bist_timed   [PARTS];
+  int            bist_measured     = 0;
+
+  // Merge order after a core reset, when every partition's first frame
+  // report reaches the merge in one cycle
+  int            first_sof [PARTS];
+  int            release_cycle     = 0;
+  bit            order_open        = 1'b1;
+  bit            order_armed       = 1'b0;
+  int            order_next        = 0;
+  int            order_checked     = 0;
+
   function automatic void fail(string text);
     errors++;
     $display("ERROR cycle %0d (%0t ps) %s: %s", cyc, $time, test, text);
@@ -345,6 +367,9 @@ module ceq_top_tb;
       if (!rpt_expect[p].load($sformatf("%srpt_%0d.hex", folder, p))) begin
         fail($sformatf("cannot read %srpt_%0d.hex", folder, p));
       end
+      bist_pending[p] = 1'b0;
+      bist_timed[p]   = 1'b0;
+      first_sof[p]    = -1;
     end
     if (end_cycle < 0) begin
       fail("ctrl.hex has no end of run");
@@ -446,13 +471,45 @@ module ceq_top_tb;
         if (fft_words[base + p][32] && cyc + 1 >= power_start && cyc + 1 < power_end) begin
           power_words++;
         end
+        if (order_open && first_sof[p] < 0 && fft_words[base + p][32] && fft_words[base + p][31]) begin
+          first_sof[p] = cyc + 1;
+        end
       end
       else begin
         fft_valid[p] <= 1'b0;
         fft_data[p]  <= '0;
       end
     end
+    arm_order();
   endtask
+
+  // The check is armed only when all first sofs after the reset share one
+  // cycle that leaves the partitions time to align, so that all eight frame
+  // reports reach the merge together
+  function automatic void arm_order();
+    if (!order_open) begin
+      return;
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      if (first_sof[p] < 0) begin
+        return;
+      end
+    end
+    order_open  = 1'b0;
+    order_armed = first_sof[0] - release_cycle >= ORDER_QUIET;
+    for (int p = 1; p < PARTS; p++) begin
+      if (first_sof[p] != first_sof[0]) begin
+        order_armed = 1'b0;
+      end
+    end
+    order_next = 0;
+  endfunction
+
+  // A report request, or a packet ahead of the frame reports, ends the check
+  function automatic void spoil_order();
+    order_open  = 1'b0;
+    order_armed = 1'b0;
+  endfunction
 
   // Core reset events act at their own edge, so they are set one edge early
   task automatic drive_core_events();
@@ -467,10 +524,17 @@ module ceq_top_tb;
         for (int p = 0; p < PARTS; p++) begin
           ldpc_expect[p].cut();
           rpt_expect[p].cut();
+          bist_pending[p] = 1'b0;
+          bist_timed[p]   = 1'b0;
+          first_sof[p]    = -1;
         end
+        order_open  = 1'b0;
+        order_armed = 1'b0;
       end
       else begin
         core_rst_n <= 1'b1;
+        release_cycle = cyc + 1;
+        order_open    = 1'b1;
       end
       core_event_next++;
     end
@@ -561,6 +625,20 @@ module ceq_top_tb;
     for (int p = 0; p < PARTS; p++) begin
       rpt_expect[p].cut();
     end
+    stop_timing();
+  endfunction
+
+  // A reset of the fabric alone or a stall delays or loses reports, so
+  // neither the BIST timing nor the order check can go on until the next
+  // core reset
+  function automatic void stop_timing();
+    for (int p = 0; p < PARTS; p++) begin
+      if (bist_pending[p]) begin
+        bist_pending[p] = 1'b0;
+        bist_timed[p]   = 1'b1;
+      end
+    end
+    spoil_order();
   endfunction
 
   // A long stall fills the report FIFOs, and which reports are then dropped
@@ -569,6 +647,7 @@ module ceq_top_tb;
     for (int p = 0; p < PARTS; p++) begin
       rpt_expect[p].cut();
     end
+    stop_timing();
   endfunction
 
   // A beat may be offered from the edge after the one that samples the
@@ -602,8 +681,15 @@ module ceq_top_tb;
         if (in_packet_mask[p]) begin
           ldpc_expect[p].cut();
           rpt_expect[p].cut();
+          if (!bist_pending[p] && !bist_timed[p]) begin
+            bist_pending[p] = 1'b1;
+            bist_in_time[p] = $realtime;
+          end
         end
       end
+    end
+    if (in_packet_type == 8'h01 && (beat.data[63:48] == ADDR_BIST_START || beat.data[63:48] == ADDR_STATUS_REQ)) begin
+      spoil_order();
     end
     if (beat.last) begin
       in_packet_open = 1'b0;
@@ -676,6 +762,7 @@ module ceq_top_tb;
       end
       check_pkt_err(int'(beat[7:0]));
       check_merge_order(int'(beat[50:48]), int'(beat[47:40]));
+      check_reset_order(int'(beat[50:48]), int'(beat[47:40]));
       packet_open  = 1'b1;
       packet_part  = int'(beat[50:48]);
       packet_count = int'(beat[47:40]);
@@ -703,6 +790,7 @@ module ceq_top_tb;
     end
 
     packet_words.push_back(beat);
+    check_bist_length(packet_part, beat);
     if (mac_out_tlast != (packet_words.size() == packet_count)) begin
       fail($sformatf("mac_out: tlast %b on word %0d of %0d", mac_out_tlast, packet_words.size(), packet_count));
       packet_open = 1'b0;
@@ -734,6 +822,47 @@ module ceq_top_tb;
       end
     end
     last_header_part = part;
+  endfunction
+
+  // After a core reset the merge starts its round at partition 0. With all
+  // eight frame reports waiting, one packet of one word comes from each
+  // partition in turn.
+  function automatic void check_reset_order(int part, int count);
+    if (order_open) begin
+      spoil_order();
+      return;
+    end
+    if (!order_armed) begin
+      return;
+    end
+    if (part != order_next || count != 1) begin
+      fail($sformatf("mac_out: packet %0d after the core reset from partition %0d with %0d words, where the merge order gives partition %0d with 1",
+                     order_next, part, count, order_next));
+    end
+    order_next++;
+    if (order_next == PARTS) begin
+      order_armed = 1'b0;
+      order_checked++;
+    end
+  endfunction
+
+  // The first status word with bist_done after the start ends the run,
+  // because a status request during the run shows no result yet
+  function automatic void check_bist_length(int part, logic [63:0] word);
+    real cycles;
+    if (!bist_pending[part] || word[63:60] != RPT_STATUS || !word[16]) begin
+      return;
+    end
+    cycles = ($realtime - bist_in_time[part]) / real'(period_ps);
+    $display("BIST run of partition %0d: status report at mac_out %0.1f core cycles after BIST_START at mac_in",
+             part, cycles);
+    if (cycles < real'(BIST_CYCLES) || cycles > real'(BIST_CYCLES + BIST_PATH)) begin
+      fail($sformatf("BIST run of partition %0d: status report %0.1f core cycles after BIST_START, outside %0d to %0d",
+                     part, cycles, BIST_CYCLES, BIST_CYCLES + BIST_PATH));
+    end
+    bist_pending[part] = 1'b0;
+    bist_timed[part]   = 1'b1;
+    bist_measured++;
   endfunction
 
   // pkt_err only rises, until a reset of either domain clears it
@@ -805,6 +934,8 @@ module ceq_top_tb;
     end
     $display("LDPC words %0d of %0d matched, %0d report headers, %0d aborts, %0d inbound beats dropped by resets",
              matched, expected, headers, aborts, beats_dropped);
+    $display("%0d BIST runs timed at the MAC ports, %0d merge rounds checked from partition 0 after a core reset",
+             bist_measured, order_checked);
     $display("FIGURE cycles %0d", cyc);
     if (meta.has("window_start") && meta.has("window_end") && meta.has("window_subcarriers")) begin
       window = meta.get("window_end", 0) - meta.get("window_start", 0);
