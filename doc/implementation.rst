@@ -257,36 +257,86 @@ systematic skew between partitions.
 Each partition builds its own tree from its south-centre clock pin. The
 clock buffers are spread over the logic region below the bank row rather
 than bunched near the banks, where they would deepen the hot spot of the
-multipliers. The top's own registers in the spine and channels are
-clocked from the same port, by a tree of their own, with their latency
-balanced to that of the partitions' registers by chains of BUFx2 at the
-node or pin. The chains fill 80%, 90% and then all of each gap in up to
-four rounds, and a port register gets its own buffer once it is 20 ps
-early, because sign-off bounds the spread of those registers (port skew,
-58 ps against 47 ps on T5). The port registers are those on the timed
-paths from the data and scan inputs and to the outputs (1,811 at the
-tree stage of T7; counting only those that meet a port directly or
-through one buffer gave 272 on T6, where sign-off counts 602 on the core
-clock alone). On T7 the top's registers stood 30 ps over the partitions'
-on the mean after the tree stage (18 ps on T6), and the skew across the
-hierarchy at SS rose to 112.4 ps against the 100 ps target. Their tree's leaf clusters hold
-at most eight flops within 20 um, and every clock net longer than 60 um
-takes a repeater. With the tool's default clusters, a FIFO entry's leaf
-buffer in the central channel drove flops up to 110 um away in the spine,
-and on run T3 the clock slew reached 210 ps against the 60 ps limit.
+multipliers. The partition's view puts its flops 214.5 to 279.6 ps after
+its pin at SS.
 
-The two levels' trees part at the port, some 780 ps above the registers,
-so the 5% derates put about 70 ps of hold pessimism on every path across
-the levels, and the tree stage of T5 added 10,003 hold buffers. A trial
-on T5's placement hung the top registers below the partitions' trunk
-drivers instead, each on a tap beside the driver of the nearest
-partition pin. It cut the hold endpoints at the tree stage from 6,109 to
-4,649 and the buffers to 8,077, most of the rest being the die-edge
-input registers, whose hold budget of zero from the mean arrival meets
-the same derates. But paths between registers under different taps lost
-their common clock, and at global route that trial read -69.2 ps of
-setup at SS and -19.1 ps of hold at FF that repair could not mend,
-against -13.5 and +0.9 ps on T5. The flow keeps the tree from the port.
+The top's own registers in the spine and channels hang from the same
+trunk. Beside each partition driver a tap buffer, fed from the same side
+net, drives the tree of the top registers nearest to that column, so that
+those registers share the trunk with the partitions' flops down to the
+side buffer. Each tap's tree is built by the tree builder, with leaf
+clusters of at most eight flops within 20 um, and every clock net longer
+than 60 um takes a repeater. A tree buffer that still drives more than two
+clusters' worth of sinks has them split by position behind buffers of
+their own. The taps are fixed while the trees are built, because the tree
+builder otherwise clones the driver of a net with distant sinks, as it
+does a clock gate, and builds no tree below the clones.
+
+The registers' latency is balanced to the middle of the partitions' flop
+spread by chains of BUFx2 at the node or pin. The chains fill 80%, 90%
+and then all of each gap in up to four rounds, and a port register gets
+its own buffer once it is 20 ps early, because sign-off bounds the spread
+of those registers (port skew, 5% of the period from the clock's mean).
+The port registers are those on the timed paths from the data and scan
+inputs and to the outputs.
+
+The following table gives the insertion delay at the tree stage at SS of
+run T8 against that of T7, whose top registers had a tree of their own
+from the clock pin and were balanced to the partitions' latest flops.
+
+================================== ============== ==============
+Tree stage, SS                      T7             T8
+================================== ============== ==============
+Common path of top and partitions   none           pin to side
+Top registers, earliest to latest   800.6 - 842.5  726.4 - 762.1
+Partition flops, all instances      754.5 - 831.6  709.8 - 786.2
+Hold buffers after the tree         10,606         7,705
+Setup after the tree's repair       -63.8 ps       -28.7 ps
+================================== ============== ==============
+
+With no common path, the 5% derates put about 80 ps of pessimism on every
+path between the levels. A trial on T5's placement had hung the top
+registers on taps beside each partition driver, but from the partition
+drivers' own nets, with the trunk's delay buffers at the clock pin. Its
+registers under different taps then shared less of the trunk than they
+did under the single tree, and at global route it read -69.2 ps of setup
+at SS. On T8 every tap hangs from its side net, the trunk carries no delay
+buffer above the sides, and the top registers' tree is about 80 ps shorter
+than on T7.
+
+The insertion delay of the core clock is budgeted by segment at SS, each
+arrival taken midway between early and late as the skew check takes it.
+The partitions' flops set the total: their tree spends 215 to 280 ps
+after the pin. Everything above the side buffers is common to both
+levels, so it is kept short and free of delay buffers. The balancing
+chains stand below the sides, where they delay a partition's pin or a
+tap as a whole. The top's registers must centre on the partitions' flops
+with a spread of at most 60 ps, so that the skew across the hierarchy
+stays under 100 ps with the partitions' own 45 ps.
+
+The following table gives the budget against the routed top of T7 and T8
+with R8 (``make clock-latency``, flat timing with extracted parasitics).
+
+=================================== =============== ============= =============
+Segment, SS                          Budget          T7            T8
+=================================== =============== ============= =============
+Pin to spine centre                  120             248 (1)       117
+Spine centre to side buffer          140             140 - 154     108 - 132
+Side buffer to partition pin         220             95 - 105      186 - 215
+Partition pin to its flops           215 - 280       243 - 246     243 - 246
+Top registers, from spine centre     450, mean at    522 mean      562 mean
+                                     the flops'
+Top registers, spread                60              100           93
+Partition flops, all instances                       712 - 766     665 - 715
+Top registers                                        725 - 825     625 - 718
+=================================== =============== ============= =============
+
+(1) T7 had six BUFx2 at the pin ahead of the partition trunk, and its top
+registers hung from the pin itself.
+
+T8 meets every segment's budget but the spread of the top's registers.
+They were within 36 ps at the tree stage, on placement estimates, and
+the extracted routes moved them by region, as on T6 and T7.
 
 6.2 Fabric clock
 ----------------

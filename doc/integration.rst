@@ -122,34 +122,97 @@ between the levels. In ``shift`` the partition's ports have 2.0 ns each
 way, as the top's have. The paths between the levels are checked flat
 with each level's routed netlist and parasitics.
 
-6 Partition abstract and views
-==============================
+6 Hand-off views
+================
 
-Each level is handed off with the views below.
+``make handoff`` builds the views of both levels into
+``build/handoff/ceq_part`` and ``build/handoff/ceq_top``, from each
+level's final database and its whole sign-off run. On a clean checkout it
+runs the flow and the sign-off of both levels first. A sign-off run that
+ends in SIGNOFF FAIL gives no view, while an open run gives them, so that
+the views come from the best routed database until the design is signed
+off. The views are built, never kept in the repository.
 
-=========== ================================================================
-View        Content
-=========== ================================================================
-LEF         outline, signal pins, M6 power pins, obstructions on M1 to M6
-            that leave the free M6 tracks of the band open to the top
-Liberty     timing model for each corner (SS 0.63 V 100 C and FF)
-GDS         full layout
-Netlist     routed Verilog netlist
-SPEF        parasitics for each corner
-SDC         constraints for ``func`` and ``shift``
-=========== ================================================================
+6.1 Views
+---------
+
+Each level is handed off with the views below, each named after its level
+(``ceq_top.gds``, ``ceq_top_SS.lib``).
+
+============ ================================= ===================================================
+View         Made from                         Leaves out or estimates
+============ ================================= ===================================================
+GDS          the flow's layout, merged with    the macros, whose cells are empty because the
+             the kit's cell GDS and, for the   kit's memories ship no GDS
+             top, the partition's GDS
+Database     the flow's final ODB and its DEF
+LEF          the partition's abstract, and     the bump positions
+             ``write_abstract_lef`` for the
+             top
+Liberty      ``write_timing_model``, one       the paths inside the level, the top's pin design
+             session for each of SS, TT and FF rules and any macro view but the typical one
+Netlist      sign-off's export of the final    physical cells (filler and taps)
+             database, without and with
+             supply pins (``_pg``)
+SPEF         sign-off's extraction at SS, TT   the partitions' nets, in the top's file
+             and FF
+SDC          the constraints of ``func`` and   a flat form for other tools (section 6.3)
+             ``shift``
+============ ================================= ===================================================
+
+6.2 LEF and Liberty
+-------------------
+
+The partition's LEF holds its outline, signal pins, M6 power pins and
+obstructions on M1 to M6 that leave the free M6 tracks of the band open to
+the top. The top's LEF closes every layer that the top uses, M1 to M9,
+over the whole die (732 x 333.728 um), since nothing may route over the
+chip. Its supply pins carry the whole grid of each rail, from the M1 rails
+to the M9 straps, so the view of run T7 is 15.9 MB. The bumps stand on the
+50 um grids of section 7.1.
 
 Each Liberty view is written in a session that holds only its own corner,
-from constraints without a driving cell on the clock port, because the
-timing model would otherwise add the clock driver's delay to every arc.
-The top is timed with the partitions' Liberty views, which leave out the
-paths inside a partition, so timing across both levels is also checked
-flat. The macros have only a typical Liberty view, used at every corner
-with a 10% derate, so every timing and power figure through a macro is an
-estimate.
+from the ``func`` constraints read without ``set_driving_cell``. With
+several corners loaded every view takes the slow clock-to-output, and
+with the driving cell the model would add the input driver's delay to
+every arc. The top's model times the partitions by their own view of the
+same corner. Its output arcs run from the clock ports and hold the clock
+tree's insertion delay. On T7, ``ldpc0_valid`` follows ``core_clk`` by
+894 ps at SS, 672 ps at TT and 544 ps at FF, at the smallest load. The
+area in the top's Liberty views is the cells' area (129,118 um2 on T7),
+not the die's, so the LEF gives the size. Every view of both levels
+carries the cells' transition limit (320 ps) on each input and, on each
+output, the load at which the pin's own transition table reaches that
+limit, since ``write_timing_model`` writes no design rule. The top's view
+was written and read on T7 before the limits were added to it. The macros have only a typical
+Liberty view, used at every corner with a 10% derate, so every timing and
+power figure through a macro is an estimate. The top is timed with the
+partitions' Liberty views, which leave out the paths inside a partition,
+so timing across both levels is also checked flat.
+
+6.3 Netlist, parasitics and constraints
+---------------------------------------
+
+The netlists and parasitics are those that sign-off exported and
+extracted from the final database, so their instance and net names agree.
+The top's netlist instantiates ``ceq_part``, which the partition's netlist
+defines. The kit has one set of extraction rules, so the SS, TT and FF
+parasitics are the same file under three names (as on R8 and T7). The
+top's SPEF covers the top's nets, with each partition as a block. For
+timing across the levels, each partition's SPEF is read for each instance
+with ``-path u_part<P>``.
+
+The SDC files are the project's constraints as they stand. They source
+the sign-off tool's SDC helper and set each port budget against the mean
+clock arrival at the layout's registers. They must therefore be read in
+OpenSTA or OpenROAD with the routed netlist and parasitics loaded, and
+they are not a flat SDC for another tool.
 
 7 Power connection
 ==================
+
+7.1 Grid and limit
+------------------
 
 The design has one supply, VDD with VSS. Each rail has its own bump array
 on M9 at a 50 um pitch, and the VDD and VSS arrays are offset by half a
@@ -164,11 +227,162 @@ shared out as 0.48% for a partition from its M6 pins and 1.92% for the
 top from the bumps to the partition pins and its own cells, both at the
 virus power, as *Parisite-CEQ physical implementation*, section 7.2,
 derives. The partition pitch is not a multiple of the bump pitch, so each
-instance lands differently on the bumps. Each instance's worst drop per
-rail is therefore reported as the top's drop at its pins plus the
-partition's own.
+instance lands differently on the bumps.
 
-8 Scan and memory test
+7.2 Worst drop per instance
+---------------------------
+
+Each instance's worst drop per rail is the top's worst point inside the
+instance's footprint plus the partition's own worst drop.
+``make instance-ir`` forms it from the two levels' sign-off runs. The
+top's point is taken from the top's voltage file within the instance's
+placed outline in the top's DEF, so each instance has its own place on the
+bumps. The top's analysis draws each partition's current at one node per
+rail, which joins the partition's M6 power pins at the mean position of
+their shapes. Each footprint therefore holds exactly one point of the
+top's voltage file per rail, which stands for the drop at the partition's
+pins. The partition's own drop is its worst point with ideal supplies at
+its pins, and is the same for every instance. The drop at 1.25 times the
+virus power is the sum scaled linearly, because static drop is
+proportional to the current.
+
+The worst drops of run T8 with run R8 are listed below, in percent of the
+0.7 V supply, with the top's worst point for each instance in die
+coordinates. The ``ceq_top`` rows give the top's own cells outside every
+footprint. The figures rest on the macros' estimated power (section 8.1),
+so they are estimates.
+
+========= ==== ======= ========= ======= ========== ========= =========
+Instance  Rail Top (%) Partition Sum (%) At 1.25 x  x (um)    y (um)
+                       (%)               (%)
+========= ==== ======= ========= ======= ========== ========= =========
+u_part0   VDD  1.712   0.288     2.000   2.500      95.997    240.625
+u_part1   VDD  1.110   0.288     1.398   1.747      275.997   240.625
+u_part2   VDD  1.182   0.288     1.470   1.837      455.997   240.625
+u_part3   VDD  1.409   0.288     1.697   2.121      635.997   240.625
+u_part4   VDD  1.701   0.288     1.989   2.487      95.997    93.102
+u_part5   VDD  1.071   0.288     1.359   1.699      275.997   93.102
+u_part6   VDD  1.170   0.288     1.458   1.822      455.997   93.102
+u_part7   VDD  1.379   0.288     1.667   2.084      635.997   93.102
+ceq_top   VDD  1.170             1.170   1.462      181.170   34.830
+u_part0   VSS  1.267   0.291     1.558   1.948      95.997    240.241
+u_part1   VSS  1.764   0.291     2.056   2.569      275.997   240.241
+u_part2   VSS  1.154   0.291     1.446   1.807      455.997   240.241
+u_part3   VSS  1.690   0.291     1.982   2.477      635.997   240.241
+u_part4   VSS  1.324   0.291     1.615   2.019      95.997    93.486
+u_part5   VSS  1.818   0.291     2.109   2.636      275.997   93.486
+u_part6   VSS  1.208   0.291     1.500   1.874      455.997   93.486
+u_part7   VSS  1.747   0.291     2.038   2.548      635.997   93.486
+ceq_top   VSS  1.124             1.124   1.405      274.698   10.260
+========= ==== ======= ========= ======= ========== ========= =========
+
+Every instance and the top's own cells are within 3% at 1.25 times the
+virus power. The worst is ``u_part5`` on VSS, 2.636%, and on VDD
+``u_part0``, 2.500%. The partition's own worst points are 0.288% at the
+delay line (VDD) and 0.291% at a burst context's write clock gate (VSS).
+The figures come from ``make instance-ir`` on the sign-off runs of T8
+(top database ``2a4cf35501e6``) and R8 (partition database
+``227e6d242d33``). R8 is built by the partition flow of commit 5b17ff0 and
+T8 by the top flow of the commit that added this table, both on RTL
+886f067. The grid and the power are those of T7, whose table agreed within
+0.001% but for the top's own VDD cells (1.285% on T7).
+
+8 Power
+=======
+
+8.1 Virus and sustained power
+-----------------------------
+
+Sign-off gives each level's power at the TT corner on the testbench's
+virus window and, in a run of its own, on the sustained run's window.
+Its figures fall into groups that add up to the total: the clock tree
+(every cell that drives a clock), registers, logic (the other standard
+cells), macros and pads. Leakage lies within the groups and is also given
+on its own. ``make power-ratio`` prints them with the ratio of the virus
+run to the sustained run.
+
+The partition's power on run R8 is given below. The virus window is
+1,400 cycles and the sustained window 26,504 cycles.
+
+================================ ========== ========== =======
+Group                            Virus (mW) Sustained  Ratio
+                                            (mW)
+================================ ========== ========== =======
+Clock tree                       10.151     10.098     1.005
+Registers                        16.198     15.971     1.014
+Logic                            12.416     12.137     1.023
+Macros (estimate)                45.759     41.089     1.114
+Macros, Liberty and activity     21.759     17.089     1.273
+Macros, fixed amount             24.000     24.000     1.000
+Pads                             0          0
+Total (estimate)                 84.524     79.295     1.066
+Leakage, within the groups       1.793      1.790      1.001
+================================ ========== ========== =======
+
+The macro figures rest on the kit's abstract memory models, which have a
+typical view only, and on a fixed 1.5 mW for each single-port and 3 mW
+for each two-port macro, which the power analysis adds whatever the
+access rate. They and the totals are therefore estimates.
+
+The top's sign-off runs count each partition with the virus power of the
+partition's own run, 84.52 mW, in both the virus and the sustained run.
+Their ratio, 700.7 to 698.5 mW or 1.003, therefore shows the change in
+the top's own cells alone. The chip's power below puts each partition's
+own run of the same workload in its place, group by group (T8 with R8).
+
+================================ ========== ========== =======
+Group                            Virus (mW) Sustained  Ratio
+                                            (mW)
+================================ ========== ========== =======
+Clock tree                       89.828     89.399     1.005
+Registers                        135.841    133.630    1.017
+Logic                            108.971    104.890    1.039
+Macros (estimate)                366.071    328.713    1.114
+Macros, Liberty and activity     174.071    136.713    1.273
+Macros, fixed amount             192.000    192.000    1.000
+Pads                             0          0
+Total (estimate)                 700.711    656.632    1.067
+Leakage, within the groups       14.413     14.391     1.002
+Top's own cells, within these    24.520     22.271     1.101
+================================ ========== ========== =======
+
+The virus load draws 6.7% more than the sustained load. The partitions'
+macros account for 85% of the difference, and their fixed amounts, which
+do not change with the load, for about half of the macros' power.
+
+8.2 Macro accesses
+------------------
+
+Sign-off's activity gives, for each pin, its transitions per second and
+the fraction of the window at 1. An access of a macro port takes a rising
+edge at its gated clock pin with its enable at 1, so the count is the
+lower of the clock's rising edges and the cycles with the enable at 1. For
+every macro of R8 the two agree within one. The maximum is one access per
+cycle on each port. The accesses on R8 are these.
+
+======================== ===== ============ ============== =============
+Macros                   Count Port         Virus          Sustained
+======================== ===== ============ ============== =============
+State banks              8     single       177 (12.6%)    7.9 to 8.6%
+Map buffer in use        1     single       1,400 (100%)   31.0%
+Map buffer not in use    1     single       0 (0%)         30.9%
+Delay line               1     read, write  1,400 (100%)   100%
+Burst contexts           2     read         1,053 (75.2%)  52.8%
+Burst contexts           2     write        1,048 (74.9%)  52.6%
+======================== ===== ============ ============== =============
+
+The virus load does not run every macro at one access per cycle on each
+port. Only the delay line's two ports and the map buffer in use do (3 of
+the 16 ports). A state bank holds one channel's state, and that channel's
+subcarriers arrive once every eight cycles. The burst contexts are written
+in 74.9% of the cycles, as many as carry a word at the LDPC output, and
+read in 75.2%. The map buffer that is not in use takes only map writes,
+and none came in the window. The top's run holds no pin inside a
+partition, so it gives no access count of its own. At the ports of every
+instance it shows the partition run's activity, ``fft_valid`` at 1
+throughout the window and ``ldpc_valid`` at 1 for 74.9% of it (T7).
+
+9 Scan and memory test
 ======================
 
 The design has full scan with 40 chains, each within one clock domain,
@@ -183,11 +397,11 @@ Memory BIST is not run from the test pins. It is started in each
 partition by a ``BIST_START`` configuration write from the MAC, and its
 result returns in a status report.
 
-9 What the system must do
-=========================
+10 What the system must do
+==========================
 
-9.1 FFT engines and LDPC decoders
----------------------------------
+10.1 FFT engines and LDPC decoders
+----------------------------------
 
 Each FFT engine must present its eight channels on the wheel of eight
 slots, symbol and frame aligned, with ``sos`` and ``sof`` on bin 0 of all
@@ -195,8 +409,8 @@ eight channels in one wheel turn, at 102.4 M subcarriers/s per channel.
 The FFT input has no back-pressure. Each LDPC decoder must take one word
 in any cycle, because the LDPC output has no back-pressure either.
 
-9.2 MAC after a core reset
---------------------------
+10.2 MAC after a core reset
+---------------------------
 
 A core reset clears every register, map and count, and the partitions
 restart their frame count from 0 at the first ``sof`` they align to. The
@@ -214,8 +428,8 @@ MAC must then:
 
 Frames before the first match are unmapped and give no output.
 
-9.3 MAC after a fabric reset
-----------------------------
+10.3 MAC after a fabric reset
+-----------------------------
 
 A reset of the fabric domain alone leaves the partitions running with
 their registers and maps. The MAC resends the inbound packet that the
@@ -223,8 +437,8 @@ reset cut. Reports that were in the top's outbound FIFO are lost without
 a count, and a status request after the reset shows the drops that the
 partitions counted.
 
-9.4 Maps and reports in normal operation
-----------------------------------------
+10.4 Maps and reports in normal operation
+-----------------------------------------
 
 The MAC sends the map for frame N+1 after it has received the frame
 report of frame N, and the commit must reach the partitions more than
@@ -235,18 +449,25 @@ partition can report up to 128 bursts, and a partition whose report FIFO
 stays full drops later bursts and counts them in ``drop_cnt``. The MAC
 can read the counts at any time with ``STATUS_REQ``.
 
-10 Open items
+11 Open items
 =============
 
 The following items are open.
 
-* No layout run has been made. The partition outline, the die size and
-  every physical figure here are planned, and the outline is fixed at RTL
-  freeze from the first routed trial.
-* The partition's 0.60 ns port budget awaits the first timing of the top
-  with the partition's Liberty views.
-* The widths of the M8 and M9 straps are set from the first power figure,
-  and the top's expected drop of 1.7 to 2.1% at virus power is not yet
-  below its 1.92% limit.
-* The scan chain lengths are known only after stitching.
-* No view has been produced yet.
+* The top (run T8) is not signed off, and its hand-off views come from
+  that database. Its sign-off run misses hold by 4.4 ps at FF on three
+  endpoints and the slew limit on 13 pins (worst 383.5 ps). Timing across
+  the levels, checked flat with both levels' routed views (T8 with R8),
+  misses hold by 3.8 ps at func FF and 4.4 ps at shift FF, and the skew
+  across the hierarchy with the macro clock pins in is 101.6 ps at SS
+  against 100 ps.
+* The partition's timing views leave the 5% derates out of their arcs,
+  and their setup and hold arcs at the inputs do not grow with the input
+  slew. Flat timing is the reading that holds across the levels.
+* The SDC files need the sign-off tool's SDC helper and the routed design
+  (section 6.3).
+* The macros are abstract models. Their GDS cells are empty, their timing
+  is typical-only and derated, and their power is estimated (sections 6.1
+  and 8.1).
+* The virus load runs 3 of the 16 macro ports of a partition at one access
+  per cycle (section 8.2).

@@ -44,6 +44,7 @@ T6a    top     886f067     groute     -69.2     -0.443    -19.1    0         21,
 T6     top     886f067     final      -5.9      -0.011    -13.5    0         21,919   top_route_t6.rst
 R8     part    886f067     final      +5.6      0         +2.5     0         53,284   part_signoff_r8.rst
 T7     top     886f067     final      -46.3     -0.160    -14.1    0         21,605   top_route_t7.rst
+T8     top     886f067     final      +2.1      0         -4.4     0         21,605   top_route_t8.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -85,15 +86,17 @@ passes its whole sign-off run, and its figures are the command's.
 T7 is the top on R8's views with the port registers found from the timed
 paths and the final stage's buffer ECO off; its figures are the sign-off
 command's.
+T8 is the top on R8's views with pin limits, its registers' trees on taps
+of the partitions' trunk; its figures are the sign-off command's.
 
 2 Sign-off runs
 ===============
 
 R3's whole run (``signoff run signoff/ceq_part.toml``) is recorded in
 ``part_signoff_r3.rst``. ``signoff.csv`` holds the figures of the latest whole runs with
-``--record``: R8 for the partition and T7 for the top. The top's whole
+``--record``: R8 for the partition and T8 for the top. The top's whole
 runs are recorded from T5 on (``top_route_t5.rst`` to
-``top_route_t7.rst``).
+``top_route_t8.rst``).
 
 The function checks (``signoff run --only lock,design,bench,mutants``)
 decided the test work. Their figures are in ``mutants.rst``.
