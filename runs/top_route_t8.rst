@@ -125,8 +125,18 @@ passing run took 95 minutes. It ended in SIGNOFF FAIL on one item alone:
 The clock checks, open on T7, now pass: port skew 46.9 ps against 47.2 ps
 and clock slew 59.7 ps against 60 ps, both with little margin. Their
 pending row was removed, and ``signoff run signoff/ceq_top.toml --only
-clocks,slack,electrical`` was run again with its own output folder
-(section 7). The worst hold path at FF is a scan hop between two top
+clocks,slack,electrical -j 12`` was run again with its own output folder
+(28 minutes):
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 1078 s
+    OPEN  slack        28 of 30 items passed, 1078 s
+    PASS  clocks       16 of 16 items passed, 1655 s
+    SIGNOFF PARTIAL ceq_top (not signed off): 1 passed; open: slack, electrical; not run: ...
+
+A whole run with the row removed would therefore end in SIGNOFF OPEN; it
+was not made. The worst hold path at FF is a scan hop between two top
 registers: its launch clock arrives at 385.3 ps through a free branch of
 a tap's tree, its capture clock at 461.6 ps behind the clock gate of an
 outbound FIFO entry.
@@ -200,6 +210,9 @@ cells, had 713 markers at 90% of the first pass and stopped on DRT-1231:
 the chains on routed clock nets, not the router's passes, made that ECO
 fail. The hold ECO stays off in the committed final stage until it is
 run through the flow and signed off with the slew repair beside it.
+
+Scan shift through all 40 chains of T8 with R8 passes (``scripts/scan_shift.sh
+top``, Verilator, 2,463 shift cycles).
 
 8 Left open
 ===========
