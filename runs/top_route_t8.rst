@@ -208,8 +208,27 @@ of setup at SS and +8.9 ps (SS) and +4.1 ps (FF) of hold on the flow's
 extraction. On T7 the same stage with its clock delay chains changed 471
 cells, had 713 markers at 90% of the first pass and stopped on DRT-1231:
 the chains on routed clock nets, not the router's passes, made that ECO
-fail. The hold ECO stays off in the committed final stage until it is
-run through the flow and signed off with the slew repair beside it.
+fail. A second trial, at 8 threads, added the slew repair (``repair_design``
+with the test-mode case lifted and a stronger flavor for each driver still
+over the limit) to the hold repair. It left 1 slew miss before
+legalisation, changed 90 cells and 173 nets, and routed to 0 markers
+(passes of 12 and 12 minutes over the whole die, then 110, 12, 9, 2, 2
+and 0 markers). On the flow's extraction it read:
+
+====================== ============ ============ ============
+Final stage on T8      ECO off (T8) Hold ECO     Slew and hold
+====================== ============ ============ ============
+Setup, SS              +2.1 ps      -1.3 ps      +1.9 ps
+Hold, SS               +1.8 ps      +8.9 ps      +10.3 ps
+Hold, FF               -4.4 ps      +4.1 ps      +3.7 ps
+Slew pins over limit   13           14           0
+Router markers         0            0            0
+====================== ============ ============ ============
+
+The slew and hold repair is on in the committed final stage from the
+commit that adds this table; T8 was built and signed off with it off,
+and the next whole run of the top takes it. Neither trial was signed
+off.
 
 Scan shift through all 40 chains of T8 with R8 passes (``scripts/scan_shift.sh
 top``, Verilator, 2,463 shift cycles).

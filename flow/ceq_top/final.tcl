@@ -100,9 +100,11 @@ proc stronger_flavor {master factor} {
 # and about 1,050 well into the second, when the run was stopped for time.
 # T7 was signed off without it, as T6 was.
 set eco_buffers 0
-# Hold buffers alone, without the clock and slew changes, are a far smaller
-# change for the detailed router
-set eco_hold 0
+# The slew and hold repair alone, without the clock changes, is a far
+# smaller change for the detailed router. On a trial on T8's routed
+# database at 8 threads it changed 90 cells, routed to no marker and left
+# no slew miss, with hold at +10.3 and +3.7 ps. T8 was signed off without it.
+set eco_repair 1
 read_spef -corner slow $out/route.spef
 read_spef -corner fast $out/route.spef
 set block [ord::get_db_block]
@@ -209,7 +211,7 @@ if {$eco_buffers} {
     puts "clock buffers moved: [dict size $moved]"
 }
 
-if {$eco_buffers} {
+if {$eco_buffers || $eco_repair} {
     # The test mode net is repaired with its case lifted, as at global route
     unset_case_analysis [get_ports test_mode]
     repair_design
@@ -240,8 +242,6 @@ if {$eco_buffers} {
         dict set moved $name 1
         puts "slew: $name from $master to $stronger"
     }
-}
-if {$eco_buffers || $eco_hold} {
     repair_timing -hold -hold_margin $eco_buffer_hold_margin_ps -max_buffer_percent 5
     eco_figures "after the buffer ECO, before legalisation"
     report_check_types -max_slew -max_capacitance -violators

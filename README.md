@@ -45,8 +45,9 @@ Closed:
 - Timing across the levels at SS (`make flat-timing`): setup +3.4 ps and hold +2.6 ps in the functional mode, hold +1.2 ps in shift.
 
 Open (the sign-off items among them are rows of `signoff/pending`):
-- Top hold at FF (T8, sign-off): -4.4 ps from `u_rpt_merge.head[1][5]` into an outbound FIFO scan input, 3 endpoints. A hold ECO on T8's routed database (12 hold buffers) routed to 0 markers and read +4.1 ps at FF on the flow's extraction; it is not yet in the flow (`runs/top_route_t8.rst`).
+- Top hold at FF (T8, sign-off): -4.4 ps from `u_rpt_merge.head[1][5]` into an outbound FIFO scan input, 3 endpoints.
 - Slew on 13 pins at SS (T8, sign-off), worst 383.5 ps at `wire3298/A` against 320, on long wires after extraction.
+- The final stage's slew and hold repair on the routed database, trialled on T8's (90 cells, 0 router markers, hold +3.7 ps at FF and no slew miss on the flow's extraction), is on in the committed flow from the last commit but not yet signed off: T8 was built without it (`runs/top_route_t8.rst`).
 - Flat timing at FF (T8 with R8): hold -3.8 ps in the functional mode, -4.4 ps in shift.
 - Clock skew across the hierarchy with the partitions' macro clock pins in: 101.6 ps at SS against 100 (93.0 ps over the flops alone). The top's registers were within 36 ps at the tree stage and spread to 93 ps on the extracted routes, region by region, as on T6 and T7.
 - The partition's timing views leave the 5% derates out of their arcs, and their input arcs do not grow with the input slew (17 ps and 155 ps of the old -137.1 ps miss on the configuration broadcast), so flat timing is the reading that holds across the levels.
