@@ -102,11 +102,37 @@ proc stronger_flavor {master factor} {
 set eco_buffers 0
 # The slew and hold repair alone, without the clock changes, is a far
 # smaller change for the detailed router. On a trial on T8's routed
-# database at 8 threads it changed 90 cells, routed to no marker and left
-# no slew miss, with hold at +10.3 and +3.7 ps. T8 was signed off without it.
+# database at 8 threads it changed 90 cells and left no slew miss, with
+# hold at +10.3 and +3.7 ps, but its 105 new nets had no wire: the global
+# router was started after the edits, so it gave them no guide, and the
+# detailed router passed them by without a marker. T8 was signed off
+# without it.
 set eco_repair 1
 read_spef -corner slow $out/route.spef
 read_spef -corner fast $out/route.spef
+
+# Hold from the partitions' outputs
+# The partition's timing view has one table for each arc, written with the
+# late derate, so the top's early derate leaves hold from its outputs about
+# 10% of the arc too good: on T8, u_part5/rpt_data[57] into the edge
+# pipeline read +13.5 ps at the fast corner here and -3.8 ps in flat timing.
+# For the repair below the arcs take the early derate against their
+# nominal delay, and the registers that capture from the partitions carry
+# 8 ps more hold uncertainty, the rest of the gap on that path (+3.9 ps
+# against -3.8 ps), which comes from the clock pin's slew that the view
+# leaves out.
+set_timing_derate -cell_delay -early [expr {0.95 / 1.05}] [get_lib_cells */ceq_part]
+set_timing_derate -cell_delay -late 1.0 [get_lib_cells */ceq_part]
+set part_outputs [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
+set boundary_clock_pins {}
+foreach pin [get_fanout -from $part_outputs -endpoints_only -flat] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend boundary_clock_pins [sta::find_pin "[$inst getName]/CLK"]
+    }
+}
+set_clock_uncertainty -hold 16 [lsort -unique $boundary_clock_pins]
+puts "registers capturing from the partitions: [llength [lsort -unique $boundary_clock_pins]]"
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 proc eco_figures {label} {
@@ -118,7 +144,70 @@ eco_figures "before the buffer ECO"
 
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [[$inst getMaster] getWidth]
+}
+
+# The incremental global router follows every edit from here on
+if {$eco_buffers || $eco_repair} {
+    global_route -start_incremental
+}
+
+# -----------------------------------------------------------------------------
+# Early leaves of the core clock
+# -----------------------------------------------------------------------------
+
+# On T8 the top's earliest registers arrived at 625.0 ps at the slow corner,
+# 101.6 ps ahead of the latest macro clock pin in the partitions (flat
+# timing, limit 100 ps across the hierarchy), and the earliest port
+# register 46.9 ps ahead of the clock's mean (limit 47.15 ps). A leaf
+# buffer whose earliest register comes more than 40 ps ahead of the port
+# registers' mean takes the next slower Vt. The footprint and pins stay, so
+# no wire changes. A swap that takes setup below zero is undone.
+set early_leaves 0
+if {$eco_repair} {
+    set slower_vt {SL L L R}
+    set core_mean [mean_clock_arrival core_clk slow]
+    set leaf_first {}
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set latencies [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $latencies core_clk slow]} continue
+        set arrival [sta::time_sta_ui [dict get $latencies core_clk slow]]
+        set driver {}
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getName]
+            }
+        }
+        if {$driver eq {}} continue
+        if {![dict exists $leaf_first $driver] || $arrival < [dict get $leaf_first $driver]} {
+            dict set leaf_first $driver $arrival
+        }
+    }
+    foreach entry [lsort -real -index 1 [lmap {name arrival} $leaf_first {list $name $arrival}]] {
+        lassign $entry name arrival
+        if {$core_mean - $arrival <= 40.0} break
+        set leaf [$block findInst $name]
+        set master [[$leaf getMaster] getName]
+        if {![regexp {^(BUF.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+            puts [format "early leaf %s (%s): %.1f ps ahead, no slower flavor" $name $master [expr {$core_mean - $arrival}]]
+            continue
+        }
+        set setup_before [sta::worst_slack -max -corner slow]
+        $leaf swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $slower_vt $vt]]
+        set setup_after [sta::worst_slack -max -corner slow]
+        if {$setup_after < min($setup_before, 0.0)} {
+            $leaf swapMaster [[ord::get_db] findMaster $master]
+            puts [format "early leaf %s: %.1f ps ahead, swap undone (setup %.1f ps)" $name [expr {$core_mean - $arrival}] $setup_after]
+            continue
+        }
+        incr early_leaves
+        puts [format "early leaf %s: %.1f ps ahead of %.1f ps, %s to %s" $name [expr {$core_mean - $arrival}] $core_mean \
+            $master [[$leaf getMaster] getName]]
+    }
+    puts "early leaves swapped: $early_leaves"
+    eco_figures "after the early leaves"
 }
 
 # Port registers that arrive more than 30 ps before their clock's mean at
@@ -247,10 +336,13 @@ if {$eco_buffers || $eco_repair} {
     report_check_types -max_slew -max_capacitance -violators
 }
 
+# New cells, moved ones and those resized to another width
 set added {}
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] || [dict exists $moved [$inst getName]]} {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict exists $moved $name] || [dict get $before $name] != [[$inst getMaster] getWidth]} {
         lappend added $inst
+        dict set moved $name 1
     }
 }
 if {[llength $added]} {
@@ -286,14 +378,8 @@ if {[llength $added]} {
     }
     puts "buffer ECO: [llength $added] new or moved cells, [dict size $touched] nets routed again"
 
-    # The incremental global router routes the touched nets alone: each is
-    # marked by taking one pin off it and putting it back
-    global_route -start_incremental
-    dict for {name iterm} $touched {
-        set net [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $net
-    }
+    # The incremental global router routes the new nets and those that
+    # lost their wires
     global_route -end_incremental
 
     # Should the router find a pin without an access point, that pin's net
@@ -304,6 +390,22 @@ if {[llength $added]} {
     # router's further passes brought them down
     set left [reroute_block $out/final_eco_drc.rpt 12 3]
     puts "router markers after the buffer ECO: $left"
+} elseif {$eco_buffers || $eco_repair} {
+    global_route -end_incremental
+}
+
+# Every net with two pins or more must have its wire, since the detailed
+# router passes a net without a guide by and reports no marker for it
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wire after the ECO, such as [join [lrange $unrouted 0 4] {, }]"
 }
 
 # -----------------------------------------------------------------------------
