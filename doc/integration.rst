@@ -371,16 +371,54 @@ Burst contexts           2     read         1,053 (75.2%)  52.8%
 Burst contexts           2     write        1,048 (74.9%)  52.6%
 ======================== ===== ============ ============== =============
 
-The virus load does not run every macro at one access per cycle on each
-port. Only the delay line's two ports and the map buffer in use do (3 of
-the 16 ports). A state bank holds one channel's state, and that channel's
-subcarriers arrive once every eight cycles. The burst contexts are written
-in 74.9% of the cycles, as many as carry a word at the LDPC output, and
-read in 75.2%. The map buffer that is not in use takes only map writes,
-and none came in the window. The top's run holds no pin inside a
-partition, so it gives no access count of its own. At the ports of every
-instance it shows the partition run's activity, ``fft_valid`` at 1
-throughout the window and ``ldpc_valid`` at 1 for 74.9% of it (T7).
+The virus load does not run every macro port at its top functional
+rate, which is lower than one access per cycle for most of them. The
+bounds below were derived from the RTL, and the counts checked by a
+partition bench run with counters on the macro enables, which gave R8's
+figures exactly.
+
+======================== ============ ============== =====================
+Macros                   Port         Virus          Top functional rate
+======================== ============ ============== =====================
+State banks              single       12.6%          17.2% (14.1% in the
+                                                     bench's 256-bin
+                                                     symbols on the
+                                                     densest pilots)
+Map buffer in use        single       100%           100%
+Map buffer not in use    single       0%             about 91%
+Delay line               read, write  100%           100%
+Burst contexts           read, write  75%            75% on the densest
+                                                     pilots
+======================== ============ ============== =====================
+
+A state bank serves one channel, whose subcarriers arrive once in each
+eight-cycle turn, and its cycle plan allows six accesses a turn. A pilot
+update and a grant's phase save each take two accesses, so short grants
+raise the rate. At 2,048 bins a full channel needs grants of 16
+minislots, and the ceiling is then 12.7%. The map buffer that is not in
+use can take the next map's entries from the MAC at two entries a fabric
+beat while the other is read, about 91% of the core cycles with
+back-to-back maps. The burst contexts take one read and one write per
+data subcarrier, and on the densest pilots two subcarriers in eight are
+pilots. The delay line and the map buffer in use run at their ceiling.
+
+A trial case with 16 two-minislot grants on each channel and twelve
+back-to-back map writes in the window raised the state banks to 14.1% and
+the idle map buffer to 86.9% in the partition bench. It had to end the
+stream before any of the 128 bursts of its frame ended, because the
+reference model cannot give the report order of bursts that end in the
+same symbol. It is not part of the benches, and sign-off's power and IR
+figures rest on the committed virus case. In that case the multipliers
+beside the state banks, which the requirements name as the largest
+current, change their operands in 98 to 100% of the window's cycles, with
+about half of their operand bits toggling. The rotator's two cosine
+products toggle about 27% of their bits, because the cosine follows the
+slowly tracked phase.
+
+The top's run holds no pin inside a partition, so it gives no access
+count of its own. At the ports of every instance it shows the partition
+run's activity, ``fft_valid`` at 1 throughout the window and
+``ldpc_valid`` at 1 for 74.9% of it (T7).
 
 9 Scan and memory test
 ======================
@@ -469,5 +507,6 @@ The following items are open.
 * The macros are abstract models. Their GDS cells are empty, their timing
   is typical-only and derated, and their power is estimated (sections 6.1
   and 8.1).
-* The virus load runs 3 of the 16 macro ports of a partition at one access
-  per cycle (section 8.2).
+* The virus load leaves the map buffer that is not in use idle and runs
+  the state banks at 12.6% where 14.1% is reachable in the bench's
+  symbols (section 8.2).
