@@ -301,51 +301,6 @@ if {$eco_buffers} {
 }
 
 if {$eco_buffers || $eco_repair} {
-    # Long wires near the slew limit get a buffer midway between their
-    # driver and the loads over 300 ps at SS on the extraction. On T9 the
-    # resizer, which judged the new nets on its own estimates, left
-    # wire3298/A at 350 ps and wire1175/A at 328 ps (limit 320 ps), both
-    # at the end of about 180 um of wire from the repeater before.
-    set_max_transition 300 [current_design]
-    set text [sta::with_output_to_variable report {report_check_types -max_slew -violators}]
-    set_max_transition 320 [current_design]
-    set long_loads {}
-    set drivers_of {}
-    foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL" || $pin eq ""} {
-            error "slew report names $name, which the netlist does not hold"
-        }
-        if {[get_property $pin direction] ne "input" || [sta::sta_to_db_pin $pin] eq "NULL"} continue
-        set net [get_nets -of_objects $pin]
-        set driver [get_pins -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1 || [sta::sta_to_db_pin $driver] eq "NULL"} continue
-        dict set drivers_of [get_full_name $net] $driver
-        dict lappend long_loads [get_full_name $net] $pin
-    }
-    set long_wires 0
-    dict for {net_name pins} $long_loads {
-        set driver [dict get $drivers_of $net_name]
-        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-        set load_x 0.0
-        set load_y 0.0
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            set load_x [expr {$load_x + $x / double([llength $pins])}]
-            set load_y [expr {$load_y + $y / double([llength $pins])}]
-        }
-        set length [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
-        if {$length < 60.0} continue
-        incr long_wires
-        set x [expr {($load_x + $driver_x) / 2.0 / $dbu}]
-        set y [expr {($load_y + $driver_y) / 2.0 / $dbu}]
-        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net_name -load_pins $pins -location [list $x $y] \
-            -buffer_name eco_wire -net_name eco_wire_net]
-        puts [format "long wire %s: %d loads %.1f um from %s, %s at %.1f %.1f um" $net_name [llength $pins] $length \
-            [get_full_name $driver] [get_full_name $buffer] $x $y]
-    }
-    puts "long wires split: $long_wires"
-
     # The test mode net is repaired with its case lifted, as at global route
     unset_case_analysis [get_ports test_mode]
     repair_design
