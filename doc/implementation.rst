@@ -338,6 +338,14 @@ T8 meets every segment's budget but the spread of the top's registers.
 They were within 36 ps at the tree stage, on placement estimates, and
 the extracted routes moved them by region, as on T6 and T7.
 
+On the routed database the final stage gives every leaf buffer whose
+first register arrives more than 40 ps ahead of the core clock's mean
+over the port registers the next slower Vt of the same footprint. That
+adds about 8 ps below the leaf and needs no new wire. On T9 it took 51
+leaves, the top's earliest register moved from 625.0 to 633.4 ps, the
+spread of the top's registers from 93.0 to 84.5 ps and the port skew from
+46.9 to 41.3 ps.
+
 6.2 Fabric clock
 ----------------
 

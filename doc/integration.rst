@@ -246,7 +246,7 @@ its pins, and is the same for every instance. The drop at 1.25 times the
 virus power is the sum scaled linearly, because static drop is
 proportional to the current.
 
-The worst drops of run T8 with run R8 are listed below, in percent of the
+The worst drops of run T9 with run R8 are listed below, in percent of the
 0.7 V supply, with the top's worst point for each instance in die
 coordinates. The ``ceq_top`` rows give the top's own cells outside every
 footprint. The figures rest on the macros' estimated power (section 8.1),
@@ -264,7 +264,7 @@ u_part4   VDD  1.701   0.288     1.989   2.487      95.997    93.102
 u_part5   VDD  1.071   0.288     1.359   1.699      275.997   93.102
 u_part6   VDD  1.170   0.288     1.458   1.822      455.997   93.102
 u_part7   VDD  1.379   0.288     1.667   2.084      635.997   93.102
-ceq_top   VDD  1.170             1.170   1.462      181.170   34.830
+ceq_top   VDD  1.170             1.170   1.463      181.170   34.830
 u_part0   VSS  1.267   0.291     1.558   1.948      95.997    240.241
 u_part1   VSS  1.764   0.291     2.056   2.569      275.997   240.241
 u_part2   VSS  1.154   0.291     1.446   1.807      455.997   240.241
@@ -280,12 +280,12 @@ Every instance and the top's own cells are within 3% at 1.25 times the
 virus power. The worst is ``u_part5`` on VSS, 2.636%, and on VDD
 ``u_part0``, 2.500%. The partition's own worst points are 0.288% at the
 delay line (VDD) and 0.291% at a burst context's write clock gate (VSS).
-The figures come from ``make instance-ir`` on the sign-off runs of T8
-(top database ``2a4cf35501e6``) and R8 (partition database
+The figures come from ``make instance-ir`` on the sign-off runs of T9
+(top database ``d4f286bda2cf``) and R8 (partition database
 ``227e6d242d33``). R8 is built by the partition flow of commit 5b17ff0 and
-T8 by the top flow of the commit that added this table, both on RTL
-886f067. The grid and the power are those of T7, whose table agreed within
-0.001% but for the top's own VDD cells (1.285% on T7).
+T9 by the top flow of commit 7434ec6, both on RTL 886f067. The grid and
+the power are those of T7 and T8, whose tables agreed within 0.001% but
+for the top's own VDD cells (1.285% on T7).
 
 8 Power
 =======
@@ -492,16 +492,18 @@ can read the counts at any time with ``STATUS_REQ``.
 
 The following items are open.
 
-* The top (run T8) is not signed off, and its hand-off views come from
-  that database. Its sign-off run misses hold by 4.4 ps at FF on three
-  endpoints and the slew limit on 13 pins (worst 383.5 ps). Timing across
-  the levels, checked flat with both levels' routed views (T8 with R8),
-  misses hold by 3.8 ps at func FF and 4.4 ps at shift FF, and the skew
-  across the hierarchy with the macro clock pins in is 101.6 ps at SS
-  against 100 ps.
-* The partition's timing views leave the 5% derates out of their arcs,
-  and their setup and hold arcs at the inputs do not grow with the input
-  slew. Flat timing is the reading that holds across the levels.
+* The top (run T9) is not signed off, and its hand-off views come from
+  that database. Its sign-off run misses the slew limit on two pins at SS
+  (350.1 and 328.0 ps against 320 ps) and passes every other item. Timing
+  across the levels, checked flat with both levels' routed views (T9
+  with R8), passes in both modes at SS and FF, and the skew across the
+  hierarchy with the macro clock pins in is 93.3 ps at SS.
+* Each output arc of the partition's timing views is one table, written
+  with the late derate, so the top reads hold from the partitions about
+  10% of the arc too well, and the input arcs do not grow with the input
+  slew. The top's final stage corrects the output arcs for its own hold
+  repair, but the top's sign-off run reads the views as given. Flat
+  timing is the reading that holds across the levels.
 * The SDC files need the sign-off tool's SDC helper and the routed design
   (section 6.3).
 * The macros are abstract models. Their GDS cells are empty, their timing

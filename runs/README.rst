@@ -45,6 +45,9 @@ T6     top     886f067     final      -5.9      -0.011    -13.5    0         21,
 R8     part    886f067     final      +5.6      0         +2.5     0         53,284   part_signoff_r8.rst
 T7     top     886f067     final      -46.3     -0.160    -14.1    0         21,605   top_route_t7.rst
 T8     top     886f067     final      +2.1      0         -4.4     0         21,605   top_route_t8.rst
+T9     top     886f067     final      +7.5      0         +3.5     0         21,605   top_route_t9.rst
+T10    top     886f067     final      -7.7      -0.008    +3.8     0         21,605   top_route_t10.rst
+T11    top     886f067     final      +1.4      0         +3.5     0         21,605   top_route_t9.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -88,15 +91,22 @@ paths and the final stage's buffer ECO off; its figures are the sign-off
 command's.
 T8 is the top on R8's views with pin limits, its registers' trees on taps
 of the partitions' trunk; its figures are the sign-off command's.
+T9 is T8's routed database through the final stage with the routed slew
+and hold repair, the early leaves' Vt swaps and the boundary hold
+correction; its figures are the sign-off command's. T10 is a whole top
+build with that correction in the constraints, from a separate checkout;
+its routed repair left 409 markers, and its figures are the flow's
+extraction. T11 is T9 with a buffer midway along each long wire; its
+figures are the flow's extraction, and the flow was set back to T9's.
 
 2 Sign-off runs
 ===============
 
 R3's whole run (``signoff run signoff/ceq_part.toml``) is recorded in
 ``part_signoff_r3.rst``. ``signoff.csv`` holds the figures of the latest whole runs with
-``--record``: R8 for the partition and T8 for the top. The top's whole
+``--record``: R8 for the partition and T9 for the top. The top's whole
 runs are recorded from T5 on (``top_route_t5.rst`` to
-``top_route_t8.rst``).
+``top_route_t9.rst``).
 
 The function checks (``signoff run --only lock,design,bench,mutants``)
 decided the test work. Their figures are in ``mutants.rst``.

@@ -103,7 +103,7 @@ set eco_buffers 0
 # The slew and hold repair alone, without the clock changes, is a far
 # smaller change for the detailed router. On a trial on T8's routed
 # database at 8 threads it changed 90 cells and left no slew miss, with
-# hold at +10.3 and +3.7 ps, but its 105 new nets had no wire: the global
+# hold at +10.3 and +3.7 ps, but 89 of its new nets had no wire: the global
 # router was started after the edits, so it gave them no guide, and the
 # detailed router passed them by without a marker. T8 was signed off
 # without it.
