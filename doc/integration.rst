@@ -326,24 +326,24 @@ access rate. They and the totals are therefore estimates.
 
 The top's sign-off runs count each partition with the virus power of the
 partition's own run, 84.52 mW, in both the virus and the sustained run.
-Their ratio, 700.7 to 698.5 mW or 1.003, therefore shows the change in
+Their ratio, 700.7 to 698.4 mW or 1.003, therefore shows the change in
 the top's own cells alone. The chip's power below puts each partition's
-own run of the same workload in its place, group by group (T8 with R8).
+own run of the same workload in its place, group by group (T9 with R8).
 
 ================================ ========== ========== =======
 Group                            Virus (mW) Sustained  Ratio
                                             (mW)
 ================================ ========== ========== =======
-Clock tree                       89.828     89.399     1.005
+Clock tree                       89.772     89.343     1.005
 Registers                        135.841    133.630    1.017
-Logic                            108.971    104.890    1.039
+Logic                            108.985    104.903    1.039
 Macros (estimate)                366.071    328.713    1.114
 Macros, Liberty and activity     174.071    136.713    1.273
 Macros, fixed amount             192.000    192.000    1.000
 Pads                             0          0
-Total (estimate)                 700.711    656.632    1.067
+Total (estimate)                 700.670    656.589    1.067
 Leakage, within the groups       14.413     14.391     1.002
-Top's own cells, within these    24.520     22.271     1.101
+Top's own cells, within these    24.478     22.228    1.101
 ================================ ========== ========== =======
 
 The virus load draws 6.7% more than the sustained load. The partitions'
