@@ -14,8 +14,8 @@ before this run.
   nothing of the new nets and gave them no guide, and the detailed router
   passed every net without a guide by without a marker. The signal net
   count of the trial's database and its extraction showed it: 38,658
-  nets, 38,553 with a wire, and 89 drivers without parasitics in flat
-  timing.
+  nets, 38,553 with a wire (16 of the others have one pin), and 89
+  drivers without parasitics in flat timing.
 - Hold from the partitions' outputs read too well at the top. The
   partition's timing view holds one table for each output arc, written
   with the late derate, and the top applies its early derate to it. On
@@ -24,8 +24,8 @@ before this run.
   With the arc taken at its nominal delay under the early derate, the top
   read +3.9 ps, and the rest of the gap is the clock pin's slew, which
   the view leaves out.
-- The top's earliest registers, two FFT input registers of the edge
-  pipeline at 625.0 ps at SS, stood 101.6 ps ahead of ``u_part5``'s bank 0
+- The top's earliest registers, two registers of the edge pipeline's
+  first FFT stage at 625.0 ps at SS, stood 101.6 ps ahead of ``u_part5``'s bank 0
   at 726.6 ps, and the earliest port register 46.9 ps ahead of the core
   clock's mean (limit 47.15 ps). The leaves behind them drive eight
   registers each, and about 50 such leaves lay over 40 ps ahead of the
@@ -94,8 +94,7 @@ passing run took 126 minutes, beside a top build at 8 threads.
 
 Every timing item passed, so the pending row of the slack check failed
 as stale and was removed. The electrical check stays open on two pins,
-both at the end of a long wire from the repeater before (the next run's
-cause).
+both at the end of a long wire from the repeater before (section 6).
 
 =================================== ============== ==============
 Item (sign-off, SS unless named)    T8             T9
@@ -123,7 +122,7 @@ Flat timing, func SS           setup +7.7, hold +10.8    pass
 Flat timing, func FF           hold +4.1                 pass
 Flat timing, shift SS          hold +9.9                 pass
 Flat timing, shift FF          hold +3.5                 pass
-Clock skew, SS                 partitions 54.3 ps with   pass
+Clock skew, SS                 partitions 54.6 ps with   pass
                                macros, chip 84.5 ps over
                                the flops, 93.3 ps with
                                the macro clock pins
@@ -133,10 +132,10 @@ Scan shift, top                40 chains                 pass
 ============================== ========================= ==========
 
 T8 read -3.8 ps (func FF) and -4.4 ps (shift FF) of hold in flat timing
-and 101.6 ps of skew with the macro clock pins. The worst boundary path
-of T8, ``u_part5``'s ``rpt_data[57]`` into the edge pipeline, now has
-hold buffers, and the worst hold in flat timing at FF lies inside a
-partition (+4.1 ps into the delay line's write address). The early leaf
+and 101.6 ps of skew with the macro clock pins. The worst hold in flat
+timing at FF now lies inside a partition (+4.1 ps into the delay line's
+write address), so T8's worst boundary path, ``u_part5``'s
+``rpt_data[57]`` into the edge pipeline, reads at least that. The early leaf
 swaps moved the top's earliest register from 625.0 to 633.4 ps.
 
 6 Run T11: a buffer midway along each long wire
