@@ -164,6 +164,7 @@ if {$eco_buffers || $eco_repair} {
 # registers' mean takes the next slower Vt. The footprint and pins stay, so
 # no wire changes. A swap that takes setup below zero is undone.
 set early_leaves 0
+set long_wires {}
 if {$eco_repair} {
     set slower_vt {SL L L R}
     set core_mean [mean_clock_arrival core_clk slow]
@@ -300,7 +301,219 @@ if {$eco_buffers} {
     puts "clock buffers moved: [dict size $moved]"
 }
 
+# -----------------------------------------------------------------------------
+# Long wires routed in the channels
+# -----------------------------------------------------------------------------
+
+# On T8's routed database five of the 13 pins over the slew limit at SS
+# (wire3298/A 383.5 ps, wire1584/A, wire3329/A, wire909/A, wire1175/A)
+# were the ends of 150 to 200 um wires between two repeaters, whose drivers
+# (BUFx12f, BUFx16f) gave 15 to 21 ps of slew at their own pins: the slew
+# is the wire's. Placement spaced the repeaters by the straight line across
+# the partitions, and the router took each wire round them through the
+# channels, on M2 to M5. The resizer splits such a net without knowing its
+# routed path (it has no estimate for a routed net, EST-0027): on T9 it
+# put a BUFx2 beside the driver with the whole wire still to drive
+# (350.1 ps), and a buffer at the straight-line midpoint (T11) fell inside
+# a partition and was legalised 50 um back to the driver. Here the net's
+# own routed path is read off the database, and a repeater of the
+# driver's cell goes where the path's two halves have equal RC delay.
+
+# The routed wire of a net as segments {x0 y0 x1 y1 layer}, vias left out
+proc routed_segments {net} {
+    set segments {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $segments
+    }
+    set iterator [odb::dbWirePathItr]
+    set path     [odb::dbWirePath]
+    set item     [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        set point [$path cget -point]
+        set x [$point getX]
+        set y [$point getY]
+        while {[$iterator getNextShape $item]} {
+            set next [$item cget -point]
+            set next_x [$next getX]
+            set next_y [$next getY]
+            if {![[$item cget -shape] isVia] && ($next_x != $x || $next_y != $y)} {
+                lappend segments [list $x $y $next_x $next_y [[$item cget -layer] getName]]
+            }
+            set x $next_x
+            set y $next_y
+        }
+    }
+    return $segments
+}
+
+# The point on a net's routed path from driver to load where the RC delays
+# of the two halves are equal, each half a distributed line with the next
+# input's capacitance (F) at its end. Returns {x y path_um before_ps
+# after_ps whole_ps}, or {} where the path cannot be followed.
+proc routed_split_point {net driver load buffer_cap load_cap} {
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set tech  [ord::get_db_tech]
+    set scene [sta::find_scene slow]
+    set graph [dict create]
+    foreach segment [routed_segments $net] {
+        lassign $segment x0 y0 x1 y1 layer
+        dict lappend graph "$x0,$y0" [list "$x1,$y1" $layer]
+        dict lappend graph "$x1,$y1" [list "$x0,$y0" $layer]
+    }
+    if {[dict size $graph] == 0} {
+        return {}
+    }
+    # The path's ends are the nodes nearest to each pin, within 2 um
+    set ends {}
+    foreach iterm [list $driver $load] {
+        lassign [$iterm getAvgXY] found px py
+        set best {}
+        set best_distance {}
+        foreach node [dict keys $graph] {
+            lassign [split $node ,] nx ny
+            set distance [expr {abs($nx - $px) + abs($ny - $py)}]
+            if {$best eq {} || $distance < $best_distance} {
+                set best $node
+                set best_distance $distance
+            }
+        }
+        if {$best_distance > 2 * $dbu} {
+            return {}
+        }
+        lappend ends $best
+    }
+    lassign $ends start goal
+    # A net's routed wire is a tree, so a search from the driver finds the
+    # one path to the load
+    set parent [dict create $start {}]
+    set queue [list $start]
+    while {[llength $queue]} {
+        set node [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach edge [dict get $graph $node] {
+            lassign $edge next layer
+            if {[dict exists $parent $next]} continue
+            dict set parent $next [list $node $layer]
+            lappend queue $next
+        }
+    }
+    if {![dict exists $parent $goal]} {
+        return {}
+    }
+    set steps {}
+    set node $goal
+    while {$node ne $start} {
+        lassign [dict get $parent $node] previous layer
+        set steps [linsert $steps 0 [list $previous $node $layer]]
+        set node $previous
+    }
+    # The path in pieces of at most 1 um, with resistance (ohm) and
+    # capacitance (F) from the layers' estimates at the slow corner
+    set samples {}
+    foreach step $steps {
+        lassign $step from to layer
+        lassign [split $from ,] x0 y0
+        lassign [split $to ,] x1 y1
+        set db_layer [$tech findLayer $layer]
+        set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        set r [expr {[est::layer_resistance $db_layer $scene] * 1e-6 * $length}]
+        set c [expr {[est::layer_capacitance $db_layer $scene] * 1e-6 * $length}]
+        set count [expr {max(1, int(ceil($length)))}]
+        for {set index 1} {$index <= $count} {incr index} {
+            set fraction [expr {double($index) / $count}]
+            lappend samples [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}] \
+                [expr {$r / $count}] [expr {$c / $count}] [expr {$length / $count}]]
+        }
+    }
+    set total_r 0.0
+    set total_c 0.0
+    set total_length 0.0
+    foreach sample $samples {
+        lassign $sample x y r c length
+        set total_r [expr {$total_r + $r}]
+        set total_c [expr {$total_c + $c}]
+        set total_length [expr {$total_length + $length}]
+    }
+    set best {}
+    set r1 0.0
+    set c1 0.0
+    foreach sample $samples {
+        lassign $sample x y r c
+        set r1 [expr {$r1 + $r}]
+        set c1 [expr {$c1 + $c}]
+        set r2 [expr {$total_r - $r1}]
+        set c2 [expr {$total_c - $c1}]
+        set before [expr {$r1 * ($c1 / 2.0 + $buffer_cap)}]
+        set after  [expr {$r2 * ($c2 / 2.0 + $load_cap)}]
+        if {$best eq {} || max($before, $after) < [lindex $best 0]} {
+            set best [list [expr {max($before, $after)}] $x $y $before $after]
+        }
+    }
+    lassign $best worst x y before after
+    set whole [expr {$total_r * ($total_c / 2.0 + $load_cap)}]
+    return [list [expr {round($x)}] [expr {round($y)}] [format %.1f $total_length] \
+        [format %.1f [expr {$before * 1e12}]] [format %.1f [expr {$after * 1e12}]] [format %.1f [expr {$whole * 1e12}]]]
+}
+
+# Each pin over its slew limit on a two-pin net, whose driver is a buffer
+# with under 60 ps of slew at its own output, gets a repeater of the
+# driver's cell at its routed path's split point. Returns the new cells.
+proc split_long_wires {} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    sta::with_output_to_variable report {report_check_types -max_slew -violators}
+    set split {}
+    foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+        lassign [split $name /] inst_name mterm_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set load [$inst findITerm $mterm_name]
+        set net [$load getNet]
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 2 || [llength [$net getBTerms]]} continue
+        set driver {}
+        foreach iterm $iterms {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq {}} continue
+        set master [[$driver getInst] getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        if {max([get_property $driver_pin slew_max_rise], [get_property $driver_pin slew_max_fall]) >= 60.0} continue
+        set load_slew [get_property [get_pins $name] slew_max_rise]
+        set buffer_cap [expr {[get_property [[get_pins [[$driver getInst] getName]/A] liberty_port] capacitance] * 1e-15}]
+        set load_cap [expr {[get_property [[get_pins $name] liberty_port] capacitance] * 1e-15}]
+        set point [routed_split_point $net $driver $load $buffer_cap $load_cap]
+        if {$point eq {}} {
+            puts "long wire $name: routed path not followed"
+            continue
+        }
+        lassign $point x y length before after whole
+        set index [llength $split]
+        set buffer [odb::dbInst_create $block $master eco_split_$index]
+        set output [odb::dbNet_create $block eco_split_net_$index]
+        $load disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $load connect $output
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend split [list $buffer $x $y]
+        puts [format "long wire %s: %.1f ps, %s um routed, split at (%.1f, %.1f) um by %s, RC %s ps to %s and %s ps" \
+            $name $load_slew $length [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$master getName] $whole $before $after]
+    }
+    return $split
+}
+
+
 if {$eco_buffers || $eco_repair} {
+    set long_wires [split_long_wires]
+    puts "long wires split: [llength $long_wires]"
+
     # The test mode net is repaired with its case lifted, as at global route
     unset_case_analysis [get_ports test_mode]
     repair_design
@@ -362,6 +575,12 @@ if {[llength $added]} {
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach entry $long_wires {
+        lassign $entry buffer x y
+        set box [$buffer getBBox]
+        puts [format "long wire repeater %s: %.1f um from its split point" [$buffer getName] \
+            [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]]
     }
 
     # The nets of the new and moved cells lose their wires
