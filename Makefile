@@ -444,12 +444,33 @@ signoff-early: build/ceq_part/place.odb build/ceq_top/synth.v
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-# The partition runs first, because the top's levels check reads its run
-signoff-part: build/ceq_part/final.gds
-	signoff run signoff/ceq_part.toml -j $(NUM_THREADS)
+# Each level's whole sign-off run. The partition runs first, because the
+# top's levels check reads its run; the top's build needs only the
+# partition's views, so it can go on beside the partition's run (make -j2).
+# A run that ended in SIGNOFF FAIL is kept for its report, and the step that
+# reads its verdict fails. The partition's run takes 7 cores beside the
+# top's build at 8 threads; the top's run then has the machine to itself.
+# SIGNOFF_RECORD=1 writes each passing run's figures to runs/signoff.csv.
+PART_SIGNOFF_JOBS ?= 7
+TOP_SIGNOFF_JOBS  ?= 12
+SIGNOFF_RECORD    ?=
 
-signoff-top: build/ceq_top/final.gds
-	signoff run signoff/ceq_top.toml -j $(NUM_THREADS)
+build/signoff/ceq_part/report.json: build/ceq_part/final.gds
+	signoff run signoff/ceq_part.toml -j $(PART_SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record)
+
+build/signoff/ceq_top/report.json: build/ceq_top/final.gds build/signoff/ceq_part/report.json
+	signoff run signoff/ceq_top.toml -j $(TOP_SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record)
+
+.PRECIOUS: build/signoff/ceq_part/report.json build/signoff/ceq_top/report.json
+
+# The step passes on SIGNOFF PASS or OPEN, as the command's own exit does
+signoff_verdict = grep -Eq '"verdict": "(PASS|OPEN)"' $(1) || { echo "$(1): the run did not end in PASS or OPEN"; exit 1; }
+
+signoff-part: build/signoff/ceq_part/report.json
+	@$(call signoff_verdict,$<)
+
+signoff-top: build/signoff/ceq_top/report.json
+	@$(call signoff_verdict,$<)
 
 # The sustained run's power at each level, beside the virus run's
 SUSTAINED := -D power_test=test=sustained -D power_from=window_start_ns -D power_to=window_end_ns
@@ -524,6 +545,7 @@ SIGNOFF_STEPS := signoff-part signoff-top power-ratio power-ratio-fault combined
                  clock-latency
 
 signoff:
+	-@$(MAKE) --no-print-directory -k -j2 build/signoff/ceq_part/report.json build/signoff/ceq_top/report.json
 	@passed=0; failed=0; \
 	$(call run_steps,$(SIGNOFF_STEPS)) \
 	echo "$$passed passed, $$failed failed"; \
@@ -535,16 +557,8 @@ signoff:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Each level's whole sign-off run, whose parasitics the hand-off takes. The
-# top's levels check reads the partition's run. A run that ended in SIGNOFF
-# FAIL is kept for its report, and the hand-off refuses its parasitics.
-build/signoff/ceq_part/report.json: build/ceq_part/final.gds
-	signoff run signoff/ceq_part.toml -j $(NUM_THREADS)
-
-build/signoff/ceq_top/report.json: build/ceq_top/final.gds build/signoff/ceq_part/report.json
-	signoff run signoff/ceq_top.toml -j $(NUM_THREADS)
-
-.PRECIOUS: build/signoff/ceq_part/report.json build/signoff/ceq_top/report.json
+# The hand-off takes each level's whole sign-off run (see Full sign-off),
+# and refuses the parasitics of a run that ended in SIGNOFF FAIL.
 
 HANDOFF := build/handoff
 
