@@ -431,6 +431,11 @@ unit:
 cases:
 	python3 model/gen_cases.py
 
+# The benches' stimulus and expected streams, which every sign-off run reads
+build/cases/generated: model/ceq_model.py model/gen_cases.py $(wildcard tests/cases/*.json)
+	python3 model/gen_cases.py
+	@touch $@
+
 signoff-function: cases
 	signoff run signoff/ceq_part.toml --only $(FUNCTION_CHECKS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/ceq_part_ci
 	signoff run signoff/ceq_top.toml --only $(FUNCTION_CHECKS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/ceq_top_ci
@@ -455,10 +460,10 @@ PART_SIGNOFF_JOBS ?= 7
 TOP_SIGNOFF_JOBS  ?= 12
 SIGNOFF_RECORD    ?=
 
-build/signoff/ceq_part/report.json: build/ceq_part/final.gds
+build/signoff/ceq_part/report.json: build/ceq_part/final.gds build/cases/generated
 	signoff run signoff/ceq_part.toml -j $(PART_SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record)
 
-build/signoff/ceq_top/report.json: build/ceq_top/final.gds build/signoff/ceq_part/report.json
+build/signoff/ceq_top/report.json: build/ceq_top/final.gds build/signoff/ceq_part/report.json build/cases/generated
 	signoff run signoff/ceq_top.toml -j $(TOP_SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record)
 
 .PRECIOUS: build/signoff/ceq_part/report.json build/signoff/ceq_top/report.json
@@ -526,6 +531,24 @@ instance-ir-fault:
 
 .PHONY: instance-ir instance-ir-fault
 
+# Macro accesses in the virus window, counted on the enables in a run of the
+# partition bench, against each port's ceiling
+ACCESS := $(CHECKS)/access
+
+macro-access: build/cases/generated
+	@mkdir -p $(ACCESS)
+	bash tb/access/run.sh virus $(ACCESS) > $(ACCESS)/run.log 2>&1 || { cat $(ACCESS)/run.log; exit 1; }
+	python3 scripts/macro_access.py $(ACCESS)/virus.log
+
+# The same counts with one state bank's accesses cut by a tenth, which must fail
+macro-access-fault: macro-access
+	@awk '$$1 == "ACCESS" && $$2 == "state_bank3" { $$3 = int($$3 * 0.9) } { print }' $(ACCESS)/virus.log > $(ACCESS)/fault.log
+	@! python3 scripts/macro_access.py $(ACCESS)/fault.log > $(ACCESS)/fault.out 2>&1 || { cat $(ACCESS)/fault.out; echo "macro_access passed a bank under its bar"; exit 1; }
+	@grep "State banks .* FAIL" $(ACCESS)/fault.out
+	@echo "macro_access refused the cut bank, as it must"
+
+.PHONY: macro-access macro-access-fault
+
 # Four-state simulation of the top: no control output unknown after reset,
 # and the same without reset, which must fail
 xcheck:
@@ -541,7 +564,7 @@ xcheck-fault:
 # project's own checks. A failing step does not stop the others, and the
 # target fails at the end.
 SIGNOFF_STEPS := signoff-part signoff-top power-ratio power-ratio-fault combined-ir combined-ir-fault \
-                 instance-ir instance-ir-fault scan-shift scan-shift-fault xcheck xcheck-fault project-checks \
+                 instance-ir instance-ir-fault macro-access macro-access-fault scan-shift scan-shift-fault xcheck xcheck-fault project-checks \
                  clock-latency
 
 signoff:
@@ -639,7 +662,7 @@ handoff: $(call handoff_views,ceq_part) $(call handoff_views,ceq_top)
 # CI
 # ------------------------------------------------------------------------------
 
-CI_STEPS := ceq_part-place ceq_top-synth signoff-early check-floorplan check-floorplan-fault unit
+CI_STEPS := ceq_part-place ceq_top-synth signoff-early check-floorplan check-floorplan-fault unit macro-access macro-access-fault
 
 # The function checks run beside the flow and the unit benches, since
 # neither waits for the other

@@ -353,67 +353,68 @@ do not change with the load, for about half of the macros' power.
 8.2 Macro accesses
 ------------------
 
-Sign-off's activity gives, for each pin, its transitions per second and
-the fraction of the window at 1. An access of a macro port takes a rising
-edge at its gated clock pin with its enable at 1, so the count is the
-lower of the clock's rising edges and the cycles with the enable at 1. For
-every macro of R8 the two agree within one. The maximum is one access per
-cycle on each port. The accesses on R8 are these.
+An access of a macro port takes a rising edge at its gated clock pin with
+its enable asserted, at most one a cycle. The top functional rate of each
+port under the virus load is given below as a share of the core cycles.
 
-======================== ===== ============ ============== =============
-Macros                   Count Port         Virus          Sustained
-======================== ===== ============ ============== =============
-State banks              8     single       177 (12.6%)    7.9 to 8.6%
-Map buffer in use        1     single       1,400 (100%)   31.0%
-Map buffer not in use    1     single       0 (0%)         30.9%
-Delay line               1     read, write  1,400 (100%)   100%
-Burst contexts           2     read         1,053 (75.2%)  52.8%
-Burst contexts           2     write        1,048 (74.9%)  52.6%
-======================== ===== ============ ============== =============
-
-The virus load does not run every macro port at its top functional
-rate, which is lower than one access per cycle for most of them. The
-bounds below were derived from the RTL, and the counts checked by a
-partition bench run with counters on the macro enables, which gave R8's
-figures exactly.
-
-======================== ============ ============== =====================
-Macros                   Port         Virus          Top functional rate
-======================== ============ ============== =====================
-State banks              single       12.6%          17.2% (14.1% in the
-                                                     bench's 256-bin
-                                                     symbols on the
-                                                     densest pilots)
-Map buffer in use        single       100%           100%
-Map buffer not in use    single       0%             about 91%
-Delay line               read, write  100%           100%
-Burst contexts           read, write  75%            75% on the densest
-                                                     pilots
-======================== ============ ============== =====================
+======================== ============ ======================================
+Macros                   Port         Top functional rate
+======================== ============ ======================================
+State banks              single       14.1% in 256-bin symbols on the
+                                      densest pilots (17.2% at most)
+Map buffer in use        single       100%
+Map buffer not in use    single       91.4% with 128-entry maps back to
+                                      back
+Delay line               read, write  100%
+Burst contexts           read, write  75% on the densest pilots
+======================== ============ ======================================
 
 A state bank serves one channel, whose subcarriers arrive once in each
 eight-cycle turn, and its cycle plan allows six accesses a turn. A pilot
 update and a grant's phase save each take two accesses, so short grants
 raise the rate. At 2,048 bins a full channel needs grants of 16
 minislots, and the ceiling is then 12.7%. The map buffer that is not in
-use can take the next map's entries from the MAC at two entries a fabric
-beat while the other is read, about 91% of the core cycles with
-back-to-back maps. The burst contexts take one read and one write per
-data subcarrier, and on the densest pilots two subcarriers in eight are
-pilots. The delay line and the map buffer in use run at their ceiling.
+use takes the next map's entries from the MAC at two entries a fabric
+beat (2.0 ns) while the other is read, which is 94.3% of the core cycles,
+less the header and commit beats of each packet. The burst contexts take
+one read and one write per data subcarrier, and on the densest pilots two
+subcarriers in eight are pilots. The delay line and the map buffer in use
+run at their ceiling.
 
-A trial case with 16 two-minislot grants on each channel and twelve
-back-to-back map writes in the window raised the state banks to 14.1% and
-the idle map buffer to 86.9% in the partition bench. It had to end the
-stream before any of the 128 bursts of its frame ended, because the
-reference model cannot give the report order of bursts that end in the
-same symbol. It is not part of the benches, and sign-off's power and IR
-figures rest on the committed virus case. In that case the multipliers
-beside the state banks, which the requirements name as the largest
-current, change their operands in 98 to 100% of the window's cycles, with
-about half of their operand bits toggling. The rotator's two cosine
-products toggle about 27% of their bits, because the cosine follows the
-slowly tracked phase.
+The virus case gives every channel 16 grants of two minislots, all
+4096-QAM on the densest pilots, and the MAC writes the next frame's map
+back to back from 200 cycles before the window to its end. The stream
+ends before the frame's last symbol, so no burst ends inside the case,
+because the report order of bursts that end in the same symbol depends on
+the fit engine's timing, which the reference model leaves open.
+
+``make macro-access`` runs the partition bench with a counter on each
+macro enable in the virus window (``tb/access``) and compares each
+port's share with a bar just under its ceiling. Its fault target cuts one
+state bank's count by a tenth and must fail. The counts of the old virus
+case are from the same counters on R8. The partition bench delivers the
+MAC's beats with gaps between packets, so the idle map buffer reaches
+87.2% against the 91.4% that the MAC's rate allows, and its bar is 85%.
+
+======================== ============ ============= ============== =====
+Macros                   Port         Old virus     Virus          Bar
+                                      case (R8)     case
+======================== ============ ============= ============== =====
+State banks              single       177 (12.6%)   197 (14.1%)    14.0%
+Map buffer in use        single       1,400 (100%)  1,400 (100%)   99.9%
+Map buffer not in use    single       0 (0%)        1,221 (87.2%)  85%
+Delay line               read, write  1,400 (100%)  1,400 (100%)   99.9%
+Burst contexts           read         1,053 (75.2%) 1,048 (74.9%)  74%
+Burst contexts           write        1,048 (74.9%) 1,048 (74.9%)  74%
+======================== ============ ============= ============== =====
+
+The power and IR figures of sections 7 and 8.1 are from sign-off runs of
+R8 and T9 on the old virus case, which ran the idle map buffer at 0% and
+the state banks at 12.6%. The present case has not yet been through a
+sign-off run at either level. In the old case the multipliers beside the
+state banks, which carry the largest current, changed their operands in
+98 to 100% of the window's cycles, with about half of their operand bits
+toggling.
 
 The top's run holds no pin inside a partition, so it gives no access
 count of its own. At the ports of every instance it shows the partition
@@ -509,6 +510,7 @@ The following items are open.
 * The macros are abstract models. Their GDS cells are empty, their timing
   is typical-only and derated, and their power is estimated (sections 6.1
   and 8.1).
-* The virus load leaves the map buffer that is not in use idle and runs
-  the state banks at 12.6% where 14.1% is reachable in the bench's
-  symbols (section 8.2).
+* The power and IR figures rest on the old virus case, which left the map
+  buffer that is not in use idle and ran the state banks at 12.6%. The
+  present case reaches 87.2% and 14.1% (section 8.2) and has not been
+  through a sign-off run.

@@ -48,6 +48,7 @@ T8     top     886f067     final      +2.1      0         -4.4     0         21,
 T9     top     886f067     final      +7.5      0         +3.5     0         21,605   top_route_t9.rst
 T10    top     886f067     final      -7.7      -0.008    +3.8     0         21,605   top_route_t10.rst
 T11    top     886f067     final      +1.4      0         +3.5     0         21,605   top_route_t9.rst
+T12    top     886f067     final      +7.9      0         +3.5     0         21,605   top_route_t12.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -98,6 +99,10 @@ build with that correction in the constraints, from a separate checkout;
 its routed repair left 409 markers, and its figures are the flow's
 extraction. T11 is T9 with a buffer midway along each long wire; its
 figures are the flow's extraction, and the flow was set back to T9's.
+T12 is T8's routed database through the final stage with each long
+repeater wire split at the RC midpoint of its routed path; its figures
+are the flow's extraction, and its whole sign-off run was lost with the
+machine before it ended.
 
 2 Sign-off runs
 ===============
