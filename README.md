@@ -4,13 +4,13 @@ Parisite-CEQ is the upstream OFDMA channel estimator and equalizer of a DOCSIS 3
 
 ![Routed partition](runs/ceq_part_final.png)
 
-The picture shows the routed partition of run R8: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The routed top of run T9 is in `runs/ceq_top_final.png`, and the same with its grid hidden and its clock trunk (red) and tree buffers (orange) marked in `runs/ceq_top_clock.png`. The partition (run R8) is signed off: its whole sign-off run gives SIGNOFF PASS, and it meets its utilization target. The design as a whole is not signed off: the routed top (run T9, on R8's views) meets setup and hold at every corner, the clock checks, IR drop, DRC and LVS, and across the levels flat timing, skew, scan shift and the SLVT share pass, but two pins of the top miss the slew limit at SS (350.1 and 328.0 ps against 320).
+The picture shows the routed partition of run R8: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The routed top of run T9 is in `runs/ceq_top_final.png`, and the same with its grid hidden and its clock trunk (red) and tree buffers (orange) marked in `runs/ceq_top_clock.png`. The partition (run R8) is signed off: its whole sign-off run gives SIGNOFF PASS, and it meets its utilization target. The design as a whole is not signed off. The routed top of run T9 (on R8's views) meets setup and hold at every corner, the clock checks, IR drop, DRC and LVS, and across the levels flat timing, skew, scan shift and the SLVT share pass, but two of its pins miss the slew limit at SS (350.1 and 328.0 ps against 320). Run T12 splits those wires on their routed paths and has no pin over the limit in the flow's extraction or in the electrical items of its sign-off run, but that run was lost before its verdict, so no whole sign-off run of the top has passed yet.
 
 The RTL is frozen at commit 886f067 (specification, section 12).
 
 ## Targets and measured results
 
-The table gives each target of the requirements against the latest measured figure and the run that made it (`runs/README.rst`). R8 is the partition built by `make ceq_part-gds` at 8 threads on RTL 886f067 with the partition flow of commit 5b17ff0, and its figures are from one whole `signoff run signoff/ceq_part.toml -j 6 --record` on it and the project's checks on its views (`runs/part_signoff_r8.rst`). T9 is the top on R8's views: T8's routed database (`runs/top_route_t8.rst`) through the final stage of commit 7434ec6 at 8 threads, whose flow the repository holds, and its figures are from one whole `signoff run signoff/ceq_top.toml -j 7 --record` on it and the project's checks on its final views with R8's (`runs/top_route_t9.rst`). That run ended in SIGNOFF FAIL on two items: the pending row of the slack check, which it found passing and which was then removed, and the electrical check, open on two slew pins. The function figures are from `make signoff-function` on commit f562bb0.
+The table gives each target of the requirements against the latest measured figure and the run that made it (`runs/README.rst`). R8 is the partition built by `make ceq_part-gds` at 8 threads on RTL 886f067 with the partition flow of commit 5b17ff0, and its figures are from one whole `signoff run signoff/ceq_part.toml -j 6 --record` on it and the project's checks on its views (`runs/part_signoff_r8.rst`). T9 is the top on R8's views: T8's routed database (`runs/top_route_t8.rst`) through the final stage of commit 7434ec6 at 8 threads, whose flow the repository holds, and its figures are from one whole `signoff run signoff/ceq_top.toml -j 7 --record` on it and the project's checks on its final views with R8's (`runs/top_route_t9.rst`). That run ended in SIGNOFF FAIL on two items: the pending row of the slack check, which it found passing and which was then removed, and the electrical check, open on two slew pins. T12 is T8's routed database through the final stage of commit 79f91e1 (`runs/top_route_t12.rst`); its figures are the flow's extraction and the project's checks on its final views with R8's. The function figures are from `signoff run --only lock,design,bench,mutants,coverage` at both levels on commit 30bf5d6, with the present virus case.
 
 | Target | Value | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -24,17 +24,18 @@ The table gives each target of the requirements against the latest measured figu
 | Throughput | `bench_channel_msps` at least 102.4 | 102.4 (sustained run, both levels) | sign-off bench | met |
 | DRC, LVS (partition) | clean | routing, DRC deck and LVS pass (sign-off) | R8 | met |
 | DRC, LVS (top) | clean | 0 router markers; routing, DRC deck and LVS pass (sign-off) | T9 | met |
-| Slew, capacitance, fanout | Liberty limits | partition met; top 2 pins over 320 ps at SS (`wire3298/A` 350.1 ps, `wire1175/A` 328.0 ps) | R8, T9 | top missed on 2 pins |
+| Slew, capacitance, fanout | Liberty limits | partition met; top 2 pins over 320 ps at SS on T9 (`wire3298/A` 350.1 ps, `wire1175/A` 328.0 ps, sign-off); none on T12 (flow's extraction, and sign-off's electrical items of a run lost before its verdict) | R8, T9, T12 | partition met; top open until a whole run of T12 |
 | Size | about 26,000 cells a partition, 14,000 top | 53,284 a partition, 21,605 top (447,877 in all, planned 222,000; the top's sign-off run counts 21,597 synthesized cells) | synthesis of R8 and T7, used by T8 and T9 | off plan, recorded |
 | Macros | 104 SRAMs | 13 a partition, 104 in all | synthesis | met |
-| Coverage (lines, branches) | 90%, 90% | partition 99.6%, 99.6%; top 99.4%, 99.3% | `make signoff-function` | met |
-| Mutants (partition bench) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R8 sign-off | met |
-| Mutants (top bench) | 26 of 30, 14 of 20 | 27 of 30, 17 of 20; the three survivors are reasoned equivalent or caught at the partition (specification, section 11.2) | T9 sign-off | met |
-| Virus power | reported as a ratio to the sustained run | partition 84.5 mW at virus, 79.3 mW sustained, ratio 1.066; chip 700.7 mW at virus, 656.6 mW with each partition at its own sustained run, ratio 1.067 (the top's own cells 1.101) (`make power-ratio`) | R8, T9 | reported |
+| Coverage (lines, branches) | 90%, 90% | partition 99.6%, 99.6%; top 99.4%, 99.3% | function checks, 30bf5d6 | met |
+| Mutants (partition bench) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function checks, 30bf5d6 | met |
+| Mutants (top bench) | 26 of 30, 14 of 20 | 27 of 30, 17 of 20; every survivor is reasoned equivalent or caught at the partition (specification, section 11.2) | function checks, 30bf5d6 | met |
+| Virus power | reported as a ratio to the sustained run | partition 84.5 mW at virus, 79.3 mW sustained, ratio 1.066; chip 700.7 mW at virus, 656.6 mW with each partition at its own sustained run, ratio 1.067 (the top's own cells 1.101) (`make power-ratio`), on the old virus case | R8, T9 | reported; to be run again on the present case |
+| Macro accesses in the virus window | every macro at its top access rate | state banks 14.1% (ceiling 14.1%), map buffer in use and delay line 100%, map buffer not in use 87.2% (ceiling 91.4% at the MAC's rate), burst contexts 74.9% (ceiling 75%) (`make macro-access`, integration notes, section 8.2) | partition bench, 30bf5d6 | met but for the idle map buffer's 4 points, which the bench's packet gaps cost |
 
 ## Status
 
-Both levels' RTL, benches, constraints and flow are complete, and the RTL is frozen. The partition goes from RTL to GDS with `make ceq_part-gds` (run R8) and is signed off: its whole sign-off run gives SIGNOFF PASS, and its routed cells take 52.6% of the core less the macros. The top goes from RTL to GDS with `make ceq_top-gds` (run T9, on R8's views): it routes without a marker, and its whole sign-off run passes setup and hold at every corner, the clock checks (port skew 41.3 ps against 47.15, clock slew 59.1 ps against 60), routing, DRC, LVS, IR drop, crossings, levels, grid, placement, power, macros, constraints and every function check. It misses the slew limit on two pins at SS. The top is therefore not signed off. T9's final stage repairs slew and hold on the routed database, swaps the core clock's early leaf buffers to a slower Vt, and judges hold from the partitions against their nominal arcs, which took the top's FF hold from -4.4 to +3.5 ps, flat timing at FF from -3.8 to +4.1 ps and the skew across the hierarchy with the macros from 101.6 to 93.3 ps (`runs/top_route_t9.rst`).
+Both levels' RTL, benches, constraints and flow are complete, and the RTL is frozen. The partition goes from RTL to GDS with `make ceq_part-gds` (run R8) and is signed off: its whole sign-off run gives SIGNOFF PASS, and its routed cells take 52.6% of the core less the macros. The top goes from RTL to GDS with `make ceq_top-gds` (run T9, on R8's views): it routes without a marker, and its whole sign-off run passes setup and hold at every corner, the clock checks (port skew 41.3 ps against 47.15, clock slew 59.1 ps against 60), routing, DRC, LVS, IR drop, crossings, levels, grid, placement, power, macros, constraints and every function check. It misses the slew limit on two pins at SS. The top is therefore not signed off. Run T12 splits each long repeater wire at the RC midpoint of its routed path in the final stage, and reads no slew or capacitance miss with setup and hold as on T9 (`runs/top_route_t12.rst`); its whole sign-off run was lost with the machine before it ended. T9's final stage repairs slew and hold on the routed database, swaps the core clock's early leaf buffers to a slower Vt, and judges hold from the partitions against their nominal arcs, which took the top's FF hold from -4.4 to +3.5 ps, flat timing at FF from -3.8 to +4.1 ps and the skew across the hierarchy with the macros from 101.6 to 93.3 ps (`runs/top_route_t9.rst`).
 
 Closed:
 - Specification, interface, integration notes, physical plan and design review (`doc/`); RTL freeze with the partition outline 168 x 142.88 um and the die 732 x 333.728 um.
@@ -46,11 +47,11 @@ Closed:
 - Timing across the levels (`make flat-timing`) in both modes at SS and FF, and skew per partition and across the hierarchy with the macro clock pins (`make clock-skew`), on T9 with R8.
 
 Open (the sign-off items among them are rows of `signoff/pending`):
-- Slew on two pins of the top at SS (T9, sign-off): `wire3298/A` at 350.1 ps and `wire1175/A` at 328.0 ps against 320, each at the end of a long wire between repeaters. A buffer at the wire's Manhattan midpoint (run T11) did not help and was taken out.
+- The top's whole sign-off run on T12. T9's run missed the slew limit on two pins (`wire3298/A` at 350.1 ps and `wire1175/A` at 328.0 ps against 320); T12 clears them in the flow's extraction and in sign-off's electrical items, but no whole run of T12 has ended.
 - The partition's timing views hold one late-derated table per output arc and leave out the input slew, so the top's own sign-off run reads hold from the partitions about 10% of the arc too well. The final stage corrects this for its hold repair only; the same correction in the constraints (run T10) ended with 409 router markers in the routed repair. Flat timing is the reading that holds across the levels.
-- The virus window runs the idle map buffer at 0% and the state banks at 12.6%, where a legal stimulus reaches about 91% and 14.1% (integration notes, section 8.2); the power and IR figures rest on the committed virus case.
+- The power and IR figures are from the old virus case, which ran the idle map buffer at 0% and the state banks at 12.6%. The present case reaches 87.2% and 14.1% (integration notes, section 8.2) and has been through the benches at both levels, but not through a sign-off power or IR run.
 - The design is about twice its planned size at every `COEF_W` from 10 to 14 (`runs/part_size_and_outline.rst`); the virus power of a partition is 84.5 mW, against the plan's 40 mW.
-- Release 1.0 (one `make signoff` from a clean checkout) has not been made.
+- Release 1.0 has not been made: one `make signoff` from an empty build folder (about five and a half hours at 8 threads, with the top's build beside the partition's sign-off run), `make handoff` on its result, and `signoff run --release` at each level.
 
 ## Layout of the repository
 
@@ -79,4 +80,4 @@ The project needs the installed `signoff` command, which is its sign-off; only a
 
 It installs what it uses and runs `make ci`: scenario generation, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the flow of `ceq_part` through global placement, `signoff run --early` on both levels, the floorplan check and its fault, and the unit benches.
 
-`make signoff` builds both levels from the sources to GDS, runs the command at each level, then the project's own checks (power ratio, combined IR drop and its table for each instance, scan shift, X check, flat timing, skew, utilization and SLVT share), each with the fault run that it must refuse, and the report of the clock's insertion delay by segment (`make clock-latency`). `make handoff` collects the hand-off views of both levels (integration notes, section 6). It takes hours and runs outside CI.
+`make signoff` builds both levels from the sources to GDS, runs the command at each level (the partition's run beside the top's build), then the project's own checks (power ratio, combined IR drop and its table for each instance, macro access rates in the virus window, scan shift, X check, flat timing, skew, utilization and SLVT share), each with the fault run that it must refuse, and the report of the clock's insertion delay by segment (`make clock-latency`). `make handoff` collects the hand-off views of both levels (integration notes, section 6). It takes hours and runs outside CI.
