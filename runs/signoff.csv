@@ -1,9 +1,9 @@
 name,figure,value
-ceq_part,bench_channel_msps,102.404
-ceq_part,bench_cycles,23411
-ceq_part,bench_virus_end_ns,17781.7
-ceq_part,bench_virus_start_ns,16461.5
-ceq_part,bench_window_end_ns,21161.4
+ceq_part,bench_channel_msps,102.417
+ceq_part,bench_cycles,10155
+ceq_part,bench_virus_end_ns,7778.34
+ceq_part,bench_virus_start_ns,6458.14
+ceq_part,bench_window_end_ns,8660.98
 ceq_part,bench_window_start_ns,1162.25
 ceq_part,cell_area_um2,8421.42
 ceq_part,core_area_um2,23327.9
@@ -12,7 +12,7 @@ ceq_part,excepted_endpoints,0
 ceq_part,exceptions,4
 ceq_part,hold_slack_ns,0.002501
 ceq_part,period_ns,0.943
-ceq_part,power_mw,84.5239
+ceq_part,power_mw,87.6122
 ceq_part,setup_slack_ns,0.005613
 ceq_part,synth_cells,53284
 ceq_part,timed_endpoints,40594

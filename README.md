@@ -4,7 +4,7 @@ Parisite-CEQ is the upstream OFDMA channel estimator and equalizer of a DOCSIS 3
 
 ![Routed partition](runs/ceq_part_final.png)
 
-The picture shows the routed partition of run R8: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The routed top of run T9 is in `runs/ceq_top_final.png`, and the same with its grid hidden and its clock trunk (red) and tree buffers (orange) marked in `runs/ceq_top_clock.png`. The partition (run R8) is signed off: its whole sign-off run gives SIGNOFF PASS, and it meets its utilization target. The design as a whole is not signed off. The routed top of run T9 (on R8's views) meets setup and hold at every corner, the clock checks, IR drop, DRC and LVS, and across the levels flat timing, skew, scan shift and the SLVT share pass, but two of its pins miss the slew limit at SS (350.1 and 328.0 ps against 320). Run T12 splits those wires on their routed paths and has no pin over the limit in the flow's extraction or in the electrical items of its sign-off run, but that run was lost before its verdict, so no whole sign-off run of the top has passed yet.
+The picture shows the routed partition of run R8: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The routed top of run T13 is in `runs/ceq_top_final.png`, and the same with its grid hidden and its clock trunk (red) and tree buffers (orange) marked in `runs/ceq_top_clock.png`. The partition (run R8) is signed off: its whole sign-off run gives SIGNOFF PASS, and it meets its utilization target. The design as a whole is not signed off. The routed top of run T9 (on R8's views) meets setup and hold at every corner, the clock checks, IR drop, DRC and LVS, and across the levels flat timing, skew, scan shift and the SLVT share pass, but two of its pins miss the slew limit at SS (350.1 and 328.0 ps against 320). Run T12 splits those wires on their routed paths and has no pin over the limit in the flow's extraction or in the electrical items of its sign-off run, but that run was lost before its verdict, so no whole sign-off run of the top has passed yet.
 
 The RTL is frozen at commit 886f067 (specification, section 12).
 
