@@ -246,7 +246,7 @@ its pins, and is the same for every instance. The drop at 1.25 times the
 virus power is the sum scaled linearly, because static drop is
 proportional to the current.
 
-The worst drops of run T9 with run R8 are listed below, in percent of the
+The worst drops of run T13 with the partition built again as R8 (present virus case) are listed below, in percent of the
 0.7 V supply, with the top's worst point for each instance in die
 coordinates. The ``ceq_top`` rows give the top's own cells outside every
 footprint. The figures rest on the macros' estimated power (section 8.1),
@@ -256,36 +256,37 @@ so they are estimates.
 Instance  Rail Top (%) Partition Sum (%) At 1.25 x  x (um)    y (um)
                        (%)               (%)
 ========= ==== ======= ========= ======= ========== ========= =========
-u_part0   VDD  1.712   0.288     2.000   2.500      95.997    240.625
-u_part1   VDD  1.110   0.288     1.398   1.747      275.997   240.625
-u_part2   VDD  1.182   0.288     1.470   1.837      455.997   240.625
-u_part3   VDD  1.409   0.288     1.697   2.121      635.997   240.625
-u_part4   VDD  1.701   0.288     1.989   2.487      95.997    93.102
-u_part5   VDD  1.071   0.288     1.359   1.699      275.997   93.102
-u_part6   VDD  1.170   0.288     1.458   1.822      455.997   93.102
-u_part7   VDD  1.379   0.288     1.667   2.084      635.997   93.102
-ceq_top   VDD  1.170             1.170   1.463      181.170   34.830
-u_part0   VSS  1.267   0.291     1.558   1.948      95.997    240.241
-u_part1   VSS  1.764   0.291     2.056   2.569      275.997   240.241
-u_part2   VSS  1.154   0.291     1.446   1.807      455.997   240.241
-u_part3   VSS  1.690   0.291     1.982   2.477      635.997   240.241
-u_part4   VSS  1.324   0.291     1.615   2.019      95.997    93.486
-u_part5   VSS  1.818   0.291     2.109   2.636      275.997   93.486
-u_part6   VSS  1.208   0.291     1.500   1.874      455.997   93.486
-u_part7   VSS  1.747   0.291     2.038   2.548      635.997   93.486
-ceq_top   VSS  1.124             1.124   1.405      274.698   10.260
+u_part0   VDD  1.775   0.288     2.062   2.578      95.997    240.625
+u_part1   VDD  1.151   0.288     1.438   1.798      275.997   240.625
+u_part2   VDD  1.225   0.288     1.513   1.891      455.997   240.625
+u_part3   VDD  1.460   0.288     1.748   2.185      635.997   240.625
+u_part4   VDD  1.763   0.288     2.051   2.564      95.997    93.102
+u_part5   VDD  1.111   0.288     1.399   1.748      275.997   93.102
+u_part6   VDD  1.212   0.288     1.500   1.875      455.997   93.102
+u_part7   VDD  1.430   0.288     1.718   2.147      635.997   93.102
+ceq_top   VDD  1.166             1.166   1.458      181.170   34.830
+u_part0   VSS  1.313   0.291     1.604   2.005      95.997    240.241
+u_part1   VSS  1.829   0.291     2.120   2.650      275.997   240.241
+u_part2   VSS  1.196   0.291     1.487   1.859      455.997   240.241
+u_part3   VSS  1.752   0.291     2.043   2.554      635.997   240.241
+u_part4   VSS  1.373   0.291     1.664   2.079      95.997    93.486
+u_part5   VSS  1.885   0.291     2.176   2.720      275.997   93.486
+u_part6   VSS  1.252   0.291     1.543   1.929      455.997   93.486
+u_part7   VSS  1.811   0.291     2.102   2.627      635.997   93.486
+ceq_top   VSS  1.146             1.146   1.433      274.698   10.260
 ========= ==== ======= ========= ======= ========== ========= =========
 
 Every instance and the top's own cells are within 3% at 1.25 times the
-virus power. The worst is ``u_part5`` on VSS, 2.636%, and on VDD
-``u_part0``, 2.500%. The partition's own worst points are 0.288% at the
+virus power. The worst is ``u_part5`` on VSS, 2.720%, and on VDD
+``u_part0``, 2.578%. The partition's own worst points are 0.288% at the
 delay line (VDD) and 0.291% at a burst context's write clock gate (VSS).
-The figures come from ``make instance-ir`` on the sign-off runs of T9
-(top database ``d4f286bda2cf``) and R8 (partition database
-``227e6d242d33``). R8 is built by the partition flow of commit 5b17ff0 and
-T9 by the top flow of commit 7434ec6, both on RTL 886f067. The grid and
-the power are those of T7 and T8, whose tables agreed within 0.001% but
-for the top's own VDD cells (1.285% on T7).
+The figures come from ``make instance-ir`` within one ``make signoff``
+from an empty build folder (``runs/signoff_clean_build.rst``), on the
+sign-off runs of T13 (top database ``7a5e8ad713ae``) and of the partition
+(database ``fb869dfa9562``), both SIGNOFF PASS on RTL 886f067. Each
+partition counts with 87.61 mW, its own run's power on the present virus
+case. On T9 with R8 and the old case (84.52 mW a partition) the worst was
+2.636%, at the same point.
 
 8 Power
 =======
@@ -408,10 +409,11 @@ Burst contexts           read         1,053 (75.2%) 1,048 (74.9%)  74%
 Burst contexts           write        1,048 (74.9%) 1,048 (74.9%)  74%
 ======================== ============ ============= ============== =====
 
-The power and IR figures of sections 7 and 8.1 are from sign-off runs of
-R8 and T9 on the old virus case, which ran the idle map buffer at 0% and
-the state banks at 12.6%. The present case has not yet been through a
-sign-off run at either level. In the old case the multipliers beside the
+The IR figures of section 7 are from the sign-off runs of T13 and the
+partition on the present case, which raises the partition's virus power
+from 84.52 to 87.61 mW (``runs/signoff_clean_build.rst``). The tables of
+section 8.1 are from R8 and T9 on the old virus case, which ran the idle
+map buffer at 0% and the state banks at 12.6%. In the old case the multipliers beside the
 state banks, which carry the largest current, changed their operands in
 98 to 100% of the window's cycles, with about half of their operand bits
 toggling.
@@ -510,7 +512,7 @@ The following items are open.
 * The macros are abstract models. Their GDS cells are empty, their timing
   is typical-only and derated, and their power is estimated (sections 6.1
   and 8.1).
-* The power and IR figures rest on the old virus case, which left the map
-  buffer that is not in use idle and ran the state banks at 12.6%. The
-  present case reaches 87.2% and 14.1% (section 8.2) and has not been
-  through a sign-off run.
+* The power tables of section 8.1 rest on the old virus case, which left
+  the map buffer that is not in use idle and ran the state banks at
+  12.6%. The present case reaches 87.2% and 14.1% (section 8.2), and the
+  IR figures of section 7 rest on it.

@@ -79,3 +79,60 @@ The flow's extraction of the final database reads setup +7.9 ps, hold
 -5.3 ps of hold at FF before the ECO (T9), and T12 inserted 255 hold
 buffers, so T13's routed database is not bit for bit T8's, though every
 figure above lies within 1.3 ps of T12's.
+
+4 Top sign-off
+==============
+
+``signoff run signoff/ceq_top.toml -j 12 --record`` on T13 with the
+partition's passing run took 44 minutes.
+
+::
+
+    PASS  ir           2 of 2 items passed, 1610 s
+    PASS  electrical   13 of 13 items passed, 1730 s
+    PASS  slack        30 of 30 items passed, 1731 s
+    PASS  clocks       16 of 16 items passed, 2142 s
+    PASS  routing      6 of 6 items passed, 2424 s
+    PASS  drc          3 of 3 items passed, 2601 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS ceq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The pending list was empty, so both levels are signed off. The table
+gives T9's run against T13's.
+
+=================================== ============== ==============
+Item (sign-off, SS unless named)    T9             T13
+=================================== ============== ==============
+Setup                               +7.5 ps        +7.1 ps
+Hold SS / FF                        +9.9 / +3.5    +9.9 / +3.6
+Port skew, core clock (47.15)       41.3 ps        42.8 ps
+Clock slew at TT (60)               59.1 ps        59.1 ps
+Top registers' skew                 84.5 ps        84.5 ps
+Pins over the slew limit            2              0
+IR drop, worst rail (1.92%)         1.818%         1.885%
+Power, virus run                    700.7 mW       726.5 mW
+Router markers, DRC, LVS            0, pass, pass  0, pass, pass
+Verdict                             FAIL           PASS
+=================================== ============== ==============
+
+The top's drop and power rise with the partition's virus power, which
+the top counts for each instance (87.61 mW against 84.52).
+
+5 Project checks
+================
+
+The steps after the two runs read these figures.
+
+=============================== ================================ ======
+Step                            Figure                           Result
+=============================== ================================ ======
+power-ratio                     partition 87.612 / 79.295 mW,    pass
+                                1.105; chip 726.5 / 656.6 mW,
+                                1.106 (top's own cells 1.152)
+power-ratio-fault               swapped runs refused             pass
+combined-ir, instance-ir        worst 2.720% at 1.25 x virus     pass
+                                (``u_part5``, VSS), limit 3%
+combined-ir-fault,              added drop and a missing point   pass
+instance-ir-fault               refused
+macro-access (run on its own)   every port at its bar            pass
+=============================== ================================ ======
