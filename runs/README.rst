@@ -49,6 +49,8 @@ T9     top     886f067     final      +7.5      0         +3.5     0         21,
 T10    top     886f067     final      -7.7      -0.008    +3.8     0         21,605   top_route_t10.rst
 T11    top     886f067     final      +1.4      0         +3.5     0         21,605   top_route_t9.rst
 T12    top     886f067     final      +7.9      0         +3.5     0         21,605   top_route_t12.rst
+R8     part    886f067     final      +5.6      0         +2.5     0         53,284   signoff_clean_build.rst
+T13    top     886f067     final      +7.1      0         +3.6     0         21,605   signoff_clean_build.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -103,13 +105,18 @@ T12 is T8's routed database through the final stage with each long
 repeater wire split at the RC midpoint of its routed path; its figures
 are the flow's extraction, and its whole sign-off run was lost with the
 machine before it ended.
+The second R8 row is the partition built again in an empty build folder
+by one ``make signoff``, with the same figures as R8; T13 is the top of
+the same run, built from the sources on it. Both pass their whole
+sign-off runs, and their figures are the command's.
 
 2 Sign-off runs
 ===============
 
 R3's whole run (``signoff run signoff/ceq_part.toml``) is recorded in
 ``part_signoff_r3.rst``. ``signoff.csv`` holds the figures of the latest whole runs with
-``--record``: R8 for the partition and T9 for the top. The top's whole
+``--record``: the partition built again as R8 and T13 for the top, both from one
+``make signoff`` on the present virus case (``signoff_clean_build.rst``). The top's whole
 runs are recorded from T5 on (``top_route_t5.rst`` to
 ``top_route_t9.rst``).
 
