@@ -135,4 +135,24 @@ combined-ir, instance-ir        worst 2.720% at 1.25 x virus     pass
 combined-ir-fault,              added drop and a missing point   pass
 instance-ir-fault               refused
 macro-access (run on its own)   every port at its bar            pass
+scan-shift                      4 chains of the partition, 40 of pass
+                                the top with its partitions
+scan-shift-fault                cut chain refused                pass
+xcheck, xcheck-fault            control outputs known 256 cycles pass
+                                after reset; the run without
+                                reset refused
+flat-timing, func SS            setup +7.7 ps, hold +10.8 ps     pass
+flat-timing, func FF            hold +5.0 ps                     pass
+flat-timing, shift SS           hold +9.9 ps                     pass
+flat-timing, shift FF           hold +3.6 ps                     pass
+clock-skew, SS                  43.2 ps a partition over its     pass
+                                flops, 54.6 ps with macros;
+                                chip 84.5 ps, 93.3 ps with the
+                                macro clock pins (limits 80, 100)
 =============================== ================================ ======
+
+The session ended while the skew at FF was being read, so the skew at FF,
+the SLVT share, utilization and the clock-latency report did not finish
+in this run. They last passed on T12 and T9 with R8 (``top_route_t12.rst``,
+``top_route_t9.rst``), whose clock trees and cells T13 repeats within the
+figures above, but they are unread on T13.

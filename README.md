@@ -47,7 +47,7 @@ Closed:
 - Timing across the levels (`make flat-timing`) in both modes at SS and FF, and skew per partition and across the hierarchy with the macro clock pins (`make clock-skew`), on T9 with R8.
 
 Open (`signoff/pending` is empty):
-- The steps of `make signoff` after the power ratio and the IR tables (scan shift, X check, flat timing, skew, SLVT share and clock latency) last passed on T9 and T12 with R8; their run on T13 is recorded in `runs/signoff_clean_build.rst` where it ended.
+- Of the project's checks in the same `make signoff`, scan shift, the X check, flat timing in both modes at SS and FF and the skew at SS passed on T13 (`runs/signoff_clean_build.rst`); the skew at FF, the SLVT share, utilization and the clock-latency report did not finish in that run and last passed on T12 and T9 with R8.
 - The partition's timing views hold one late-derated table per output arc and leave out the input slew, so the top's own sign-off run reads hold from the partitions about 10% of the arc too well. The final stage corrects this for its hold repair only; the same correction in the constraints (run T10) ended with 409 router markers in the routed repair. Flat timing is the reading that holds across the levels.
 - The present virus case runs the idle map buffer at 87.2% of the cycles, 4 points under the MAC's ceiling of 91.4%, because the partition bench leaves gaps between map packets (integration notes, section 8.2).
 - The design is about twice its planned size at every `COEF_W` from 10 to 14 (`runs/part_size_and_outline.rst`); the virus power of a partition is 87.6 mW, against the plan's 40 mW.
