@@ -151,7 +151,7 @@ clock-skew, SS                  43.2 ps a partition over its     pass
                                 macro clock pins (limits 80, 100)
 =============================== ================================ ======
 
-The session ended while the skew at FF was being read, so the skew at FF,
+The run was stopped while the skew at FF was being read, so the skew at FF,
 the SLVT share, utilization and the clock-latency report did not finish
 in this run. They last passed on T12 and T9 with R8 (``top_route_t12.rst``,
 ``top_route_t9.rst``), whose clock trees and cells T13 repeats within the
