@@ -246,47 +246,48 @@ its pins, and is the same for every instance. The drop at 1.25 times the
 virus power is the sum scaled linearly, because static drop is
 proportional to the current.
 
-The worst drops of run T13 with the partition built again as R8 (present virus case) are listed below, in percent of the
-0.7 V supply, with the top's worst point for each instance in die
-coordinates. The ``ceq_top`` rows give the top's own cells outside every
-footprint. The figures rest on the macros' estimated power (section 8.1),
-so they are estimates.
+The worst drops of the release run (R9 and T14, present virus case) are
+listed below, in percent of the 0.7 V supply, with the top's worst point
+for each instance in die coordinates. The ``ceq_top`` rows give the top's
+own cells outside every footprint. The figures rest on the macros'
+estimated power (section 8.1), so they are estimates.
 
 ========= ==== ======= ========= ======= ========== ========= =========
 Instance  Rail Top (%) Partition Sum (%) At 1.25 x  x (um)    y (um)
                        (%)               (%)
 ========= ==== ======= ========= ======= ========== ========= =========
-u_part0   VDD  1.775   0.288     2.062   2.578      95.997    240.625
-u_part1   VDD  1.151   0.288     1.438   1.798      275.997   240.625
+u_part0   VDD  1.774   0.288     2.062   2.577      95.997    240.625
+u_part1   VDD  1.150   0.288     1.438   1.798      275.997   240.625
 u_part2   VDD  1.225   0.288     1.513   1.891      455.997   240.625
 u_part3   VDD  1.460   0.288     1.748   2.185      635.997   240.625
 u_part4   VDD  1.763   0.288     2.051   2.564      95.997    93.102
-u_part5   VDD  1.111   0.288     1.399   1.748      275.997   93.102
-u_part6   VDD  1.212   0.288     1.500   1.875      455.997   93.102
-u_part7   VDD  1.430   0.288     1.718   2.147      635.997   93.102
-ceq_top   VDD  1.166             1.166   1.458      181.170   34.830
+u_part5   VDD  1.110   0.288     1.398   1.748      275.997   93.102
+u_part6   VDD  1.213   0.288     1.501   1.876      455.997   93.102
+u_part7   VDD  1.430   0.288     1.717   2.147      635.997   93.102
+ceq_top   VDD  1.302             1.302   1.627      721.494   38.610
 u_part0   VSS  1.313   0.291     1.604   2.005      95.997    240.241
-u_part1   VSS  1.829   0.291     2.120   2.650      275.997   240.241
+u_part1   VSS  1.829   0.291     2.120   2.649      275.997   240.241
 u_part2   VSS  1.196   0.291     1.487   1.859      455.997   240.241
 u_part3   VSS  1.752   0.291     2.043   2.554      635.997   240.241
-u_part4   VSS  1.373   0.291     1.664   2.079      95.997    93.486
-u_part5   VSS  1.885   0.291     2.176   2.720      275.997   93.486
-u_part6   VSS  1.252   0.291     1.543   1.929      455.997   93.486
+u_part4   VSS  1.372   0.291     1.663   2.079      95.997    93.486
+u_part5   VSS  1.885   0.291     2.175   2.719      275.997   93.486
+u_part6   VSS  1.253   0.291     1.543   1.929      455.997   93.486
 u_part7   VSS  1.811   0.291     2.102   2.627      635.997   93.486
-ceq_top   VSS  1.146             1.146   1.433      274.698   10.260
+ceq_top   VSS  1.236             1.236   1.545      279.072   10.260
 ========= ==== ======= ========= ======= ========== ========= =========
 
 Every instance and the top's own cells are within 3% at 1.25 times the
-virus power. The worst is ``u_part5`` on VSS, 2.720%, and on VDD
-``u_part0``, 2.578%. The partition's own worst points are 0.288% at the
+virus power. The worst is ``u_part5`` on VSS, 2.719%, and on VDD
+``u_part0``, 2.577%. The partition's own worst points are 0.288% at the
 delay line (VDD) and 0.291% at a burst context's write clock gate (VSS).
 The figures come from ``make instance-ir`` within one ``make signoff``
-from an empty build folder (``runs/signoff_clean_build.rst``), on the
-sign-off runs of T13 (top database ``7a5e8ad713ae``) and of the partition
-(database ``fb869dfa9562``), both SIGNOFF PASS on RTL 886f067. Each
-partition counts with 87.61 mW, its own run's power on the present virus
-case. On T9 with R8 and the old case (84.52 mW a partition) the worst was
-2.636%, at the same point.
+from an empty build folder on commit 24be907, the release run of release
+1.0 (``runs/release_1_0.rst``), on the sign-off runs of T14 (top
+database ``614f68f67bd3``) and of R9 (partition database
+``80852ec100ef``), both SIGNOFF PASS on RTL 886f067. Each partition
+counts with 87.60 mW, its own run's power on the present virus case. On
+T13 with R8 the worst was 2.720%, at the same point, and on T9 with R8
+and the old case (84.52 mW a partition) 2.636%.
 
 8 Power
 =======
@@ -302,22 +303,23 @@ cells), macros and pads. Leakage lies within the groups and is also given
 on its own. ``make power-ratio`` prints them with the ratio of the virus
 run to the sustained run.
 
-The partition's power on run R8 is given below. The virus window is
-1,400 cycles and the sustained window 26,504 cycles.
+The partition's power on run R9 (release 1.0, commit 24be907) is given
+below. The virus window is 1,400 cycles and the sustained window 26,504
+cycles.
 
 ================================ ========== ========== =======
 Group                            Virus (mW) Sustained  Ratio
                                             (mW)
 ================================ ========== ========== =======
-Clock tree                       10.151     10.098     1.005
-Registers                        16.198     15.971     1.014
-Logic                            12.416     12.137     1.023
-Macros (estimate)                45.759     41.089     1.114
-Macros, Liberty and activity     21.759     17.089     1.273
+Clock tree                       10.168     10.095     1.007
+Registers                        16.276     15.975     1.019
+Logic                            12.578     12.121     1.038
+Macros (estimate)                48.573     41.089     1.182
+Macros, Liberty and activity     24.573     17.089     1.438
 Macros, fixed amount             24.000     24.000     1.000
 Pads                             0          0
-Total (estimate)                 84.524     79.295     1.066
-Leakage, within the groups       1.793      1.790      1.001
+Total (estimate)                 87.595     79.281     1.105
+Leakage, within the groups       1.794      1.790      1.002
 ================================ ========== ========== =======
 
 The macro figures rest on the kit's abstract memory models, which have a
@@ -326,30 +328,34 @@ for each two-port macro, which the power analysis adds whatever the
 access rate. They and the totals are therefore estimates.
 
 The top's sign-off runs count each partition with the virus power of the
-partition's own run, 84.52 mW, in both the virus and the sustained run.
-Their ratio, 700.7 to 698.4 mW or 1.003, therefore shows the change in
+partition's own run, 87.60 mW, in both the virus and the sustained run.
+Their ratio, 726.1 to 722.8 mW or 1.005, therefore shows the change in
 the top's own cells alone. The chip's power below puts each partition's
-own run of the same workload in its place, group by group (T9 with R8).
+own run of the same workload in its place, group by group (T14 with R9).
 
 ================================ ========== ========== =======
 Group                            Virus (mW) Sustained  Ratio
                                             (mW)
 ================================ ========== ========== =======
-Clock tree                       89.772     89.343     1.005
-Registers                        135.841    133.630    1.017
-Logic                            108.985    104.903    1.039
-Macros (estimate)                366.071    328.713    1.114
-Macros, Liberty and activity     174.071    136.713    1.273
+Clock tree                       89.976     89.322     1.007
+Registers                        136.611    133.645    1.022
+Logic                            110.968    104.600    1.061
+Macros (estimate)                388.582    328.714    1.182
+Macros, Liberty and activity     196.582    136.714    1.438
 Macros, fixed amount             192.000    192.000    1.000
 Pads                             0          0
-Total (estimate)                 700.670    656.589    1.067
-Leakage, within the groups       14.413     14.391     1.002
-Top's own cells, within these    24.478     22.228    1.101
+Total (estimate)                 726.137    656.281    1.106
+Leakage, within the groups       14.423     14.387     1.002
+Top's own cells, within these    25.375     22.036     1.151
 ================================ ========== ========== =======
 
-The virus load draws 6.7% more than the sustained load. The partitions'
-macros account for 85% of the difference, and their fixed amounts, which
-do not change with the load, for about half of the macros' power.
+The virus load draws 10.6% more than the sustained load. The partitions'
+macros account for 86% of the difference: the state banks' pilot updates
+and phase saves and the writes into the map buffer that is not in use
+(each map buffer takes an access in 31% of the sustained window's cycles,
+against 87.2% and 100% in the virus window). The fixed
+amounts, which do not change with the load, are half of the macros'
+power. Logic rises by 6.1% and registers by 2.2%.
 
 8.2 Macro accesses
 ------------------
@@ -409,14 +415,11 @@ Burst contexts           read         1,053 (75.2%) 1,048 (74.9%)  74%
 Burst contexts           write        1,048 (74.9%) 1,048 (74.9%)  74%
 ======================== ============ ============= ============== =====
 
-The IR figures of section 7 are from the sign-off runs of T13 and the
-partition on the present case, which raises the partition's virus power
-from 84.52 to 87.61 mW (``runs/signoff_clean_build.rst``). The tables of
-section 8.1 are from R8 and T9 on the old virus case, which ran the idle
-map buffer at 0% and the state banks at 12.6%. In the old case the multipliers beside the
+The tables of sections 7 and 8.1 are from the release run of R9 and T14
+on the present case. In the old virus case the multipliers beside the
 state banks, which carry the largest current, changed their operands in
 98 to 100% of the window's cycles, with about half of their operand bits
-toggling.
+toggling (R8).
 
 The top's run holds no pin inside a partition, so it gives no access
 count of its own. At the ports of every instance it shows the partition
@@ -493,14 +496,19 @@ can read the counts at any time with ``STATUS_REQ``.
 11 Open items
 =============
 
-The following items are open.
+Both levels are signed off at release 1.0 (commit 24be907): the
+partition (run R9) and the top (run T14) each give SIGNOFF PASS in their
+whole run and in their run with the release bars, and timing across the
+levels, checked flat with both levels' routed views, passes in both modes
+at SS and FF (``runs/release_1_0.rst``). The hand-off views come from
+those databases. The following items remain open.
 
-* The top (run T9) is not signed off, and its hand-off views come from
-  that database. Its sign-off run misses the slew limit on two pins at SS
-  (350.1 and 328.0 ps against 320 ps) and passes every other item. Timing
-  across the levels, checked flat with both levels' routed views (T9
-  with R8), passes in both modes at SS and FF, and the skew across the
-  hierarchy with the macro clock pins in is 93.3 ps at SS.
+* The skew across the hierarchy at SS is 114.2 ps against 100 on T14,
+  because the balancing chains of ``u_part2`` and ``u_part6`` stand after
+  their partition driver and a BUFx2 drives each clock pin
+  (``runs/release_1_0.rst``, section 6). At FF it is 54.8 ps. The design
+  is therefore not signed off as a whole.
+
 * Each output arc of the partition's timing views is one table, written
   with the late derate, so the top reads hold from the partitions about
   10% of the arc too well, and the input arcs do not grow with the input
@@ -512,7 +520,6 @@ The following items are open.
 * The macros are abstract models. Their GDS cells are empty, their timing
   is typical-only and derated, and their power is estimated (sections 6.1
   and 8.1).
-* The power tables of section 8.1 rest on the old virus case, which left
-  the map buffer that is not in use idle and ran the state banks at
-  12.6%. The present case reaches 87.2% and 14.1% (section 8.2), and the
-  IR figures of section 7 rest on it.
+* The virus case runs the map buffer that is not in use at 87.2% of the
+  window's cycles, against the 91.4% that the MAC's rate allows, because
+  the partition bench leaves gaps between map packets (section 8.2).

@@ -51,6 +51,8 @@ T11    top     886f067     final      +1.4      0         +3.5     0         21,
 T12    top     886f067     final      +7.9      0         +3.5     0         21,605   top_route_t12.rst
 R8     part    886f067     final      +5.6      0         +2.5     0         53,284   signoff_clean_build.rst
 T13    top     886f067     final      +7.1      0         +3.6     0         21,605   signoff_clean_build.rst
+R9     part    886f067     final      +7.3      0         +6.0     0         53,284   release_1_0.rst
+T14    top     886f067     final      +5.5      0         +4.8     0         21,597   release_1_0.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -108,15 +110,17 @@ machine before it ended.
 The second R8 row is the partition built again in an empty build folder
 by one ``make signoff``, with the same figures as R8; T13 is the top of
 the same run, built from the sources on it. Both pass their whole
-sign-off runs, and their figures are the command's.
+sign-off runs, and their figures are the command's. R9 and T14 are the
+partition and top of release 1.0, built by one ``make signoff`` on commit
+24be907; both pass their whole runs and their release runs, and the
+skew across the hierarchy at SS misses (114.2 ps against 100).
 
 2 Sign-off runs
 ===============
 
 R3's whole run (``signoff run signoff/ceq_part.toml``) is recorded in
 ``part_signoff_r3.rst``. ``signoff.csv`` holds the figures of the latest whole runs with
-``--record``: the partition built again as R8 and T13 for the top, both from one
-``make signoff`` on the present virus case (``signoff_clean_build.rst``). The top's whole
+``--record``: R9 and T14, from the release run (``release_1_0.rst``). The top's whole
 runs are recorded from T5 on (``top_route_t5.rst`` to
 ``top_route_t9.rst``).
 
