@@ -112,21 +112,22 @@ read_spef -corner slow $out/route.spef
 read_spef -corner fast $out/route.spef
 
 # Hold from the partitions' outputs
-# The partition's timing view has one table for each arc, written with the
-# late derate, so the top's early derate leaves hold from its outputs about
-# 10% of the arc too good: on T8, u_part5/rpt_data[57] into the edge
-# pipeline read +13.5 ps at the fast corner here and -3.8 ps in flat timing.
-# For the repair below the arcs take the early derate against their
-# nominal delay, and the registers that capture from the partitions carry
-# 8 ps more hold uncertainty, the rest of the gap on that path (+3.9 ps
-# against -3.8 ps), which comes from the clock pin's slew that the view
-# leaves out.
+# The partition's timing view has one table for each arc, that of the
+# slowest path at nominal delay: write_timing_model leaves the derates out
+# (an SS view of R9 written with them set to 1.0 equals, digit for digit,
+# the one written under the constraints). The top's early derate on that
+# table leaves hold from the partitions' outputs too good, since the
+# faster paths inside are not in it: on T8, u_part5/rpt_data[57] into the
+# edge pipeline read +13.5 ps at the fast corner here and -3.8 ps in flat
+# timing. For the repair below the arcs take an early derate of 0.95/1.05,
+# and the registers that capture from the partitions carry 8 ps more hold
+# uncertainty, the rest of the gap on that path (+3.9 ps against -3.8 ps),
+# which comes from the clock pin's slew that the view leaves out.
 # Setup from the partitions' outputs is read as sign-off reads it, with the
-# constraints' late derate on the view's late tables once more. With the
-# tables taken as written (a late derate of 1.0 here), T15's final stage
-# read +9.4 ps of setup, and sign-off -28.8 ps on u_part4/ldpc_valid into
-# the edge pipeline, so the final stage's setup guards passed swaps that
-# sign-off then failed.
+# constraints' late derate on the views' tables. With a late derate of 1.0
+# on them, T15's final stage read +9.4 ps of setup, and sign-off -28.8 ps
+# on u_part4/ldpc_valid into the edge pipeline, so the final stage's setup
+# guards passed swaps that sign-off then failed.
 set_timing_derate -cell_delay -early [expr {0.95 / 1.05}] [get_lib_cells */ceq_part]
 set part_outputs [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
 set boundary_clock_pins {}
@@ -411,6 +412,173 @@ if {$eco_repair} {
     }
     puts "early leaves swapped: $early_leaves"
     eco_figures "after the early leaves"
+}
+
+# -----------------------------------------------------------------------------
+# Later capture at the registers that capture from the partitions
+# -----------------------------------------------------------------------------
+
+# A partition's output that crosses a channel to the top's register can
+# miss setup where nothing on the data path is left to change: on T18,
+# u_part4/ldpc_valid reached u_edge_pipe.ldpc_valid_stage[0][4] through
+# twelve SLVT repeaters, read -10.8 ps at sign-off after the balance, and
+# its capture clock arrived at 676 to 708 ps below tap 636, inside the
+# window of 675 to 755 ps. Such a register's clock is made later: the
+# clock buffers above it, from its leaf up to the tap, take the next
+# slower Vt one step at a time, until its setup slack reaches the guard.
+# A step stays only if the register's slack rises, the subtree's latest
+# flop stays inside the window, so that the skew across the hierarchy
+# keeps its margin, no port register below it comes more than 40 ps after
+# the clock's mean, so that the port skew keeps its margin, and the slack of the paths that the subtree's flops
+# launch stays above the guard or does not fall. The footprints stay, so
+# no wire changes; hold is repaired after this, with the rest.
+set later_capture 0
+if {$eco_repair} {
+    # Worst setup slack of the paths that the named flops launch, in ps
+    proc launch_slack {flops} {
+        set worst 1e9
+        foreach name $flops {
+            foreach iterm [[$::block findInst $name] getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+                if {$pin eq "NULL"} {
+                    error "no timing pin $name/[[$iterm getMTerm] getName]"
+                }
+                set slack [get_property $pin slack_max]
+                if {[string is double -strict $slack] && abs($slack) < 1e6} {
+                    set worst [expr {min($worst, $slack)}]
+                }
+            }
+        }
+        return $worst
+    }
+
+    proc net_driver {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [$iterm getInst]
+            }
+        }
+        return NULL
+    }
+
+    # The port registers' arrivals against the clock's mean are the port
+    # skew, whose limit is 47.15 ps: a port register below a swapped buffer
+    # may come at most 40 ps after the mean
+    set port_flops [port_registers]
+    set port_limit [expr {[mean_clock_arrival core_clk slow] + 40.0}]
+    puts [format "later capture: port registers up to %.1f ps" $port_limit]
+    sta::worst_slack_cmd max
+    set failing {}
+    foreach pin [lsort -unique $boundary_clock_pins] {
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        set slack [capture_slack [list $name]]
+        if {$slack < $balance_guard} {
+            lappend failing [list $name $slack]
+        }
+    }
+    puts "registers capturing from the partitions below $balance_guard ps of setup: [llength $failing]"
+    foreach entry [lsort -real -index 1 $failing] {
+        set flop [lindex $entry 0]
+        set slack [capture_slack [list $flop]]
+        set start $slack
+        set node [net_driver [[[$block findInst $flop] findITerm CLK] getNet]]
+        while {$slack < $balance_guard && $node ne "NULL"} {
+            set name   [$node getName]
+            set master [[$node getMaster] getName]
+            if {[string match clock_tap_* $name] || [string match clock_trunk_* $name]} break
+            if {[string match ICG* $master]} {
+                set node [net_driver [[$node findITerm CLK] getNet]]
+                continue
+            }
+            if {![regexp {^(BUF.*)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} break
+            if {$vt eq "R"} {
+                set node [net_driver [[$node findITerm A] getNet]]
+                continue
+            }
+            set below [[$node findITerm Y] getNet]
+            lassign [balance_span $below] low high flops
+            set ports {}
+            foreach name_below $flops {
+                if {[dict exists $port_flops $name_below]} {
+                    lappend ports $name_below
+                }
+            }
+            set launch_before [launch_slack $flops]
+            set other ${base}_ASAP7_75t_[dict get {SL L L R} $vt]
+            $node swapMaster [[ord::get_db] findMaster $other]
+            sta::worst_slack_cmd max
+            lassign [balance_span $below] after_low after_high
+            set after [capture_slack [list $flop]]
+            set launch_after [launch_slack $flops]
+            set port_late -1e9
+            foreach name_below $ports {
+                set port_late [expr {max($port_late, [slow_arrival $name_below/CLK])}]
+            }
+            if {$after <= $slack || $after_high > $window_high || $port_late > $port_limit \
+                    || $launch_after < min($launch_before, $balance_guard)} {
+                $node swapMaster [[ord::get_db] findMaster $master]
+                sta::worst_slack_cmd max
+                puts [format "later capture at %s: %s to %s undone (slack %.1f to %.1f ps, subtree up to %.1f ps, %d port registers up to %.1f ps, launch slack %.1f ps)" \
+                    $flop $name $other $slack $after $after_high [llength $ports] $port_late $launch_after]
+                break
+            }
+            incr later_capture
+            puts [format "later capture at %s: %s from %s to %s, %d flops, slack %.1f to %.1f ps, subtree %.1f to %.1f ps, launch slack %.1f ps" \
+                $flop $name $master $other [llength $flops] $slack $after $after_low $after_high $launch_after]
+            set slack $after
+        }
+        puts [format "later capture at %s: setup %.1f ps, now %.1f ps" $flop $start $slack]
+    }
+    puts "later capture: $later_capture clock buffers swapped to a slower Vt"
+    eco_figures "after the later capture"
+}
+
+# -----------------------------------------------------------------------------
+# Setup after the clock changes
+# -----------------------------------------------------------------------------
+
+# The balance judges a slower clock by the worst setup slack alone, so a
+# path that was not the worst can fall below zero; and the routed repair of
+# the eco stage stops at the first path that it cannot mend, which on T16
+# was u_part4/ldpc_valid (twelve repeaters, all SLVT already). On T19
+# (T16's routed database through this stage) scan_in[14] into u_part3 then
+# missed setup behind four RVT repeaters (sign-off read -7.9 ps there on
+# T18). Here every path to an endpoint below the guard takes SLVT on its
+# LVT and RVT cells, registers and clock gates left out, for as long as a
+# round finds a cell to swap. The footprints stay, so no wire changes; hold
+# is repaired after this, with the rest.
+set setup_swaps 0
+if {$eco_repair} {
+    for {set round 0} {$round < 20} {incr round} {
+        set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1 \
+                       -slack_max [expr {$balance_guard - 1e-3}]]
+        if {$paths eq ""} break
+        # The cells are read off the paths first, since timing again after
+        # a swap frees the path objects
+        set cells {}
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                if {![catch {sta::sta_to_db_inst [[get_property $point pin] instance]} cell] && $cell ne "NULL"} {
+                    lappend cells $cell
+                }
+            }
+        }
+        set count $setup_swaps
+        foreach cell [lsort -unique $cells] {
+            set master [[$cell getMaster] getName]
+            if {[regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
+            set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            if {$fast eq "NULL"} continue
+            $cell swapMaster $fast
+            incr setup_swaps
+            puts "setup: [$cell getName] from $master to ${base}_ASAP7_75t_SL"
+        }
+        puts [format "setup round %d: %d paths below %.1f ps, %d cells swapped to SLVT in all" \
+            $round [llength $paths] $balance_guard $setup_swaps]
+        if {$setup_swaps == $count} break
+    }
+    eco_figures "after the setup swaps"
 }
 
 # Port registers that arrive more than 30 ps before their clock's mean at
@@ -713,39 +881,62 @@ proc split_long_wires {} {
 
 
 if {$eco_buffers || $eco_repair} {
+    # The splits and the drivers' flavors below aim 15 ps inside the cells'
+    # limit of 320 ps, since the ECO's reroute moves wires beside the
+    # edited nets: on T15, _28089_/B (a 134 um net of an OA21x2) read
+    # 319.1 ps on the routed database, passed this stage, and read 322.6 ps
+    # at sign-off. The resizer keeps the limit itself, since it judges on
+    # its own estimates. A limit set on the design covers the ports too,
+    # which the cells' limits do not reach and sign-off leaves unlimited, so
+    # from here on the stage's slew figures count the output
+    # mac_out_tdata[62] (357.8 ps on T21, behind a BUFx4).
+    set_max_transition 305 [current_design]
     set long_wires [split_long_wires]
     puts "long wires split: [llength $long_wires]"
 
     # The test mode net is repaired with its case lifted, as at global route
+    set_max_transition 320 [current_design]
     unset_case_analysis [get_ports test_mode]
     repair_design
     set_case_analysis 0 [get_ports test_mode]
 
     # The resizer judges slew on its own estimates (EST-0027), which missed
     # the misses on the extraction of T6, so the driver of each pin still
-    # over its limit takes the next flavor of its cell with at least twice
-    # the drive
+    # over the margin takes the next flavor of its cell with at least twice
+    # the drive, or where it has none its SLVT flavor, of the same footprint
+    set_max_transition 305 [current_design]
     set text [sta::with_output_to_variable report {report_check_types -max_slew -violators}]
     set drivers {}
     foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
-        set pin [get_pins $name]
-        set net [get_nets -of_objects $pin]
-        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-            dict set drivers [get_name [get_cells -of_objects $driver]] 1
+        set at [string last / $name]
+        if {$at < 0} {
+            set net [[$block findBTerm $name] getNet]
+        } else {
+            set net [[$block findInst [string range $name 0 [expr {$at - 1}]]] findITerm [string range $name [expr {$at + 1}] end]]
+            set net [$net getNet]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] 1
+            }
         }
     }
     foreach name [dict keys $drivers] {
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
         set stronger [stronger_flavor $master 1.9]
-        if {$stronger eq ""} {
+        if {$stronger ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster $stronger]
+            dict set moved $name 1
+            puts "slew: $name from $master to $stronger"
+        } elseif {![regexp {^(SDF|DFF|ICG)} $master] && [regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} {
+            $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            puts "slew: $name from $master to ${base}_ASAP7_75t_SL"
+        } else {
             puts "slew: $name ($master) has no stronger flavor"
-            continue
         }
-        $inst swapMaster [[ord::get_db] findMaster $stronger]
-        dict set moved $name 1
-        puts "slew: $name from $master to $stronger"
     }
+    set_max_transition 320 [current_design]
     repair_timing -hold -hold_margin $eco_buffer_hold_margin_ps -max_buffer_percent 5
     eco_figures "after the buffer ECO, before legalisation"
     report_check_types -max_slew -max_capacitance -violators
