@@ -541,18 +541,66 @@ if {$eco_repair} {
 # The balance judges a slower clock by the worst setup slack alone, so a
 # path that was not the worst can fall below zero; and the routed repair of
 # the eco stage stops at the first path that it cannot mend, which on T16
-# was u_part4/ldpc_valid (twelve repeaters, all SLVT already). On T19
-# (T16's routed database through this stage) scan_in[14] into u_part3 then
-# missed setup behind four RVT repeaters (sign-off read -7.9 ps there on
-# T18). Here every path to an endpoint below the guard takes SLVT on its
-# LVT and RVT cells, registers and clock gates left out, for as long as a
-# round finds a cell to swap. The footprints stay, so no wire changes; hold
-# is repaired after this, with the rest.
+# was u_part4/ldpc_valid (twelve repeaters, all SLVT already). On T18
+# sign-off then read -7.9 ps on scan_in[14] into u_part3, behind four RVT
+# repeaters that nothing had swapped. Here every path to an endpoint below
+# the guard takes SLVT on its LVT and RVT cells, registers and clock gates
+# left out, for as long as a round finds a cell to swap. The footprints
+# stay, so no wire changes; hold is repaired after this, with the rest.
+#
+# The ports' delays count from the register nearest the clock's mean
+# (at_mean_arrival), which the constraints chose when this session read
+# them, before the clock changes above; sign-off chooses again on the final
+# database. On T18's final database, read afresh, they chose
+# u_rpt_merge.buffer[1510] (758.4 ps late at SS), and scan_in[14] into
+# u_part3 read -7.9 ps, as in sign-off. A port's path is therefore judged
+# here with the shift between the two registers' arrivals: an input's
+# slack less it, an output's slack plus it. On T22 (T16's routed database
+# through this stage) the shift was +14.7 ps for the core clock.
 set setup_swaps 0
 if {$eco_repair} {
+    proc clock_slow_arrival {pin clock} {
+        set latencies [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $latencies $clock slow]} {
+            error "no slow arrival of $clock at [get_full_name $pin]"
+        }
+        return [sta::time_sta_ui [dict get $latencies $clock slow]]
+    }
+    set port_shift {}
+    foreach clock {core_clk fabric_clk} {
+        set chosen [array names ::clock_arrival::chosen $clock,*]
+        if {[llength $chosen] != 1} {
+            error "the constraints chose [llength $chosen] reference registers for $clock"
+        }
+        set old $::clock_arrival::chosen([lindex $chosen 0])
+        set new [lindex [at_mean_arrival $clock] end]
+        set shift [expr {[clock_slow_arrival $new $clock] - [clock_slow_arrival $old $clock]}]
+        dict set port_shift $clock $shift
+        puts [format "ports of %s: reference register %s, now %s, %+.1f ps" $clock \
+            [get_full_name $old] [get_full_name $new] $shift]
+    }
+    set widest [tcl::mathfunc::max {*}[lmap shift [dict values $port_shift] {expr {abs($shift)}}]]
     for {set round 0} {$round < 20} {incr round} {
-        set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1 \
-                       -slack_max [expr {$balance_guard - 1e-3}]]
+        set found [find_timing_paths -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
+                       -slack_max [expr {$balance_guard + $widest - 1e-3}]]
+        set paths {}
+        foreach path $found {
+            set slack [get_property $path slack]
+            foreach {end sign} {startpoint -1 endpoint 1} {
+                if {[[get_property $path $end] is_top_level_port]} {
+                    set clock [get_name [get_property $path ${end}_clock]]
+                    if {[dict exists $port_shift $clock]} {
+                        set slack [expr {$slack + $sign * [dict get $port_shift $clock]}]
+                    }
+                }
+            }
+            if {$slack < $balance_guard} {
+                lappend paths $path
+                puts [format "setup round %d: %s to %s, %.1f ps here, %.1f ps as sign-off chooses the ports' register" $round \
+                    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+                    [get_property $path slack] $slack]
+            }
+        }
         if {$paths eq ""} break
         # The cells are read off the paths first, since timing again after
         # a swap frees the path objects
