@@ -365,6 +365,26 @@ holds.
 No wire changes. On the trial T17 it swapped 12 buffers, the top's
 registers spread over 75.2 ps and the chip over 85.2 ps at SS.
 
+A register that captures from a partition and still misses setup after
+the balance gets a later clock in the same way (from commit 910d57f): the
+clock buffers above it, from its leaf up to its tap, take the next slower
+Vt one step at a time until its slack reaches 5 ps. A step stays only
+while the register's slack rises, the subtree stays inside the balance
+window, no port register below it comes more than 40 ps after the clock's
+mean (the port skew's limit is 47.15 ps) and the paths that the subtree
+launches keep their slack. On T21 two steps, at the leaf and the split
+above it (49 flops), took ``u_part4/ldpc_valid`` into the edge pipeline
+from -10.8 to +5.2 ps; its data cross the channel on twelve repeaters
+that are SLVT already.
+
+Then every path below 5 ps takes SLVT on its LVT and RVT cells, registers
+and clock gates left out. A port's path is judged as sign-off will judge
+it: its delay counts from the register nearest the clock's mean, which
+the session chose before the clock changes and sign-off chooses on the
+final database, so an input's slack is read less the shift between the
+two registers' arrivals and an output's plus it (T22: +14.7 ps for the
+core clock; from commit 785442a).
+
 6.2 Fabric clock
 ----------------
 

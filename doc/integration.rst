@@ -496,29 +496,30 @@ can read the counts at any time with ``STATUS_REQ``.
 11 Open items
 =============
 
-Both levels are signed off at release 1.0 (commit 24be907): the
-partition (run R9) and the top (run T14) each give SIGNOFF PASS in their
-whole run and in their run with the release bars, and timing across the
-levels, checked flat with both levels' routed views, passes in both modes
-at SS and FF (``runs/release_1_0.rst``). The hand-off views come from
-those databases. The following items remain open.
+Both levels are signed off on commit 785442a: the partition (run R10)
+and the top (run T23) each give SIGNOFF PASS in their whole run and in
+their run with the release bars, timing across the levels, checked flat
+with both levels' routed views, passes in both modes at SS and FF, and the
+skew across the hierarchy is 85.2 ps at SS and 62.1 ps at FF against 100
+(``runs/top_final_t21.rst``). The hand-off views come from those
+databases. Release 1.0 (commit 24be907) had missed that skew at SS (114.2
+ps; ``runs/release_1_0.rst``, section 6). The following items remain
+open.
 
-* The skew across the hierarchy at SS is 114.2 ps against 100 on T14,
-  because the balancing chains of ``u_part2`` and ``u_part6`` stand after
-  their partition driver and a BUFx2 drives each clock pin
-  (``runs/release_1_0.rst``, section 6). At FF it is 54.8 ps. The design
-  is therefore not signed off as a whole. The flow after the release
-  fixes that cause and balances the top's trees again on the extraction;
-  on trial databases the skew is 85.2 ps at SS, but the top of its last
-  ``make signoff`` (T15, built before the balance) fails sign-off, and no
-  hand-off view comes from it (``runs/top_clock_t15.rst``).
+* The top's setup margin is +4.1 ps at SS, on ``u_part4/ldpc_valid`` into
+  the edge pipeline, which crosses the channel on twelve SLVT repeaters;
+  the final stage closes it with a later capture clock at the edge
+  pipeline's register. Hold is +4.3 ps at FF and the port skew 41.7 ps
+  against 47.15.
 
-* Each output arc of the partition's timing views is one table, written
-  with the late derate, so the top reads hold from the partitions about
-  10% of the arc too well, and the input arcs do not grow with the input
-  slew. The top's final stage corrects the output arcs for its own hold
-  repair, but the top's sign-off run reads the views as given. Flat
-  timing is the reading that holds across the levels.
+* Each output arc of the partition's timing views is one table, that of
+  the slowest path inside at nominal delay (``write_timing_model`` leaves
+  the derates out), and the input arcs do not grow with the input slew.
+  The top therefore reads hold from the partitions too well, since the
+  faster paths inside are not in the table. The top's final stage
+  corrects the output arcs for its own hold repair, but the top's
+  sign-off run reads the views as given. Flat timing is the reading that
+  holds across the levels.
 * The SDC files need the sign-off tool's SDC helper and the routed design
   (section 6.3).
 * The macros are abstract models. Their GDS cells are empty, their timing

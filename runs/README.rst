@@ -58,6 +58,10 @@ T15    top     886f067     final      -28.8     -0.034    +4.2     0         21,
 T16    top     886f067     final      +9.0      0         +3.9     0         21,597   top_clock_t15.rst
 T17    top     886f067     final      +16.8     0         +2.3     0         21,597   top_clock_t15.rst
 T18    top     886f067     final      -10.8     -0.019    +4.4     0         21,597   top_clock_t15.rst
+T21    top     886f067     final      -7.7      -0.008    +4.3     0         21,597   top_final_t21.rst
+T22    top     886f067     final      +4.1      0         +4.3     0         21,597   top_final_t21.rst
+R10    part    886f067     final      +7.3      0         +6.0     0         53,284   top_final_t21.rst
+T23    top     886f067     final      +4.1      0         +4.3     0         21,597   top_final_t21.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -128,13 +132,21 @@ final stage with the balance on the extraction, and T18 the same with
 setup read as sign-off reads it; T16's and T17's figures are the flow's
 extraction, T18's those of a sign-off run of its slack, electrical and
 clock checks alone (``top_clock_t15.rst``).
+T21 and T22 are T16's routed database through the final stages of
+commits 910d57f and 785442a (later capture, setup swaps, slew margin;
+ports judged as sign-off chooses their reference register), outside
+``make``, with the figures of sign-off runs of their slack, electrical and
+clock checks alone; T19 and T20 were stopped during detailed routing and
+have no figures. R10 and T23 are the partition and the top
+of one ``make signoff`` on commit 785442a, with the command's figures
+(``top_final_t21.rst``).
 
 2 Sign-off runs
 ===============
 
 R3's whole run (``signoff run signoff/ceq_part.toml``) is recorded in
 ``part_signoff_r3.rst``. ``signoff.csv`` holds the figures of the latest whole runs with
-``--record``: R9 and T14, from the release run (``release_1_0.rst``). The top's whole
+``--record``: R10 and T23, from the run on commit 785442a (``top_final_t21.rst``). The top's whole
 runs are recorded from T5 on (``top_route_t5.rst`` to
 ``top_route_t9.rst``).
 

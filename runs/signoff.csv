@@ -24,16 +24,16 @@ ceq_top,bench_virus_input_msps,132.556
 ceq_top,bench_virus_start_ns,6458.14
 ceq_top,bench_window_end_ns,8660.98
 ceq_top,bench_window_start_ns,1162.25
-ceq_top,cell_area_um2,5916.18
+ceq_top,cell_area_um2,5915.56
 ceq_top,core_area_um2,241976
 ceq_top,die_area_um2,244289
 ceq_top,excepted_endpoints,628
 ceq_top,exceptions,15
-ceq_top,hold_slack_ns,0.004767
+ceq_top,hold_slack_ns,0.004304
 ceq_top,max_delays_ns,0.943
 ceq_top,period_ns,0.943
-ceq_top,power_mw,726.137
-ceq_top,setup_slack_ns,0.005515
+ceq_top,power_mw,726.189
+ceq_top,setup_slack_ns,0.004146
 ceq_top,synth_cells,21597
 ceq_top,timed_endpoints,32549
-ceq_top,wire_length_um,559160
+ceq_top,wire_length_um,558421

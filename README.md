@@ -4,62 +4,62 @@ Parisite-CEQ is the upstream OFDMA channel estimator and equalizer of a DOCSIS 3
 
 ![Routed partition](runs/ceq_part_final.png)
 
-The picture shows the routed partition of run R9: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The routed top of run T14 is in `runs/ceq_top_final.png`, and the same with its grid hidden and its clock trunk (red) and tree buffers (orange) marked in `runs/ceq_top_clock.png`.
+The picture shows the routed partition of run R9: the eight state banks in mirrored pairs along the north edge under the top's M6 band, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The routed top of run T23 is in `runs/ceq_top_final.png`, and the same with its grid hidden and its clock trunk (red) and tree buffers (orange) marked in `runs/ceq_top_clock.png`.
 
-**Release 1.0 is commit 24be907. Both levels give SIGNOFF PASS, but the design misses one target of the requirements, the clock skew across the hierarchy at SS (114.2 ps against 100), so it is not signed off as a whole.** One `make signoff SIGNOFF_RECORD=1 NUM_THREADS=8 CHECK_THREADS=4` on a clean clone of that commit, in an empty build folder, built the partition (run R9) and the top (run T14) from the sources. Each level's whole sign-off run gives SIGNOFF PASS with an empty pending list, each level's run with the release bars (`signoff run --release`) gives SIGNOFF PASS, and every project check and its fault run passed but the skew across the hierarchy at SS (`make clock-skew`: 114.2 ps against 100; 54.8 ps at FF). `make handoff` then built the views of both levels from those databases (`runs/release_1_0.rst`).
+**Commit 785442a is signed off at both levels.** One `make signoff SIGNOFF_RECORD=1 NUM_THREADS=8 CHECK_THREADS=4` on a clean clone of the project in an empty build folder built the top (run T23) from the sources and signed off both levels; the partition (run R10) was built just before by `make build/ceq_part/final.gds NUM_THREADS=8` in the same folder, on commit cf7f723, whose partition sources and flow equal those of 785442a. Each level's whole sign-off run gives SIGNOFF PASS with an empty pending list, each level's run with the release bars (`signoff run --release`) gives SIGNOFF PASS, and every project check and its fault run passed, the skew across the hierarchy among them (`make clock-skew`: 85.2 ps at SS and 62.1 ps at FF, against 100). `make handoff` then built the views of both levels from those databases. The records are in `runs/top_final_t21.rst`.
 
-After the release, the flow took two changes for that miss, each at its cause, and neither has yet had a whole `make signoff` that passes. Commit 0ead46c gives a partition's clock pin no balancing chain of its own, so that the BUFx24 driver keeps the pin. One `make signoff SIGNOFF_RECORD=1 NUM_THREADS=8 CHECK_THREADS=4` on a clean clone of 0ead46c built the partition again with R9's database (SIGNOFF PASS, and with `--release`), and the top T15, which gives **SIGNOFF FAIL**: setup -28.8 ps at SS on `u_part4/ldpc_valid` into the edge pipeline (T14's worst path, +5.5 ps there) and one pin at 322.6 ps against the 320 ps slew limit. On T15 the eight partitions now lie together, but the top's own registers spread over 106.8 ps and the skew across the hierarchy at SS is 106.8 ps against 100 (69.8 ps at FF), and flat timing misses setup at SS by 14.7 ps on the same path. The placement estimates that the clock stage balances on misjudge whole subtrees of the top's tree by -35 to +29 ps. Commits 650425b to 8557e58 therefore balance the top's register trees again on the extraction in the final stage, by Vt swaps of their clock buffers, and read setup there as sign-off does. On trial databases outside `make` (T16 to T18, 4 threads) the skew across the hierarchy at SS fell from 107.3 to 85.2 ps; on T18, whose final stage reads setup as sign-off does, sign-off's slack, electrical and clock checks (`--only`) pass but for setup, -10.8 ps on the same path. A last fix (commit 1a0ffc0) keeps the constraints' setup uncertainty at the registers that capture from the partitions, which the final stage had dropped there, so that it reads that path as sign-off does; it has been checked only by timing T18's database again, not by a final stage. **Release 1.0 therefore stays the last state in which both levels give SIGNOFF PASS; the present commit has no whole sign-off run.** The records are in `runs/top_clock_t15.rst`.
+Release 1.0 (commit 24be907, `runs/release_1_0.rst`) gave SIGNOFF PASS at both levels but missed the skew across the hierarchy at SS (114.2 ps). The flow after it gives a partition's clock pin no balancing chain of its own (0ead46c), balances the top's register trees again on the extraction in the final stage (650425b), reads setup there as sign-off does (8557e58, 1a0ffc0), gives a register that captures from a partition and still misses setup a later clock by slower Vt on the buffers above it, swaps the cells of every path below 5 ps to SLVT, judging a port's path with the reference register that sign-off will choose, and repairs slew 15 ps inside the limit (910d57f, 785442a). The top T15 of 0ead46c failed sign-off on setup (-28.8 ps) and slew (one pin, 322.6 ps) and missed the skew (106.8 ps); the trials on its routed database are in `runs/top_clock_t15.rst` and `runs/top_final_t21.rst`.
 
 The RTL is frozen at commit 886f067 (specification, section 12).
 
 ## Targets and measured results
 
-Every figure below is from the release run on commit 24be907 (`runs/release_1_0.rst`): R9 and T14 are the partition and the top that it built, the sign-off figures are the `signoff` command's whole runs on them (`runs/signoff.csv`), and the rest are the project's checks in the same `make signoff`. The function figures are the same whole runs' bench, coverage and mutant checks.
+Every figure below is from the run on commit 785442a (`runs/top_final_t21.rst`): R10 and T23 are the partition and the top that it signed off, the sign-off figures are the `signoff` command's whole runs on them (`runs/signoff.csv`), and the rest are the project's checks in the same `make signoff`. The function figures are the same whole runs' bench, coverage and mutant checks.
 
 | Target | Value | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | partition +7.3 ps; top +5.5 ps (sign-off, extracted); flat timing across both levels +8.9 ps (func SS) | R9, T14 | met |
-| Hold at SS and FF | slack >= 0 | partition +18.3 ps SS, +6.0 ps FF; top +7.0 ps SS, +4.8 ps FF (sign-off); flat timing +8.2 ps func SS, +7.0 ps shift SS, +4.8 ps func FF, +4.8 ps shift FF | R9, T14 | met |
-| Partition utilization | 53% | 52.6% after routing (`make utilization`); sign-off's `utilisation_pct` 67.0% | R9 | met |
-| SLVT cells | at most 32% | partition 13.4%, top's own cells 5.1%, chip 12.8% (`make slvt-share`) | R9, T14 | met |
-| Clock skew | 80 ps partition, 100 ps hierarchy | at most 42.1 ps in a partition instance over its flops, 47.2 ps with its macros; across the hierarchy 114.2 ps at SS (top's earliest register 660.4 ps, the latest flop of `u_part6` 774.6 ps), 54.8 ps at FF (`make clock-skew`); sign-off's own clock check passes (top registers 92.9 ps) | R9, T14 | **missed** at SS across the hierarchy |
-| Static IR, partition | 0.48% per rail at virus power (0.6% at 1.25 x) | 0.288% VDD, 0.291% VSS (sign-off) | R9 | met |
-| Static IR, top and combined | 1.92% top, 3% combined at 1.25 x | top 1.774% VDD, 1.885% VSS (sign-off); combined 2.719% at 1.25 x (u_part5, VSS: 1.885% top, 0.291% partition; `make instance-ir` gives every instance and rail, integration notes, section 7) | T14 with R9 | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | partition +7.3 ps; top +4.1 ps (sign-off, extracted); flat timing across both levels +9.4 ps (func SS) | R10, T23 | met |
+| Hold at SS and FF | slack >= 0 | partition +18.3 ps SS, +6.0 ps FF; top +4.5 ps SS, +4.3 ps FF (sign-off); flat timing +13.1 ps func SS, +4.5 ps shift SS, +4.3 ps func FF, +4.3 ps shift FF | R10, T23 | met |
+| Partition utilization | 53% | 52.6% after routing (`make utilization`); sign-off's `utilisation_pct` 67.0% | R10 | met |
+| SLVT cells | at most 32% | partition 13.4%, top's own cells 5.2%, chip 12.8% (`make slvt-share`) | R10, T23 | met |
+| Clock skew | 80 ps partition, 100 ps hierarchy | at most 42.1 ps in a partition instance over its flops, 47.2 ps with its macros; across the hierarchy 85.2 ps at SS (the top's registers 675.4 to 750.3 ps, the chip's flops and macros 675.3 to 760.5 ps), 62.1 ps at FF (`make clock-skew`); sign-off's own clock check passes (top registers 74.9 ps) | R10, T23 | met |
+| Static IR, partition | 0.48% per rail at virus power (0.6% at 1.25 x) | 0.288% VDD, 0.291% VSS (sign-off) | R10 | met |
+| Static IR, top and combined | 1.92% top, 3% combined at 1.25 x | top 1.774% VDD, 1.885% VSS (sign-off); combined 2.719% at 1.25 x (u_part5, VSS: 1.885% top, 0.291% partition; `make instance-ir` gives every instance and rail, integration notes, section 7) | T23 with R10 | met |
 | Throughput | `bench_channel_msps` at least 102.4 | 102.42 (sustained run, both levels) | sign-off bench | met |
-| DRC, LVS (partition) | clean | 0 router markers; routing, DRC deck and LVS pass (sign-off) | R9 | met |
-| DRC, LVS (top) | clean | 0 router markers; routing, DRC deck and LVS pass (sign-off) | T14 | met |
-| Slew, capacitance, fanout | Liberty limits | partition 0 pins over (worst 308.8 ps against 320); top 0 pins over (worst 319.7 ps) (sign-off) | R9, T14 | met |
-| Clock slew, port skew | 60 ps at TT; 47.15 ps core clock | partition 20.9 ps, 14.5 ps; top 30.8 ps, 40.5 ps (sign-off) | R9, T14 | met |
-| Size | about 26,000 cells a partition, 14,000 top | 53,284 a partition, 21,597 top in sign-off's count (447,869 in all, planned 222,000) | R9, T14 | off plan, recorded |
+| DRC, LVS (partition) | clean | 0 router markers; routing, DRC deck and LVS pass (sign-off) | R10 | met |
+| DRC, LVS (top) | clean | 0 router markers; routing, DRC deck and LVS pass (sign-off) | T23 | met |
+| Slew, capacitance, fanout | Liberty limits | partition 0 pins over (worst 308.8 ps against 320); top 0 pins over (worst 304.1 ps) (sign-off) | R10, T23 | met |
+| Clock slew, port skew | 60 ps at TT; 47.15 ps core clock | partition 20.9 ps, 14.5 ps; top 35.5 ps, 41.7 ps (sign-off) | R10, T23 | met |
+| Size | about 26,000 cells a partition, 14,000 top | 53,284 a partition, 21,597 top in sign-off's count (447,869 in all, planned 222,000) | R10, T23 | off plan, recorded |
 | Macros | 104 SRAMs | 13 a partition, 104 in all | synthesis | met |
-| Coverage (lines, branches) | 90%, 90% | partition 99.6%, 99.6%; top 99.4%, 99.3% | sign-off, R9 and T14 | met |
-| Mutants (partition bench) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off, R9 | met |
-| Mutants (top bench) | 26 of 30, 14 of 20 | 27 of 30, 17 of 20, also without the test-mode bench, which a release run does not count; every survivor is reasoned equivalent or caught at the partition (specification, section 11.2) | sign-off, T14 | met |
-| Virus power | reported as a ratio to the sustained run | partition 87.60 mW at virus, 79.28 mW sustained, ratio 1.105; chip 726.1 mW at virus, 656.3 mW with each partition at its own sustained run, ratio 1.106 (the top's own cells 1.151) (`make power-ratio`, integration notes, section 8.1) | R9, T14 | reported |
+| Coverage (lines, branches) | 90%, 90% | partition 99.6%, 99.6%; top 99.4%, 99.3% | sign-off, R10 and T23 | met |
+| Mutants (partition bench) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off, R10 | met |
+| Mutants (top bench) | 26 of 30, 14 of 20 | 27 of 30, 17 of 20, also without the test-mode bench, which a release run does not count; every survivor is reasoned equivalent or caught at the partition (specification, section 11.2) | sign-off, T23 | met |
+| Virus power | reported as a ratio to the sustained run | partition 87.60 mW at virus, 79.28 mW sustained, ratio 1.105; chip 726.2 mW at virus, 656.3 mW with each partition at its own sustained run, ratio 1.106 (the top's own cells 1.151) (`make power-ratio`, integration notes, section 8.1) | R10, T23 | reported |
 | Macro accesses in the virus window | every macro at its top access rate | state banks 14.1% (ceiling 14.1%), map buffer in use and delay line 100%, map buffer not in use 87.2% (ceiling 91.4% at the MAC's rate), burst contexts 74.9% (ceiling 75%) (`make macro-access`, integration notes, section 8.2) | partition bench | met but for the idle map buffer's 4 points, which the bench's packet gaps cost |
 
 ## Status
 
-Both levels' RTL, benches, constraints and flow are complete, the RTL is frozen, and both levels give SIGNOFF PASS at release 1.0; the skew across the hierarchy at SS is missed there, and the top of the flow after the release (T15) fails sign-off (below). The partition goes from RTL to GDS with `make ceq_part-gds` and the top with `make ceq_top-gds`; `make signoff` runs both and every check in about four hours on 15 cores. The runs that led here are in `runs/README.rst`.
+Both levels' RTL, benches, constraints and flow are complete, the RTL is frozen, and both levels are signed off on commit 785442a, with every target of the table met but the size, which is recorded. The partition goes from RTL to GDS with `make ceq_part-gds` and the top with `make ceq_top-gds`; `make signoff` runs both and every check in about four hours on 15 cores. The runs that led here are in `runs/README.rst`.
 
 Closed:
 - Specification, interface, integration notes, physical plan and design review (`doc/`); RTL freeze with the partition outline 168 x 142.88 um and the die 732 x 333.728 um.
 - Reference model and word-length study (`COEF_W` = 12, `doc/wordlength.rst`).
 - Both testbenches with coverage and mutants, the X check after reset (`make xcheck`), the unit benches (`make unit`). The memory BIST run length is specified and checked at both levels, the report merge order is checked at the top's pins, and every surviving mutant has a test or a written reason (specification, section 11.2).
-- Partition (R9): scan (4 chains of 2,399 flops), clock tree, routing with repair, slew and hold repair after the last global route, a routed repair by threshold-voltage swaps, the grid over the end macros, abstract views (LEF with the M6 band open, Liberty one corner a session with the transition and load limits at the pins).
-- Top (T14): full scan (40 chains), retiming flops in the channels, FIFOs kept in the spine, the partitions' clock trunk with the top's register trees on its taps, global and detailed routes without overflow or marker, the routed repair (212 hold buffers, 4 slew buffers, 25 early leaves swapped, 0 markers), long repeater wires split on their routed path where they miss the slew limit.
-- Scan shift through the partition's four chains and through all 40 chains of the routed top with its partitions (`scripts/scan_shift.sh`, whose fault target refuses a cut chain); timing across the levels (`make flat-timing`) in both modes at SS and FF; skew per partition with the macro clock pins and across the hierarchy at FF (`make clock-skew`); the clock's insertion delay by segment (`make clock-latency`).
+- Partition (R10): scan (4 chains of 2,399 flops), clock tree, routing with repair, slew and hold repair after the last global route, a routed repair by threshold-voltage swaps, the grid over the end macros, abstract views (LEF with the M6 band open, Liberty one corner a session with the transition and load limits at the pins).
+- Top (T23): full scan (40 chains), retiming flops in the channels, FIFOs kept in the spine, the partitions' clock trunk with the top's register trees on its taps and no balancing chain at a partition's pin, global and detailed routes without overflow or marker, and the final stage on the routed database: the top's register trees balanced again on the extraction (13 clock buffers), a later capture clock at the one register from a partition that missed setup (2 clock buffers), SLVT swaps on the one port path below 5 ps, slew repair 15 ps inside the limit (7 long wires split on their routed path, 13 drivers stronger or SLVT), 260 hold buffers, 0 markers.
+- Scan shift through the partition's four chains and through all 40 chains of the routed top with its partitions (`scripts/scan_shift.sh`, whose fault target refuses a cut chain); timing across the levels (`make flat-timing`) in both modes at SS and FF; skew per partition with the macro clock pins and across the hierarchy at SS and FF (`make clock-skew`); the clock's insertion delay by segment (`make clock-latency`).
 - IR drop per instance and rail at virus power and 1.25 times it (`make instance-ir`, integration notes, section 7); power against the sustained run and the macro access counts (integration notes, section 8).
 - Hand-off views of both levels (`make handoff`, integration notes, section 6).
 
 Open (`signoff/pending` is empty, since it takes only the `signoff` command's own checks):
-- Skew across the hierarchy at SS: 114.2 ps against 100 on T14 (84.5 ps on T13). `make clock-latency` showed the first cause: the top's clock stage put two BUFx2 after the BUFx24 drivers of `u_part2` and `u_part6`, which then reached their gates 237.5 and 246.1 ps after the driver where the others took 166 to 169 ps. Commit 0ead46c fixes it, and on T15 `u_part2` and `u_part6` reach their gates 168.1 and 168.3 ps after their driver, as the others do; the skew there is 106.8 ps, all of it on the top's own registers. The second cause is the clock stage's placement estimates, which place the top's tap subtrees 35 ps early to 29 ps late against the extraction; the final stage's balance on the extraction (commit 650425b) brought the skew to 85.2 ps on the trial T17, but no `make signoff` has run with it.
-- The top of `make signoff` on 0ead46c (T15) fails sign-off on setup (-28.8 ps) and slew (one pin, 322.6 ps). On T18 (trial, final stage with the balance and setup read as sign-off reads it) slew passes and setup still misses by 10.8 ps on `u_part4/ldpc_valid` into the edge pipeline, a channel crossing on twelve repeaters that the flow reads at +4.2 ps at global route and -62.7 ps after detailed routing; closing it needs setup repair with margin for such crossings before detailed routing, or a later capture clock at the edge pipeline's boundary registers. The final stage had also dropped the constraints' 28 ps setup uncertainty at the 832 registers that capture from the partitions, so that T18's stage read that path at +17.2 ps; commit 1a0ffc0 restores it, checked only by timing T18's database again (-10.81 ps, as sign-off reads it).
-- The partition's timing views hold one late-derated table per output arc and leave out the input slew, so the top's own sign-off run reads hold from the partitions about 10% of the arc too well and setup from them about 5% too badly (21 ps on `u_part4/ldpc_valid`). The final stage corrects this for its hold repair only, and from commit 8557e58 on reads setup as sign-off does; the same correction in the constraints (run T10) ended with 409 router markers in the routed repair. Flat timing is the reading that holds across the levels. Views written at their nominal delays would let the constraints' derates stand once at both levels; that was not tried.
+- The margins are thin: setup +4.1 ps at the top (`u_part4/ldpc_valid` into the edge pipeline, a channel crossing on twelve SLVT repeaters that the flow reads at +4.2 ps at global route and -62.7 ps after detailed routing; the final stage's later capture clock closes it), hold +4.3 ps at FF, and port skew 41.7 ps against 47.15. Setup repair with margin for such crossings before detailed routing would fix the crossing at its cause; it was not tried.
+- The final stage reads the ports' paths with the reference register that its constraints chose before the clock changes; its setup swaps correct for the shift to sign-off's choice (+14.7 ps for the core clock on T23), but its own setup figure does not, so the stage reports -5.4 ps where sign-off reads +4.1 ps. Its slew figure also counts the output `mac_out_tdata[62]` (357.8 ps behind a BUFx4), which sign-off does not limit.
+- The partition's timing views hold one table per output arc, that of the slowest path inside at nominal delay, and leave out the input slew. `write_timing_model` leaves the derates out: an SS view of R9 written with the derates set to 1.0 is identical to the one written under the constraints, so sign-off derates a view's arc once, as flat timing derates the cells. The records of T15 to T18 said that the views carried the late derate twice; that was wrong. Since the faster paths inside are not in the table, the top's own sign-off run reads hold from the partitions too well (on T8, 17 ps on one path). The final stage corrects this for its hold repair only; the same correction in the constraints (run T10) ended with 409 router markers in the routed repair. Flat timing is the reading that holds across the levels, and it passes.
 - The present virus case runs the idle map buffer at 87.2% of the cycles, 4 points under the MAC's ceiling of 91.4%, because the partition bench leaves gaps between map packets (integration notes, section 8.2).
 - The design is about twice its planned size at every `COEF_W` from 10 to 14 (`runs/part_size_and_outline.rst`); the virus power of a partition is 87.6 mW, against the plan's 40 mW.
 - The macros are the kit's abstract memory models: empty GDS cells, typical-only timing used at every corner with a derate, and estimated power, so every figure through a macro is an estimate.
-- This machine did not repeat R8 at the same thread count: the partition built on the release commit differs from the clock stage on (R9), and the top with it (T14). Each figure in the table is the release run's. It did repeat R9 to the checksum in T15's run.
+- This machine does not always repeat a run at the same thread count: R10 differs from R9 in three flops' Vt (the routed hold repair made 17 swaps where R9's made 16), with identical views and sign-off figures; it did repeat R9 to the checksum in T15's run, and T23, built at 8 threads, made the same swaps in its final stage as the trial T22 at 3 threads, with the same sign-off figures, though its routed database before that stage differs slightly (its hold at FF read -17.3 ps there against -11.5 ps).
 
 ## Layout of the repository
 
