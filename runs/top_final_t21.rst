@@ -296,7 +296,10 @@ clock-latency                   every partition 165.8 to 168.3   reported
 =============================== ================================ ======
 
 ``make handoff`` then built the views of both levels from these
-databases.
+databases (12:27 to 12:30). After it, ``make build/ceq_part/final.gds
+build/ceq_top/final.gds NUM_THREADS=8`` in the clone, at 785442a, found
+every stage's inputs unchanged and ran nothing, so both databases are
+those that commit 785442a builds.
 
 7 State
 =======
