@@ -80,15 +80,26 @@ module ceq_burst_fit (
 
   // Read in the input cycle, register the macro output in the next, add in the
   // third and write in the fourth. The channel's next subcarrier reads the same
-  // context four cycles after that write, so no bypass is needed.
+  // context four cycles after that write. When the fit engine takes the read
+  // port from a subcarrier, that subcarrier's sums come from the write that
+  // the engine captured five cycles before (bypass).
 
   logic [6:0]   index_in;
-  logic         fit_read;
+  logic         fetch;
   logic [6:0]   fit_index;
 
+  // Context of the engine. Between fits the same registers hold the captured
+  // write for the bypass and then the next context.
+  logic [13:0]  fit_n;
+  logic [17:0]  fit_s1;
+  logic [21:0]  fit_s2;
+  logic [21:0]  fit_se;
+  logic [25:0]  fit_sje;
+  logic [23:0]  fit_serr;
+
   assign index_in     = {in_channel, in_grant};
-  assign read_enable  = in_valid | fit_read;
-  assign read_addr    = in_valid ? index_in : fit_index;
+  assign read_enable  = in_valid | fetch;
+  assign read_addr    = fetch ? fit_index : index_in;
 
   // Stage 1
   logic         valid_1;
@@ -133,6 +144,9 @@ module ceq_burst_fit (
   logic [9:0]   power_2;
   logic [11:0]  j_error_2;
   logic [7:0]   j_square_2;
+  logic         steal;
+  logic         bypass_1;
+  logic         bypass_2;
 
   always_ff @(posedge clk) begin
     context_low  <= read_low[63:2];
@@ -149,6 +163,17 @@ module ceq_burst_fit (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      bypass_1 <= 1'b0;
+      bypass_2 <= 1'b0;
+    end
+    else begin
+      bypass_1 <= steal;
+      bypass_2 <= bypass_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     index_2    <= index_1;
     first_2    <= first_1;
     last_2     <= last_1;
@@ -158,6 +183,7 @@ module ceq_burst_fit (
     j_error_2  <= j_error_1;
     j_square_2 <= j_square_1;
   end
+
 
   // Sums, from zero at the burst's first subcarrier
   logic [13:0]  count_old;
@@ -175,6 +201,14 @@ module ceq_burst_fit (
       sum_e_old   = '0;
       sum_je_old  = '0;
       sum_err_old = '0;
+    end
+    else if (bypass_2) begin
+      count_old   = fit_n;
+      sum_e_old   = fit_se;
+      sum_je_old  = fit_sje;
+      sum_j_old   = fit_s1;
+      sum_jj_old  = fit_s2;
+      sum_err_old = fit_serr;
     end
     else begin
       count_old   = context_low[15:2];
@@ -276,7 +310,7 @@ module ceq_burst_fit (
       if (restart_pending) begin
         pending[index_in] <= 1'b0;
       end
-      if (fit_read) begin
+      if (fetch) begin
         pending[fit_index] <= 1'b0;
       end
     end
@@ -297,7 +331,6 @@ module ceq_burst_fit (
 
   typedef enum logic [3:0] {
     FIT_IDLE,
-    FIT_WAIT,
     FIT_LOAD,
     FIT_MULTIPLY,
     FIT_DIVIDE_START,
@@ -311,12 +344,8 @@ module ceq_burst_fit (
   logic [4:0]  count;
   logic [6:0]  fit_index_q;
 
-  logic [13:0] fit_n;
-  logic [17:0] fit_s1;
-  logic [21:0] fit_se;
-  logic [25:0] fit_sje;
-  logic [23:0] fit_serr;
   logic [36:0] fit_dv;
+  logic [13:0] report_n;
   logic [10:0] fit_slope;
   logic [11:0] fit_phase;
   logic [15:0] fit_mer;
@@ -332,7 +361,105 @@ module ceq_burst_fit (
   logic        overflow;
   logic        zero_divisor;
 
-  assign fit_read = (state == FIT_IDLE) & fit_ready & ~in_valid & ~flush;
+  // ---------------------------------------------------------------------------
+  // Fetch of the next context
+  // ---------------------------------------------------------------------------
+
+  // The engine's context registers are free once the mer division has taken
+  // its operands, so the next context is fetched while the current fit ends.
+  // The read port is free when no subcarrier arrives, or when it is a
+  // burst's first, whose sums start from zero. Otherwise the engine captures
+  // the write in stage 3 and takes the port five cycles later from that
+  // channel's next subcarrier, if it reads the same context, which then takes
+  // the captured sums. A grant boundary at that subcarrier refuses it, and the
+  // engine captures again.
+  logic        registers_free;
+  logic        want;
+  logic        direct;
+  logic        arm;
+  logic        armed;
+  logic [2:0]  armed_age;
+  logic [6:0]  armed_index;
+  logic        fetch_1;
+  logic        fetch_2;
+  logic        next_valid;
+  logic [6:0]  next_index;
+
+  assign registers_free = (state == FIT_IDLE && !next_valid) ||
+                          (state == FIT_DIVIDE && step == 3'd6) ||
+                          (state == FIT_RESULT && step == 3'd6) ||
+                          state == FIT_REPORT;
+  assign want   = fit_ready && registers_free && !next_valid && !fetch_1 && !fetch_2 && !flush;
+  assign direct = want && (!in_valid || (in_first && index_in != fit_index));
+  assign steal  = want && armed && armed_age == 3'd5 && in_valid && !in_first && index_in == armed_index;
+  assign fetch  = direct || steal;
+  assign arm    = want && !fetch && valid_3 && (!armed || armed_age == 3'd5);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      armed   <= 1'b0;
+      fetch_1 <= 1'b0;
+      fetch_2 <= 1'b0;
+    end
+    else begin
+      fetch_1 <= fetch;
+      fetch_2 <= fetch_1;
+      if (arm) begin
+        armed <= 1'b1;
+      end
+      else if (!want || armed_age == 3'd5) begin
+        armed <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arm) begin
+      armed_age   <= 3'd1;
+      armed_index <= index_3;
+    end
+    else if (armed) begin
+      armed_age <= armed_age + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      next_index <= fit_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      next_valid <= 1'b0;
+    end
+    else if (fetch_2) begin
+      next_valid <= 1'b1;
+    end
+    else if (state == FIT_IDLE) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  // Captured write, then the fetched context
+  always_ff @(posedge clk) begin
+    if (arm) begin
+      fit_n    <= count_3;
+      fit_se   <= sum_e_3;
+      fit_sje  <= sum_je_3;
+      fit_s1   <= sum_j_3;
+      fit_s2   <= sum_jj_3;
+      fit_serr <= sum_err_3;
+    end
+    else if (fetch_2) begin
+      fit_n    <= context_low[15:2];
+      fit_se   <= context_low[37:16];
+      fit_sje  <= context_low[63:38];
+      fit_s1   <= context_high[17:0];
+      fit_s2   <= context_high[39:18];
+      fit_serr <= context_high[63:40];
+    end
+  end
 
   // Multiply steps: N S2, then minus S1 S1 gives Dv; N Sje, then minus S1 Se
   // gives Nb. Divide steps: slope, phase, mer. One multiplier bit or one
@@ -415,12 +542,9 @@ module ceq_burst_fit (
     else begin
       case (state)
         FIT_IDLE: begin
-          if (fit_read) begin
-            state <= FIT_WAIT;
+          if (next_valid) begin
+            state <= FIT_LOAD;
           end
-        end
-        FIT_WAIT: begin
-          state <= FIT_LOAD;
         end
         FIT_LOAD: begin
           state <= FIT_MULTIPLY;
@@ -458,18 +582,14 @@ module ceq_burst_fit (
   always_ff @(posedge clk) begin
     case (state)
       FIT_IDLE: begin
-        fit_index_q <= fit_index;
+        fit_index_q <= next_index;
       end
       FIT_LOAD: begin
-        fit_n       <= context_low[15:2];
-        fit_se      <= context_low[37:16];
-        fit_sje     <= context_low[63:38];
-        fit_s1      <= context_high[17:0];
-        fit_serr    <= context_high[63:40];
+        report_n    <= fit_n;
         step        <= 3'd0;
         accumulator <= '0;
-        operand     <= 44'(context_high[39:18]);
-        multiplier  <= 18'(context_low[15:2]);
+        operand     <= 44'(fit_s2);
+        multiplier  <= 18'(fit_n);
         count       <= 5'd14;
         subtract    <= 1'b0;
         restart     <= 1'b0;
@@ -572,6 +692,6 @@ module ceq_burst_fit (
   end
 
   assign burst_valid = state == FIT_REPORT;
-  assign burst_data  = {ceq_pkg::RPT_BURST, fit_index_q, fit_n, fit_mer, fit_phase, fit_slope};
+  assign burst_data  = {ceq_pkg::RPT_BURST, fit_index_q, report_n, fit_mer, fit_phase, fit_slope};
 
 endmodule

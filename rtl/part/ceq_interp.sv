@@ -324,8 +324,11 @@ module ceq_interp
     grant_4.last_symbol  <= head.grant.last_symbol;
     j_4        <= head.j;
 
-    // Past the grant's last pilot the previous estimate holds
-    hold_4     <= (head.j == head.grant.last_j) & (~head.grant.pattern[0] | after_half);
+    // Past the grant's last pilot the previous estimate holds. It also holds
+    // when the next pilot has not been pushed yet, because empty turns of
+    // the channel delayed it past the 16 turns of the delay line.
+    hold_4     <= ((head.j == head.grant.last_j) & (~head.grant.pattern[0] | after_half)) |
+                  (head.pilot_count == 3'd0);
     distance_4 <= after_half ? head.offset - half_size : head.offset;
     if (head.grant.pattern[0]) begin
       distance_log_4 <= head.grant.q16 ? 3'd3 : 3'd2;

@@ -203,7 +203,7 @@ module ceq_map
       map_err <= 1'b0;
     end
     else begin
-      map_err <= entry_dropped || (map_commit_we && !commit_ok);
+      map_err <= !bist_active && (entry_dropped || (map_commit_we && !commit_ok));
     end
   end
 

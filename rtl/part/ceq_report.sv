@@ -43,6 +43,8 @@ module ceq_report
   logic                   credit_in;
   logic [CREDIT_W-1:0]    credits;
 
+  logic                   request_pending;
+  logic                   run_pending;
   logic                   status_pending;
   logic                   status_bist;
   logic                   status_push;
@@ -59,7 +61,8 @@ module ceq_report
   // ---------------------------------------------------------------------------
 
   // One word enters per cycle: frame report, then status, then burst.
-  assign full          = fill[3];
+  assign full           = fill[3];
+  assign status_pending = request_pending || run_pending;
   assign frame_dropped = frame_rpt_valid && full;
   assign status_push   = status_pending && !full && !frame_rpt_valid;
   assign burst_ready   = !full && !frame_rpt_valid && !status_pending;
@@ -77,19 +80,40 @@ module ceq_report
     end
   end
 
-  // A request that meets a pending status report joins it.
+  // A held request and the report that ends a BIST run are kept apart, so
+  // the run's report never joins a request. Further requests join the held
+  // request, and a run that ends while its predecessor's report waits joins
+  // that report. The request's report leaves first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status_pending <= 1'b0;
-      status_bist    <= 1'b0;
+      request_pending <= 1'b0;
     end
-    else if (status_push) begin
-      status_pending <= status_req || bist_done;
-      status_bist    <= status_bist || bist_done;
+    else if (status_push && request_pending) begin
+      request_pending <= status_req;
     end
-    else if (status_req || bist_done) begin
-      status_pending <= 1'b1;
-      status_bist    <= status_bist || bist_done;
+    else if (status_req) begin
+      request_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_pending <= 1'b0;
+    end
+    else if (status_push && !request_pending) begin
+      run_pending <= bist_done;
+    end
+    else if (bist_done) begin
+      run_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_bist <= 1'b0;
+    end
+    else if (bist_done) begin
+      status_bist <= 1'b1;
     end
   end
 
