@@ -17,13 +17,13 @@ set die_height     142.880
 set core_margin      1.080
 
 # M6 signal keep-out for the top's buses, from the outer (north) edge: a
-# third of the 2,232 M6 tracks that the outline holds at the 0.064 um pitch,
-# 744 tracks. It covers the bank row and reaches 4.5 um below it, where the
+# third of the 2,233 M6 tracks that the outline holds at the 0.064 um pitch,
+# 745 tracks. It covers the bank row and reaches 4.5 um below it, where the
 # pin channels open into the logic. The channels' placement blockages run
 # down to the band's lower edge, so that the mouths stay free of logic for
 # the escape wires on M2 to M5. The band stops short of the west and east
 # edges so that the FFT and LDPC pins in it can be reached.
-set band_height     47.616
+set band_height     47.680
 set band_pin_room    3.000
 
 # The FFT and LDPC pins keep to the band's upper 34.3 um, where the top's
