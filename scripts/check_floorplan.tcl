@@ -121,9 +121,9 @@ judge contexts_east $east_ok [expr {$east_ok ? "east, pins west" : "misplaced"}]
 # Keep-out
 # -----------------------------------------------------------------------------
 
-# M6 signal blockage from the north edge over the bank row, holding at
-# least a third of the M6 tracks that the outline holds, whatever the setup
-# asks for
+# M6 signal blockages across the core, one of them from the north edge
+# over the banks, that together hold at least a third of the M6 tracks that
+# the outline holds, whatever the setup asks for
 set m6_tracks [$block findTrackGrid [$tech findLayer M6]]
 if {$m6_tracks eq "NULL"} {
     error "no M6 track grid in $::env(DATABASE)"
@@ -131,27 +131,29 @@ if {$m6_tracks eq "NULL"} {
 set track_ys      [$m6_tracks getGridY]
 set tracks_needed [expr {int(ceil([llength $track_ys] / 3.0))}]
 set bank_bottom   [tcl::mathfunc::min {*}[lmap inst $banks {um [[$inst getBBox] yMin]}]]
-set bank_top      [tcl::mathfunc::max {*}[lmap inst $banks {um [[$inst getBBox] yMax]}]]
-set band_ok   0
-set band_text "none"
+set band_tracks   0
+set bands_across  1
+set north_band    0
+set band_spans    {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] ne "M6" || ![$obstruction isExceptPGNetsObstruction]} continue
-    set band_tracks 0
     foreach y $track_ys {
         if {$y >= [$box yMin] && $y <= [$box yMax]} {
             incr band_tracks
         }
     }
-    set band_text [format "%d tracks, %.1f..%.1f um" $band_tracks [um [$box yMin]] [um [$box yMax]]]
-    if {$band_tracks >= $tracks_needed &&
-        [near [um [$box yMax]] $height] &&
-        [um [$box yMin]] <= $bank_bottom && $bank_top <= [um [$box yMax]] &&
-        [um [$box xMin]] <= 5.0 && [um [$box xMax]] >= $width - 5.0} {
-        set band_ok 1
+    lappend band_spans [format "%.1f..%.1f" [um [$box yMin]] [um [$box yMax]]]
+    if {[um [$box xMin]] > 5.0 || [um [$box xMax]] < $width - 5.0} {
+        set bands_across 0
+    }
+    if {[near [um [$box yMax]] $height] && [um [$box yMin]] >= $bank_bottom} {
+        set north_band 1
     }
 }
-judge m6_signal_keepout $band_ok $band_text [format "%d of %d tracks, over the banks" $tracks_needed [llength $track_ys]]
+set band_ok [expr {$band_tracks >= $tracks_needed && $bands_across && $north_band}]
+judge m6_signal_keepout $band_ok [format "%d tracks, %s um" $band_tracks [join $band_spans ", "]] \
+    [format "%d of %d tracks, one over the banks" $tracks_needed [llength $track_ys]]
 
 # The M6 straps run through the band across the whole core
 set band_straps 0

@@ -53,6 +53,22 @@ switch $::env(DAMAGE) {
         }
         puts "$count cells turned to SLVT"
     }
+    band {
+        # The M6 signal keep-out cut to the upper band's 536 tracks
+        set removed 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] ne "M6" || ![$obstruction isExceptPGNetsObstruction]} continue
+            if {[$box yMax] < [[$block getDieArea] yMax]} {
+                odb::dbObstruction_destroy $obstruction
+                incr removed
+            }
+        }
+        if {$removed != 1} {
+            error "expected one lower M6 band, found $removed"
+        }
+        puts "lower M6 band taken out"
+    }
     default {
         error "unknown damage $::env(DAMAGE)"
     }

@@ -15,8 +15,8 @@ file mkdir $out/abstract
 # -----------------------------------------------------------------------------
 
 # The bloated abstract closes all of M6, but the top routes its buses over
-# the band that the partition keeps free of M6 signal wires. Inside the band
-# only the power straps stay obstructions. At the band's west and east ends,
+# the bands that the partition keeps free of M6 signal wires. Inside a band
+# only the power straps stay obstructions. At a band's west and east ends,
 # where the FFT and LDPC pin nets enter on M6, only the partition's own M6
 # wires are obstructions, so that the top's buses can pass across the whole
 # width. A wall over each end closed the band to the top's global router.
@@ -53,8 +53,8 @@ proc band_shapes {net band} {
             }
             foreach box $boxes {
                 lassign $box x0 y0 x1 y1
-                if {$y1 > $band_y0 && ($x0 < $band_x0 || $x1 > $band_x1)} {
-                    lappend rects [list $x0 [expr {max($y0, $band_y0)}] $x1 $y1]
+                if {$y1 > $band_y0 && $y0 < $band_y1 && ($x0 < $band_x0 || $x1 > $band_x1)} {
+                    lappend rects [list $x0 [expr {max($y0, $band_y0)}] $x1 [expr {min($y1, $band_y1)}]]
                 }
             }
         }
@@ -66,19 +66,32 @@ proc open_m6_band {lef} {
     set block [ord::get_db_block]
     set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
     set die   [$block getDieArea]
-    set band  {}
+    set bands {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
         if {[[$box getTechLayer] getName] eq "M6" && [$obstruction isExceptPGNetsObstruction]} {
-            set band [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    if {$band eq {}} {
+    if {$bands eq {}} {
         error "no M6 band obstruction in the partition"
     }
-    lassign $band band_x0 band_y0 band_x1 band_y1
+    set bands [lsort -integer -index 1 $bands]
 
-    set rects [list [list [$die xMin] [$die yMin] [$die xMax] $band_y0]]
+    # M6 between and outside the bands stays closed
+    set rects {}
+    set y [$die yMin]
+    foreach band $bands {
+        lassign $band band_x0 band_y0 band_x1 band_y1
+        if {$band_y0 > $y} {
+            lappend rects [list [$die xMin] $y [$die xMax] $band_y0]
+        }
+        set y $band_y1
+    }
+    if {$y < [$die yMax]} {
+        lappend rects [list [$die xMin] $y [$die xMax] [$die yMax]]
+    }
+
     set straps 0
     set wires  0
     set port_wires 0
@@ -88,20 +101,29 @@ proc open_m6_band {lef} {
             foreach swire [$net getSWires] {
                 foreach box [$swire getWires] {
                     if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
-                    set y0 [expr {max([$box yMin], $band_y0)}]
-                    if {$y0 < [$box yMax]} {
-                        lappend rects [list [$box xMin] $y0 [$box xMax] [$box yMax]]
-                        incr straps
+                    foreach band $bands {
+                        lassign $band band_x0 band_y0 band_x1 band_y1
+                        set y0 [expr {max([$box yMin], $band_y0)}]
+                        set y1 [expr {min([$box yMax], $band_y1)}]
+                        if {$y0 < $y1} {
+                            lappend rects [list [$box xMin] $y0 [$box xMax] $y1]
+                            incr straps
+                        }
                     }
                 }
             }
         } else {
-            set shapes [band_shapes $net $band]
+            # Only the upper band holds pins, so only its end wires can be
+            # part of a pin's port
+            set shapes [band_shapes $net [lindex $bands end]]
             set bterms [$net getBTerms]
             if {[llength $bterms] == 1 && [llength $shapes]} {
                 dict set ports [[lindex $bterms 0] getName] $shapes
                 incr port_wires [llength $shapes]
-                continue
+                set shapes {}
+            }
+            foreach band [lrange $bands 0 end-1] {
+                lappend shapes {*}[band_shapes $net $band]
             }
             foreach rect $shapes {
                 lappend rects $rect
@@ -143,7 +165,7 @@ proc open_m6_band {lef} {
     set channel [open $lef w]
     puts -nonewline $channel $text
     close $channel
-    puts "M6 band opened: $straps strap and $wires wire rectangles kept, $port_wires pin wire rectangles on [dict size $ports] pins"
+    puts "M6 bands opened: [llength $bands] bands, $straps strap and $wires wire rectangles kept, $port_wires pin wire rectangles on [dict size $ports] pins"
 }
 
 if {$view eq "lef"} {

@@ -46,18 +46,14 @@ set row_x      [snap [expr {$core_x0 + ($core_x1 - $core_x0 - $row_width) / 2}] 
 set bank_y     [snap [expr {$core_y1 - $bank_height}] 0.048 floor]
 
 # The placer keeps logic out of the pin channels, which stay free for the
-# pins' escape and for the hold buffers that repair adds later. Each
-# channel's blockage reaches down to the M6 band's lower edge, below the
-# bank row, so that the channel's mouth has room for the escape wires where
-# the band takes M6 away.
+# pins' escape and for the hold buffers that repair adds later
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set mouth_y [expr {min($bank_y, $die_height - $band_height)}]
 for {set pair 0} {$pair < 4} {incr pair} {
     set x [expr {$row_x + $pair * $bank_step}]
     place_fixed [lindex $banks [expr {2 * $pair}]] $x $bank_y MY
     place_fixed [lindex $banks [expr {2 * $pair + 1}]] [expr {$x + $bank_span}] $bank_y R0
     set channel [odb::dbBlockage_create [ord::get_db_block] \
-        [expr {round(($x + $bank_width) * $dbu)}] [expr {round($mouth_y * $dbu)}] \
+        [expr {round(($x + $bank_width) * $dbu)}] [expr {round($bank_y * $dbu)}] \
         [expr {round(($x + $bank_span) * $dbu)}] [expr {round($core_y1 * $dbu)}]]
     $channel setSoft
 }
@@ -97,7 +93,7 @@ set clock_x [nearest_track_x $pin_layer_south [expr {$die_width / 2}]]
 place_pin -pin_name core_clk -layer $pin_layer_south \
     -location [list $clock_x 0.240] -pin_size {0.024 0.480}
 
-set band_bottom [expr {$die_height - $pin_band_height + 1}]
+set band_bottom [expr {$die_height - $band_height + 1}]
 set band_top    [expr {$die_height - 1}]
 
 set fft_pins  [concat [port_bits fft_data*] fft_valid]
@@ -140,16 +136,17 @@ check_supplies
 # Top's band
 # -----------------------------------------------------------------------------
 
-# No partition signal wire on M6 in the top's third of the tracks. The
-# keep-out follows the grid, since pdngen would cut the straps that must
-# pass under it.
-set m6   [[ord::get_db_tech] findLayer M6]
-set band [odb::dbObstruction_create [ord::get_db_block] $m6 \
-    [expr {round($band_pin_room * $dbu)}] \
-    [expr {round(($die_height - $band_height) * $dbu)}] \
-    [expr {round(($die_width - $band_pin_room) * $dbu)}] \
-    [expr {round($die_height * $dbu)}]]
-$band setExceptPGNetsObstruction
+# No partition signal wire on M6 in the top's two bands. The keep-outs
+# follow the grid, since pdngen would cut the straps that must pass under
+# them.
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach {band_y0 band_y1} [list [expr {$die_height - $band_height}] $die_height \
+                               $lower_band_y [expr {$lower_band_y + $lower_band_height}]] {
+    set band [odb::dbObstruction_create [ord::get_db_block] $m6 \
+        [expr {round($band_pin_room * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+        [expr {round(($die_width - $band_pin_room) * $dbu)}] [expr {round($band_y1 * $dbu)}]]
+    $band setExceptPGNetsObstruction
+}
 
 save_stage floorplan
 report_stage floorplan

@@ -16,19 +16,19 @@ set die_width      168.000
 set die_height     142.880
 set core_margin      1.080
 
-# M6 signal keep-out for the top's buses, from the outer (north) edge: a
-# third of the 2,233 M6 tracks that the outline holds at the 0.064 um pitch,
-# 745 tracks. It covers the bank row and reaches 4.5 um below it, where the
-# pin channels open into the logic. The channels' placement blockages run
-# down to the band's lower edge, so that the mouths stay free of logic for
-# the escape wires on M2 to M5. The band stops short of the west and east
-# edges so that the FFT and LDPC pins in it can be reached.
-set band_height     47.680
-set band_pin_room    3.000
-
-# The FFT and LDPC pins keep to the band's upper 34.3 um, where the top's
-# buses enter
-set pin_band_height 34.304
+# M6 signal keep-out for the top's buses: a third of the 2,233 M6 tracks
+# that the outline holds at the 0.064 um pitch, 745 tracks, in two bands.
+# The upper band covers 536 tracks from the outer (north) edge over the bank
+# row and holds the FFT and LDPC pins. It stops 8.8 um above the row's lower
+# edge, because the bank pins escape over the banks on M6 there; a band
+# reaching past the row left the channels no horizontal track (GRT-0116,
+# 116 overflows in the pin channels). The lower band holds the other 209
+# tracks in the middle of the logic, clear of every macro's pins. Both stop
+# short of the west and east edges so that the pins there can be reached.
+set band_height        34.304
+set lower_band_y       64.736
+set lower_band_height  13.376
+set band_pin_room       3.000
 
 # -----------------------------------------------------------------------------
 # Macros
