@@ -35,6 +35,10 @@ PIN_TO_PORT = 3
 RESET_TO_LOGIC = 7
 RESET_TO_PORT = 6
 
+# A subcarrier leaves the delay line this many cycles (16 wheel turns) after
+# it arrived
+DELAY_CYCLES = 128
+
 
 class ModelError(Exception):
     pass
@@ -343,7 +347,7 @@ def run_ingest(words, writes, resets, bist_cycles, bist_fail=0):
         state.update(aligned=False, watch_from=None, last_sof=None, slot0=0, turn=None, turn_flags=None,
                      bins=[0] * CHANNELS, symbols=[0] * CHANNELS, number=0xFFFF, frame_set=None,
                      sc_base=0, q16=1, kp=2, ki=5, noise_init=0x10, idle=MapBuffer(), in_use=MapBuffer(),
-                     frame=None, bist_until=None, bist_done=0)
+                     frame=None, bist_until=None, bist_done=0, header=False)
 
     reset_state()
     state["watch_from"] = 0
@@ -372,23 +376,27 @@ def run_ingest(words, writes, resets, bist_cycles, bist_fail=0):
                 state["bist_until"] = time + bist_cycles
                 state["idle"].committed = False
                 state["in_use"].committed = False
+                state["header"] = False
                 state["aligned"] = False
                 state["frame"] = None
                 result.cuts.append((time, "bist"))
                 result.reports.append((time, 0, "bist_start", None))
                 heapq.heappush(timeline, (time + bist_cycles, 1, next(serial), "bist_end", None))
         elif bist and (addr in (ADDR_MAP_HDR, ADDR_MAP_COMMIT) or 0x1000 <= addr <= 0x11FF):
+            # Map writes during a BIST run are lost without a count
             pass
         elif addr == ADDR_MAP_HDR:
             idle = state["idle"]
             idle.committed = False
+            state["header"] = True
             idle.frame = data & 0xFFFF
             idle.length = (data >> 16) & 0x1FF
             idle.symbols = (data >> 25) & 0x3F
             idle.written = set()
         elif addr == ADDR_MAP_COMMIT:
             idle = state["idle"]
-            good = ((data & 0xFFFF) == idle.frame and 1 <= idle.length <= 256 and 1 <= idle.symbols <= 63
+            good = (state["header"] and (data & 0xFFFF) == idle.frame
+                    and 1 <= idle.length <= 256 and 1 <= idle.symbols <= 63
                     and all(i in idle.written for i in range(idle.length))
                     and map_check(idle.entries[:idle.length]))
             if good:
@@ -412,6 +420,7 @@ def run_ingest(words, writes, resets, bist_cycles, bist_fail=0):
         if idle.committed and idle.frame == number:
             state["idle"], state["in_use"] = state["in_use"], idle
             state["idle"].committed = False
+            state["header"] = False
             mapped = True
             grants = [Grant(w) for w in idle.entries[:idle.length]]
             symbols = idle.symbols
@@ -588,7 +597,7 @@ def run_frame(frame, width=COEF_W, trace=None):
                     k_next = after[0] if after else None
                     if k_prev is None:
                         h = h_st
-                    elif k_next is None or k_next - k > 16:
+                    elif k_next is None or k_next - k > 16 or present[k_next][0] - cycle >= DELAY_CYCLES:
                         h = h_ls[k_prev]
                     else:
                         h = interpolate(h_ls[k_prev], h_ls[k_next], k - k_prev, k_next - k_prev)
@@ -628,13 +637,27 @@ def run_frame(frame, width=COEF_W, trace=None):
 # Report FIFO, fit engine and credits
 # =============================================================================
 
+# Fit engine, in cycles: from taking up a context to pushing its report, from
+# that push to taking up the next context, from taking up a context to the
+# first cycle in which the next one may be fetched, and from a fetch to the
+# fetched context being ready. A fetch waits at most FIT_FETCH_WAIT cycles for
+# the context read port.
+FIT_CYCLES = 119
+FIT_AFTER_PUSH = 2
+FIT_FREE = 102
+FIT_FETCH = 4
+FIT_FETCH_WAIT = 48
+
+
 class ReportTiming:
     """Timing that the specification leaves to the implementation."""
 
-    def __init__(self, latency=160, fit_cycles=40, frame_delay=4, status_delay=3, credit_delay=4,
+    def __init__(self, latency=160, fetch_wait=0, frame_delay=4, status_delay=3, credit_delay=4,
                  drain_cycles=3, downstream=16, top=True):
+        if not 0 <= fetch_wait <= FIT_FETCH_WAIT:
+            raise ModelError("fit fetch wait outside 0 to %d cycles" % FIT_FETCH_WAIT)
         self.latency = latency
-        self.fit_cycles = fit_cycles
+        self.fetch_wait = fetch_wait
         self.frame_delay = frame_delay
         self.status_delay = status_delay
         self.credit_delay = credit_delay
@@ -678,7 +701,15 @@ class ReportPath:
         if i >= RPT_CREDITS:
             time = max(time, self.credit_back[i - RPT_CREDITS])
         self.sends.append(time)
-        if t.top:
+        if t.top and t.downstream == 0:
+            # Nothing waits past the top's buffer, so a word leaves it as the MAC takes it
+            mac = max(time + 3, self.macs[-1] + t.drain_cycles if self.macs else time + 3)
+            mac = _after_windows(mac, self.stalls)
+            leave = mac - 1
+            self.leaves.append(leave)
+            self.macs.append(mac)
+            self.credit_back.append(leave + t.credit_delay)
+        elif t.top:
             leave = time + 2
             if i >= t.downstream:
                 leave = max(leave, self.macs[i - t.downstream])
@@ -730,8 +761,19 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
     counters = {"align": 0, "map": 0, "drop": 0}
     entries = []           # [word, enter, send, delivered, path index]
     pending = {}
-    engine = {"ready": None, "result": None}
-    held = {"status": None}
+    engine = {}
+    held = {}
+    status = {"bist_done": 0}
+
+    def clear_engine():
+        engine.update(current=None, ready=None, free=None, next=None, next_at=None, eligible=None,
+                      pushed=None)
+
+    def clear_held():
+        held.update(request=False, run=False)
+
+    clear_engine()
+    clear_held()
 
     def occupancy(time):
         return sum(1 for e in entries if e[1] <= time < e[2])
@@ -745,31 +787,67 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
         send = path.send_time(time)
         entries.append([word, time, send, True, index, path])
 
-    def status_now(bist_done):
+    # Fields of a status report are taken when it enters the FIFO
+    def status_now():
+        bist_done = status["bist_done"]
         return status_word(min(counters["align"], 255), min(counters["map"], 255),
                            min(counters["drop"], 255), bist_done, ingest.bist_fail if bist_done else 0)
 
+    # Held request first, then the report that ends a BIST run
+    def serve_status(time):
+        for kind in ("request", "run"):
+            if held[kind] and occupancy(time) < REPORT_FIFO:
+                enter(time, status_now())
+                held[kind] = False
+
+    # The engine fetches the lowest pending context once the current fit has
+    # reached its mer division, or at once when it has none
+    def serve_engine(time):
+        if engine["current"] is not None and engine["ready"] <= time and occupancy(time) < REPORT_FIFO:
+            enter(time, engine["current"])
+            engine["current"] = None
+            engine["pushed"] = time
+        free = engine["current"] is None or time >= engine["free"]
+        if engine["next"] is None and pending and free:
+            if engine["eligible"] is None:
+                engine["eligible"] = time
+            if time >= engine["eligible"] + timing.fetch_wait:
+                engine["next"] = pending.pop(min(pending)).word
+                engine["next_at"] = time + FIT_FETCH
+                engine["eligible"] = None
+        else:
+            engine["eligible"] = None
+        if engine["current"] is None and engine["next"] is not None:
+            load = max(engine["next_at"], engine["pushed"] + FIT_AFTER_PUSH if engine["pushed"] is not None else 0)
+            if time >= load:
+                engine["current"] = engine["next"]
+                engine["ready"] = time + FIT_CYCLES
+                engine["free"] = time + FIT_FREE
+                engine["next"] = None
+
     def serve(time):
-        if held["status"] is not None and occupancy(time) < REPORT_FIFO:
-            enter(time, status_now(held["status"]))
-            held["status"] = None
-        if engine["result"] is not None and engine["ready"] <= time and occupancy(time) < REPORT_FIFO:
-            enter(time, engine["result"])
-            engine["result"] = None
-        if engine["result"] is None and pending:
-            index = min(pending)
-            engine["result"] = pending.pop(index).word
-            engine["ready"] = time + timing.fit_cycles
+        serve_status(time)
+        serve_engine(time)
+
+    def engine_times(time):
+        times = []
+        if engine["current"] is not None:
+            times += [t for t in (engine["ready"], engine["free"]) if t > time]
+        if engine["eligible"] is not None:
+            times.append(max(time + 1, engine["eligible"] + timing.fetch_wait))
+        if engine["current"] is None and engine["next"] is not None:
+            load = max(engine["next_at"], engine["pushed"] + FIT_AFTER_PUSH if engine["pushed"] is not None else 0)
+            times.append(max(time + 1, load))
+        return times
 
     index = 0
     time = 0
     while True:
-        candidates = []
+        candidates = engine_times(time)
         if index < len(events):
             candidates.append(events[index][0])
-        waiting = held["status"] is not None or (engine["result"] is not None and engine["ready"] <= time)
-        if engine["result"] is not None and engine["ready"] > time:
-            candidates.append(engine["ready"])
+        waiting = (held["request"] or held["run"]
+                   or (engine["current"] is not None and engine["ready"] <= time))
         if waiting:
             departure = next_send(time)
             if departure is not None:
@@ -790,8 +868,9 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
                 path.restart(time)
                 counters = {"align": 0, "map": 0, "drop": 0}
                 pending.clear()
-                engine["result"] = None
-                held["status"] = None
+                clear_engine()
+                clear_held()
+                status["bist_done"] = 0
             elif kind.startswith("count_"):
                 counters[kind[6:]] += 1
             elif kind == "frame":
@@ -799,12 +878,18 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
                     enter(time, payload)
                 else:
                     counters["drop"] += 1
-            elif kind in ("status", "bist_end"):
-                held["status"] = payload if held["status"] is None else max(held["status"], payload)
+            elif kind == "status":
+                held["request"] = True
+                serve(time)
+            elif kind == "bist_end":
+                status["bist_done"] = 1
+                held["run"] = True
                 serve(time)
             elif kind == "bist_start":
+                # Pending bursts are dropped and counted, and the fit in progress is lost
                 counters["drop"] += len(pending)
                 pending.clear()
+                clear_engine()
             elif kind == "burst_start":
                 if payload.index in pending:
                     del pending[payload.index]
@@ -823,10 +908,13 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
 # Expected streams from several timings
 # =============================================================================
 
+# Status words stand for each other when their counts alone differ, but
+# never across bist_done, which tells a run's report from earlier requests
 def _same(a, b, free):
     if a == b:
         return True
-    return free and isinstance(a, int) and isinstance(b, int) and a >> 60 == KIND_STATUS and b >> 60 == KIND_STATUS
+    return (free and isinstance(a, int) and isinstance(b, int) and a >> 60 == KIND_STATUS and b >> 60 == KIND_STATUS
+            and (a >> 16) & 1 == (b >> 16) & 1)
 
 
 def _merge_words(a, b):

@@ -30,10 +30,10 @@ TEST_MODE_BYPASS = 3
 
 # Timings that the specification leaves free, each run through the report path
 TIMINGS = [
-    dict(latency=140, fit_cycles=1, drain_cycles=3, downstream=16, credit_delay=4),
-    dict(latency=420, fit_cycles=128, drain_cycles=3, downstream=16, credit_delay=4),
-    dict(latency=220, fit_cycles=64, drain_cycles=7, downstream=4, credit_delay=12),
-    dict(latency=300, fit_cycles=20, drain_cycles=3, downstream=24, credit_delay=2),
+    dict(latency=140, fetch_wait=0, drain_cycles=3, downstream=16, credit_delay=4),
+    dict(latency=420, fetch_wait=15, drain_cycles=3, downstream=16, credit_delay=4),
+    dict(latency=220, fetch_wait=10, drain_cycles=7, downstream=0, credit_delay=12),
+    dict(latency=300, fetch_wait=5, drain_cycles=3, downstream=24, credit_delay=2),
 ]
 BIST_CYCLES = (2560, 3400)
 
@@ -43,10 +43,12 @@ BIST_CYCLES = (2560, 3400)
 # =============================================================================
 
 class Scenario:
-    def __init__(self, name, data):
+    def __init__(self, name, data, offset=0, frame_base=None):
         self.name = name
         self.data = data
         self.seed = data["seed"]
+        self.offset = offset
+        self.frame_base = frame_base or [0] * cm.PARTS
         stream = data["stream"]
         self.bins = stream["bins"]
         self.frame_symbols = stream["symbols"]
@@ -54,7 +56,10 @@ class Scenario:
         self.first_sof = stream["first_sof"]
         self.stagger = stream.get("stagger", 0)
         self.rate = stream.get("rate", "sustained")
+        self.turns = stream.get("turns")
         self.tail = stream.get("tail", 1000)
+        self.stop = offset + stream["stop"] if "stop" in stream else math.inf
+        self.pauses = data.get("pauses", [])
         self.active = stream.get("partitions", list(range(cm.PARTS)))
         self.maps = data.get("maps", {})
         self.parts = [self.part_settings(p) for p in range(cm.PARTS)]
@@ -114,12 +119,14 @@ def map_words(definition):
 def symbol_starts(scenario, p):
     """Pin cycle of bin 0 of every symbol of partition p."""
     count = scenario.frames * scenario.frame_symbols
-    if scenario.rate == "full":
+    if scenario.turns is not None:
+        turns = [scenario.turns * i for i in range(count + 1)]
+    elif scenario.rate == "full":
         turns = [scenario.bins * i for i in range(count + 1)]
     else:
         per_symbol = Fraction(scenario.bins) / VALID_SHARE
         turns = [math.floor(per_symbol * i) for i in range(count + 1)]
-    starts = [scenario.first_sof + p * scenario.stagger + 8 * t for t in turns]
+    starts = [scenario.offset + scenario.first_sof + p * scenario.stagger + 8 * t for t in turns]
     for shift in scenario.shifts:
         if shift.get("partition", 0) != p:
             continue
@@ -132,7 +139,7 @@ def symbol_starts(scenario, p):
 
 def position(scenario, starts, at):
     if "cycle" in at:
-        return at["cycle"]
+        return scenario.offset + at["cycle"]
     p = at.get("partition", 0)
     index = at.get("frame", 0) * scenario.frame_symbols + at.get("symbol", 0)
     return starts[p][index] + 8 * at.get("bin", 0) + at.get("slot", 0) + at.get("offset", 0)
@@ -223,10 +230,32 @@ def symbol_samples(rng, scenario, p, frame, channel, symbol, response, grant_eff
     return y_i, y_q
 
 
-def build_stream(scenario, starts, total):
+def pause_turns(scenario, p, index, channel):
+    """Empty turns that the FFT engine leaves before each bin of one symbol.
+
+    A pause follows the turn that carries its bin and holds every slot of the
+    channels that it names empty, so the rest of the symbol arrives later.
+    """
+    extra = np.zeros(scenario.bins, dtype=np.int64)
+    frame, symbol = divmod(index, scenario.frame_symbols)
+    for pause in scenario.pauses:
+        if pause["frame"] != frame or pause["symbol"] != symbol:
+            continue
+        if p not in pause.get("partitions", range(cm.PARTS)):
+            continue
+        if channel not in pause.get("channels", range(cm.CHANNELS)):
+            continue
+        after = pause["after_bin"]
+        for bin_index in after if isinstance(after, list) else [after]:
+            extra[bin_index + 1:] += pause["turns"]
+    return extra
+
+
+def build_stream(scenario, starts, total, valid=None, data=None):
     """Valid flags and words at the FFT pins, one row for each partition."""
-    valid = np.zeros((cm.PARTS, total), dtype=np.uint8)
-    data = np.zeros((cm.PARTS, total), dtype=np.uint64)
+    if valid is None:
+        valid = np.zeros((cm.PARTS, total), dtype=np.uint8)
+        data = np.zeros((cm.PARTS, total), dtype=np.uint64)
     for p in scenario.active:
         rng = np.random.default_rng([scenario.seed, p])
         settings = scenario.parts[p]["channel"]
@@ -242,12 +271,15 @@ def build_stream(scenario, starts, total):
             for channel in range(cm.CHANNELS):
                 y_i, y_q = symbol_samples(rng, scenario, p, frame, channel, symbol, responses[channel], effects,
                                           snrs[channel])
-                cycles = start + 8 * np.arange(scenario.bins) + channel
+                cycles = start + 8 * (np.arange(scenario.bins) + pause_turns(scenario, p, index, channel)) + channel
+                if cycles[-1] >= starts[p][index + 1]:
+                    raise cm.ModelError("%s: pauses in symbol %d of partition %d run into the next symbol"
+                                        % (scenario.name, index, p))
                 words = ((y_i & 0x7FFF).astype(np.uint64) << np.uint64(15)) | (y_q & 0x7FFF).astype(np.uint64)
                 words[0] |= np.uint64(1 << 30)
                 if symbol == 0:
                     words[0] |= np.uint64(1 << 31)
-                inside = cycles < total
+                inside = cycles < min(total, scenario.stop)
                 valid[p, cycles[inside]] = 1
                 data[p, cycles[inside]] = words[inside]
     add_storms(scenario, valid, data)
@@ -341,8 +373,8 @@ def group_masks(items):
     return groups
 
 
-def plan_mac(scenario, starts):
-    mac = Mac()
+def plan_mac(scenario, starts, mac=None):
+    mac = mac or Mac()
     ctrl = []
     part_ctrl = []
     stall_cuts = []
@@ -361,7 +393,8 @@ def plan_mac(scenario, starts):
             name = scenario.map_name(p, frame)
             if name is not None:
                 # A partition whose stream starts late numbers its frames from its own first sof
-                own = number if number is not None else frame - scenario.parts[p]["start_frame"]
+                own = number if number is not None else (scenario.frame_base[p] + frame
+                                                         - scenario.parts[p]["start_frame"])
                 items.append((p, (name, own)))
         for (name, own), mask in sorted(group_masks(items).items(), key=lambda g: g[1]):
             definition = scenario.maps[name]
@@ -372,7 +405,7 @@ def plan_mac(scenario, starts):
         return cycle
 
     plan = scenario.data.get("mac", {})
-    cycle = send_configs(plan.get("config_at", 60), scenario.active)
+    cycle = send_configs(scenario.offset + plan.get("config_at", 60), scenario.active)
     skip = set(tuple(pair) for pair in plan.get("skip_maps", []))
     for frame in range(scenario.frames):
         if frame == 0:
@@ -468,14 +501,15 @@ def compare_ingest(a, b, where):
         raise cm.ModelError(where + ": error counts depend on configuration timing")
 
 
-def expected_reports(variants, cut_times, bench_cuts):
+def expected_reports(variants, cut_times, bench_cuts, joins=()):
     """Expected report lines from the runs of several timings.
 
     Words are grouped by the cut before which they entered the report FIFO,
-    each group closed by an S. Every run is then replayed through the
+    each group closed by an S. A join splits the words the same way but adds
+    no S, since nothing is lost there. Every run is then replayed through the
     benches' matching rule and must pass.
     """
-    bounds = sorted(cut_times)
+    bounds = sorted(set(cut_times) | set(joins))
     groups = []
     for v in variants:
         pieces = [[] for _ in range(len(bounds) + 1)]
@@ -485,7 +519,7 @@ def expected_reports(variants, cut_times, bench_cuts):
     lines = []
     for e in range(len(bounds) + 1):
         merged = cm.merge_variants([pieces[e] for pieces in groups], allow_free=True)
-        if e > 0 and (lines and lines[-1] != "S"):
+        if e > 0 and bounds[e - 1] in cut_times and (lines and lines[-1] != "S"):
             lines.append("S")
         lines.extend(merged)
     while lines and lines[-1] == "S":
@@ -543,7 +577,7 @@ def run_partition(scenario, p, words, inputs, resets, fabric_resets, stalls, cre
     cuts = [start for start, _ in resets] + [start for start, _ in fabric_resets]
     bench_cuts = cuts + [t for t, kind in ingest.cuts if kind == "bist"] + list(stall_cuts)
     try:
-        reports = expected_reports(variants, cuts, bench_cuts)
+        reports = expected_reports(variants, cuts, bench_cuts, stall_cuts)
     except cm.ModelError as error:
         raise cm.ModelError("%s partition %d (%s): %s" % (scenario.name, p, "top" if top else "part", error))
     return ldpc, reports, outputs
@@ -585,16 +619,62 @@ def windows(events, begin, end):
     return list(zip(starts, ends))
 
 
+def following_scenario(first, case, end):
+    """The scenario that a case runs after its first one ends.
+
+    Its first sof falls in slot 0 of the wheel that the first scenario
+    aligned. Its frames take the numbers that follow, or start again from 0
+    when it opens with a core reset.
+    """
+    data = dict(seed=case["seed"])
+    data.update(case["then"])
+    if data["stream"].get("stagger", 0) != first.stagger or first.shifts:
+        raise cm.ModelError("%s: the following scenario must keep the wheel of the first" % first.name)
+    resets = [event for event in data.get("events", []) if event["kind"] == "core_reset"]
+    if any("cycle" not in event["at"] or event["at"]["cycle"] >= data["stream"]["first_sof"] for event in resets):
+        raise cm.ModelError("%s: a core reset of the following scenario must come before its first sof" % first.name)
+    if not resets and any(event["kind"] == "frame_set" for event in first.events):
+        raise cm.ModelError("%s: the following scenario cannot number its frames after FRAME_SET" % first.name)
+    offset = end + (first.first_sof - data["stream"]["first_sof"] - end) % 8
+    if resets:
+        base = [0] * cm.PARTS
+    else:
+        base = [first.frames - first.parts[p]["start_frame"] if p in first.active else 0 for p in range(cm.PARTS)]
+    return Scenario(first.name, data, offset, base)
+
+
+# A stream may stop inside a frame, and the run goes on for its tail
+def stream_end(scenario, starts):
+    cycles = scenario.data["stream"].get("cycles")
+    if cycles is not None:
+        return scenario.offset + cycles
+    return min(max(max(s) for s in starts), scenario.stop) + scenario.tail
+
+
 def build_case(name):
     began = time.time()
     with open(os.path.join(SCENARIOS, name + ".json")) as handle:
-        scenario = Scenario(name, json.load(handle))
+        case = json.load(handle)
+    scenario = Scenario(name, case)
     starts = [symbol_starts(scenario, p) for p in range(cm.PARTS)]
-    total = max(max(s) for s in starts) + scenario.tail
-    total = scenario.data["stream"].get("cycles", total)
+    total = stream_end(scenario, starts)
     valid, data = build_stream(scenario, starts, total)
-
     mac, ctrl, part_ctrl, stall_cuts = plan_mac(scenario, starts)
+    scenarios = [(scenario, starts)]
+
+    if "then" in case:
+        following = following_scenario(scenario, case, total)
+        later = [symbol_starts(following, p) for p in range(cm.PARTS)]
+        scenarios.append((following, later))
+        total = stream_end(following, later)
+        grow = ((0, 0), (0, total - valid.shape[1]))
+        valid, data = np.pad(valid, grow), np.pad(data, grow)
+        build_stream(following, later, total, valid, data)
+        _, more_ctrl, more_part_ctrl, more_cuts = plan_mac(following, later, mac)
+        ctrl = sorted(ctrl + more_ctrl)
+        part_ctrl = sorted(part_ctrl + more_part_ctrl)
+        stall_cuts += more_cuts
+
     beats = mac.beats()
     core_resets = windows(ctrl, 1, 2)
     fabric_resets = windows(ctrl, 3, 4)
@@ -688,6 +768,13 @@ def build_case(name):
         window_end = starts[0][last]
         meta += [("window_start", window_start), ("window_end", window_end),
                  ("window_subcarriers", (last - first) * scenario.bins)]
+    # Burst reports of fits that follow each other, timed by the partition bench
+    for part, part_starts in scenarios:
+        fits = part.data.get("bench", {}).get("fit_window")
+        if fits:
+            edges = [position(part, part_starts, dict(fits[key], partition=scenario.part_bench)) + cm.PIN_TO_PORT
+                     for key in ("from", "to")]
+            meta += [("fit_window_start", edges[0]), ("fit_window_end", edges[1])]
     power = [e for e in scenario.events if e["kind"] == "power"]
     if power:
         meta += [("power_start", position(scenario, starts, power[0]["at"])),

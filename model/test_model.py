@@ -176,6 +176,113 @@ class Ingest(unittest.TestCase):
         self.assertEqual(result.counts, [])
 
 
+class Estimates(unittest.TestCase):
+
+    # Channel 0, one QPSK grant of two 16-subcarrier minislots on pattern 0,
+    # so symbol 0 has pilots at bins 0 and 16. The FFT engine leaves empty
+    # turns after bin 1, which delays bins 2 to 31.
+    PILOTS = {0: (4000, -800), 16: (1200, 2400)}
+
+    def frame(self, empty_turns):
+        grant = cm.Grant(cm.map_entry(0, 0, 0, 2, 1, 0))
+        frame = cm.Frame(0, 0, 0, True, [grant], 1, (0, 1, 2, 5, 16))
+        for k in range(32):
+            turn = k + (empty_turns if k > 1 else 0)
+            y_i, y_q = self.PILOTS.get(k, (1000 + 10 * k, -500))
+            frame.words.append((8 * turn, 0, k, 0, y_i, y_q))
+        return frame
+
+    def estimates(self, empty_turns):
+        trace = []
+        cm.run_frame(self.frame(empty_turns), trace=trace)
+        return {k: h for _, _, k, h, _, _, _ in trace}
+
+    def pilot(self, k):
+        return cm.ls_estimate(cm.pilot_sign(0, k), *self.PILOTS[k])
+
+    def test_next_pilot_within_the_delay_line(self):
+        h = self.estimates(0)
+        self.assertEqual(h[1], cm.interpolate(self.pilot(0), self.pilot(16), 1, 16))
+        self.assertEqual(h[15], cm.interpolate(self.pilot(0), self.pilot(16), 15, 16))
+
+    def test_next_pilot_16_turns_late_holds(self):
+        h = self.estimates(1)
+        self.assertEqual(h[1], self.pilot(0))
+        self.assertEqual(h[2], cm.interpolate(self.pilot(0), self.pilot(16), 2, 16))
+        h = self.estimates(7)
+        self.assertEqual(h[1], self.pilot(0))
+        self.assertEqual(h[17], self.pilot(16))
+
+    def test_arrival_rule_is_checked(self):
+        # Without the arrival condition, bin 1 of the delayed symbol is interpolated
+        original = cm.DELAY_CYCLES
+        try:
+            cm.DELAY_CYCLES = 1 << 30
+            self.assertNotEqual(self.estimates(1)[1], self.pilot(0))
+        finally:
+            cm.DELAY_CYCLES = original
+
+
+class Configuration(unittest.TestCase):
+
+    def test_map_writes_during_bist_are_not_counted(self):
+        entry = cm.map_entry(0, 0, 0, 1, 1, 0)
+        writes = [(10, cm.ADDR_BIST_START, 1),
+                  (300, cm.ADDR_MAP_COMMIT, 1),
+                  (400, cm.ADDR_MAP_HDR, cm.map_header_data(2, 0, 3)), (401, cm.ADDR_MAP_COMMIT, 2),
+                  (500, 0x1100, 0), (501, 0x11FF, 0),
+                  (600, cm.ADDR_MAP_HDR, cm.map_header_data(2, 1, 3)), (601, cm.ADDR_MAP_ENTRY, entry),
+                  (4000, cm.ADDR_MAP_COMMIT, 2),
+                  (4100, 0x1100, 0)]
+        result = cm.run_ingest([], writes, [], 2560)
+        self.assertEqual(result.counts, [(4000, "map"), (4100, "map")])
+
+
+class Reports(unittest.TestCase):
+
+    @staticmethod
+    def entered(reports, bursts=(), stops=(), fetch_wait=0):
+        ingest = cm.IngestResult()
+        ingest.reports = list(reports)
+        timing = cm.ReportTiming(latency=0, fetch_wait=fetch_wait, top=False)
+        return [(word, enter) for word, _, enter, _ in cm.run_reports(ingest, list(bursts), timing,
+                                                                      credit_stops=list(stops))]
+
+    @staticmethod
+    def burst(index, start, end):
+        event = cm.BurstEvent(index)
+        event.start = start
+        event.end = end
+        event.word = cm.burst_word(index >> 4, index & 15, (1, 0, 0, 0, 0, 0))
+        return event
+
+    def test_run_report_is_not_merged_into_a_held_request(self):
+        # Credits held back: four words sent, eight in the FIFO, then one request held
+        requests = [(10 + i, 2, "status", 0) for i in range(20)]
+        words = self.entered(requests + [(1000, 2, "bist_end", 1)], stops=[(0, 5000)])
+        self.assertEqual([(word >> 16) & 1 for word, _ in words], [0] * 12 + [1, 1])
+        self.assertTrue(all(enter >= 5000 for _, enter in words[12:]))
+
+    def test_runs_join_a_held_run_report(self):
+        requests = [(10 + i, 2, "status", 0) for i in range(12)]
+        words = self.entered(requests + [(1000, 2, "bist_end", 1), (4000, 2, "bist_end", 1)], stops=[(0, 5000)])
+        self.assertEqual([(word >> 16) & 1 for word, _ in words], [0] * 12 + [1])
+
+    def test_fits_start_121_cycles_apart(self):
+        bursts = [self.burst(index, None, 100) for index in (35, 3, 17)]
+        for wait in (0, 15):
+            words = self.entered([], bursts, fetch_wait=wait)
+            self.assertEqual([(word >> 53) & 0x7F for word, _ in words], [3, 17, 35])
+            enters = [enter for _, enter in words]
+            self.assertEqual([b - a for a, b in zip(enters, enters[1:])], [121, 121])
+
+    def test_restart_drops_only_a_pending_burst(self):
+        # Context 3 is fetched at once, context 17 waits and is restarted
+        bursts = [self.burst(3, None, 100), self.burst(17, None, 100), self.burst(17, 150, None)]
+        words = self.entered([(400, 2, "status", 0)], bursts)
+        self.assertEqual([cm.describe(word) for word, _ in words], ["B0.3", "St(a0,m0,d1,b0)"])
+
+
 class Packets(unittest.TestCase):
 
     def test_config_map_and_drops(self):

@@ -19,6 +19,9 @@ module ceq_part_tb;
   // registers on the next edge, so outputs count from the third cycle
   localparam int RESET_ACTS    = 3;
   localparam int BIST_CYCLES   = 2568;
+  // A fit takes up its context this many cycles after the one before, when
+  // the report FIFO takes each report at once
+  localparam int FIT_SPACING   = 121;
 
   // Map entry sweep after the case, one frame for each write offset
   localparam int SWEEP_FIRST   = -12;
@@ -144,6 +147,10 @@ module ceq_part_tb;
   bit            reset_next     = 1'b0;
   int            bist_start     = -1;
   bit            bist_timed     = 1'b0;
+  int            fit_window_start = -1;
+  int            fit_window_end   = -1;
+  int            fit_last         = -1;
+  int            fit_pairs        = 0;
 
   bit            sweep_wanted   = 1'b0;
   bit            sweep_running  = 1'b0;
@@ -219,6 +226,8 @@ module ceq_part_tb;
     power_end    = int'(meta.get("power_end", -1));
     window_start = int'(meta.get("window_start", -1));
     window_end   = int'(meta.get("window_end", -1));
+    fit_window_start = int'(meta.get("fit_window_start", -1));
+    fit_window_end   = int'(meta.get("fit_window_end", -1));
     load_ctrl({folder, "part_ctrl.hex"});
     load_cfg({folder, "part_cfg.hex"});
     fft_file = $fopen({folder, "part_fft.hex"}, "r");
@@ -338,6 +347,7 @@ module ceq_part_tb;
         fail(rpt_expect.message);
       end
       check_bist_length();
+      check_fit_spacing();
       if (reset_age >= RESET_GRACE) begin
         fail($sformatf("rpt_valid high %0d cycles into a reset", reset_age));
       end
@@ -366,6 +376,22 @@ module ceq_part_tb;
     bist_timed = 1'b1;
   endfunction
 
+  // Inside the case's fit window the report FIFO is empty and credits wait
+  // for no word, so burst reports leave as the fits end. Consecutive fits
+  // are never closer than FIT_SPACING, and back-to-back ones are exactly that.
+  function automatic void check_fit_spacing();
+    if (rpt_data[63:60] != RPT_BURST || cyc < fit_window_start || cyc >= fit_window_end) begin
+      return;
+    end
+    if (fit_last >= 0 && cyc - fit_last < FIT_SPACING) begin
+      fail($sformatf("burst reports %0d cycles apart, closer than a fit of %0d", cyc - fit_last, FIT_SPACING));
+    end
+    if (fit_last >= 0 && cyc - fit_last == FIT_SPACING) begin
+      fit_pairs++;
+    end
+    fit_last = cyc;
+  endfunction
+
   // The RTL ties scan_out low, while a netlist with stitched chains shows
   // the last flop of each chain, so only a known value is checked
   function automatic void check_scan();
@@ -391,12 +417,18 @@ module ceq_part_tb;
 
   task automatic drive_cfg();
     if (write_next < writes.size() && writes[write_next].cycle == cyc + 1) begin
-      // A BIST run may lose the words of the frame in progress
+      // A BIST run may lose the words of the frame in progress. A run that
+      // starts while credits are held back reports late, so it is not timed.
       if (writes[write_next].addr == ADDR_BIST_START) begin
         ldpc_expect.cut();
         rpt_expect.cut();
         if (bist_start < 0 && !bist_timed && reset_next) begin
-          bist_start = cyc + 1;
+          if (credit_stopped) begin
+            bist_timed = 1'b1;
+          end
+          else begin
+            bist_start = cyc + 1;
+          end
         end
       end
       cfg_valid <= 1'b1;
@@ -435,7 +467,13 @@ module ceq_part_tb;
           reset_next = 1'b1;
           credits = RPT_CREDITS;
         end
-        8: credit_stopped = 1'b1;
+        8: begin
+          credit_stopped = 1'b1;
+          if (bist_start >= 0) begin
+            bist_start = -1;
+            bist_timed = 1'b1;
+          end
+        end
         9: credit_stopped = 1'b0;
         default: ;
       endcase
@@ -473,6 +511,12 @@ module ceq_part_tb;
     end
     $display("LDPC words %0d of %0d matched, report words %0d of %0d matched",
              ldpc_expect.matched, ldpc_expect.total(), rpt_expect.matched, rpt_expect.total());
+    if (fit_window_start >= 0) begin
+      $display("%0d burst reports %0d cycles after the one before in the fit window", fit_pairs, FIT_SPACING);
+      if (fit_pairs == 0) begin
+        fail($sformatf("no burst reports of consecutive fits %0d cycles apart in the fit window", FIT_SPACING));
+      end
+    end
     if (sweep_wanted && errors == 0) begin
       start_sweep();
       return;

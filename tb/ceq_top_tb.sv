@@ -668,7 +668,9 @@ module ceq_top_tb;
   endtask
 
   // A memory BIST run may lose the words of the frame in progress, so a
-  // BIST_START write is a cut for the partitions that it reaches.
+  // BIST_START write is a cut for the partitions that it reaches. A run that
+  // starts while mac_out_tready is low reports behind the stall, so it is
+  // not timed.
   function automatic void took_in_beat(beat_t beat);
     if (!in_packet_open) begin
       in_packet_type = beat.data[63:56];
@@ -681,7 +683,10 @@ module ceq_top_tb;
         if (in_packet_mask[p]) begin
           ldpc_expect[p].cut();
           rpt_expect[p].cut();
-          if (!bist_pending[p] && !bist_timed[p]) begin
+          if (!bist_pending[p] && !bist_timed[p] && !mac_out_tready) begin
+            bist_timed[p] = 1'b1;
+          end
+          else if (!bist_pending[p] && !bist_timed[p]) begin
             bist_pending[p] = 1'b1;
             bist_in_time[p] = $realtime;
           end
