@@ -133,6 +133,10 @@ Reset                Effect
                      running with their maps, registers and counts.
 ==================== ==================================================================
 
+After ``core_rst_n`` falls alone, ``mac_in_tready`` falls within four core
+cycles and then three fabric cycles. A beat taken before then belongs to
+the packet that the reset cuts.
+
 After a reset of either domain, ``mac_in_tready`` stays 0 until both
 domains are out of reset and both FIFOs have restarted (section 10.6). It
 rises within 32 fabric cycles after the later of the two domains leaves
@@ -160,9 +164,10 @@ Bits     Field     Meaning
 ======== ========= ===========================================================
 
 Every symbol of a channel is presented as its FFT bins in order from bin
-0. The eight channels are symbol and frame aligned, so the wheel turn that
-carries bin 0 carries it for channels 0 to 7 in slots 0 to 7, each with
-``sos`` set, and with ``sof`` set as well at a frame start.
+0. A symbol has at most 4,096 bins. The eight channels are symbol and
+frame aligned, so the wheel turn that carries bin 0 carries it for
+channels 0 to 7 in slots 0 to 7, each with ``sos`` set, and with ``sof``
+set as well at a frame start. In every other turn any slot may be empty.
 
 The wheel is aligned to the stream. After reset, after an alignment error
 and after a memory BIST run, the partition drops input until it takes a
@@ -175,9 +180,12 @@ first eight cycles after reset.
 Once aligned, the wheel runs freely. The partition counts an alignment
 error in ``align_err`` and realigns when a valid word with ``sof`` is not
 in slot 0, or when the valid words of one wheel turn disagree on ``sos``
-or on ``sof``. A channel's bin counter is cleared by its word with ``sos``
-and advances on each of its valid words. Its symbol counter is cleared by
-``sof`` and advances on each later ``sos``.
+or on ``sof``. In a frame-start turn whose valid words disagree on
+``sof``, the ``sof`` in slot 0 is taken (frame report, frame number and
+map swap) before the partition realigns. A channel's bin counter is
+cleared by its word with ``sos`` and advances on each of its valid words.
+Its symbol counter is cleared by ``sof`` and advances on each later
+``sos``.
 
 5.2 LDPC word
 -------------
@@ -199,7 +207,10 @@ Bits     Field            Meaning
 Output words keep the input order. The delay from a word at ``fft_data``
 to its LDPC word at ``ldpc_data`` is fixed and is the same for every word
 from one reset to the next. It contains the 16 wheel turns (128 cycles) of
-the delay line. At the top the edge pipeline adds three cycles at the FFT
+the delay line. Empty slots inside a symbol do not change it. A data
+subcarrier whose next pilot arrives 16 or more wheel turns after it
+therefore takes H_p, the H_ls of the pilot before it (specification,
+section 6.5). At the top the edge pipeline adds three cycles at the FFT
 pins and three at the LDPC pins, so the top's delay is the partition's
 plus six cycles.
 
@@ -250,7 +261,8 @@ up to and including the next ``tlast`` when any of these holds:
 
 Writes are sent to the partitions as their beats arrive. Writes that a
 dropped packet made before its error was seen stay made. For a map
-packet they are in the idle map, which stays uncommitted.
+packet they are in the idle map, which stays uncommitted. The beat that
+shows the error makes no write.
 
 6.2 Outbound packets
 --------------------
@@ -368,8 +380,10 @@ length and K. ``MAP_ENTRY`` writes one entry of the idle map.
 otherwise is refused and counted in ``map_err``:
 
 * its frame equals the header's
-* every entry below ``length`` has been written since the header, and the
-  header's length and K are in range
+* exactly ``length`` entries, 0 to ``length`` - 1 in order, have been
+  written since the header, and no other entry write has been made since
+  it
+* the header's length and K are in range
 * entries are sorted by channel and then by first minislot
 * the grant indices of each channel run 0, 1, 2 and so on, so a channel
   has at most 16 grants
@@ -426,9 +440,10 @@ list are 0.
 The burst fields are computed as in the specification, section 8.1. The
 three counters saturate at 255 and are cleared by reset only. A status
 report carries the counters as they stand when it enters the report FIFO.
-``bist_done`` is 1 in the report that ends a BIST run and in every later
-status report, and ``bist_fail`` holds the result of the last run. The
-``bist_fail`` bits map to the macros as follows.
+``bist_done`` is 1 in every status report that enters the report FIFO
+after the first BIST run has ended, and ``bist_fail`` holds the result of
+the last run and is 0 until the first run ends. The ``bist_fail`` bits map
+to the macros as follows.
 
 ========== ==========================================
 Bits       Macros
@@ -441,9 +456,10 @@ Bits       Macros
 
 A burst report is sent for each burst of a mapped frame, in the order in
 which its context is read by the fit engine. A status report is sent for
-each ``STATUS_REQ`` write and at the end of each BIST run. A frame report
-is sent at every ``sof`` that the partition takes, the one it aligns to
-included.
+each ``STATUS_REQ`` write that is not merged into a held request, and at
+the end of each BIST run that is not merged into the previous run's held
+report (section 10.5). A frame report is sent at every ``sof`` that the
+partition takes, the one it aligns to included.
 
 10 Where requests meet
 ======================
@@ -463,6 +479,15 @@ The same window holds for ``FRAME_SET``, whose value is then used at one
 of the two frame starts, and for ``MAP_COMMIT``. A commit inside the
 window may or may not be used at that ``sof``. If it is not, the frame
 runs unmapped and is counted.
+
+The MAC places its writes by their delay to the partitions' pins. At the
+rated clocks the inbound FIFO never backs up. A configuration write,
+``MAP_HDR``, ``MAP_COMMIT`` and entry 2i of an entry beat are then at the
+partitions' pins from the sixth core clock edge after the fabric edge that
+takes their beat at ``mac_in``, or from the seventh when the FIFO's
+pointer synchronizer resolves late, which is 5 to 7 core cycles after the
+beat is taken. Entry 2i+1 follows one core cycle later. An FFT word is at
+the same pins three core cycles after it is at ``fftP_data``.
 
 10.2 Map writes and the map in use
 ----------------------------------
@@ -492,14 +517,15 @@ the cycle in which it is written there. The burst report's N equals the
 burst's number of data subcarriers.
 
 A context becomes pending in the cycle in which the last write of its
-burst lands, so the fit engine reads it no earlier than the next cycle. The
-fit engine reads only in cycles in which the read-modify-write does not
-use the context read port. When a burst starts on a context that is still
-pending, the unreported burst is dropped and counted in ``drop_cnt``, and
-the new burst starts from zero. If the fit engine reads the context and a
-burst starts on it in the same cycle, the fit engine is served first, the
-old burst is reported, and nothing is dropped. The sums of two bursts are
-never mixed.
+burst lands, so the fit engine reads it no earlier than the next cycle.
+The cycles in which the fit engine may take the context read port are
+given in the specification, section 8.1. When a burst starts on a context
+that is still pending, the unreported burst is dropped and counted in
+``drop_cnt``, and the new burst starts from zero. The fit engine never
+reads a context in the cycle in which a burst starts on it. The sums of
+two bursts are never mixed. A burst whose frame ends before symbol K-1
+gives no report and no count, and the next frame's burst on that context
+starts from zero.
 
 10.4 Memory BIST and traffic
 ----------------------------
@@ -508,16 +534,17 @@ A ``BIST_START`` write hands all 13 macros to the BIST for a run of fixed
 length, which the specification gives in section 9 together with the
 cycle on which its status report leaves the partition, and clears both
 maps' committed flags. During the run the FFT input is dropped without a
-count, ``ldpc_valid`` is 0, map writes are lost without a count, and
-writes to the other registers take effect as usual. A status request is served as
-usual and shows the result of the previous run. Words of the frame in progress
-that reached the partition before the ``BIST_START`` write may or may not
-be output, so the order is free there. Burst contexts still pending when
-the run starts are dropped and counted in ``drop_cnt``. A ``BIST_START``
-write during a run is ignored. At the end the partition sends a status
-report with ``bist_done`` set and realigns (section 5.1). The MAC must
-then send a map and, if needed, ``FRAME_SET`` before any frame is mapped
-again.
+count, ``ldpc_valid`` is 0, and map writes are lost. Neither an entry past
+255 nor a refused ``MAP_COMMIT`` is counted in ``map_err`` during the run.
+Writes to the other registers take effect as usual. A status request is
+served as usual and shows the result of the previous run. Words of the
+frame in progress that reached the partition before the ``BIST_START``
+write may or may not be output, so the order is free there. Burst
+contexts still pending when the run starts are dropped and counted in
+``drop_cnt``. A ``BIST_START`` write during a run is ignored. At the end
+the partition sends a status report with ``bist_done`` set and realigns
+(section 5.1). The MAC must then send a map and, if needed, ``FRAME_SET``
+before any frame is mapped again.
 
 10.5 Report credits
 -------------------
@@ -535,9 +562,12 @@ one cycle it takes the frame report first, then the status report, then
 the burst report. A frame report that finds the FIFO full is dropped and
 counted in ``drop_cnt``. A status request that finds it full is held until
 there is room. Further ``STATUS_REQ`` writes while one is held are merged
-into it. The fit engine waits while the FIFO is full, so a MAC that holds
-``mac_out_tready`` at 0 long enough makes later bursts drop (section
-10.3), and each drop is counted.
+into it. The status report that ends a BIST run is held apart in the same
+way and is never merged into a held request. A run that ends while the
+previous run's report is held is merged into that report. When both are
+held, the request's report enters the FIFO first. The fit engine waits
+while the FIFO is full, so a MAC that holds ``mac_out_tready`` at 0 long
+enough makes later bursts drop (section 10.3), and each drop is counted.
 
 10.6 CDC FIFOs
 --------------
@@ -551,10 +581,11 @@ never lost at full or empty.
 A reset of either domain empties both FIFOs on both sides. A side whose
 peer is in reset holds its pointers at zero, and the FIFOs restart only
 after each side has seen the other out of reset with its pointer at zero.
-No word written before a reset is read after it. Reports that were in the
-outbound FIFO or in an open outbound packet when a reset began are lost
-without a count. Reports still in the partitions or in the top's buffers
-survive a reset of the fabric domain alone.
+No word written before a reset is read after it. A packet whose last beat
+was taken before ``fabric_rst_n`` fell is decoded whole. Reports that were
+in the outbound FIFO or in an open outbound packet when a reset began are
+lost without a count. Reports still in the partitions or in the top's
+buffers survive a reset of the fabric domain alone.
 
 10.7 Delay line and state banks
 -------------------------------

@@ -35,7 +35,7 @@ Each channel carries 102.4 M subcarriers/s, so a partition takes
 8 x 102.4 = 819.2 M subcarriers/s. At 943 ps this is 77.3% of the cycles.
 Every unit accepts one subcarrier in every cycle, so the remaining 22.7% is
 never needed for throughput and no input has back-pressure. The burst fit
-uses the idle cycles of the context read port (section 8).
+shares the context read port with the read-modify-write (section 8.1).
 
 1.2 Parameters
 --------------
@@ -322,15 +322,15 @@ Bits    Field          Meaning
 
 ``MAP_HDR`` clears the idle buffer's committed flag and sets its frame,
 length and K. ``MAP_ENTRY`` writes the idle buffer and withdraws a commit.
-Entries must arrive in index order from 0, so that entry i is the i-th
-write since the header. A header with a length outside 1 to 256 or with
-K = 0 makes the commit refused. ``MAP_COMMIT`` marks
-the idle buffer committed if its frame matches the header, all ``length``
-entries were written since the header, and the map check passes.
-Otherwise the commit is refused and ``map_err`` counts it. The map check
-requires entries sorted by channel and then by first minislot, grant
-indices 0, 1, 2 and so on within each channel, no overlap within a
-channel, m0 + minislots no larger than 256, and modulation 1 to 6. A
+A header with a length outside 1 to 256 or with K = 0 makes the commit
+refused. ``MAP_COMMIT`` marks the idle buffer committed if its frame
+matches the header, exactly ``length`` entries, 0 to ``length`` - 1 in
+order, were written since the header, and the map check passes. Otherwise
+the commit is refused and ``map_err`` counts it, so any other entry write
+since the header makes the commit refused. The map check requires entries
+sorted by channel and then by first minislot, grant indices 0, 1, 2 and so
+on within each channel, no overlap within a channel, m0 + minislots no
+larger than 256, and modulation 1 to 6. A
 channel can therefore hold at most 16 grants, one for each burst context.
 A map with a 17th grant on a channel is refused.
 
@@ -366,7 +366,7 @@ The table below gives each quantity's width and fractional bits.
 ======================= ============ ============ ==============================
 Quantity                Width        Fraction     Range of value
 ======================= ============ ============ ==============================
-Received sample Y       15 signed    12           -8 to 8
+Received sample Y       15 signed    12           -4 to 4
 Channel estimate H      W signed     W-3          -4 to 4
 Noise state             16 unsigned  8            0 to 256
 Equalized sample Z, Z'  14 signed    11           -4 to 4
@@ -437,16 +437,20 @@ d = kn - kp and u = k - kp, takes
 
     H = H_p + (((H_n - H_p) * u) >>> log2(d))    (each component)
 
-d is 4, 8 or 16. A data subcarrier after the grant's last pilot, or whose
-next pilot is more than 16 subcarriers ahead, takes the nearest earlier
-pilot's H_ls.
+d is 4, 8 or 16. A data subcarrier takes H_p, the H_ls of the nearest
+earlier pilot, when it comes after the grant's last pilot, when its next
+pilot is more than 16 subcarriers ahead, or when its next pilot arrives at
+the partition 16 or more wheel turns after it.
 
 In a symbol that is not a pilot symbol of its grant, a data subcarrier
 takes H_st of its minislot as it stands after the last pilot symbol.
 
-Subcarriers wait 16 wheel turns in the delay line (section 7.2), so the
-next pilot, at most 16 subcarriers ahead, is known when a data
-subcarrier leaves it.
+Every subcarrier leaves the delay line 16 wheel turns after it arrived
+(section 7.2), so the output latency is fixed. With a word of the channel
+in every turn, the next pilot, at most 16 subcarriers ahead, has arrived
+when a data subcarrier leaves. Empty turns of the channel between the two
+can delay the pilot beyond that, and the interpolation then gives way to
+the fixed latency.
 
 6.6 Reciprocal
 --------------
@@ -507,8 +511,8 @@ omega take effect at the channel's next data subcarrier of the grant.
 At the first data subcarrier of a grant in a symbol, theta and omega are
 loaded: with 0 and 0 in a pilot symbol of the grant (the estimate is
 current), and otherwise with the values saved at the grant's last data
-subcarrier in the previous symbol. They are saved per burst, in the state
-word of the grant's first minislot.
+subcarrier in the previous symbol after its update. They are saved per
+burst, in the state word of the grant's first minislot.
 
 6.9 Reliability
 ---------------
@@ -519,7 +523,8 @@ f the three bits below it (zero-filled), and L(0) = 0:
     P8 = (H.i^2 + H.q^2) >>> (2W - 14)
     reliability = clamp(L(P8) - L(noise) + 64, 0, 255)
 
-where noise is the state of the data subcarrier's minislot.
+where noise is the state of the data subcarrier's minislot as it stands
+after any update in the same symbol.
 
 6.10 Output
 -----------
@@ -619,8 +624,9 @@ burst's first data subcarrier (in symbol 0) starts the sums from zero.
 The read-modify-write reads a context, adds, and writes it back within
 eight cycles, because the same channel's next subcarrier returns eight
 cycles later with the same index. The write lands by the seventh cycle,
-or a bypass register supplies it, so the macro is never read at an
-address in the cycle in which it is written there.
+or a bypass register supplies it when the fit engine has taken the read
+port (section 8.1), so the macro is never read at an address in the cycle
+in which it is written there.
 
 8 Burst fit and reports
 =======================
@@ -630,10 +636,9 @@ address in the cycle in which it is written there.
 
 At a burst's last data subcarrier the updated context is written back
 and the burst is marked pending (one flag for each context). The fit
-engine takes pending contexts in index order, reads each through the
-context macros' read port in a cycle that the read-modify-write does not
-use, clears its flag and computes, with one serial divider (quotients
-truncated toward zero):
+engine takes the pending context with the lowest index {channel, grant}
+first, reads it through the context macros' read port, clears its flag
+and computes, with one serial divider (quotients truncated toward zero):
 
     Dv    = N S2 - S1^2
     Nb    = N Sje - S1 Se
@@ -641,11 +646,41 @@ truncated toward zero):
     phase = clamp(Se 2^4 / N, -2048, 2047)
     mer   = min(65535, Serr 2^4 / N)
 
-and pushes a burst report. The fit engine takes at most 128 cycles for a
-burst, its read included, so it clears all 128 contexts of a frame
-within 16,384 cycles, which is one symbol of 2,048 bins. With
-the FFT sizes of DOCSIS 3.1 (2,048 and 4,096 bins) a full frame's reports
-therefore survive the reuse of their contexts while the MAC takes them.
+and pushes a burst report. A fit takes 121 cycles once the engine has the
+context, from the cycle in which it takes the context up to the cycle
+after its report enters the report FIFO, provided the FIFO takes the
+report at once. These cycles include neither the read nor the wait for
+the read port. The engine reads the next pending context during the mer
+division of the current fit, 18 cycles before that fit ends, so the read
+overlaps the end of the previous fit. The read takes the port in a cycle
+that holds one of these:
+
+* no data subcarrier at the fit's input
+* the first data subcarrier of a burst on another context, whose sums
+  start from zero
+* a data subcarrier of the same context as its channel's previous
+  subcarrier, eight cycles earlier, whose write the engine captured. The
+  subcarrier then takes its old sums from that captured write (bypass).
+
+A data subcarrier at a grant boundary, whose channel's previous
+subcarrier was of another grant, in a symbol after its burst's first,
+refuses the read. The engine then captures again and tries five cycles
+later. A grant holds at least eight subcarriers, so the read of one
+pending context waits at most 8 cycles plus 5 for each grant boundary
+that it meets, and at most 48 cycles in all. With every slot valid it
+meets at most two, so it waits at most 17 cycles, and consecutive fits
+start at most 123 cycles apart (121 when the read meets at most one
+boundary).
+
+The engine works whenever a context is pending, and at most 127 other
+fits come before a pending context's own. With every slot valid, and
+the report FIFO taking each report at once, a burst is therefore
+reported within 128 x 123 = 15,744 cycles of its last data subcarrier,
+and 128 bursts take less than the 16,384 cycles of one
+2,048-bin symbol, so the engine keeps up with every traffic. A report is
+lost only when the next burst on its context starts before the engine
+has reached it, which a map that moves a grant to earlier bins in the
+next frame can cause.
 
 If a burst starts (its first data subcarrier
 in symbol 0) on a context that is still pending, the unreported burst is
@@ -663,6 +698,13 @@ credits after reset and regains one for each ``rpt_credit`` pulse. When
 sources meet in one cycle the FIFO takes the frame report first, then a
 status report, then a burst report. A frame report that finds the FIFO
 full is dropped and counted in ``drop_cnt``.
+
+A status request that finds the FIFO full is held until there is room,
+and so is the status report that ends a BIST run. The two are held apart,
+and the run's report never joins a held request. Further ``STATUS_REQ``
+writes join the held request, and a run that ends while the previous
+run's report is held joins that report. When both are held, the
+request's report enters the FIFO first.
 
 8.3 Report words
 ----------------
@@ -682,9 +724,10 @@ Kind   Name      Fields
 
 The counters saturate at 255 and are cleared by reset only.
 ``bist_done`` is set in every status report after the first BIST run
-since reset, and ``bist_fail`` holds the result of the last run. Its bits
-7 to 0 are state banks 7 to 0, bits 8 and 9 map buffers 0 and 1, bits 10
-and 11 context macros A and B, and bit 12 the delay line.
+since reset, and ``bist_fail`` holds the result of the last run and is 0
+until the first run ends. Its bits 7 to 0 are state banks 7 to 0, bits 8
+and 9 map buffers 0 and 1, bits 10 and 11 context macros A and B, and
+bit 12 the delay line.
 
 9 Memory BIST
 =============
@@ -692,13 +735,15 @@ and 11 context macros A and B, and bit 12 the delay line.
 A write to ``BIST_START`` runs a March C- test (up w0; up r0 w1; up r1 w0;
 down r0 w1; down r1 w0; up r0) on all 13 macros at once, with all-zero
 and all-one words. The BIST takes every macro through its wrapper for the
-run. The partition drops FFT input during the run, together with the
-subcarriers still in its pipeline when the run starts, clears both maps'
+run. The partition drops FFT input during the run, clears both maps'
 committed flags and every pending burst, and realigns afterwards
-(section 5.2). When the run ends
-it sends a status report with ``bist_done`` set and a fail bit for each
-macro that miscompared. Traffic that arrives during the run is lost and
-no error is counted for it.
+(section 5.2). Words of the frame in progress that reached the partition
+before the ``BIST_START`` write may or may not be output. When the run
+ends it sends a status report with ``bist_done`` set and a fail bit for
+each macro that miscompared. That report is held apart from a held status
+request while the report FIFO is full (section 8.2). Traffic that arrives
+during the run is lost and no error is counted for it, so neither a map
+entry past 255 nor a refused ``MAP_COMMIT`` is counted in ``map_err``.
 
 The run has a fixed length. March C- makes ten accesses to each word, one
 in the first and in the last element and two in each of the other four.
@@ -772,11 +817,13 @@ partition   ``ceq_state``       bit 2 of a forwarded omega held at 0  A save is 
 partition   ``ceq_burst_fit``   zero-divisor flag loaded in every     The flag is read only in the result state, and the
                                 state but the divide start            divide state before it loads it from the same
                                                                       divisor.
-both        ``ceq_burst_fit``   count loaded with 14 in every state   The wait state before the load state loads the same
-                                but the load state                    14, so the first multiply starts from the same
+both        ``ceq_burst_fit``   count loaded with 14 in the idle      The idle state always comes right before the load
+                                state instead of the load state       state, and nothing else writes the count between
+                                                                      them, so the first multiply starts from the same
                                                                       count.
-top         ``ceq_burst_fit``   accumulator cleared in every state    The wait state clears it before the first multiply,
-                                but the load state                    and no state that now clears it reads it.
+top         ``ceq_burst_fit``   accumulator cleared in the idle       The idle state always comes right before the load
+                                state instead of the load state       state, so the accumulator is zero when the first
+                                                                      multiply starts, and neither state reads it.
 partition   ``ceq_ingest``      bit 7 of channel 0's map pointer      The inverted bit also feeds the register's hold
                                 inverted at the register output       path, so it toggles in every cycle in which the
                                                                       pointer is not written. Channel 0 reads its pointer
