@@ -117,22 +117,30 @@ east, so the maps and the delay line stand at the west end of the region,
 beside the FFT pins, and the two burst-context macros at the east end,
 beside the LDPC pins.
 
-3.3 M6 band
------------
+3.3 M6 bands
+------------
 
-A horizontal band over the bank row, 34.3 um high (about 536 M6 tracks at
-the 64 nm pitch), carries no partition M6 signal wire. That was one third
-of the first outline's height. It was kept when the outline grew, because
-a third of the present height would reach past the bank row and close
-the mouths of the bank pin channels (``runs/part_congestion.rst``). The top uses the free tracks for the FFT and LDPC buses that
-pass over the partition. In each row, at most three 41-bit LDPC buses pass
-over the eastmost partition, so at most 123 top wires cross any one
-partition. The partition's M5 and M6 power straps continue through the
-band. Over the first and last 3 um of the band, where the FFT and LDPC pin
-nets enter the partition on M6, the partition's view obstructs only its
-own M6 wires, so that the top's buses can cross the band's whole width.
-A pin net's own M6 wire there is part of the pin's port in the view, so
-that the top's wire that ends on the pin is judged against its own net.
+Two horizontal bands carry no partition M6 signal wire. Together they
+hold 745 of the 2,233 M6 tracks that the outline holds at the 64 nm
+pitch, a third rounded up. The upper band, 34.3 um (536 tracks) from the
+north edge, lies over the bank row and holds the FFT and LDPC pins. It
+stops 8.8 um above the row's lower edge, where the bank pins escape over
+the banks on M6. A band that reached past the row left the pin channels
+without a horizontal track, and global routing overflowed there
+(``runs/part_m6_band.rst``). The lower band, 13.4 um (209 tracks) at
+y 64.7 to 78.1 um, lies in the middle of the logic, clear of every
+macro's pins. The count includes the tracks under the partition's M6
+straps, so about 596 of the 745 are free for the top's wires. The top's
+FFT and LDPC buses pass over the partition in the upper band. In each
+row, at most three 41-bit LDPC buses pass over the eastmost partition, so
+at most 123 top wires cross any one partition. The top routes nothing in
+the lower band, which it keeps in reserve. The partition's M5 and M6
+power straps continue through the bands. Over the first and last 3 um of
+each band the partition's view obstructs only its own M6 wires, so that
+the top's wires can cross the band's whole width. In the upper band the FFT and LDPC pin nets enter the
+partition on M6 there, and a pin net's own M6 wire is part of the pin's
+port in the view, so that the top's wire that ends on the pin is judged
+against its own net.
 
 3.4 Pins
 --------
@@ -142,8 +150,8 @@ The pins stand on the edges below.
 ======================== ======= ========================= ======
 Group                    Edge    Layer and place           Pins
 ======================== ======= ========================= ======
-FFT input                west    M6, inside the band       33
-LDPC output              east    M6, inside the band       41
+FFT input                west    M6, in the upper band     33
+LDPC output              east    M6, in the upper band     41
 Configuration            south   M5                        49
 Reports                  south   M5                        66
 Clock, reset and test    south   M5, clock pin at centre   12
@@ -229,8 +237,8 @@ The layers are shared between the levels as below.
 Layer        Use
 ============ ================================================================
 M1 to M5     partition signals and power
-M6           partition signals outside the band, partition power straps,
-             top buses in the band
+M6           partition signals outside the bands, partition power straps,
+             top buses in the bands
 M7           top signals and the straps that join M8 to the partitions' M6
 M8, M9       power only
 ============ ================================================================

@@ -855,11 +855,10 @@ top         ``ceq_map``         swap taken with a ``MAP_ENTRY``       This one c
 12 RTL freeze and physical data
 ===============================
 
-The RTL is frozen at commit 886f067. Its last change stopped the top from
-carrying bits 63:62 of the partition's report words (section 8.3), whose
-spine flops were unconstrained endpoints once the partition's timing view
-was read. A later RTL change needs a reason from a report, a review row or
-a failing test.
+The RTL is frozen at commit 9781081. Its last change mended four rules of
+the partition (sections 6.5, 8.1, 8.2 and 9), each shown by a test that
+fails without it. A later RTL change needs a reason from a report, a
+review row or a failing test.
 
 The outline of the partition and the die that follows from it are fixed
 with the RTL. The routed partition of run R3 holds the cells below.

@@ -122,8 +122,9 @@ judge contexts_east $east_ok [expr {$east_ok ? "east, pins west" : "misplaced"}]
 # -----------------------------------------------------------------------------
 
 # M6 signal blockages across the core, one of them from the north edge
-# over the banks, that together hold at least a third of the M6 tracks that
-# the outline holds, whatever the setup asks for
+# over the banks, that together cover at least a third of the M6 tracks
+# that the outline holds, whatever the setup asks for. A track counts once
+# however many bands cover it, and tracks under the power straps count.
 set m6_tracks [$block findTrackGrid [$tech findLayer M6]]
 if {$m6_tracks eq "NULL"} {
     error "no M6 track grid in $::env(DATABASE)"
@@ -131,7 +132,8 @@ if {$m6_tracks eq "NULL"} {
 set track_ys      [$m6_tracks getGridY]
 set tracks_needed [expr {int(ceil([llength $track_ys] / 3.0))}]
 set bank_bottom   [tcl::mathfunc::min {*}[lmap inst $banks {um [[$inst getBBox] yMin]}]]
-set band_tracks   0
+set covered       [dict create]
+set bands         {}
 set bands_across  1
 set north_band    0
 set band_spans    {}
@@ -140,9 +142,10 @@ foreach obstruction [$block getObstructions] {
     if {[[$box getTechLayer] getName] ne "M6" || ![$obstruction isExceptPGNetsObstruction]} continue
     foreach y $track_ys {
         if {$y >= [$box yMin] && $y <= [$box yMax]} {
-            incr band_tracks
+            dict set covered $y 1
         }
     }
+    lappend bands [list [$box yMin] [$box yMax]]
     lappend band_spans [format "%.1f..%.1f" [um [$box yMin]] [um [$box yMax]]]
     if {[um [$box xMin]] > 5.0 || [um [$box xMax]] < $width - 5.0} {
         set bands_across 0
@@ -151,24 +154,34 @@ foreach obstruction [$block getObstructions] {
         set north_band 1
     }
 }
+set band_tracks [dict size $covered]
 set band_ok [expr {$band_tracks >= $tracks_needed && $bands_across && $north_band}]
 judge m6_signal_keepout $band_ok [format "%d tracks, %s um" $band_tracks [join $band_spans ", "]] \
     [format "%d of %d tracks, one over the banks" $tracks_needed [llength $track_ys]]
 
-# The M6 straps run through the band across the whole core
-set band_straps 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
-            if {[um [$box yMin]] >= $height - $band_height && [$box getDX] >= 0.95 * [$core dx]} {
-                incr band_straps
+# The M6 straps run through every band across the whole core
+set straps_ok [expr {[llength $bands] > 0}]
+set strap_counts {}
+foreach band $bands {
+    lassign $band band_y0 band_y1
+    set band_straps 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+                if {[$box yMin] >= $band_y0 && [$box yMax] <= $band_y1 && [$box getDX] >= 0.95 * [$core dx]} {
+                    incr band_straps
+                }
             }
         }
     }
+    lappend strap_counts $band_straps
+    if {$band_straps < 2} {
+        set straps_ok 0
+    }
 }
-judge m6_straps_in_band [expr {$band_straps >= 2}] $band_straps "straps across the core"
+judge m6_straps_in_band $straps_ok [join $strap_counts ", "] "2 straps across the core in each band"
 
 # -----------------------------------------------------------------------------
 # Pins
