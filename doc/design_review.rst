@@ -128,3 +128,118 @@ top run T7, with the project's checks on them.
 |     | not say whether the sums then mix or the     |          |                                            |                                    |                        |
 |     | reports vanish.                              |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+
+2 Review of the mended units
+============================
+
+The estimate at data subcarriers and the fit engine's access to the
+context read port were changed after the RTL freeze of commit 886f067.
+The changed plan was reviewed in the same way, by working concrete cases
+through the specification and through simulations of the two units. The
+rows below hold the faults that the review and the failing tests showed.
+Bench results are from both testbenches on the RTL of commit 9781081.
+The review's own simulations of the units are not part of the project's
+benches, and M4 to M7 are faults of the frozen RTL outside the mended
+rules, left open.
+
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| ID  | Failing case                                 | Severity | Fix                                        | Covered by                         | Result                 |
++=====+==============================================+==========+============================================+====================================+========================+
+| M1  | An FFT engine leaves one turn empty after    | high     | The delay line keeps its fixed 16-turn     | ``+test=grant_edges`` (empty turns | passes                 |
+|     | the data subcarrier at offset 1 of each      |          | latency, and a data subcarrier whose next  | either side of the 15/16-turn      |                        |
+|     | minislot of a 16-subcarrier pattern-0 grant. |          | pilot has not arrived when it leaves holds | boundary), both benches            |                        |
+|     | The next pilot then arrives 16 turns after   |          | H_p (specification 6.5).                   |                                    |                        |
+|     | it, when the subcarrier leaves the delay     |          |                                            |                                    |                        |
+|     | line, and the subcarrier takes a stale pilot |          |                                            |                                    |                        |
+|     | register as H_n.                             |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M2  | Every channel has 16 pattern-0 grants over   | high     | The engine captures the stage-3 write and  | ``+test=reports`` (the failing     | passes                 |
+|     | all 2,048 bins and K = 3. Symbol K-1 has a   |          | takes the read port five cycles later from | input through the first context    |                        |
+|     | data subcarrier in every cycle, so the fit   |          | that channel's next subcarrier of the same | reuse, and fits 121 cycles apart), |                        |
+|     | engine, which read only in cycles without    |          | context, which takes the captured sums. It | both benches                       |                        |
+|     | one, reads nothing for the whole symbol, and |          | fetches the next context while the current |                                    |                        |
+|     | 24 bursts a frame are dropped at context     |          | fit ends (specification 8.1).              |                                    |                        |
+|     | reuse.                                       |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M3  | Channel 7 moves its grant 15 from minislots  | high     | None in the RTL. No order of service can   | Unit simulation of                 | open, stated in        |
+|     | 46 to 61 in one frame to 15 to 30 in the     |          | keep a report whose context is reused a    | ``ceq_burst_fit`` with the failing | specification 8.1      |
+|     | next, while channels 0 to 6 end seven bursts |          | few turns after its end, and a queue in    | maps                               |                        |
+|     | every 768 cycles. The engine takes the       |          | end order would take 896 flops.            |                                    |                        |
+|     | lowest pending index first, so context 127   |          | Specification 8.1 states the bound (15,744 |                                    |                        |
+|     | waits behind them and its next burst starts  |          | cycles with every slot valid) and that a   |                                    |                        |
+|     | first: the report is dropped although the    |          | map that moves a grant to earlier bins can |                                    |                        |
+|     | engine's rate suffices.                      |          | drop a report. The drop is counted.        |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M4  | Contexts 1, 18 and 35 end one-subcarrier     | medium   | None in this change. The fault is older    | Unit simulation of                 | fails, open            |
+|     | bursts, the fit of 1 runs and 18 has been    |          | than the mended units and is listed in the | ``ceq_burst_fit``                  |                        |
+|     | fetched when a BIST run starts. None is      |          | README.                                    |                                    |                        |
+|     | reported and ``drop_cnt`` stays 0, while     |          |                                            |                                    |                        |
+|     | interface 10.4 counts the pending ones.      |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M5  | SC_BASE changes at a frame start so that     | medium   | None in this change. The fault is older    | Unit simulation of ``ceq_interp``  | fails, open            |
+|     | three grant starts fall within 16 turns (the |          | than the mended units and is listed in the |                                    |                        |
+|     | last minislot of one frame, two one-minislot |          | README.                                    |                                    |                        |
+|     | grants at bins 0 and 8 of the next). The     |          |                                            |                                    |                        |
+|     | interpolator's two-entry grant queue         |          |                                            |                                    |                        |
+|     | overwrites one, and bins 1 to 7 go to the    |          |                                            |                                    |                        |
+|     | wrong grant's context and minislot.          |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M6  | SC_BASE changes at a frame start so that     | low      | None in this change. Listed in the README. | Unit simulation of ``ceq_interp``  | fails, open            |
+|     | five pilots of pattern 3 fall within 16      |          |                                            |                                    |                        |
+|     | turns. The four-entry pilot queue overwrites |          |                                            |                                    |                        |
+|     | one, and 14 data subcarriers around the      |          |                                            |                                    |                        |
+|     | frame start interpolate toward the wrong     |          |                                            |                                    |                        |
+|     | pilot.                                       |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M7  | A grant runs past the last bin of a          | low      | None in this change. Listed in the README. | Unit simulation of ``ceq_interp``  | fails, open            |
+|     | 2,048-bin symbol (m0 plus its minislots up   |          |                                            |                                    |                        |
+|     | to 256 is legal). Its data subcarriers after |          |                                            |                                    |                        |
+|     | the last pilot that arrives interpolate      |          |                                            |                                    |                        |
+|     | toward the next symbol's first pilot instead |          |                                            |                                    |                        |
+|     | of holding H_p.                              |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M8  | The context that the engine waits for is     | low      | Specification 8.1 gives the bound for the  | Unit simulation of                 | passes                 |
+|     | dropped at its eighth refused read, so the   |          | read of one context that stays pending.    | ``ceq_burst_fit``                  |                        |
+|     | read of the next one starts over and comes   |          |                                            |                                    |                        |
+|     | 50 cycles after the engine first asked.      |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+
+3 Review of the M6 keep-out
+===========================
+
+The partition's M6 keep-out for the top was widened to a third of the
+tracks and split into two bands. The rows below hold the faults that the
+routing runs and a review of the floorplan, the partition's view and the
+top's flow showed.
+
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| ID  | Failing case                                 | Severity | Fix                                        | Covered by                         | Result                 |
++=====+==============================================+==========+============================================+====================================+========================+
+| B1  | A single M6 keep-out of 745 tracks from the  | high     | Two bands: 536 tracks over the bank row,   | Partition runs R11 (single band,   | R12 routes without     |
+|     | north edge reaches 4.5 um past the 42 um     |          | stopping 8.8 um above its lower edge, and  | GRT-0116 with 116 overflows) and   | overflow               |
+|     | bank row, and the bank pins, which turn onto |          | 209 in the middle of the logic, clear of   | R12 (two bands)                    |                        |
+|     | M6 over the row's lower 8.8 um, are left     |          | every macro's pins (implementation notes,  |                                    |                        |
+|     | with M4 alone in the pin channels.           |          | section 3.3).                              |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| B2  | The top's FFT and LDPC pins are all in the   | medium   | None. The requirement is met by the tracks | Top run of this change (routing of | open, stated           |
+|     | upper band, so no top wire has a reason to   |          | kept, and the notes say that the top       | the top's buses)                   |                        |
+|     | descend 31.5 um to the lower band. Its 209   |          | routes nothing in the lower band and keeps |                                    |                        |
+|     | tracks are kept from the partition and carry |          | it in reserve.                             |                                    |                        |
+|     | nothing.                                     |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| B3  | The check counts tracks under the            | medium   | None in the layout. The notes state the    | Review measure on the partition's  | open, stated           |
+|     | partition's M6 straps. In the view about 596 |          | counting rule and the free figure.         | view                               |                        |
+|     | of the 745 tracks are free for the top's     |          |                                            |                                    |                        |
+|     | wires, 27% of the grid.                      |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| B4  | The lower band's edges sit 0.016 um off a    | low      | None.                                      | Review measure on the partition's  | open                   |
+|     | track centre, so track 78.096 um, inside the |          |                                            | view                               |                        |
+|     | band, lies against the view's closed         |          |                                            |                                    |                        |
+|     | rectangle and neither level can use it.      |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| B5  | A copy of the floorplan with the lower band  | low      | The check counts each track once over all  | Both copies, run once on the       | fixed                  |
+|     | moved into the upper band passed the check   |          | bands and needs two straps across the core | placed R12 (536 tracks, FAIL; 0    |                        |
+|     | with 745 tracks, and one without the lower   |          | in every band.                             | straps in the lower band, FAIL);   |                        |
+|     | band's straps passed as well.                |          |                                            | CI's fault run takes the lower     |                        |
+|     |                                              |          |                                            | band out                           |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
