@@ -26,11 +26,52 @@ source $out/eco_swaps.tcl
 # -----------------------------------------------------------------------------
 
 # Markers that detailed routing left (run R7: one M4 short of a net against
-# a bank's edge after 64 passes) are routed again: the marked nets and the
-# nets of the cells within 3 um of each marker lose their wires, and the
-# router runs on the block once more, keeping everything else.
+# a bank's edge after 64 passes) are routed again: the marked nets, the nets
+# of the cells within 3 um of each marker and those of the macro pins there
+# lose their wires, and the router runs on the block once more, keeping
+# everything else.
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Free row sites for a cell nearest a pin, in the rows within 3 um of it
+proc free_spot {inst pin} {
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    set reach [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best {}
+    set best_distance {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] < $pin_y - $reach || [$box yMin] > $pin_y + $reach} continue
+        set taken {}
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+            if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
+            lappend taken [list [$other_box xMin] [$other_box xMax]]
+        }
+        set site [[$row getSite] getWidth]
+        for {set x [$box xMin]} {$x + $width <= [$box xMax]} {incr x $site} {
+            set free 1
+            foreach span $taken {
+                if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} continue
+            set distance [expr {abs($x + $width / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+            if {$best eq {} || $distance < $best_distance} {
+                set best [list $x [$box yMin] [$row getOrient]]
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
 set report [open $out/route_drc.rpt]
 set text [read $report]
 close $report
@@ -62,8 +103,24 @@ if {$windows ne {}} {
         }
     }
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            # A macro's pins inside a window, so that the router can lay
+            # out their access again
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach window $windows {
+                    lassign $window x0 y0 x1 y1
+                    set pin [$iterm getBBox]
+                    if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+                        dict set nets [$net getName] $net
+                        break
+                    }
+                }
+            }
+            continue
+        }
         foreach window $windows {
             lassign $window x0 y0 x1 y1
             if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
@@ -77,6 +134,36 @@ if {$windows ne {}} {
             }
         }
     }
+    # A buffer that drives a marked net into a macro pin moves to the free
+    # sites nearest that pin, so that its wire to the pin is short (run R12:
+    # a repeater 23 um below a bank 7 pin reached it over the bank on M5 and
+    # shorted the bank's M4 rails in every route)
+    foreach name [lsort -unique $marked] {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set buffer [$driver getInst]
+        foreach iterm [$net getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} continue
+            set spot [free_spot $buffer [$iterm getBBox]]
+            if {$spot eq {}} {
+                puts "no free sites near [[$iterm getInst] getName]/[[$iterm getMTerm] getName] for [$buffer getName]"
+                break
+            }
+            lassign $spot x y orient
+            puts "[$buffer getName] moved from [$buffer getLocation] to $x $y beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            $buffer setLocation $x $y
+            $buffer setOrient $orient
+            foreach buffer_iterm [$buffer getITerms] {
+                set buffer_net [$buffer_iterm getNet]
+                if {$buffer_net ne "NULL" && [$buffer_net getSigType] eq "SIGNAL"} {
+                    dict set nets [$buffer_net getName] $buffer_net
+                }
+            }
+            break
+        }
+    }
+
     dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {

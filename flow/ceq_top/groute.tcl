@@ -80,19 +80,26 @@ puts "routing cells over capacity after repair: $overflow"
 # limit after extraction), so the block is repaired once more on the routes
 # that detailed routing follows, and the changed nets are routed
 # incrementally. Should the incremental router stop, the block is routed
-# again in full.
+# again in full. The incremental router does not start on a block that the
+# second route left with cells over capacity (GRT-0232 on T24, one cell),
+# and the repaired block is then routed in full as well.
 set final_slew_margin_pct 20
 estimate_parasitics -global_routing
 report_stage groute_rerouted
-global_route -start_incremental
+set incremental [expr {![catch {global_route -start_incremental} message]}]
+if {!$incremental} {
+    puts "incremental route not started: $message"
+}
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $final_slew_margin_pct
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin_ps -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 50
 detailed_placement
-if {[catch {global_route -end_incremental -congestion_report_file $out/groute_final_congestion.rpt} message]} {
-    puts "incremental route stopped: $message"
+if {!$incremental || [catch {global_route -end_incremental -congestion_report_file $out/groute_final_congestion.rpt} message]} {
+    if {$incremental} {
+        puts "incremental route stopped: $message"
+    }
     global_route -congestion_iterations 50 -congestion_report_file $out/groute_final_congestion.rpt \
         -allow_congestion
 }
