@@ -234,7 +234,8 @@ top-clock-picture: build/ceq_top/final_clock.png
 FORCE:
 
 # The same check on a copy with bank 0 turned to face away from its channel,
-# which it must refuse
+# and on one with the M6 keep-out cut to the upper band's 536 tracks, each
+# of which it must refuse
 check-floorplan-fault: build/ceq_part/place.odb
 	@mkdir -p build/ceq_part/fault
 	@echo 'read_db build/ceq_part/place.odb; set bank [lindex [lsort -dictionary [lmap i [[ord::get_db_block] getInsts] {expr {[[$$i getMaster] getName] eq "fakeram_256x64" ? [$$i getName] : [continue]}}]] 0]; set inst [[ord::get_db_block] findInst $$bank]; set box [$$inst getBBox]; $$inst setPlacementStatus PLACED; $$inst setOrient R0; $$inst setLocation [$$box xMin] [$$box yMin]; $$inst setPlacementStatus FIRM; write_db build/ceq_part/fault/place.odb' \
@@ -244,6 +245,12 @@ check-floorplan-fault: build/ceq_part/place.odb
 	@grep -E "^bank_pairs_face_channel .* FAIL$$" build/ceq_part/fault/check.log \
 		|| { echo "check_floorplan did not refuse the turned bank"; exit 1; }
 	@echo "check_floorplan refused the turned bank, as it must"
+	$(call run,build/ceq_part/fault/band_damage.log,env DATABASE=build/ceq_part/place.odb DAMAGE=band DAMAGED=build/ceq_part/fault/band.odb $(OPENROAD) scripts/damage_database.tcl)
+	@env BLOCK=ceq_part OUT=build/ceq_part/fault DATABASE=build/ceq_part/fault/band.odb \
+		$(OPENROAD) scripts/check_floorplan.tcl > build/ceq_part/fault/band_check.log 2>&1 || true
+	@grep -E "^m6_signal_keepout .* FAIL$$" build/ceq_part/fault/band_check.log \
+		|| { echo "check_floorplan did not refuse the cut keep-out"; exit 1; }
+	@echo "check_floorplan refused the M6 keep-out cut to 536 tracks, as it must"
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -581,13 +588,14 @@ signoff:
 # ------------------------------------------------------------------------------
 
 # The hand-off takes each level's whole sign-off run (see Full sign-off),
-# and refuses the parasitics of a run that ended in SIGNOFF FAIL.
+# and refuses the parasitics and constraints of a run that ended in SIGNOFF
+# FAIL.
 
 HANDOFF := build/handoff
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).odb $(1).def $(1).lef $(1).v $(1)_pg.v \
                 $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-                $(foreach mode,func shift,$(1)_$(mode).sdc))
+                $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(1)_$(mode)_$(corner).sdc)))
 
 # A sign-off run that ended in SIGNOFF FAIL gives no view
 handoff_run_ok = grep -Eq '"verdict": "(PASS|OPEN)"' $(1) || { echo "$(1): no passing or open sign-off run"; exit 1; }
@@ -623,9 +631,13 @@ $(HANDOFF)/$(1)/$(1)_%.spef: build/signoff/$(1)/report.json
 	@$$(call handoff_run_ok,$$<)
 	cp build/signoff/$(1)/parasitics/$$*.spef $$@
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+# Plain SDC of each mode at each corner, in which every port budget counts
+# from the reference arrival that sign-off's timing of that mode and corner
+# used, written out as a number
+$(HANDOFF)/$(1)/$(1)_%.sdc: build/signoff/$(1)/report.json scripts/handoff_sdc.tcl
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	@$$(call handoff_run_ok,$$<)
+	$$(call run,$(HANDOFF)/$(1)/sdc_$$*.log,env RUN=build/signoff/$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) SDC=$$@ $(OPENROAD) scripts/handoff_sdc.tcl)
 
 endef
 
@@ -656,7 +668,38 @@ $(HANDOFF)/ceq_top/ceq_top_%.lib: $(TOP_VIEW_INPUTS)
 handoff: $(call handoff_views,ceq_part) $(call handoff_views,ceq_top)
 	@ls -l $(HANDOFF)/ceq_part $(HANDOFF)/ceq_top
 
-.PHONY: handoff
+# The hand-off views of both levels timed with their hand-off SDC alone, each
+# mode and corner in a fresh session, against each sign-off run's worst setup
+# and hold slack and every endpoint's slack. It reads the views that make
+# handoff built, builds nothing, and fails on a missing one.
+HANDOFF_RUNS      ?= build/signoff
+HANDOFF_SDC_CHECK := python3 scripts/handoff_sdc_check.py --runs $(HANDOFF_RUNS) --threads $(CHECK_THREADS)
+
+handoff-sdc-check:
+	@mkdir -p $(CHECKS)
+	$(HANDOFF_SDC_CHECK) --handoff $(HANDOFF) --corners $(CORNERS) --out $(CHECKS)/handoff_sdc --report $(CHECKS)/handoff_sdc.txt
+
+# The same on a copy of the partition's func SS hand-off whose late core_clk
+# reference is 10 ps later, which must fail on that case
+HANDOFF_FAULT := $(CHECKS)/fault/handoff_sdc
+
+handoff-sdc-check-fault:
+	@rm -rf $(HANDOFF_FAULT) $(HANDOFF_FAULT).txt
+	@mkdir -p $(HANDOFF_FAULT)/views/ceq_part
+	@for file in $(HANDOFF)/ceq_part/*; do ln -s $(abspath $(HANDOFF))/ceq_part/$$(basename $$file) $(HANDOFF_FAULT)/views/ceq_part/; done
+	@rm $(HANDOFF_FAULT)/views/ceq_part/ceq_part_func_SS.sdc
+	@awk '$$1 ~ /^set_(input|output)_delay$$/ && index($$0, "[get_clocks {core_clk}]") && / -max / \
+		{ $$2 = sprintf("%.3f", $$2 + ($$1 == "set_input_delay" ? 10 : -10)); moved++ } { print } \
+		END { if (!moved) exit 1 }' $(HANDOFF)/ceq_part/ceq_part_func_SS.sdc > $(HANDOFF_FAULT)/views/ceq_part/ceq_part_func_SS.sdc \
+		|| { echo "no core_clk budget to move in $(HANDOFF)/ceq_part/ceq_part_func_SS.sdc"; exit 1; }
+	@$(HANDOFF_SDC_CHECK) --handoff $(HANDOFF_FAULT)/views --levels ceq_part --modes func --corners SS \
+		--out $(HANDOFF_FAULT) --report $(HANDOFF_FAULT).txt > $(HANDOFF_FAULT).log 2>&1 \
+		&& { echo "handoff_sdc_check passed the moved reference"; exit 1; } || true
+	@grep -E "^ceq_part func SS: .*endpoints differ by over" $(HANDOFF_FAULT).txt \
+		|| { cat $(HANDOFF_FAULT).log; echo "handoff_sdc_check did not refuse the moved reference"; exit 1; }
+	@echo "handoff_sdc_check refused the moved reference, as it must"
+
+.PHONY: handoff handoff-sdc-check handoff-sdc-check-fault
 
 # ------------------------------------------------------------------------------
 # CI

@@ -80,7 +80,7 @@ south   ``test_mode``, ``scan_en``, ``scan_in[39:0]``,     82     shift
 
 The FFT pins of the north-row partitions are grouped near the north row,
 and those of the south row near the south row, so that each bus enters
-at the height of its partition's M6 band. The LDPC pins are grouped in
+at the height of its partition's upper M6 band. The LDPC pins are grouped in
 the same way. In the constraints every port is driven by a
 ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
 
@@ -131,13 +131,15 @@ level's final database and its whole sign-off run. On a clean checkout it
 runs the flow and the sign-off of both levels first. A sign-off run that
 ends in SIGNOFF FAIL gives no view, while an open run gives them, so that
 the views come from the best routed database until the design is signed
-off. The views are built, never kept in the repository.
+off. The views are built, never kept in the repository. ``make
+handoff-sdc-check`` then times each level's views with its hand-off SDC
+alone (section 6.3).
 
 6.1 Views
 ---------
 
 Each level is handed off with the views below, each named after its level
-(``ceq_top.gds``, ``ceq_top_SS.lib``).
+(``ceq_top.gds``, ``ceq_top_SS.lib``, ``ceq_top_func_SS.sdc``).
 
 ============ ================================= ===================================================
 View         Made from                         Leaves out or estimates
@@ -156,8 +158,9 @@ Netlist      sign-off's export of the final    physical cells (filler and taps)
              supply pins (``_pg``)
 SPEF         sign-off's extraction at SS, TT   the partitions' nets, in the top's file
              and FF
-SDC          the constraints of ``func`` and   a flat form for other tools (section 6.3)
-             ``shift``
+SDC          sign-off's constraints of         the exceptions' written reasons, which stand in
+             ``func`` and ``shift`` at SS, TT  the project's constraints. Each file holds for
+             and FF, as plain SDC              one corner (section 6.3).
 ============ ================================= ===================================================
 
 6.2 LEF and Liberty
@@ -202,11 +205,81 @@ top's SPEF covers the top's nets, with each partition as a block. For
 timing across the levels, each partition's SPEF is read for each instance
 with ``-path u_part<P>``.
 
-The SDC files are the project's constraints as they stand. They source
-the sign-off tool's SDC helper and set each port budget against the mean
-clock arrival at the layout's registers. They must therefore be read in
-OpenSTA or OpenROAD with the routed netlist and parasitics loaded, and
-they are not a flat SDC for another tool.
+The SDC files are plain SDC, one for each mode and corner
+(``ceq_part_func_SS.sdc``), written by ``scripts/handoff_sdc.tcl`` from the
+level's sign-off run. They hold no ``source``, procedure, variable or loop,
+only commands with literal values on ports, clocks and library cells, in
+ps and fF. Each file holds the mode's constraints as sign-off's timer held
+them at that corner, with the clocks propagated and on-chip variation
+analysis set.
+
+In the project's constraints every port budget counts from the clock
+arrival at one register, the one nearest the mean arrival of the clock's
+registers, which the sign-off tool's SDC helper finds in the loaded design
+and names as a reference pin. In the hand-off SDC that arrival is written
+out as a number, as sign-off's timing of the mode and corner took it. The
+late arrival is added to every maximum input delay and subtracted from
+every maximum output delay, and the early arrival is used in the same way
+for the minimum delays. The arrival moves with the corner, and sign-off
+picks the register at each corner afresh, so each file holds for its own
+corner alone. Each file lists its reference pins with their late, early
+and mean arrivals in a comment at its head.
+
+The generator takes the reference figures from the sign-off run. It reads
+the Liberty files, database and parasitics that sign-off's timer read for
+the mode and corner (the head of that session's script) and the
+constraints that the timer held (its ``write_sdc`` record,
+``effective.sdc``), which name the reference pin of each budget. It loads
+them as sign-off's session does and reads the late and early arrival at
+that pin. Their mean must equal, within 0.002 ps, the reference arrival
+that sign-off recorded for the pin (``sta.tsv``), or the generator stops.
+Sign-off records that mean alone, which lies half the derated spread of
+the clock path from either arrival, so the two arrivals are read in this
+way and held to sign-off's figure.
+
+``make handoff-sdc-check`` (``scripts/handoff_sdc_check.py``) times each
+level's hand-off netlist, with the SPEF and hand-off SDC of each mode and
+corner, in a fresh OpenSTA session that reads no project constraint and
+nothing of the sign-off tool. It reads the Liberty files that sign-off's
+session read at that corner, with the partition's hand-off view in place
+of its abstract at the top. Sign-off reads the kit's sequential libraries
+through its own copy, in which the clock gate's falling arc has no
+condition, because with the kit's files OpenSTA passes no rising edge
+through a clock gate whose test enable is held at 1 and leaves the gated
+registers untimed in ``shift``. The check reads that copy from the
+sign-off run's folder, and an integrator who times ``shift`` in OpenSTA
+needs the same. Beyond the SDC
+the session only switches on the recovery, removal and clock gating
+checks, as sign-off does, since no SDC command sets them. The check
+compares the worst setup and hold slack with sign-off's figures and every
+endpoint's slack with sign-off's own, and fails where any differs by more
+than 1 ps or where a figure or an endpoint is found on one side only. The
+worst slacks alone would miss a wrong budget on a port whose paths are not
+the worst. ``make handoff-sdc-check-fault`` moves the late core clock
+reference of the partition's ``func`` SS file 10 ps later, which the
+check must refuse.
+
+The table gives the check's report on the hand-off views of the signed-off
+databases, in ps. Diff is the hand-off figure less sign-off's, and the
+last figure is the largest difference at any endpoint.
+
+======== ===== ====== ======== ======== ===== ======== ======== ===== ========= ==========
+Level    Mode  Corner Sign-off Hand-off Diff  Sign-off Hand-off Diff  Endpoints Endpoint
+                      WNS      WNS            WHS      WHS                      diff
+======== ===== ====== ======== ======== ===== ======== ======== ===== ========= ==========
+ceq_part func  SS
+ceq_part func  TT
+ceq_part func  FF
+ceq_part shift SS
+ceq_part shift TT
+ceq_part shift FF
+ceq_top  func  SS
+ceq_top  func  TT
+ceq_top  func  FF
+ceq_top  shift SS
+ceq_top  shift TT
+ceq_top  shift FF
+======== ===== ====== ======== ======== ===== ======== ======== ===== ========= ==========
 
 7 Power connection
 ==================
@@ -219,7 +292,7 @@ on M9 at a 50 um pitch, and the VDD and VSS arrays are offset by half a
 pitch. The bumps are the only sources of the top's grid. M8 and M9 form a
 mesh, and M7 straps connect it to the partitions' M6 power straps, which
 are the partition's power pins. The partition's straps continue under the
-top's buses in the M6 band.
+top's buses in the M6 bands.
 
 The IR limit is 3% static drop per rail at 1.25 times the virus power,
 measured from the bumps, so the package and board are outside it. It is
@@ -520,8 +593,10 @@ open.
   corrects the output arcs for its own hold repair, but the top's
   sign-off run reads the views as given. Flat timing is the reading that
   holds across the levels.
-* The SDC files need the sign-off tool's SDC helper and the routed design
-  (section 6.3).
+* Each hand-off SDC holds for one corner, since its port budgets count
+  from that corner's clock arrival, and it leaves out the exceptions'
+  written reasons. Timing ``shift`` in OpenSTA needs sign-off's copy of
+  the kit's sequential Liberty files (section 6.3).
 * The macros are abstract models. Their GDS cells are empty, their timing
   is typical-only and derated, and their power is estimated (sections 6.1
   and 8.1).
