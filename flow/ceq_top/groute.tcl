@@ -80,15 +80,18 @@ puts "routing cells over capacity after repair: $overflow"
 # limit after extraction), so the block is repaired once more on the routes
 # that detailed routing follows, and the changed nets are routed
 # incrementally. Should the incremental router stop, the block is routed
-# again in full. The incremental router does not start on a block that the
-# second route left with cells over capacity (GRT-0232 on T24, one cell),
-# and the repaired block is then routed in full as well.
+# again in full. On a block that the second route left with cells over
+# capacity, the repair's incremental routes stop with GRT-0232 (T24a, one
+# cell at u_part1's LDPC pins), so such a block is repaired without them
+# and routed in full afterwards.
 set final_slew_margin_pct 20
 estimate_parasitics -global_routing
 report_stage groute_rerouted
-set incremental [expr {![catch {global_route -start_incremental} message]}]
-if {!$incremental} {
-    puts "incremental route not started: $message"
+set incremental [expr {$overflow == 0}]
+if {$incremental} {
+    global_route -start_incremental
+} else {
+    puts "final repair without incremental routes, $overflow cells over capacity"
 }
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $final_slew_margin_pct
