@@ -139,15 +139,22 @@ module dsp_fit_tb;
       @(posedge clk);
     end
 
-    // A burst restarted on a context that is still pending is dropped
+    // While the report FIFO is full the engine holds one report and has
+    // fetched the next context. A burst restarted on the fetched context
+    // keeps the old burst's report, and one restarted on a context that is
+    // still pending behind them drops it.
     burst_ready = 1'b0;
     expected.push_back(bursts[0].word);
+    expected.push_back(bursts[1].word);
     send(bursts[0], 1'b1);
     send(bursts[1], 1'b1);
+    repeat (300) @(posedge clk);
     send(bursts[1], 1'b0);
     send(bursts[2], 1'b1);
+    send(bursts[2], 1'b0);
+    send(bursts[3], 1'b1);
     burst_ready = 1'b1;
-    expected.push_back(bursts[2].word);
+    expected.push_back(bursts[3].word);
     repeat (2000) @(posedge clk);
 
     if (reports != expected.size()) begin
