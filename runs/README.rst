@@ -62,6 +62,10 @@ T21    top     886f067     final      -7.7      -0.008    +4.3     0         21,
 T22    top     886f067     final      +4.1      0         +4.3     0         21,597   top_final_t21.rst
 R10    part    886f067     final      +7.3      0         +6.0     0         53,284   top_final_t21.rst
 T23    top     886f067     final      +4.1      0         +4.3     0         21,597   top_final_t21.rst
+R11    part    9781081     groute                                  116       53,437   part_m6_band.rst
+R12    part    9781081     final      +5.5      0         +6.3     0         53,437   mends_r12.rst
+T24a   top     9781081     groute     -93.9     -0.218    -9.0     1         21,605   mends_r12.rst
+T24    top     9781081     groute     -0.9      -0.001    +3.2     1         21,605   mends_r12.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -140,13 +144,23 @@ clock checks alone; T19 and T20 were stopped during detailed routing and
 have no figures. R10 and T23 are the partition and the top
 of one ``make signoff`` on commit 785442a, with the command's figures
 (``top_final_t21.rst``).
+R11 is the partition of the mended RTL with a single M6 keep-out of 745
+tracks (commit d90ef04), stopped by overflow in its global route; its
+overflow is the router's. R12 is the partition with the keep-out in two
+bands and the final stage's buffer move (commit a34767a), which passes
+its whole sign-off run; its figures are the command's. T24a is the top on
+R12's first views (before the buffer move), stopped in its global route
+by GRT-0232, with the flow's figures after the first repair. T24 is the top
+on R12's final views with the full route after the final repair (commit
+491444d); its figures are the flow's at the end of global routing, and it
+had not finished detailed routing when it was recorded.
 
 2 Sign-off runs
 ===============
 
 R3's whole run (``signoff run signoff/ceq_part.toml``) is recorded in
 ``part_signoff_r3.rst``. ``signoff.csv`` holds the figures of the latest whole runs with
-``--record``: R10 and T23, from the run on commit 785442a (``top_final_t21.rst``). The top's whole
+``--record``: the partition's are R12's, from its run on commit 8405d81 (``mends_r12.rst``), and the top's are T23's, from the run on commit 785442a (``top_final_t21.rst``). The top's whole
 runs are recorded from T5 on (``top_route_t5.rst`` to
 ``top_route_t9.rst``).
 
