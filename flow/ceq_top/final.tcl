@@ -990,6 +990,19 @@ if {$eco_buffers || $eco_repair} {
     report_check_types -max_slew -max_capacitance -violators
 }
 
+# The global routes that the stage starts from keep the cells over capacity
+# that the global route stage left to the detailed router (two on T25), and
+# the incremental router refuses any block with overflow (GRT-0232), so it
+# runs with congestion allowed. Should it still stop, the block is routed
+# globally in full, which gives guides to the nets without wires and leaves
+# the routed nets' wires as they are.
+proc end_incremental_route {} {
+    if {[catch {global_route -end_incremental -allow_congestion} message]} {
+        puts "incremental route stopped: $message"
+        global_route -allow_congestion
+    }
+}
+
 # New cells, moved ones and those resized to another width
 set added {}
 foreach inst [$block getInsts] {
@@ -1040,7 +1053,7 @@ if {[llength $added]} {
 
     # The incremental global router routes the new nets and those that
     # lost their wires
-    global_route -end_incremental
+    end_incremental_route
 
     # Should the router find a pin without an access point, that pin's net
     # loses its wire too and the router runs again (reroute_block), without
@@ -1051,7 +1064,7 @@ if {[llength $added]} {
     set left [reroute_block $out/final_eco_drc.rpt 12 3]
     puts "router markers after the buffer ECO: $left"
 } elseif {$eco_buffers || $eco_repair} {
-    global_route -end_incremental
+    end_incremental_route
 }
 
 # Every net with two pins or more must have its wire, since the detailed
