@@ -66,6 +66,8 @@ R11    part    9781081     groute                                  116       53,
 R12    part    9781081     final      +5.5      0         +6.3     0         53,437   mends_r12.rst
 T24a   top     9781081     groute     -93.9     -0.218    -9.0     1         21,605   mends_r12.rst
 T24    top     9781081     groute     -0.9      -0.001    +3.2     1         21,605   mends_r12.rst
+R13    part    9781081     final      +3.3      0         +6.1     0         53,437   mends_r13.rst
+T25    top     9781081     route      -4.0      -0.004    -27.1    2         21,605   mends_r13.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -154,13 +156,19 @@ by GRT-0232, with the flow's figures after the first repair. T24 is the top
 on R12's final views with the full route after the final repair (commit
 491444d); its figures are the flow's at the end of global routing, and it
 had not finished detailed routing when it was recorded.
+R13 and T25 are the partition and the top of ``make signoff`` on commit
+1ce5ba6 in an empty build folder on a new machine. R13 passes its whole
+and its release sign-off runs; its figures are the command's. T25's are
+the flow's after detailed routing, before the final stage, which stopped
+in its buffer ECO (GRT-0232) and was running again on commit 4880095
+when it was recorded.
 
 2 Sign-off runs
 ===============
 
 R3's whole run (``signoff run signoff/ceq_part.toml``) is recorded in
 ``part_signoff_r3.rst``. ``signoff.csv`` holds the figures of the latest whole runs with
-``--record``: the partition's are R12's, from its run on commit 8405d81 (``mends_r12.rst``), and the top's are T23's, from the run on commit 785442a (``top_final_t21.rst``). The top's whole
+``--record``: the partition's are R13's, from its run on commit 1ce5ba6 (``mends_r13.rst``), and the top's are T23's, from the run on commit 785442a (``top_final_t21.rst``). The top's whole
 runs are recorded from T5 on (``top_route_t5.rst`` to
 ``top_route_t9.rst``).
 

@@ -1,0 +1,149 @@
+=====================================================
+Mended RTL on a new machine: partition R13, top T25
+=====================================================
+
+1 Run
+=====
+
+The machine that built R12 and T24 was replaced, and with it the build
+folder, so T24 never finished. On the new machine ``make signoff
+SIGNOFF_RECORD=1 NUM_THREADS=8`` ran on a clean checkout of commit
+1ce5ba6 in an empty build folder from 10:04 (UTC, 2026-12-24). It built
+the partition (run R13) and the top (run T25) from the sources and ran
+the partition's whole sign-off run. The top's final stage stopped
+(section 3), so the top's sign-off run and the project's checks that
+need the top did not run in it. The final stage was mended (commit
+4880095) and run again in the same folder from its routed database.
+
+The partition's inputs are those of R12, but this machine's build
+differs from R12 from the detailed route on: the route left no marker
+where R12's left two, and the final database is new. Each figure below is
+this run's.
+
+2 Partition (run R13)
+=====================
+
+The stages from the flow's reports (setup and hold in ps at SS and FF, on
+estimates up to global route and on extraction after):
+
+============== ======== ========== =========== ======
+Stage          Ended    Setup SS   Hold SS/FF  Slew
+============== ======== ========== =========== ======
+place          10:08    -133.4     -14.2/-15.4 25
+scan           10:12    -143.9     -7.4/-10.2  0
+clock          10:14    +0.1       +17.7/+9.9  0
+global route   10:18    +1.4       +29.7/+5.6  0
+detailed route 10:53    +3.3       +26.4/-2.6  0
+final          11:49    +3.3       +27.1/+6.1  0
+============== ======== ========== =========== ======
+
+The eco stage's routed repair swapped no cell for setup and 29 to slower
+flavors for hold. The final stage found no marker to reroute. The whole
+sign-off run (``make build/signoff/ceq_part/report.json
+SIGNOFF_RECORD=1``, inside ``make signoff``) and the run with the
+release bars (``signoff run signoff/ceq_part.toml --release -j 6 --out
+build/signoff/ceq_part_release``) gave:
+
+::
+
+    PASS  ir           drop/VDD 0.28786 % (at most 0.48), drop/VSS 0.23686 %
+    PASS  electrical   slew/func/SS: 0 pins over; worst _50031_/A2 0.3129 ns (at most 0.32)
+    PASS  clocks       port_skew/func/SS/core_clk 0.011208 ns (at most 0.04715); slew 18.201 ps
+    PASS  slack        setup/func/SS 0.003317 ns, u_state.capture[164] to u_state.u_power.s_b
+                       hold/func/FF 0.006077 ns, u_interp.lane[2][172] to u_interp.lane[3][172]
+    figures: synth_cells=53437 cell_area_um2=8457.9 wire_length_um=3.3881e+05 power_mw=87.577
+    SIGNOFF PASS ceq_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ceq_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+The lock check passed (the checkout stood beside the locked limits).
+Mutants 27 of 30 and 18 of 20, coverage 99.6% of lines and 99.6% of
+branches.
+
+========================== ========== ==========
+Figure                     R12        R13
+========================== ========== ==========
+Cell area (um2)            8,457.9    8,457.9
+Setup SS (ps)              +5.5       +3.3
+Hold SS / FF (ps)          +27.4/+6.3 +27.1/+6.1
+IR drop VDD / VSS          0.288%/    0.288%/
+                           0.238%     0.237%
+Worst slew (ps)            307.7      312.9
+Virus power (mW)           87.58      87.58
+Router markers             0          0
+========================== ========== ==========
+
+3 Top (run T25)
+===============
+
+The top's stages on R13's views:
+
+============== ======== ========== ========== =========== ======= ========
+Stage          Ended    Setup SS   TNS (ps)   Hold SS/FF  Slew    Overflow
+============== ======== ========== ========== =========== ======= ========
+place          12:05    -149.1     -665.6     +0.1/-21.1  75
+scan           12:20    -218.7     -1,249.6   +12.2/-17.2 2
+clock          12:29    -28.7      -30.3      +6.1/+7.3   2
+global route   12:40    -2.3       -2.7       +11.2/+1.7  4       2
+detailed route 13:23    -4.0       -4.0       -16.9/-27.1 8
+============== ======== ========== ========== =========== ======= ========
+
+The global route stage's final repair ran without incremental routes, as
+commit 491444d does for a block with cells over capacity, and its full
+route left two cells over capacity; the detailed router cleared them (0
+markers). The final stage then stopped in its buffer ECO:
+
+::
+
+    buffer ECO: 294 new or moved cells, 581 nets routed again
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: final.tcl, 1055 GRT-0232
+
+The stage starts the incremental global router on the routes that the
+database holds, and those still carry the two cells over capacity, so
+ending the incremental route refuses the block whatever the ECO adds.
+Commit 4880095 ends it with ``-allow_congestion``, and routes the block
+globally in full, keeping the routed wires, should that still stop; the
+detailed router then routes the touched nets. Before the ECO the stage
+read setup +9.5 ps and hold +0.3 / -23.1 ps; after it, before
+legalisation, +5.2 ps and +5.9 / +5.0 ps.
+
+The final stage of commit 4880095 ran again from T25's routed database
+from 14:40. Its incremental route ended without refusal, and the
+detailed route of the touched nets (whose first pass covers the whole
+block) stopped once on a pin without an access point:
+
+::
+
+    [ERROR DRT-1231] Pin u_outbound_fifo.g_entry\[14\].entry_q\[26\]$_DFF_P_/SE does not have access point
+
+The stage answers this by routing that pin's net again and running the
+detailed router once more (``reroute_block``, up to three attempts). The
+stage had not ended when this record was written, so T25 has no final
+database and no sign-off run, and the top's figures stay T23's.
+
+A build setting went wrong once during the run. At 14:52, after R13 was
+complete, a make of the partition's hand-off views was started at
+``NUM_THREADS=2``, which changed the thread count in the partition's
+signatures, so make rebuilt its floorplan and placement and started its
+scan stage. It was stopped at 15:00. The scan database had not been
+rewritten (its sha256 still equals the one that the clock stage's
+signature holds), and the databases from the clock stage on, the final
+database, its views and the sign-off runs are R13's. The floorplan,
+placement and scan stages were then run again at 8 threads to bring the
+signatures back.
+
+4 Not run
+=========
+
+The top's final stage (in progress), its whole and release sign-off
+runs, the project's checks that need the top (power ratio, combined and
+per-instance IR, scan shift through the top, flat timing, skew across
+the hierarchy, SLVT share, clock latency) and the hand-off SDC check of
+either level were not run on R13 and T25. The checks that need only the
+partition ran inside ``make signoff`` before it was stopped: macro
+accesses in the virus window passed (state banks 14.1%, delay line 100%,
+burst contexts 74.9%) and its fault run was refused, the X check after
+reset passed (its fault run was cut off when ``make signoff`` was
+stopped), the scan shift's fault run on the partition was refused, and
+the partition's sustained power run for the power ratio passed its power
+check.
