@@ -129,8 +129,11 @@ scan stage. It was stopped at 15:00. The scan database had not been
 rewritten (its sha256 still equals the one that the clock stage's
 signature holds), and the databases from the clock stage on, the final
 database, its views and the sign-off runs are R13's. The floorplan,
-placement and scan stages were then run again at 8 threads to bring the
-signatures back.
+placement and scan stages were then run again at 8 threads. The scan
+database that they gave differs from R13's in 42 bytes (same size), so
+R13's scan database was copied back from a copy taken at 15:00, and make
+then found every later stage of the partition up to date. The floorplan
+and placement databases in this build folder are those of the rerun.
 
 4 Not run
 =========
