@@ -260,21 +260,21 @@ reference of the partition's ``func`` SS file 10 ps later, which the
 check must refuse.
 
 The table gives the check's report on the hand-off views of partition
-run R12 and its whole sign-off run, in ps. Diff is the hand-off figure
+run R13 and its whole sign-off run, in ps. Diff is the hand-off figure
 less sign-off's, and the last figure is the largest difference at any
-endpoint. The top's rows are empty because the top on R12's views has no
+endpoint. The top's rows are empty because the top on R13's views has no
 sign-off run yet.
 
 ======== ===== ====== ======== ======== ===== ======== ======== ===== ========= ==========
 Level    Mode  Corner Sign-off Hand-off Diff  Sign-off Hand-off Diff  Endpoints Endpoint
                       WNS      WNS            WHS      WHS                      diff
 ======== ===== ====== ======== ======== ===== ======== ======== ===== ========= ==========
-ceq_part func  SS     +5.5     +5.5     +0.00 +27.4    +27.4    +0.00 40,830    0.00
-ceq_part func  TT     +166.9   +166.9   +0.00 +13.4    +13.4    +0.00 40,830    0.00
-ceq_part func  FF     +201.0   +201.0   +0.00 +6.3     +6.3     +0.00 40,830    0.00
-ceq_part shift SS     +7751.6  +7751.6  +0.00 +27.4    +27.4    +0.00 40,830    0.00
-ceq_part shift TT     +7823.9  +7823.9  +0.00 +13.4    +13.4    +0.00 40,830    0.00
-ceq_part shift FF     +7858.0  +7858.0  +0.00 +6.3     +6.3     +0.00 40,830    0.00
+ceq_part func  SS     +3.3     +3.3     +0.00 +27.1    +27.1    +0.00 40,830    0.00
+ceq_part func  TT     +167.1   +167.1   +0.00 +14.5    +14.5    +0.00 40,830    0.00
+ceq_part func  FF     +202.2   +202.2   +0.00 +6.1     +6.1     +0.00 40,830    0.00
+ceq_part shift SS     +7750.5  +7750.5  +0.00 +27.1    +27.1    +0.00 40,830    0.00
+ceq_part shift TT     +7824.1  +7824.1  +0.00 +14.5    +14.5    +0.00 40,830    0.00
+ceq_part shift FF     +7859.2  +7859.2  +0.00 +6.1     +6.1     +0.00 40,830    0.00
 ceq_top  func  SS
 ceq_top  func  TT
 ceq_top  func  FF

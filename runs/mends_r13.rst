@@ -59,6 +59,22 @@ The lock check passed (the checkout stood beside the locked limits).
 Mutants 27 of 30 and 18 of 20, coverage 99.6% of lines and 99.6% of
 branches.
 
+``make utilization`` read 52.8% (its fault run refused). The partition's
+hand-off views, built by make, timed with their hand-off SDC alone
+(``scripts/handoff_sdc_check.py --levels ceq_part``):
+
+::
+
+    ceq_part func  SS     +3.3         +3.3         +0.00 +27.1        +27.1        +0.00 40,830    0.00
+    ceq_part func  FF     +202.2       +202.2       +0.00 +6.1         +6.1         +0.00 40,830    0.00
+    ceq_part shift SS     +7750.5      +7750.5      +0.00 +27.1        +27.1        +0.00 40,830    0.00
+    ceq_part shift FF     +7859.2      +7859.2      +0.00 +6.1         +6.1         +0.00 40,830    0.00
+    HANDOFF SDC PASS: 6 of 6 cases within 1.0 ps
+
+``make handoff-sdc-check-fault`` was refused: 196 endpoints differ by
+over 1.0 ps, the worst at ``map_wdata[0]$_DFF_P_/D`` (127.20 against
+137.20 ps).
+
 ========================== ========== ==========
 Figure                     R12        R13
 ========================== ========== ==========
@@ -141,8 +157,8 @@ and placement databases in this build folder are those of the rerun.
 The top's final stage (in progress), its whole and release sign-off
 runs, the project's checks that need the top (power ratio, combined and
 per-instance IR, scan shift through the top, flat timing, skew across
-the hierarchy, SLVT share, clock latency) and the hand-off SDC check of
-either level were not run on R13 and T25. The checks that need only the
+the hierarchy, SLVT share, clock latency) and the top's hand-off views
+and hand-off SDC check were not run on R13 and T25. The checks that need only the
 partition ran inside ``make signoff`` before it was stopped: macro
 accesses in the virus window passed (state banks 14.1%, delay line 100%,
 burst contexts 74.9%) and its fault run was refused, the X check after

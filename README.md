@@ -12,7 +12,7 @@ The last chip signed off at both levels is commit 785442a on the RTL of 886f067 
 
 ## Targets and measured results
 
-Partition figures are from R13 (built on commit 1ce5ba6), its whole sign-off run and the project's checks on R13 (`runs/mends_r13.rst`), but for the M6 band, the hand-off SDC check and the macro accesses, which are R12's (`runs/mends_r12.rst`) on the same sources. Top and chip figures marked T23 are from the run on commit 785442a, with the previous partition R10 (`runs/top_final_t21.rst`). The function figures are the function checks on the present RTL.
+Partition figures are from R13 (built on commit 1ce5ba6), its whole sign-off run and the project's checks on R13 (`runs/mends_r13.rst`), but for the M6 band, which is R12's (`runs/mends_r12.rst`) on the same sources. Top and chip figures marked T23 are from the run on commit 785442a, with the previous partition R10 (`runs/top_final_t21.rst`). The function figures are the function checks on the present RTL.
 
 | Target | Value | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -48,7 +48,7 @@ Closed:
 - Partition (R12, and R13 on the same sources): scan (4 chains), clock tree, routing with repair, slew and hold repair after the last global route, a routed repair by threshold-voltage swaps, a routed marker repair that moves the driving buffer beside a macro pin, the grid over the end macros, a third of the M6 tracks kept for the top in two bands, abstract views (LEF with both bands open, Liberty one corner a session with the transition and load limits at the pins).
 - Top (T23, previous RTL): full scan (40 chains), retiming flops in the channels, FIFOs kept in the spine, the partitions' clock trunk with the top's register trees on its taps, global and detailed routes without overflow or marker, and the final stage on the routed database.
 - Scan shift, timing across the levels, skew per partition and across the hierarchy, IR drop per instance, power ratio and macro accesses, all on T23 with R10 (`runs/top_final_t21.rst`).
-- Hand-off views of both levels (`make handoff`), with plain hand-off SDC for each mode and corner, written from each level's sign-off run, and `make handoff-sdc-check`, which times the hand-off views with that SDC alone in a fresh timer against sign-off's slacks (integration notes, section 6.3). On a timing run of R12 all six mode and corner cases of the partition match sign-off to 0.00 ps at every endpoint; the top's have not been run.
+- Hand-off views of both levels (`make handoff`), with plain hand-off SDC for each mode and corner, written from each level's sign-off run, and `make handoff-sdc-check`, which times the hand-off views with that SDC alone in a fresh timer against sign-off's slacks (integration notes, section 6.3). On R13's views all six mode and corner cases of the partition match sign-off to 0.00 ps at every one of 40,830 endpoints, and the fault run is refused; the top's have not been run.
 
 Open (`signoff/pending` is empty, since it takes only the `signoff` command's own checks):
 - The top of the present RTL is not signed off, so the chip is not. T24a stopped in global routing on a synchronous reset net that crosses u_part7 unbuffered (-93.9 ps) with a cell over capacity, and the stage now routes such a block in full after its final repair (`runs/mends_r12.rst`, section 4). T24 was lost with its machine. T25, on R13's views, routed with two cells over capacity left by global routing and cleared by the detailed router; its final stage stopped on them in the incremental global router (GRT-0232) and now allows that congestion (commit 4880095). It was running again, after one pin without an access point (DRT-1231) in its detailed route, when this commit was made (`runs/mends_r13.rst`, section 3). Its whole and release sign-off runs, `make handoff` and the hand-off SDC check of both levels on R13 and T25 come next, then one `make signoff` of the present commit in an empty build folder.
