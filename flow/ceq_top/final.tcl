@@ -5,15 +5,104 @@
 
 source flow/lib/session.tcl
 source flow/ceq_top/setup.tcl
+set final_script [info script]
 
-open_stage route ceq_part
-set ::clock_tree_built 1
-read_constraints constraints/ceq_top_func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_dont_use $kit_dont_use_scan
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+# A database of this stage with the constraints that the stage times it by
+proc open_final {stage} {
+    open_stage $stage ceq_part
+    set ::clock_tree_built 1
+    read_constraints constraints/ceq_top_func.sdc
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+    set_dont_use $::kit_dont_use_scan
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock M4-$::max_routing_layer
+}
+
+# -----------------------------------------------------------------------------
+# Detailed route, filler and views, in a session of their own
+# -----------------------------------------------------------------------------
+
+# The buffer ECO below saves its database before the detailed route, and
+# this script then runs again with FINAL_PHASE=route, once for each attempt,
+# each in a new session. On T25 the router stopped (DRT-1231) on the scan
+# enable pin of u_outbound_fifo.g_entry[14].entry_q[26], 90% through its
+# first pass with 723 markers; the retry in the same session, with that
+# pin's net unrouted, counted those 723 markers from the first attempt with
+# its own (734 at 10% of its first pass, where the first attempt had 11)
+# and ended its twelve passes with the same 723, the last nine passes
+# taking no time. A new session reads the database alone.
+# FINAL_ROUTE is 1 where the ECO changed cells, and FINAL_STRIP names the
+# pins, one a line, whose nets lose their wires before the route, from the
+# attempts before.
+proc route_and_finish {} {
+    global out
+    set block [ord::get_db_block]
+    if {$::env(FINAL_ROUTE)} {
+        foreach name [split [string trim $::env(FINAL_STRIP)] \n] {
+            if {$name eq ""} continue
+            set slash [string last / $name]
+            set inst_name [string range $name 0 [expr {$slash - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $name, which the database does not hold"
+            }
+            set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+            puts "pin $name without access in an earlier attempt: its net is routed again"
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        file delete -force $out/final_route_pins.txt
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $out/final_eco_drc.rpt -droute_end_iter 12 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {$failed} {
+            set pins [lmap {match name} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set name}]
+            set channel [open $out/final_route_pins.txt w]
+            puts $channel [join $pins \n]
+            close $channel
+            error "detailed route: $message"
+        }
+        set channel [open $out/final_eco_drc.rpt]
+        set left [regexp -all {violation type} [read $channel]]
+        close $channel
+        puts "router markers after the buffer ECO: $left"
+    }
+
+    # Every net with two pins or more must have its wire, since the
+    # detailed router passes a net without a guide by and reports no marker
+    # for it
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted]} {
+        error "[llength $unrouted] nets have no wire after the ECO, such as [join [lrange $unrouted 0 4] {, }]"
+    }
+
+    fill_rows
+    check_supplies bumps
+    check_placement -verbose
+    write_views
+    report_stage final
+    report_clock_skew > $out/final_skew.rpt
+}
+
+if {[info exists ::env(FINAL_PHASE)] && $::env(FINAL_PHASE) eq "route"} {
+    open_final final_eco
+    route_and_finish
+    exit
+}
+
+open_final route
 
 # -----------------------------------------------------------------------------
 # Routed repair
@@ -1056,38 +1145,39 @@ if {[llength $added]} {
     end_incremental_route
 
     # Should the router find a pin without an access point, that pin's net
-    # loses its wire too and the router runs again (reroute_block), without
-    # the global router: on T6's trials, a retry with the incremental global
-    # router routed the whole block again (14,388 markers after the first
-    # pass), one without it left 926 markers after the first pass, and the
+    # loses its wire too and the router runs again, without the global
+    # router: on T6's trials, a retry with the incremental global router
+    # routed the whole block again (14,388 markers after the first pass),
+    # one without it left 926 markers after the first pass, and the
     # router's further passes brought them down
-    set left [reroute_block $out/final_eco_drc.rpt 12 3]
-    puts "router markers after the buffer ECO: $left"
 } elseif {$eco_buffers || $eco_repair} {
     end_incremental_route
 }
 
-# Every net with two pins or more must have its wire, since the detailed
-# router passes a net without a guide by and reports no marker for it
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
+# The route and what follows run in new sessions from the saved database,
+# up to three times
+save_stage final_eco
+set strip {}
+for {set attempt 1} {1} {incr attempt} {
+    set ::env(FINAL_PHASE) route
+    set ::env(FINAL_ROUTE) [expr {[llength $added] > 0}]
+    set ::env(FINAL_STRIP) [join $strip \n]
+    file delete -force $out/final_route_pins.txt
+    puts "final route session $attempt"
+    if {![catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) $final_script >@ stdout 2>@ stderr} message]} {
+        break
+    }
+    set pins {}
+    if {[file exists $out/final_route_pins.txt]} {
+        set channel [open $out/final_route_pins.txt]
+        set pins [lsearch -all -inline -not [split [read $channel] \n] {}]
+        close $channel
+    }
+    if {$attempt >= 3 || ![llength $pins]} {
+        error "final route session $attempt stopped: $message"
+    }
+    foreach pin $pins {
+        puts "pin $pin without access: its net is routed again in a new session"
+        lappend strip $pin
     }
 }
-if {[llength $unrouted]} {
-    error "[llength $unrouted] nets have no wire after the ECO, such as [join [lrange $unrouted 0 4] {, }]"
-}
-
-# -----------------------------------------------------------------------------
-# Filler and views
-# -----------------------------------------------------------------------------
-
-fill_rows
-check_supplies bumps
-check_placement -verbose
-write_views
-report_stage final
-report_clock_skew > $out/final_skew.rpt
