@@ -91,9 +91,128 @@ proc route_and_finish {} {
     fill_rows
     check_supplies bumps
     check_placement -verbose
-    write_views
+    extract_block $out/final.spef
+    if {$::env(FINAL_ROUTE)} {
+        routed_setup_swaps 10.0 $::eco_hold_margin_ps
+    }
+    # The views as write_views gives them; the swaps change no wire, so the
+    # extraction above stands
+    save_stage final
+    write_verilog $out/final.v
+    write_verilog -include_pwr_gnd $out/final_pg.v
     report_stage final
     report_clock_skew > $out/final_skew.rpt
+}
+
+# -----------------------------------------------------------------------------
+# Setup on the routed and extracted ECO
+# -----------------------------------------------------------------------------
+
+# The ECO below judges its edits with the extraction of the routed database
+# before it, on which its new nets have no parasitics. On T25 it read setup
+# +5.2 ps after its hold repair, and the routed and extracted result -56.7
+# ps on mac_out_tready into mac_out_tdata[6] (fabric clock): three of the
+# 286 hold buffers stood on the input before its buffer input341, which
+# then drove 20 fF at 169 ps of slew, and the path's RVT cells and LVT
+# repeaters took about 560 ps. Here each path below the guard, with the
+# ports' shift of reference register (below), takes SLVT on its LVT and
+# RVT cells, registers and clock gates left out, one cell at a time; a
+# swap that takes the worst hold at SS or FF below the lower of its value
+# before and the hold margin is undone. The footprints stay, so no wire
+# changes.
+
+# Slow latency of a clock at a register's clock pin, in ps
+proc routed_slow_arrival {pin clock} {
+    set latencies [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $latencies $clock slow]} {
+        error "no slow arrival of $clock at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [dict get $latencies $clock slow]]
+}
+
+# The ports' delays count from the register nearest each clock's mean,
+# which the constraints chose when this session read them, on estimates;
+# sign-off chooses again on the extraction. Returns {clock shift}, the
+# chosen register's arrival now less that of the first choice.
+proc routed_port_shifts {} {
+    set shifts {}
+    foreach clock {core_clk fabric_clk} {
+        set chosen [array names ::clock_arrival::chosen $clock,*]
+        if {[llength $chosen] != 1} {
+            error "the constraints chose [llength $chosen] reference registers for $clock"
+        }
+        set old $::clock_arrival::chosen([lindex $chosen 0])
+        set new [lindex [at_mean_arrival $clock] end]
+        set shift [expr {[routed_slow_arrival $new $clock] - [routed_slow_arrival $old $clock]}]
+        dict set shifts $clock $shift
+        puts [format "ports of %s: reference register %s, on the extraction %s, %+.1f ps" $clock \
+            [get_full_name $old] [get_full_name $new] $shift]
+    }
+    return $shifts
+}
+
+proc routed_worst_hold {} {
+    return [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+}
+
+proc routed_setup_swaps {guard hold_margin} {
+    sta::worst_slack_cmd max
+    set shifts [routed_port_shifts]
+    set widest [tcl::mathfunc::max {*}[lmap shift [dict values $shifts] {expr {abs($shift)}}]]
+    puts [format "routed setup: setup %.1f ps, hold %.1f ps (slow) %.1f ps (fast) before the swaps" \
+        [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+    set swapped 0
+    set undone 0
+    for {set round 0} {$round < 20} {incr round} {
+        set found [find_timing_paths -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
+                       -slack_max [expr {$guard + $widest - 1e-3}]]
+        set cells {}
+        set count 0
+        foreach path $found {
+            set slack [get_property $path slack]
+            foreach {end sign} {startpoint -1 endpoint 1} {
+                if {[[get_property $path $end] is_top_level_port]} {
+                    set clock [get_name [get_property $path ${end}_clock]]
+                    if {[dict exists $shifts $clock]} {
+                        set slack [expr {$slack + $sign * [dict get $shifts $clock]}]
+                    }
+                }
+            }
+            if {$slack >= $guard} continue
+            incr count
+            puts [format "routed setup round %d: %s to %s, %.1f ps here, %.1f ps as sign-off chooses the ports' register" $round \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+                [get_property $path slack] $slack]
+            foreach point [get_property $path points] {
+                if {![catch {sta::sta_to_db_inst [[get_property $point pin] instance]} cell] && $cell ne "NULL"} {
+                    lappend cells $cell
+                }
+            }
+        }
+        if {!$count} break
+        set before $swapped
+        foreach cell [lsort -unique $cells] {
+            set master [[$cell getMaster] getName]
+            if {[regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
+            set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            if {$fast eq "NULL"} continue
+            set hold_before [routed_worst_hold]
+            $cell swapMaster $fast
+            set hold_after [routed_worst_hold]
+            if {$hold_after < min($hold_before, $hold_margin)} {
+                $cell swapMaster [[ord::get_db] findMaster $master]
+                incr undone
+                puts [format "routed setup: %s to SLVT undone (hold %.1f to %.1f ps)" [$cell getName] $hold_before $hold_after]
+                continue
+            }
+            incr swapped
+            puts [format "routed setup: %s from %s to %s_ASAP7_75t_SL (hold %.1f ps)" [$cell getName] $master $base $hold_after]
+        }
+        puts "routed setup round $round: $count paths below $guard ps, $swapped cells swapped to SLVT in all, $undone undone"
+        if {$swapped == $before} break
+    }
+    puts [format "routed setup: setup %.1f ps, hold %.1f ps (slow) %.1f ps (fast) after %d swaps" \
+        [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] $swapped]
 }
 
 if {[info exists ::env(FINAL_PHASE)] && $::env(FINAL_PHASE) eq "route"} {
