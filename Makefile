@@ -135,11 +135,11 @@ build/$(1)/final.def: build/$(1)/final.odb
 
 # The layout merged with the kit's cell GDS. The macros ship no GDS, so
 # their cells stay empty. KLayout finds the LEFs relative to the DEF.
-build/$(1)/final.gds: build/$(1)/final.def
+build/$(1)/final.gds: $$($(1)_STREAM_DEF)
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output build/$(1)/klayout.lyt --reference-dir build/$(1) \
 		--lef-files $(KIT_LEFS) $$(foreach hard,$$($(1)_HARD),build/$$(hard)/abstract/$$(hard).lef)
-	$$(call run,build/$(1)/gds.log,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+	$$(call run,build/$(1)/gds.log,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$$($(1)_STREAM_DEF) \
 		-rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $$(foreach hard,$$($(1)_HARD),build/$$(hard)/final.gds)" \
 		-rd seal_file="" -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py)
@@ -182,6 +182,15 @@ $(1)-congestion: build/$(1)/place_congestion.rpt
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-scan $(1)-clock $(1)-groute $(1)-route $(1)-eco $(1)-gds $(1)-picture $(1)-final-picture $(1)-congestion
 endef
+
+# The DEF that each level streams to GDS. The top's routed paths are split
+# where KLayout's DEF reader would lose an end of metal
+# (scripts/def_split_paths.py); the partition's DEF has no such path.
+ceq_part_STREAM_DEF := build/ceq_part/final.def
+ceq_top_STREAM_DEF  := build/ceq_top/final_stream.def
+
+build/ceq_top/final_stream.def: build/ceq_top/final.def scripts/def_split_paths.py
+	python3 scripts/def_split_paths.py $< $@
 
 $(foreach block,ceq_part ceq_top,$(eval $(call block_rules,$(block))))
 

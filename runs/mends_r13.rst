@@ -126,16 +126,63 @@ legalisation, +5.2 ps and +5.9 / +5.0 ps.
 The final stage of commit 4880095 ran again from T25's routed database
 from 14:40. Its incremental route ended without refusal, and the
 detailed route of the touched nets (whose first pass covers the whole
-block) stopped once on a pin without an access point:
+block) stopped 90% through its first pass, with 723 markers, on a pin
+without an access point:
 
 ::
 
     [ERROR DRT-1231] Pin u_outbound_fifo.g_entry\[14\].entry_q\[26\]$_DFF_P_/SE does not have access point
 
-The stage answers this by routing that pin's net again and running the
-detailed router once more (``reroute_block``, up to three attempts). The
-stage had not ended when this record was written, so T25 has no final
-database and no sign-off run, and the top's figures stay T23's.
+The stage then routed that pin's net again in the same session
+(``reroute_block``). That retry counted the first attempt's 723 markers
+with its own: 734 at 10% of its first pass, where the first attempt had
+had 11, 1,508 at its end, then 775, 777 and 723, and nine more passes
+that took no time and left 723. The session was stopped when the
+machine's session ended, before the stage wrote a database.
+
+Commit d5a2a8b saves the ECO's database (``final_eco.odb``) before the
+detailed route, and runs the route, filler and views in new sessions of
+the same script from it, up to three, each with the nets of the pins
+that the attempts before named unrouted. Run again from 16:11, the first
+session stopped on the same pin at the same point, and the second,
+with that net unrouted, went from 785 markers after its first pass to
+52, 54, 2, 2 and 0 (log ``final.log``, ``router markers after the buffer
+ECO: 0``). The 723 of the first run were therefore the first attempt's,
+counted again.
+
+That database read setup -56.7 ps at SS (TNS -90.3 ps) on the fabric
+clock, hold +5.7 / +3.9 ps, on three paths from ``mac_out_tready`` into
+``mac_out_tdata[6]``, ``[4]`` and ``[5]``:
+
+::
+
+    hold13268, hold13007, hold13269 (BUFx2 R)        75 ps before input341
+    input341 (BUFx2 R, 20.2 fF, 169 ps slew)         60.9 ps
+    hold13270, hold13008 (BUFx2 R)                   166 ps
+    NOR2, NOR2, AND3, AO21 (R), 6 BUFx4f (L)         about 530 ps
+    slack                                            -56.7 ps
+
+The buffer ECO had read +5.2 ps after its hold repair: the 286 hold
+buffers' nets had no parasitics in the session, which timed on the
+routed database's extraction. Commit fc79038 adds a step after the
+route's extraction: each path below 10 ps, with the shift of the ports'
+reference register as sign-off chooses it on the extraction (+14.9 ps
+for the fabric clock, +0.9 ps for the core clock), takes SLVT on its LVT
+and RVT cells one at a time, and a swap that takes the worst hold below
+the lower of its value and 2 ps is undone. A trial of the step on the
+database above (outside ``make``, 4 threads) and the stage of commit
+fc79038 run from 17:57 gave the same result: 32 cells to SLVT (17
+``BUFx4f`` repeaters, 8 gates, 6 hold buffers and ``input341``), none
+undone, setup +11.7 ps on the core clock, hold +5.7 / +3.9 ps, 0
+markers; in the trial the fabric clock's worst then read +185.9 ps. The first route session stopped on the
+same pin again, as the stage is repeatable at 8 threads.
+
+================ ======== ========== ========== =========== ======= ========
+Stage            Ended    Setup SS   TNS (ps)   Hold SS/FF  Slew    Markers
+================ ======== ========== ========== =========== ======= ========
+final (d5a2a8b)  17:13    -56.7      -90.3      +5.7/+3.9   1       0
+final (fc79038)  18:39    +11.7      0          +5.7/+3.9   1       0
+================ ======== ========== ========== =========== ======= ========
 
 A build setting went wrong once during the run. At 14:52, after R13 was
 complete, a make of the partition's hand-off views was started at

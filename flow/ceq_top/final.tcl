@@ -1136,6 +1136,62 @@ proc split_long_wires {} {
 }
 
 
+# A partition's output has no stronger flavor, so a two-pin net that it
+# drives with a pin over the slew limit gets a repeater at the partition's
+# pin, which then drives only the repeater's input. On T25,
+# u_part1/ldpc_data[27] drove 15.3 fF of wire to its repeater wire2674,
+# whose input read 322.9 ps at sign-off (limit 320). Returns the new
+# cells, as split_long_wires does.
+proc buffer_partition_outputs {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    sta::with_output_to_variable report {report_check_types -max_slew -violators}
+    set nets {}
+    foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+        set at [string last / $name]
+        if {$at < 0} continue
+        set inst [$block findInst [string range $name 0 [expr {$at - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $name [expr {$at + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        dict set nets [[$iterm getNet] getName] $name
+    }
+    set added {}
+    dict for {net_name name} $nets {
+        set net [$block findNet $net_name]
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 2 || [llength [$net getBTerms]]} continue
+        set driver {}
+        set load {}
+        foreach iterm $iterms {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                set load $iterm
+            }
+        }
+        if {$driver eq {} || $load eq {} || ![[[$driver getInst] getMaster] isBlock]} continue
+        lassign [$driver getAvgXY] found x y
+        if {!$found} {
+            error "no place for the pin [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        }
+        set index [llength $added]
+        set buffer [odb::dbInst_create $block $master eco_part_out_$index]
+        set output [odb::dbNet_create $block eco_part_out_net_$index]
+        $load disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $load connect $output
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend added [list $buffer $x $y]
+        puts [format "partition output %s/%s: %s over the margin, repeater %s at its pin" [[$driver getInst] getName] \
+            [[$driver getMTerm] getName] $name [$buffer getName]]
+    }
+    puts "partition outputs buffered: [llength $added]"
+    return $added
+}
+
 if {$eco_buffers || $eco_repair} {
     # The splits and the drivers' flavors below aim 15 ps inside the cells'
     # limit of 320 ps, since the ECO's reroute moves wires beside the
@@ -1149,6 +1205,7 @@ if {$eco_buffers || $eco_repair} {
     set_max_transition 305 [current_design]
     set long_wires [split_long_wires]
     puts "long wires split: [llength $long_wires]"
+    set long_wires [concat $long_wires [buffer_partition_outputs]]
 
     # The test mode net is repaired with its case lifted, as at global route
     set_max_transition 320 [current_design]
