@@ -91,17 +91,40 @@ proc route_and_finish {} {
     fill_rows
     check_supplies bumps
     check_placement -verbose
-    extract_block $out/final.spef
-    if {$::env(FINAL_ROUTE)} {
-        routed_setup_swaps 10.0 $::eco_hold_margin_ps
-    }
-    # The views as write_views gives them; the swaps change no wire, so the
-    # extraction above stands
+
+    # The database is saved before the extraction, as write_views does,
+    # since extract_parasitics drops the router's patches from the
+    # session's database. On T25 (commit fc79038) this step extracted
+    # first and saved after its swaps, and sign-off found no patch on any
+    # wire: 25,386 M2 and 7,868 M3 to M6 minimum-area markers, 5,551
+    # corner-spacing markers and 28,468 V1 enclosure markers in the GDS.
+    # The swaps below change no wire, so the extraction stands; they are
+    # written to final_swaps.tcl, and a further session applies them to
+    # the saved database.
     save_stage final
     write_verilog $out/final.v
     write_verilog -include_pwr_gnd $out/final_pg.v
+    extract_block $out/final.spef
+    set ::routed_swaps {}
+    if {$::env(FINAL_ROUTE)} {
+        routed_setup_swaps 10.0 $::eco_hold_margin_ps
+    }
+    set channel [open $out/final_swaps.tcl w]
+    puts $channel "# Written by flow/ceq_top/final.tcl: the routed setup swaps, applied to the saved database"
+    foreach swap $::routed_swaps {
+        puts $channel "swap_cell [list [lindex $swap 0]] [lindex $swap 1]"
+    }
+    close $channel
     report_stage final
     report_clock_skew > $out/final_skew.rpt
+}
+
+# The routed setup swaps on the saved database, without extraction
+proc apply_routed_swaps {} {
+    source $::out/final_swaps.tcl
+    save_stage final
+    write_verilog $::out/final.v
+    write_verilog -include_pwr_gnd $::out/final_pg.v
 }
 
 # -----------------------------------------------------------------------------
@@ -206,6 +229,7 @@ proc routed_setup_swaps {guard hold_margin} {
                 continue
             }
             incr swapped
+            lappend ::routed_swaps [list [$cell getName] ${base}_ASAP7_75t_SL]
             puts [format "routed setup: %s from %s to %s_ASAP7_75t_SL (hold %.1f ps)" [$cell getName] $master $base $hold_after]
         }
         puts "routed setup round $round: $count paths below $guard ps, $swapped cells swapped to SLVT in all, $undone undone"
@@ -218,6 +242,11 @@ proc routed_setup_swaps {guard hold_margin} {
 if {[info exists ::env(FINAL_PHASE)] && $::env(FINAL_PHASE) eq "route"} {
     open_final final_eco
     route_and_finish
+    exit
+}
+if {[info exists ::env(FINAL_PHASE)] && $::env(FINAL_PHASE) eq "swaps"} {
+    open_stage final ceq_part
+    apply_routed_swaps
     exit
 }
 
@@ -1333,6 +1362,7 @@ if {[llength $added]} {
 # The route and what follows run in new sessions from the saved database,
 # up to three times
 save_stage final_eco
+file delete -force $out/final_swaps.tcl
 set strip {}
 for {set attempt 1} {1} {incr attempt} {
     set ::env(FINAL_PHASE) route
@@ -1356,4 +1386,12 @@ for {set attempt 1} {1} {incr attempt} {
         puts "pin $pin without access: its net is routed again in a new session"
         lappend strip $pin
     }
+}
+set channel [open $out/final_swaps.tcl]
+set swaps [llength [lsearch -all [split [read $channel] \n] swap_cell*]]
+close $channel
+puts "routed setup swaps to apply to the saved database: $swaps"
+if {$swaps} {
+    set ::env(FINAL_PHASE) swaps
+    exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) $final_script >@ stdout 2>@ stderr
 }
