@@ -263,7 +263,7 @@ The table gives the check's report on the hand-off views of partition
 run R13 and its whole sign-off run, in ps. Diff is the hand-off figure
 less sign-off's, and the last figure is the largest difference at any
 endpoint. The top's rows are empty because the top on R13's views has no
-sign-off run yet.
+passing sign-off run yet (``runs/mends_r13.rst``, section 3).
 
 ======== ===== ====== ======== ======== ===== ======== ======== ===== ========= ==========
 Level    Mode  Corner Sign-off Hand-off Diff  Sign-off Hand-off Diff  Endpoints Endpoint

@@ -68,6 +68,7 @@ T24a   top     9781081     groute     -93.9     -0.218    -9.0     1         21,
 T24    top     9781081     groute     -0.9      -0.001    +3.2     1         21,605   mends_r12.rst
 R13    part    9781081     final      +3.3      0         +6.1     0         53,437   mends_r13.rst
 T25    top     9781081     route      -4.0      -0.004    -27.1    2         21,605   mends_r13.rst
+T25b   top     9781081     final      +13.9     0         +3.9     0         21,605   mends_r13.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -160,8 +161,11 @@ R13 and T25 are the partition and the top of ``make signoff`` on commit
 1ce5ba6 in an empty build folder on a new machine. R13 passes its whole
 and its release sign-off runs; its figures are the command's. T25's are
 the flow's after detailed routing, before the final stage, which stopped
-in its buffer ECO (GRT-0232) and was running again on commit 4880095
-when it was recorded.
+in its buffer ECO (GRT-0232). T25b is T25's routed database through the
+final stage of commit fc79038 (route in new sessions, routed setup
+swaps), with the figures of its whole sign-off run, which ended in
+SIGNOFF FAIL on routing, DRC, LVS, clock slew and one pin's slew
+(``mends_r13.rst``, section 3); its figures are not in ``signoff.csv``.
 
 2 Sign-off runs
 ===============

@@ -184,6 +184,62 @@ final (d5a2a8b)  17:13    -56.7      -90.3      +5.7/+3.9   1       0
 final (fc79038)  18:39    +11.7      0          +5.7/+3.9   1       0
 ================ ======== ========== ========== =========== ======= ========
 
+The whole sign-off run of that database (``make signoff
+SIGNOFF_RECORD=1 NUM_THREADS=8`` from 18:45, top run at ``-j 12``, 7,717
+s) ended in SIGNOFF FAIL, 24 checks passed, with setup +13.9 ps and hold
++3.9 ps, the IR check, timing, parasitics, exceptions, SDC and crossings
+passed, and these failed:
+
+::
+
+    FAIL  lvs          gds/wires: 2 wires, vias or pins of the database are missing from the GDS:
+                       on M2 at 372.216 169.137 um, on M2 at 467.976 175.995 um
+    FAIL  electrical   slew/func/SS, slew/shift/SS: 1 pins over; worst wire2674/A 0.3229 ns (at most 0.32)
+    FAIL  drc          gds/wires (as lvs); M2.S.6 234, M3.S.6 2233, M4.S.2 2, V1.M2.EN.2 28468, V1.S.3 4
+    FAIL  clocks       slew/func/TT, slew/shift/TT: 75.979 ps (at most 60),
+                       mac_out_tdata[47]$_SDFFCE_PP0P_/CLK; 43 of 7537 pins over
+    FAIL  routing      Corner_Spacing M2 to M6 5,551; Min_Area M2 25,386, M3 1,924, M4 1,965,
+                       M5 3,945, M6 34; Lef58EolKeepOut/M4 3; Lef58SpacingEndOfLine/M4 1
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The command wrote the run's figures to ``signoff.csv``, although the run
+failed; that change was not kept, so the file holds T23's top figures.
+
+Causes, as far as they were read:
+
+* Routing and DRC: the final stage of commit fc79038 extracted the
+  routed database for its setup swaps and saved it after them, so the
+  saved database had lost the router's patches (the command's note).
+  The minimum-area, corner-spacing and V1 enclosure markers lie where
+  the top's own cells are (spine and die edges). The stage now saves the
+  database and the netlists before the extraction, writes the swaps to
+  ``final_swaps.tcl`` and applies them in a further session to the saved
+  database (commit 5722eb3; a trial of that session on a copy of the
+  database applied one swap and wrote the database and netlists).
+  Whether this clears every DRC and routing
+  marker has not been run.
+* LVS ``gds/wires``: at both places the database's M2 wire reaches 6 nm
+  further than the GDS. The DEF holds the wire as one path
+  ``( 467793 175995 ) ( 467970 * ) ( 467973 * 0 )``, whose last segment
+  has no extension, and KLayout's DEF reader draws the path with the
+  last point's extension, so the first segment loses its end past
+  467.973 um. The database has 260 such points, the partition none.
+  Commit d0c7c59 streams the top from a copy of the DEF in which each
+  such path is split at the corner (``scripts/def_split_paths.py``); a
+  GDS streamed from it outside ``make`` holds the M2 pieces at both
+  places (467.784 to 467.979 um and 372.096 to 372.219 um, read with
+  KLayout). Sign-off has not run on it.
+* Electrical: ``wire2674`` is the repeater that ``u_part1/ldpc_data[27]``
+  drives through 15.3 fF of wire; it was over the limit before the final
+  stage too, where the stage found no stronger flavor for a partition.
+  Commit d0c7c59 puts a repeater at the partition's pin of such a net.
+  The stage of that commit reached its route (``partition output
+  u_part1/ldpc_data[27]: ... repeater eco_part_out_0 at its pin``,
+  295 new or moved cells) and was stopped at about 21:00 in its second route
+  session, once the patch fault above was found, so it has no result.
+* Clock slew at TT, 43 fabric clock pins at the MAC output registers up
+  to 76.0 ps: not read yet. The same clock met its slew limit on T23.
+
 A build setting went wrong once during the run. At 14:52, after R13 was
 complete, a make of the partition's hand-off views was started at
 ``NUM_THREADS=2``, which changed the thread count in the partition's
@@ -201,15 +257,19 @@ and placement databases in this build folder are those of the rerun.
 4 Not run
 =========
 
-The top's final stage (in progress), its whole and release sign-off
-runs, the project's checks that need the top (power ratio, combined and
+No top database of the present flow has been through sign-off: the
+final stage with the patch order mended, the partition output repeater
+and the split DEF, then the top's whole and release sign-off runs, the
+project's checks that need the top (power ratio, combined and
 per-instance IR, scan shift through the top, flat timing, skew across
-the hierarchy, SLVT share, clock latency) and the top's hand-off views
-and hand-off SDC check were not run on R13 and T25. The checks that need only the
-partition ran inside ``make signoff`` before it was stopped: macro
-accesses in the virus window passed (state banks 14.1%, delay line 100%,
-burst contexts 74.9%) and its fault run was refused, the X check after
-reset passed (its fault run was cut off when ``make signoff`` was
-stopped), the scan shift's fault run on the partition was refused, and
-the partition's sustained power run for the power ratio passed its power
-check.
+the hierarchy, SLVT share, clock latency), ``make handoff`` and the
+top's rows of the hand-off SDC check. ``make signoff`` was stopped at
+20:20, after the top's run had started its last checks, so that its
+steps would not rebuild the top beside a run of the final stage. The
+checks that need only the partition ran inside the earlier ``make
+signoff``: macro accesses in the virus window passed (state banks
+14.1%, delay line 100%, burst contexts 74.9%) and its fault run was
+refused, the X check after reset passed (its fault run was cut off when
+that ``make signoff`` was stopped), the scan shift's fault run on the
+partition was refused, and the partition's sustained power run for the
+power ratio passed its power check.

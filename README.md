@@ -4,9 +4,9 @@ Parisite-CEQ is the upstream OFDMA channel estimator and equalizer of a DOCSIS 3
 
 ![Routed partition](runs/ceq_part_final.png)
 
-The picture shows the routed partition of run R12: the eight state banks in mirrored pairs along the north edge, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The partition keeps a third of its M6 tracks free for the top, 536 of them over the bank row and 209 in the middle of the logic. The routed top of run T23, on the previous RTL, is in `runs/ceq_top_final.png`, and the same with its grid hidden and its clock trunk (red) and tree buffers (orange) marked in `runs/ceq_top_clock.png`.
+The picture shows the routed partition of run R12: the eight state banks in mirrored pairs along the north edge, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The partition keeps a third of its M6 tracks free for the top, 536 of them over the bank row and 209 in the middle of the logic. The routed top of run T25b, on the present RTL (not signed off), is in `runs/ceq_top_final.png`, and the same with its grid hidden and its clock trunk (red) and tree buffers (orange) marked in `runs/ceq_top_clock.png`.
 
-**The partition of the present RTL is signed off; the top on its views is not.** The RTL is frozen at commit 9781081 (specification, section 12), which mends four rules of the partition: the estimate when empty wheel turns delay the next pilot, the fit engine's access to the context read port, the status report at the end of a BIST run, and `map_err` during a run. Each has a test in both benches that fails on the previous RTL (`runs/mends_r12.rst`). `make signoff SIGNOFF_RECORD=1 NUM_THREADS=8` on commit 1ce5ba6, in an empty build folder on the present machine, built the partition as run R13, whose whole sign-off run and run with the release bars both give SIGNOFF PASS; its partition sources and flow are those of the present commit (`runs/mends_r13.rst`). The top on R13's views (run T25) reached the end of its detailed route with setup -4.0 ps and hold -16.9 / -27.1 ps at SS / FF ahead of the final stage's repairs (flow figures). Its final stage stopped in the buffer ECO on the incremental global router (GRT-0232), which commit 4880095 mends; the stage was running again when this commit was made, and the top has no sign-off run.
+**The partition of the present RTL is signed off; the top on its views is not.** The RTL is frozen at commit 9781081 (specification, section 12), which mends four rules of the partition: the estimate when empty wheel turns delay the next pilot, the fit engine's access to the context read port, the status report at the end of a BIST run, and `map_err` during a run. Each has a test in both benches that fails on the previous RTL (`runs/mends_r12.rst`). `make signoff SIGNOFF_RECORD=1 NUM_THREADS=8` on commit 1ce5ba6, in an empty build folder on the present machine, built the partition as run R13, whose whole sign-off run and run with the release bars both give SIGNOFF PASS; its partition sources and flow are those of the present commit (`runs/mends_r13.rst`). The top on R13's views (run T25) went through the final stage of commit fc79038 (T25b): 0 router markers, setup +13.9 ps and hold +3.9 ps in its whole sign-off run, which ended in SIGNOFF FAIL on routing, DRC, LVS, clock slew at TT and one pin's slew. That stage saved its database after an extraction, which drops the router's patches; two M2 wire ends were lost in streaming to GDS; and a partition output drove one net over the slew limit. Commits d0c7c59 and 5722eb3 mend these three in the flow, and have not been run through the final stage or sign-off; the clock slew at TT (43 fabric clock pins up to 76.0 ps) has not been read (`runs/mends_r13.rst`, section 3).
 
 The last chip signed off at both levels is commit 785442a on the RTL of 886f067 (runs R10 and T23, `runs/top_final_t21.rst`), with every project check passed. The table gives R13's figures for the partition, and T23's for the top and the chip where T25 has none, marked as such.
 
@@ -26,7 +26,7 @@ Partition figures are from R13 (built on commit 1ce5ba6), its whole sign-off run
 | Static IR, top and combined | 1.92% top, 3% combined at 1.25 x | top 1.774% VDD, 1.885% VSS; combined 2.719% at 1.25 x, on the previous RTL (integration notes, section 7) | T23 | open |
 | Throughput | `bench_channel_msps` at least 102.4 | 102.42 (sustained run, both levels) | sign-off bench | met |
 | DRC, LVS (partition) | clean | 0 router markers; routing, DRC deck and LVS pass (sign-off) | R13 | met |
-| DRC, LVS (top) | clean | 0 router markers, routing, DRC and LVS pass on the previous RTL | T23 | open |
+| DRC, LVS (top) | clean | present RTL: 0 router markers, but routing, DRC and LVS fail in sign-off (see Open); previous RTL: all pass | T25b; T23 | open |
 | Slew, capacitance, fanout | Liberty limits | partition 0 pins over (worst 312.9 ps against 320) (sign-off) | R13 | partition met; top open |
 | Clock slew, port skew | 60 ps at TT; 47.15 ps core clock | partition 18.2 ps, 11.2 ps (sign-off) | R13 | partition met; top open |
 | Size | about 26,000 cells a partition, 14,000 top | 53,437 a partition in sign-off's count, 21,605 top at synthesis (449,101 in all, planned 222,000) | R13; synthesis | off plan, recorded |
@@ -51,7 +51,7 @@ Closed:
 - Hand-off views of both levels (`make handoff`), with plain hand-off SDC for each mode and corner, written from each level's sign-off run, and `make handoff-sdc-check`, which times the hand-off views with that SDC alone in a fresh timer against sign-off's slacks (integration notes, section 6.3). On R13's views all six mode and corner cases of the partition match sign-off to 0.00 ps at every one of 40,830 endpoints, and the fault run is refused; the top's have not been run.
 
 Open (`signoff/pending` is empty, since it takes only the `signoff` command's own checks):
-- The top of the present RTL is not signed off, so the chip is not. T24a stopped in global routing on a synchronous reset net that crosses u_part7 unbuffered (-93.9 ps) with a cell over capacity, and the stage now routes such a block in full after its final repair (`runs/mends_r12.rst`, section 4). T24 was lost with its machine. T25, on R13's views, routed with two cells over capacity left by global routing and cleared by the detailed router; its final stage stopped on them in the incremental global router (GRT-0232) and now allows that congestion (commit 4880095). It was running again, after one pin without an access point (DRT-1231) in its detailed route, when this commit was made (`runs/mends_r13.rst`, section 3). Its whole and release sign-off runs, `make handoff` and the hand-off SDC check of both levels on R13 and T25 come next, then one `make signoff` of the present commit in an empty build folder.
+- The top of the present RTL is not signed off, so the chip is not. T25b, the top on R13's views through the final stage of commit fc79038, failed its whole sign-off run on routing and DRC (the saved database had lost the router's patches: 25,386 M2 minimum-area markers among others), LVS (two M2 wire ends missing from the GDS, lost by KLayout's DEF reader on paths that end without extension), the slew at `wire2674/A` (322.9 ps against 320, driven by `u_part1/ldpc_data[27]`) and the clock slew at TT (43 fabric clock pins at the MAC output registers up to 76.0 ps against 60, cause not read). The first three are mended in the flow by commits d0c7c59 and 5722eb3, which no run has yet taken through the final stage; the next steps are that stage, the top's whole and release sign-off runs, `make handoff` and the hand-off SDC check of the top, then one `make signoff` of the present commit in an empty build folder (`runs/mends_r13.rst`, sections 3 and 4). The final stage's detailed route now runs in new sessions, since a retry after a pin without an access point (DRT-1231) in the same session counted the first attempt's 723 markers again.
 - The project's checks that need the top (flat timing, skew across the hierarchy, combined and per-instance IR drop, the chip's power ratio, scan shift through the top, SLVT share and the hand-off SDC check of the top) have not been run on the present RTL.
 - Faults of the RTL outside the mended rules, found by the review of the mended units and left open (design review, rows M4 to M7): a BIST run loses the pending contexts, the fit in progress and a fetched context without a count in `drop_cnt`, where interface 10.4 counts the pending ones; when `SC_BASE` moves at a frame start, three grant starts or five pilots within 16 turns overflow the interpolator's grant and pilot queues; and a grant that runs past a 2,048-bin symbol's last bin interpolates toward the next symbol's first pilot.
 - The fit engine takes the lowest pending index first, so a map that moves a grant to earlier bins in the next frame can drop that grant's report while lower contexts keep the engine busy, although the engine keeps up with every traffic (specification, section 8.1; design review, row M3). Each such drop is counted.
