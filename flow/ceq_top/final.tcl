@@ -154,9 +154,10 @@ proc routed_slow_arrival {pin clock} {
 }
 
 # The ports' delays count from the register nearest each clock's mean,
-# which the constraints chose when this session read them, on estimates;
-# sign-off chooses again on the extraction. Returns {clock shift}, the
-# chosen register's arrival now less that of the first choice.
+# which the constraints chose when this session read them; sign-off
+# chooses again on the final database. Returns {clock shift}, the arrival
+# of the register chosen now less that of the first choice. It is called
+# once a session.
 proc routed_port_shifts {} {
     set shifts {}
     foreach clock {core_clk fabric_clk} {
@@ -168,7 +169,7 @@ proc routed_port_shifts {} {
         set new [lindex [at_mean_arrival $clock] end]
         set shift [expr {[routed_slow_arrival $new $clock] - [routed_slow_arrival $old $clock]}]
         dict set shifts $clock $shift
-        puts [format "ports of %s: reference register %s, on the extraction %s, %+.1f ps" $clock \
+        puts [format "ports of %s: reference register %s, now %s, %+.1f ps" $clock \
             [get_full_name $old] [get_full_name $new] $shift]
     }
     return $shifts
@@ -796,26 +797,7 @@ if {$eco_repair} {
 # through this stage) the shift was +14.7 ps for the core clock.
 set setup_swaps 0
 if {$eco_repair} {
-    proc clock_slow_arrival {pin clock} {
-        set latencies [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        if {![dict exists $latencies $clock slow]} {
-            error "no slow arrival of $clock at [get_full_name $pin]"
-        }
-        return [sta::time_sta_ui [dict get $latencies $clock slow]]
-    }
-    set port_shift {}
-    foreach clock {core_clk fabric_clk} {
-        set chosen [array names ::clock_arrival::chosen $clock,*]
-        if {[llength $chosen] != 1} {
-            error "the constraints chose [llength $chosen] reference registers for $clock"
-        }
-        set old $::clock_arrival::chosen([lindex $chosen 0])
-        set new [lindex [at_mean_arrival $clock] end]
-        set shift [expr {[clock_slow_arrival $new $clock] - [clock_slow_arrival $old $clock]}]
-        dict set port_shift $clock $shift
-        puts [format "ports of %s: reference register %s, now %s, %+.1f ps" $clock \
-            [get_full_name $old] [get_full_name $new] $shift]
-    }
+    set port_shift [routed_port_shifts]
     set widest [tcl::mathfunc::max {*}[lmap shift [dict values $port_shift] {expr {abs($shift)}}]]
     for {set round 0} {$round < 20} {incr round} {
         set found [find_timing_paths -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
@@ -1112,6 +1094,22 @@ proc routed_split_point {net driver load buffer_cap load_cap} {
         [format %.1f [expr {$before * 1e12}]] [format %.1f [expr {$after * 1e12}]] [format %.1f [expr {$whole * 1e12}]]]
 }
 
+# A repeater of the given cell centred at (x, y), between the net's driver
+# and the given load, which moves to the repeater's output net. Returns the
+# repeater.
+proc insert_repeater {net load master name output_name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $output_name]
+    $load disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $load connect $output
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 # Each pin over its slew limit on a two-pin net, whose driver is a buffer
 # with under 60 ps of slew at its own output, gets a repeater of the
 # driver's cell at its routed path's split point. Returns the new cells.
@@ -1149,14 +1147,7 @@ proc split_long_wires {} {
         }
         lassign $point x y length before after whole
         set index [llength $split]
-        set buffer [odb::dbInst_create $block $master eco_split_$index]
-        set output [odb::dbNet_create $block eco_split_net_$index]
-        $load disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $load connect $output
-        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-        $buffer setPlacementStatus PLACED
+        set buffer [insert_repeater $net $load $master eco_split_$index eco_split_net_$index $x $y]
         lappend split [list $buffer $x $y]
         puts [format "long wire %s: %.1f ps, %s um routed, split at (%.1f, %.1f) um by %s, RC %s ps to %s and %s ps" \
             $name $load_slew $length [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$master getName] $whole $before $after]
@@ -1205,14 +1196,7 @@ proc buffer_partition_outputs {} {
             error "no place for the pin [[$driver getInst] getName]/[[$driver getMTerm] getName]"
         }
         set index [llength $added]
-        set buffer [odb::dbInst_create $block $master eco_part_out_$index]
-        set output [odb::dbNet_create $block eco_part_out_net_$index]
-        $load disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $load connect $output
-        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-        $buffer setPlacementStatus PLACED
+        set buffer [insert_repeater $net $load $master eco_part_out_$index eco_part_out_net_$index $x $y]
         lappend added [list $buffer $x $y]
         puts [format "partition output %s/%s: %s over the margin, repeater %s at its pin" [[$driver getInst] getName] \
             [[$driver getMTerm] getName] $name [$buffer getName]]
