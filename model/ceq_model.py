@@ -307,11 +307,12 @@ class Frame:
         self.symbols = symbols
         self.sc_base, self.q16, self.kp, self.ki, self.noise_init = settings
         self.words = []
+        self.mutes = []
 
     def key(self):
         return (self.cycle, self.number, self.mapped, tuple((g.channel, g.grant, g.first, g.count,
                 g.modulation, g.pattern) for g in self.grants), self.symbols, self.sc_base, self.q16,
-                self.kp, self.ki, self.noise_init, tuple(self.words))
+                self.kp, self.ki, self.noise_init, tuple(self.words), tuple(self.mutes))
 
 
 class IngestResult:
@@ -435,8 +436,12 @@ def run_ingest(words, writes, resets, bist_cycles, bist_fail=0):
         state["frame"] = frame
         result.reports.append((cycle, 1, "frame", frame_word(number, mapped)))
 
+    # An alignment error mutes the delay line, so words of any frame that
+    # would leave it after the error are lost
     def align_error(cycle):
         count(cycle, "align")
+        for frame in result.frames:
+            frame.mutes.append(cycle)
         state["aligned"] = False
         state["frame"] = None
         state["watch_from"] = cycle
@@ -586,7 +591,7 @@ def run_frame(frame, width=COEF_W, trace=None):
                     continue
                 cycle, y_i, y_q = present[k]
                 minislot = (k - base) // q
-                if minislot not in state:
+                if minislot not in state or any(cycle <= mute < cycle + DELAY_CYCLES for mute in frame.mutes):
                     ended = False
                     continue
                 h_st, noise = state[minislot]
@@ -761,6 +766,7 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
     counters = {"align": 0, "map": 0, "drop": 0}
     entries = []           # [word, enter, send, delivered, path index]
     pending = {}
+    places = {}            # context index: cycle in which it took its place in the fit order
     engine = {}
     held = {}
     status = {"bist_done": 0}
@@ -800,8 +806,8 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
                 enter(time, status_now())
                 held[kind] = False
 
-    # The engine fetches the lowest pending context once the current fit has
-    # reached its mer division, or at once when it has none
+    # The engine fetches the pending context that took its place first, once
+    # the current fit has reached its mer division, or at once when it has none
     def serve_engine(time):
         if engine["current"] is not None and engine["ready"] <= time and occupancy(time) < REPORT_FIFO:
             enter(time, engine["current"])
@@ -812,7 +818,9 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
             if engine["eligible"] is None:
                 engine["eligible"] = time
             if time >= engine["eligible"] + timing.fetch_wait:
-                engine["next"] = pending.pop(min(pending)).word
+                first = min(pending, key=lambda index: (places[index], index))
+                engine["next"] = pending.pop(first).word
+                del places[first]
                 engine["next_at"] = time + FIT_FETCH
                 engine["eligible"] = None
         else:
@@ -868,6 +876,7 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
                 path.restart(time)
                 counters = {"align": 0, "map": 0, "drop": 0}
                 pending.clear()
+                places.clear()
                 clear_engine()
                 clear_held()
                 status["bist_done"] = 0
@@ -886,16 +895,22 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
                 held["run"] = True
                 serve(time)
             elif kind == "bist_start":
-                # Pending bursts are dropped and counted, and the fit in progress is lost
+                # Every report that the flush loses is counted: pending
+                # contexts, the fetched one and a fit whose report has not
+                # entered the FIFO
                 counters["drop"] += len(pending)
+                counters["drop"] += int(engine["next"] is not None) + int(engine["current"] is not None)
                 pending.clear()
+                places.clear()
                 clear_engine()
             elif kind == "burst_start":
+                # A dropped context keeps its place for its next report
                 if payload.index in pending:
                     del pending[payload.index]
                     counters["drop"] += 1
             elif kind == "burst_end":
                 pending[payload.index] = payload
+                places.setdefault(payload.index, time)
         serve(time)
 
     for e in entries:

@@ -75,11 +75,13 @@ class Scenario:
         self.reset_to_port = self.reset_to_logic - 1
 
     def part_settings(self, p):
-        settings = dict(config={}, map=None, maps={}, channel={}, start_frame=0)
+        settings = dict(config={}, frame_config={}, map=None, maps={}, channel={}, start_frame=0)
         for key in ("all", str(p)):
             entry = self.data.get("partitions", {}).get(key, {})
             settings["start_frame"] = entry.get("start_frame", settings["start_frame"])
             settings["config"].update(entry.get("config", {}))
+            for frame, fields in entry.get("frame_config", {}).items():
+                settings["frame_config"].setdefault(int(frame), {}).update(fields)
             settings["channel"].update(entry.get("channel", {}))
             if "map" in entry:
                 settings["map"] = entry["map"]
@@ -94,9 +96,14 @@ class Scenario:
             return None
         return self.parts[p]["maps"].get(frame, self.parts[p]["map"])
 
-    def config(self, p):
+    # Registers in force for a frame: the case's settings and every frame
+    # setting up to that frame
+    def config(self, p, frame=0):
         config = dict(sc_base=0, minislot16=1, kp=2, ki=5, noise_init=16)
         config.update(self.parts[p]["config"])
+        for number in sorted(self.parts[p]["frame_config"]):
+            if number <= frame:
+                config.update(self.parts[p]["frame_config"][number])
         return config
 
 
@@ -175,7 +182,7 @@ def qam(rng, modulation, size):
 def symbol_samples(rng, scenario, p, frame, channel, symbol, response, grant_effects, snr_db):
     bins = scenario.bins
     name = scenario.map_name(p, frame)
-    config = scenario.config(p)
+    config = scenario.config(p, frame)
     settings = scenario.parts[p]["channel"]
     # A faded channel keeps its SNR, so its noise fades with it
     response = response * settings.get("fades", {}).get(str(channel), 1.0)
@@ -239,7 +246,7 @@ def pause_turns(scenario, p, index, channel):
     extra = np.zeros(scenario.bins, dtype=np.int64)
     frame, symbol = divmod(index, scenario.frame_symbols)
     for pause in scenario.pauses:
-        if pause["frame"] != frame or pause["symbol"] != symbol:
+        if pause.get("frame", frame) != frame or pause.get("symbol", symbol) != symbol:
             continue
         if p not in pause.get("partitions", range(cm.PARTS)):
             continue
@@ -249,6 +256,15 @@ def pause_turns(scenario, p, index, channel):
         for bin_index in after if isinstance(after, list) else [after]:
             extra[bin_index + 1:] += pause["turns"]
     return extra
+
+
+# A frame-start turn in which one channel's word has sos without sof is an
+# alignment error that the partition takes after the sof of slot 0
+def lacks_sof(scenario, p, frame, channel):
+    for item in scenario.data.get("lacking_sof", []):
+        if item["frame"] == frame and item["channel"] == channel and p in item.get("partitions", range(cm.PARTS)):
+            return True
+    return False
 
 
 def build_stream(scenario, starts, total, valid=None, data=None):
@@ -277,7 +293,7 @@ def build_stream(scenario, starts, total, valid=None, data=None):
                                         % (scenario.name, index, p))
                 words = ((y_i & 0x7FFF).astype(np.uint64) << np.uint64(15)) | (y_q & 0x7FFF).astype(np.uint64)
                 words[0] |= np.uint64(1 << 30)
-                if symbol == 0:
+                if symbol == 0 and not lacks_sof(scenario, p, frame, channel):
                     words[0] |= np.uint64(1 << 31)
                 inside = cycles < min(total, scenario.stop)
                 valid[p, cycles[inside]] = 1
@@ -404,6 +420,21 @@ def plan_mac(scenario, starts, mac=None):
             cycle += 3 * (len(words) // 2 + 2)
         return cycle
 
+    # Register changes for a frame go out just before its map
+    def send_frame_configs(cycle, frame, parts):
+        items = []
+        for p in parts:
+            before = config_writes(scenario.config(p, frame - 1))
+            changed = [w for w in config_writes(scenario.config(p, frame)) if w not in before]
+            if changed:
+                items.append((p, tuple(changed)))
+        for writes, mask in sorted(group_masks(items).items(), key=lambda g: g[1]):
+            mac.config(cycle, mask, list(writes))
+            cycle += 4 * (len(writes) + 1)
+        return cycle
+
+    # The map for a frame follows the sof of the frame before by one symbol,
+    # or by map_after cycles
     plan = scenario.data.get("mac", {})
     cycle = send_configs(scenario.offset + plan.get("config_at", 60), scenario.active)
     skip = set(tuple(pair) for pair in plan.get("skip_maps", []))
@@ -411,7 +442,9 @@ def plan_mac(scenario, starts, mac=None):
         if frame == 0:
             at = cycle + 40
         else:
-            at = max(starts[p][(frame - 1) * scenario.frame_symbols] for p in scenario.active) + period
+            at = max(starts[p][(frame - 1) * scenario.frame_symbols] for p in scenario.active)
+            at += plan.get("map_after", period)
+            at = send_frame_configs(at, frame, scenario.active)
         parts = [p for p in scenario.active if (frame, p) not in skip]
         send_maps(at, frame, None, parts)
 
@@ -491,7 +524,7 @@ def compare_ingest(a, b, where):
         later = [t for t in bist if t >= frame.cycle]
         cutoff = later[0] if later else float("inf")
         plain = frame.key()
-        return plain[:-1] + (tuple(w for w in frame.words if w[0] < cutoff),)
+        return plain[:-2] + (tuple(w for w in frame.words if w[0] < cutoff), plain[-1])
 
     keys_a = [key(f) for f in a.frames]
     keys_b = [key(f) for f in b.frames]
@@ -566,9 +599,15 @@ def run_partition(scenario, p, words, inputs, resets, fabric_resets, stalls, cre
     cut_times = [t for t, kind in ingest.cuts if kind in ("reset", "bist")]
     ldpc = ldpc_lines(outputs, cut_times)
 
+    # A case whose report order or drop count turns on the cycle in which a
+    # burst becomes pending narrows the fit path's latency to the range given
+    timings = TIMINGS
+    if "fit_latency" in scenario.data:
+        timings = [dict(t, latency=latency) for t in TIMINGS for latency in scenario.data["fit_latency"]]
+
     variants = []
     for run in runs:
-        for timing in TIMINGS:
+        for timing in timings:
             settings = cm.ReportTiming(top=top, **timing)
             if not top:
                 settings.credit_delay = 4
@@ -619,15 +658,15 @@ def windows(events, begin, end):
     return list(zip(starts, ends))
 
 
-def following_scenario(first, case, end):
-    """The scenario that a case runs after its first one ends.
+def following_scenario(first, case, end, then):
+    """A scenario that a case runs after the one before it ends.
 
     Its first sof falls in slot 0 of the wheel that the first scenario
     aligned. Its frames take the numbers that follow, or start again from 0
     when it opens with a core reset.
     """
     data = dict(seed=case["seed"])
-    data.update(case["then"])
+    data.update(then)
     if data["stream"].get("stagger", 0) != first.stagger or first.shifts:
         raise cm.ModelError("%s: the following scenario must keep the wheel of the first" % first.name)
     resets = [event for event in data.get("events", []) if event["kind"] == "core_reset"]
@@ -635,11 +674,12 @@ def following_scenario(first, case, end):
         raise cm.ModelError("%s: a core reset of the following scenario must come before its first sof" % first.name)
     if not resets and any(event["kind"] == "frame_set" for event in first.events):
         raise cm.ModelError("%s: the following scenario cannot number its frames after FRAME_SET" % first.name)
-    offset = end + (first.first_sof - data["stream"]["first_sof"] - end) % 8
+    offset = end + (first.offset + first.first_sof - data["stream"]["first_sof"] - end) % 8
     if resets:
         base = [0] * cm.PARTS
     else:
-        base = [first.frames - first.parts[p]["start_frame"] if p in first.active else 0 for p in range(cm.PARTS)]
+        base = [first.frame_base[p] + first.frames - first.parts[p]["start_frame"] if p in first.active else 0
+                for p in range(cm.PARTS)]
     return Scenario(first.name, data, offset, base)
 
 
@@ -662,8 +702,12 @@ def build_case(name):
     mac, ctrl, part_ctrl, stall_cuts = plan_mac(scenario, starts)
     scenarios = [(scenario, starts)]
 
-    if "then" in case:
-        following = following_scenario(scenario, case, total)
+    # A case may run one further scenario or a list of them
+    thens = case.get("then", [])
+    previous = scenario
+    for then in thens if isinstance(thens, list) else [thens]:
+        following = following_scenario(previous, case, total, then)
+        previous = following
         later = [symbol_starts(following, p) for p in range(cm.PARTS)]
         scenarios.append((following, later))
         total = stream_end(following, later)

@@ -213,6 +213,52 @@ class Estimates(unittest.TestCase):
         self.assertEqual(h[1], self.pilot(0))
         self.assertEqual(h[17], self.pilot(16))
 
+    def test_grant_past_symbol_end_holds(self):
+        # The grant runs to bin 31 but the symbol ends at bin 19, so bins 17
+        # to 19 hold pilot 16 although bin 0 of the next symbol, a pilot of
+        # the same grant, arrives two turns after bin 19
+        grant = cm.Grant(cm.map_entry(0, 0, 0, 2, 1, 0))
+        frame = cm.Frame(0, 0, 0, True, [grant], 2, (0, 1, 2, 5, 16))
+        for symbol in range(2):
+            for k in range(20):
+                y_i, y_q = self.PILOTS.get(k, (1000 + 10 * k, -500))
+                frame.words.append((8 * (21 * symbol + k), 0, k, symbol, y_i, y_q))
+        trace = []
+        cm.run_frame(frame, trace=trace)
+        h = {k: est for _, symbol, k, est, _, _, _ in trace if symbol == 0}
+        self.assertEqual(h[17], self.pilot(16))
+        self.assertEqual(h[19], self.pilot(16))
+        self.assertEqual(h[15], cm.interpolate(self.pilot(0), self.pilot(16), 15, 16))
+
+    def test_dense_pilots_after_a_frame_start(self):
+        # Pattern 3 at Q = 8 puts pilots at bins 0, 4, 8 and 12, and bin 1
+        # takes bins 0 and 4 whatever the frame before left
+        grant = cm.Grant(cm.map_entry(0, 0, 0, 2, 1, 3))
+        frame = cm.Frame(0, 0, 0, True, [grant], 1, (0, 0, 2, 5, 16))
+        pilots = {0: (4000, -800), 4: (2400, 1600), 8: (1200, 2400), 12: (-800, 3000)}
+        for k in range(16):
+            y_i, y_q = pilots.get(k, (1000 + 10 * k, -500))
+            frame.words.append((8 * k, 0, k, 0, y_i, y_q))
+        trace = []
+        cm.run_frame(frame, trace=trace)
+        h = {k: est for _, _, k, est, _, _, _ in trace}
+        at = {k: cm.ls_estimate(cm.pilot_sign(0, k), *pilots[k]) for k in pilots}
+        self.assertEqual(h[1], cm.interpolate(at[0], at[4], 1, 4))
+        self.assertEqual(h[13], at[12])
+
+    def test_alignment_error_mutes_later_words(self):
+        # Words that leave the delay line up to the error keep their
+        # interpolation, later ones are lost, and the burst gives no report
+        frame = self.frame(0)
+        frame.mutes = [8 * 5 + cm.DELAY_CYCLES]
+        frame.words = [word for word in frame.words if word[0] <= frame.mutes[0]]
+        trace = []
+        outputs, bursts = cm.run_frame(frame, trace=trace)
+        h = {k: est for _, _, k, est, _, _, _ in trace}
+        self.assertEqual(sorted(h), [1, 2, 3, 4, 5])
+        self.assertEqual(h[5], cm.interpolate(self.pilot(0), self.pilot(16), 5, 16))
+        self.assertIsNone(bursts[0].end)
+
     def test_arrival_rule_is_checked(self):
         # Without the arrival condition, bin 1 of the delayed symbol is interpolated
         original = cm.DELAY_CYCLES
@@ -275,6 +321,28 @@ class Reports(unittest.TestCase):
             self.assertEqual([(word >> 53) & 0x7F for word, _ in words], [3, 17, 35])
             enters = [enter for _, enter in words]
             self.assertEqual([b - a for a, b in zip(enters, enters[1:])], [121, 121])
+
+    def test_fits_follow_the_order_of_pending(self):
+        bursts = [self.burst(35, None, 100), self.burst(3, None, 110), self.burst(17, None, 120)]
+        words = self.entered([], bursts)
+        self.assertEqual([(word >> 53) & 0x7F for word, _ in words], [35, 3, 17])
+
+    def test_dropped_context_keeps_its_place(self):
+        # Context 40 became pending before context 10 and is restarted while
+        # the fit of context 5 runs, so its next report comes before 10's
+        restarted = self.burst(40, 120, 140)
+        bursts = [self.burst(5, None, 50), self.burst(40, None, 60), self.burst(10, None, 70), restarted]
+        words = self.entered([(1000, 2, "status", 0)], bursts)
+        self.assertEqual([cm.describe(word) for word, _ in words], ["B0.5", "B2.8", "B0.10", "St(a0,m0,d1,b0)"])
+
+    def test_bist_start_counts_every_lost_report(self):
+        # Ten bursts pending: two reports out, one fit in progress, one fetched
+        # and six pending when the run starts, so eight are counted
+        bursts = [self.burst(index, None, 100 + 8 * index) for index in range(10)]
+        reports = [(455, 0, "bist_start", None), (5000, 2, "status", 0)]
+        words = self.entered(reports, bursts)
+        kinds = [cm.describe(word) for word, _ in words]
+        self.assertEqual(kinds, ["B0.0", "B0.1", "St(a0,m0,d8,b0)"])
 
     def test_restart_drops_only_a_pending_burst(self):
         # Context 3 is fetched at once, context 17 waits and is restarted
