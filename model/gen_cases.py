@@ -613,10 +613,22 @@ def run_partition(scenario, p, words, inputs, resets, fabric_resets, stalls, cre
                 settings.credit_delay = 4
             variants.append(cm.run_reports(run, bursts, settings, stalls=stalls, fabric_resets=fabric_resets,
                                            credit_stops=credit_stops))
+    # At the top, a status report that enters the FIFO during a stall takes
+    # its counts whenever the top's buffers give room, which the report model
+    # does not time, so its counts are left free there
+    # The model marks them in the reserved field and writes them as X
+    free = 0xA5 << 28
+    if top and stalls:
+        variants = [[(word | free if word >> 60 == cm.KIND_STATUS and any(a <= enter < b for a, b in stalls)
+                      else word, delivered, enter, mac) for word, delivered, enter, mac in variant]
+                    for variant in variants]
+
     cuts = [start for start, _ in resets] + [start for start, _ in fabric_resets]
     bench_cuts = cuts + [t for t, kind in ingest.cuts if kind == "bist"] + list(stall_cuts)
     try:
         reports = expected_reports(variants, cuts, bench_cuts, stall_cuts)
+        reports = ["X" if not isinstance(line, str) and line >> 60 == cm.KIND_STATUS and line & free == free
+                   else line for line in reports]
     except cm.ModelError as error:
         raise cm.ModelError("%s partition %d (%s): %s" % (scenario.name, p, "top" if top else "part", error))
     return ldpc, reports, outputs
