@@ -618,7 +618,7 @@ def run_partition(scenario, p, words, inputs, resets, fabric_resets, stalls, cre
     # does not time, so its counts are left free there
     # The model marks them in the reserved field and writes them as X
     free = 0xA5 << 28
-    if top and stalls:
+    if top and stalls and scenario.data.get("free_stall_status"):
         variants = [[(word | free if word >> 60 == cm.KIND_STATUS and any(a <= enter < b for a, b in stalls)
                       else word, delivered, enter, mac) for word, delivered, enter, mac in variant]
                     for variant in variants]
