@@ -164,10 +164,11 @@ Bits     Field     Meaning
 ======== ========= ===========================================================
 
 Every symbol of a channel is presented as its FFT bins in order from bin
-0. A symbol has at most 4,096 bins. The eight channels are symbol and
-frame aligned, so the wheel turn that carries bin 0 carries it for
-channels 0 to 7 in slots 0 to 7, each with ``sos`` set, and with ``sof``
-set as well at a frame start. In every other turn any slot may be empty.
+0. A symbol has at least 16 and at most 4,096 bins. The eight channels
+are symbol and frame aligned, so the wheel turn that carries bin 0 carries
+it for channels 0 to 7 in slots 0 to 7, each with ``sos`` set, and with
+``sof`` set as well at a frame start. In every other turn any slot may be
+empty.
 
 The wheel is aligned to the stream. After reset, after an alignment error
 and after a memory BIST run, the partition drops input until it takes a
@@ -208,7 +209,7 @@ Output words keep the input order. The delay from a word at ``fft_data``
 to its LDPC word at ``ldpc_data`` is fixed and is the same for every word
 from one reset to the next. It contains the 16 wheel turns (128 cycles) of
 the delay line. Empty slots inside a symbol do not change it. A data
-subcarrier whose next pilot arrives 16 or more wheel turns after it
+subcarrier whose own next pilot arrives 16 or more wheel turns after it
 therefore takes H_p, the H_ls of the pilot before it (specification,
 section 6.5). At the top the edge pipeline adds three cycles at the FFT
 pins and three at the LDPC pins, so the top's delay is the partition's
@@ -595,6 +596,12 @@ n + 16, and in that turn the read of an entry comes before the write of
 the same entry, in another cycle. Every LDPC word therefore carries the
 sample of its own subcarrier. After alignment, no LDPC word comes from a
 subcarrier that arrived before the alignment.
+
+When an alignment error is found in slot s of a wheel turn, the words
+that the delay line gives out in slots 0 to s of that turn still become
+LDPC words (for s = 7 also the word of slot 0 in the next turn). Each of
+them carries the estimate that it would have without the error. The
+line's later words from before the error give no LDPC word.
 
 The estimate side and the loop side of a state bank use fixed cycles of
 the wheel turn, so they never meet, and a word is never read in the cycle

@@ -432,25 +432,29 @@ In a later pilot symbol, with D = H_ls - H_st on W+1 bits:
 --------------------------------
 
 In a pilot symbol, a data subcarrier k between the pilot before it (kp)
-and the next pilot after it (kn) of the same grant and symbol, with
-d = kn - kp and u = k - kp, takes
+and its own next pilot (kn), with d = kn - kp and u = k - kp, takes
 
     H = H_p + (((H_n - H_p) * u) >>> log2(d))    (each component)
 
-d is 4, 8 or 16. A data subcarrier takes H_p, the H_ls of the nearest
-earlier pilot, when it comes after the grant's last pilot, when its next
-pilot is more than 16 subcarriers ahead, or when its next pilot arrives at
-the partition 16 or more wheel turns after it.
+H_p is the H_ls of kp, the nearest earlier pilot of the same grant in the
+same symbol, and d is 4, 8 or 16. The own next pilot is the next pilot of
+the same grant in the same symbol, and H_n is its H_ls. The subcarrier is
+interpolated only when its own next pilot arrives at the partition fewer
+than 16 wheel turns after it. In every other case it takes H_p. These
+cases are a data subcarrier after the grant's last pilot, one whose next
+pilot is more than 16 subcarriers ahead or arrives 16 or more wheel turns
+after it, and one whose symbol ends before that pilot, as in a grant that
+runs past the symbol's last bin. A pilot of another grant or of another
+symbol is never taken as H_n.
 
 In a symbol that is not a pilot symbol of its grant, a data subcarrier
 takes H_st of its minislot as it stands after the last pilot symbol.
 
 Every subcarrier leaves the delay line 16 wheel turns after it arrived
-(section 7.2), so the output latency is fixed. With a word of the channel
-in every turn, the next pilot, at most 16 subcarriers ahead, has arrived
-when a data subcarrier leaves. Empty turns of the channel between the two
-can delay the pilot beyond that, and the interpolation then gives way to
-the fixed latency.
+(section 7.2), so the output latency is fixed. Within a grant the own next
+pilot is at most 15 subcarriers ahead, so with a word of the channel in
+every turn it has arrived when the data subcarrier leaves. Only empty
+turns of the channel between the two can delay it to 16 turns or more.
 
 6.6 Reciprocal
 --------------
@@ -577,6 +581,42 @@ the write mask selects the half. Channel c uses words 8c to 8c+7, so it
 holds 16 subcarriers. A subcarrier written in wheel turn n is read in turn
 n + 16 (the read happens before the write of the same entry in that turn,
 at another cycle of the turn).
+
+Beside the line, each channel has a queue of grant starts and a queue of
+pilots. A grant start or a pilot is pushed when it arrives and popped when
+it leaves the line. In each wheel turn the subcarrier that leaves pops its
+channel's queues one cycle before the subcarrier that arrives pushes, so
+the queues hold at most the starts and pilots of the last 16 subcarriers
+of the channel. Each queue entry holds the fields below.
+
+============== ======= =============================================================
+Queue          Depth   Entry
+============== ======= =============================================================
+Grant starts   3       grant, first minislot, last j, modulation, pattern, Q, loop
+                       gains and the symbol flags of the grant
+Pilots         5       H_ls, and a flag set at the pilot that opens its grant
+============== ======= =============================================================
+
+A data subcarrier takes its H_n from the oldest queued pilot. That pilot is
+its own next pilot (section 6.5) unless the queue is empty or the pilot
+opens a grant, since every grant in a pilot symbol opens with a pilot. In
+those two cases the subcarrier takes H_p.
+
+The depths follow from the smallest symbol of 16 bins (*Parisite-CEQ
+interface*, section 5.1). Sixteen consecutive subcarriers of a channel
+then span at most two symbols, a bins at the end of one and b bins at the
+start of the next, with a + b = 16. Within a symbol grant starts are at
+least Q >= 8 bins apart and pilots at least Q/2 >= 4 bins apart, wherever
+``SC_BASE`` puts them. The subcarriers therefore hold at most
+ceil(a/8) + ceil(b/8) grant starts and ceil(a/4) + ceil(b/4) pilots,
+which come to 3 and 5 at the most (for a = 1, for example).
+
+After reset, an alignment error or a BIST run, the output is muted until
+the line has taken 16 wheel turns of the new alignment. The queues are
+emptied when the mute reaches the read stage of the line, not at the first
+cycle of the restart, so that the words read before the restart still
+find their pilots. The first word of the new alignment is pushed after
+the last clear.
 
 7.3 State banks
 ---------------

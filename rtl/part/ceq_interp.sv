@@ -75,11 +75,14 @@ module ceq_interp
     logic       last_symbol;
   } control_t;
 
-  // Output-side state of one channel, circulating with the wheel
+  // Output-side state of one channel, circulating with the wheel. The 16
+  // words of a channel in the line span at most two symbols of 16 bins or
+  // more, so they hold at most three grant starts and five pilots.
   typedef struct packed {
     grant_desc_t  grant;
     grant_desc_t  next_0;
     grant_desc_t  next_1;
+    grant_desc_t  next_2;
     logic [1:0]   next_count;
     logic [3:0]   offset;
     logic [3:0]   j;
@@ -88,6 +91,8 @@ module ceq_interp
     estimate_t    pilot_1;
     estimate_t    pilot_2;
     estimate_t    pilot_3;
+    estimate_t    pilot_4;
+    logic [4:0]   pilot_start;
     logic [2:0]   pilot_count;
   } lane_t;
 
@@ -144,10 +149,14 @@ module ceq_interp
   // The mute follows the read to stage 3
   logic suppress_2;
   logic suppress_3;
+  logic restart_2;
+  logic restart_3;
 
   always_ff @(posedge clk) begin
     suppress_2 <= suppress | restart;
     suppress_3 <= suppress_2;
+    restart_2  <= restart;
+    restart_3  <= restart_2;
   end
 
   always_ff @(posedge clk) begin
@@ -241,6 +250,7 @@ module ceq_interp
     if (mapped_3 && start_3) begin
       moved.grant      = lane[3].next_0;
       moved.next_0     = lane[3].next_1;
+      moved.next_1     = lane[3].next_2;
       moved.next_count = lane[3].next_count - 2'd1;
       moved.offset     = '0;
       moved.j          = '0;
@@ -271,6 +281,8 @@ module ceq_interp
       head.pilot_0     = moved.pilot_1;
       head.pilot_1     = moved.pilot_2;
       head.pilot_2     = moved.pilot_3;
+      head.pilot_3     = moved.pilot_4;
+      head.pilot_start = moved.pilot_start >> 1;
       head.pilot_count = moved.pilot_count - 3'd1;
     end
   end
@@ -324,11 +336,11 @@ module ceq_interp
     grant_4.last_symbol  <= head.grant.last_symbol;
     j_4        <= head.j;
 
-    // Past the grant's last pilot the previous estimate holds. It also holds
-    // when the next pilot has not been pushed yet, because empty turns of
-    // the channel delayed it past the 16 turns of the delay line.
-    hold_4     <= ((head.j == head.grant.last_j) & (~head.grant.pattern[0] | after_half)) |
-                  (head.pilot_count == 3'd0);
+    // The previous estimate holds unless the oldest queued pilot is the next
+    // one of the same grant. A pilot that opens a grant belongs to a later
+    // grant or symbol, and an empty queue means that empty turns of the
+    // channel delayed the next pilot past the 16 turns of the line.
+    hold_4     <= (head.pilot_count == 3'd0) | head.pilot_start[0];
     distance_4 <= after_half ? head.offset - half_size : head.offset;
     if (head.grant.pattern[0]) begin
       distance_log_4 <= head.grant.q16 ? 3'd3 : 3'd2;
@@ -349,20 +361,35 @@ module ceq_interp
   always_comb begin
     tail = lane[4];
     if (push_start_4) begin
-      if (lane[4].next_count == 2'd0) begin
-        tail.next_0 = push_desc_4;
-      end
-      else begin
-        tail.next_1 = push_desc_4;
-      end
+      case (lane[4].next_count)
+        2'd0:    tail.next_0 = push_desc_4;
+        2'd1:    tail.next_1 = push_desc_4;
+        default: tail.next_2 = push_desc_4;
+      endcase
       tail.next_count = lane[4].next_count + 2'd1;
     end
     if (push_pilot_4) begin
       case (lane[4].pilot_count)
-        3'd0:    tail.pilot_0 = push_h_4;
-        3'd1:    tail.pilot_1 = push_h_4;
-        3'd2:    tail.pilot_2 = push_h_4;
-        default: tail.pilot_3 = push_h_4;
+        3'd0: begin
+          tail.pilot_0        = push_h_4;
+          tail.pilot_start[0] = push_start_4;
+        end
+        3'd1: begin
+          tail.pilot_1        = push_h_4;
+          tail.pilot_start[1] = push_start_4;
+        end
+        3'd2: begin
+          tail.pilot_2        = push_h_4;
+          tail.pilot_start[2] = push_start_4;
+        end
+        3'd3: begin
+          tail.pilot_3        = push_h_4;
+          tail.pilot_start[3] = push_start_4;
+        end
+        default: begin
+          tail.pilot_4        = push_h_4;
+          tail.pilot_start[4] = push_start_4;
+        end
       endcase
       tail.pilot_count = lane[4].pilot_count + 3'd1;
     end
@@ -377,7 +404,11 @@ module ceq_interp
     lane[5] <= tail;
     lane[6] <= lane[5];
     lane[7] <= lane[6];
-    if (restart) begin
+
+    // Clear in step with the mute at stage 3, so that the last words read
+    // before a restart still find their pilots. The first word of the new
+    // alignment is pushed one cycle after the last clear.
+    if (restart_3) begin
       for (int k = 0; k < 8; k++) begin
         lane[k].next_count  <= '0;
         lane[k].pilot_count <= '0;
