@@ -24,6 +24,7 @@ module ceq_burst_fit (
   output logic [63:0]         burst_data,
   input  logic                burst_ready,
   output logic                burst_drop,
+  output logic [7:0]          flush_drops,
 
   // Memory BIST
   input  ceq_pkg::bist_req_t  bist,
@@ -257,47 +258,17 @@ module ceq_burst_fit (
   assign write_high   = {sum_err_3, sum_jj_3, sum_j_3};
 
   // ===========================================================================
-  // Pending flags
+  // Pending flags and order of service
   // ===========================================================================
 
   logic [127:0] pending;
+  logic [7:0]   pending_count;
   logic         restart_pending;
-  logic [15:0]  group_any;
-  logic [2:0]   group_low [16];
-  logic [3:0]   group_first;
-  logic [6:0]   lowest;
-  logic         lowest_valid;
+  logic         set_pending;
   logic         fit_ready;
 
   assign restart_pending = in_valid & in_first & pending[index_in];
-
-  // Lowest pending index, in groups of eight, registered for the next cycle.
-  // The engine checks that the flag is still set before it reads.
-  always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |pending[8*g +: 8];
-      group_low[g] = '0;
-      for (int k = 7; k >= 0; k--) begin
-        if (pending[8*g+k]) begin
-          group_low[g] = 3'(k);
-        end
-      end
-    end
-    group_first = '0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group_first = 4'(g);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lowest       <= {group_first, group_low[group_first]};
-    lowest_valid <= |group_any;
-  end
-
-  assign fit_index = lowest;
-  assign fit_ready = lowest_valid & pending[lowest];
+  assign set_pending     = valid_3 & last_3 & !pending[index_3];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -316,14 +287,78 @@ module ceq_burst_fit (
     end
   end
 
+  // Number of set flags, for the drop count at a flush
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      burst_drop <= 1'b0;
+    if (!rst_n || flush) begin
+      pending_count <= 8'd0;
     end
     else begin
-      burst_drop <= restart_pending;
+      pending_count <= pending_count + 8'(set_pending) - 8'(restart_pending) - 8'(fetch);
     end
   end
+
+  // Contexts in the order in which they became pending, one entry for each
+  // context at most, so the queue never overflows. A context whose report was
+  // dropped keeps its entry, and it is fetched there if its next burst has
+  // ended by then, or skipped in one cycle if not.
+  logic [6:0]   order [128];
+  logic [127:0] queued;
+  logic [6:0]   write_pointer;
+  logic [6:0]   read_pointer;
+  logic         order_empty;
+  logic         push;
+  logic         skip;
+  logic         pop;
+  logic         head_valid;
+  logic [6:0]   head_index;
+
+  assign order_empty = write_pointer == read_pointer;
+  assign push        = valid_3 & last_3 & !queued[index_3];
+
+  // A head whose burst ends in this cycle is kept, since it is pending in
+  // the next
+  assign skip = head_valid & !pending[head_index] & !(valid_3 & last_3 & index_3 == head_index);
+  assign pop  = fetch | skip;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      order[write_pointer] <= index_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      queued        <= '0;
+      write_pointer <= 7'd0;
+      read_pointer  <= 7'd0;
+      head_valid    <= 1'b0;
+    end
+    else begin
+      if (push) begin
+        queued[index_3] <= 1'b1;
+        write_pointer   <= write_pointer + 7'd1;
+      end
+      if (pop) begin
+        queued[head_index] <= 1'b0;
+      end
+      if (pop || !head_valid) begin
+        head_valid <= !order_empty;
+        if (!order_empty) begin
+          read_pointer <= read_pointer + 7'd1;
+        end
+      end
+    end
+  end
+
+  // The head is a register, so the 128-entry read stays off the fetch path
+  always_ff @(posedge clk) begin
+    if ((pop || !head_valid) && !order_empty) begin
+      head_index <= order[read_pointer];
+    end
+  end
+
+  assign fit_index = head_index;
+  assign fit_ready = head_valid & pending[head_index];
 
   // ===========================================================================
   // Fit engine
@@ -693,5 +728,31 @@ module ceq_burst_fit (
 
   assign burst_valid = state == FIT_REPORT;
   assign burst_data  = {ceq_pkg::RPT_BURST, fit_index_q, report_n, fit_mer, fit_phase, fit_slope};
+
+  // ===========================================================================
+  // Drops
+  // ===========================================================================
+
+  // A flush loses the pending contexts, the fetched context, the fit in
+  // progress unless its report enters the FIFO in this cycle, and any burst
+  // that ends during the flush. Only the first cycle finds the engine busy.
+  logic       fetched;
+  logic       fit_lost;
+  logic [7:0] flush_lost;
+
+  assign fetched    = fetch_1 | fetch_2 | next_valid;
+  assign fit_lost   = state != FIT_IDLE && !(state == FIT_REPORT && burst_ready);
+  assign flush_lost = pending_count + 8'(fetched) + 8'(fit_lost) + 8'(valid_3 & last_3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_drop  <= 1'b0;
+      flush_drops <= 8'd0;
+    end
+    else begin
+      burst_drop  <= restart_pending & !flush;
+      flush_drops <= flush ? flush_lost : 8'd0;
+    end
+  end
 
 endmodule

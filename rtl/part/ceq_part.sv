@@ -90,6 +90,7 @@ module ceq_part
   logic [63:0]             burst_data;
   logic                    burst_ready;
   logic                    burst_drop;
+  logic [7:0]              flush_drops;
 
   ceq_config u_config (
     .clk               (clk),
@@ -187,6 +188,7 @@ module ceq_part
     .map_err         (map_err),
     .unmapped_frame  (unmapped_frame),
     .burst_drop      (burst_drop),
+    .flush_drops     (flush_drops),
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
     .rpt_valid       (rpt_valid),
@@ -458,12 +460,18 @@ module ceq_part
   );
 
   // Pending bursts survive a realignment, since their contexts are indexed by
-  // channel, but not a BIST run, which overwrites the contexts
+  // channel, but not a BIST run, which overwrites the contexts. The flush
+  // starts with the BIST_START write, so that a status request written right
+  // after it already counts the lost bursts.
+  logic fit_flush;
+
+  assign fit_flush = bist_start || bist_active;
+
   ceq_burst_fit u_burst_fit (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .flush       (bist_active),
+    .flush       (fit_flush),
     .in_valid    (fit_valid),
     .in_channel  (fit_channel),
     .in_grant    (fit_grant),
@@ -476,6 +484,7 @@ module ceq_part
     .burst_data  (burst_data),
     .burst_ready (burst_ready),
     .burst_drop  (burst_drop),
+    .flush_drops (flush_drops),
     .bist        (bist_128),
     .bist_fail   (bist_fail[11:10])
   );

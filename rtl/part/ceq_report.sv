@@ -20,6 +20,7 @@ module ceq_report
   input  logic        map_err,
   input  logic        unmapped_frame,
   input  logic        burst_drop,
+  input  logic [7:0]  flush_drops,
   input  logic        bist_done,
   input  logic [12:0] bist_fail,
 
@@ -54,7 +55,7 @@ module ceq_report
   logic [7:0]             map_count;
   logic [7:0]             drop_count;
   logic [1:0]             map_events;
-  logic [1:0]             drop_events;
+  logic [8:0]             drop_events;
 
   // ---------------------------------------------------------------------------
   // Sources
@@ -196,7 +197,7 @@ module ceq_report
   // ---------------------------------------------------------------------------
 
   assign map_events  = {1'b0, map_err} + {1'b0, unmapped_frame};
-  assign drop_events = {1'b0, burst_drop} + {1'b0, frame_dropped};
+  assign drop_events = 9'(flush_drops) + 9'(burst_drop) + 9'(frame_dropped);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -214,11 +215,11 @@ module ceq_report
       else begin
         map_count <= map_count + {6'd0, map_events};
       end
-      if ({1'b0, drop_count} + {7'd0, drop_events} > 9'd255) begin
+      if (10'(drop_count) + 10'(drop_events) > 10'd255) begin
         drop_count <= 8'd255;
       end
       else begin
-        drop_count <= drop_count + {6'd0, drop_events};
+        drop_count <= drop_count + drop_events[7:0];
       end
     end
   end
