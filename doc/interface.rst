@@ -539,12 +539,23 @@ count, ``ldpc_valid`` is 0, and map writes are lost. Neither an entry past
 Writes to the other registers take effect as usual. A status request is
 served as usual and shows the result of the previous run. Words of the
 frame in progress that reached the partition before the ``BIST_START``
-write may or may not be output, so the order is free there. Burst
-contexts still pending when the run starts are dropped and counted in
-``drop_cnt``. A ``BIST_START`` write during a run is ignored. At the end
-the partition sends a status report with ``bist_done`` set and realigns
-(section 5.1). The MAC must then send a map and, if needed, ``FRAME_SET``
-before any frame is mapped again.
+write may or may not be output, so the order is free there. A
+``BIST_START`` write during a run is ignored. At the end the partition
+sends a status report with ``bist_done`` set and realigns (section 5.1).
+The MAC must then send a map and, if needed, ``FRAME_SET`` before any
+frame is mapped again.
+
+Every burst whose report the run loses is counted in ``drop_cnt``. These
+are the contexts still pending when the run starts, the context already
+fetched for the next fit, the fit in progress unless its report has
+entered the report FIFO, and any burst whose last data subcarrier reaches
+the fit engine during the run. The first three are in ``drop_cnt`` from
+the third cycle after the ``BIST_START`` write is at the partition's
+pins, so the status report of a ``STATUS_REQ`` written in the next cycle
+already shows them. A burst whose last data subcarrier is still in the
+delay line when the run starts is muted there and gives neither a report
+nor a count. After the run, burst reports plus ``drop_cnt`` therefore
+equal the bursts whose last data subcarrier reached the fit engine.
 
 10.5 Report credits
 -------------------

@@ -636,9 +636,10 @@ in which it is written there.
 
 At a burst's last data subcarrier the updated context is written back
 and the burst is marked pending (one flag for each context). The fit
-engine takes the pending context with the lowest index {channel, grant}
-first, reads it through the context macros' read port, clears its flag
-and computes, with one serial divider (quotients truncated toward zero):
+engine takes the pending contexts in the order in which they became
+pending, which is the order of their bursts' last data subcarriers. It
+reads each through the context macros' read port, clears its flag and
+computes, with one serial divider (quotients truncated toward zero):
 
     Dv    = N S2 - S1^2
     Nb    = N Sje - S1 Se
@@ -672,22 +673,44 @@ meets at most two, so it waits at most 17 cycles, and consecutive fits
 start at most 123 cycles apart (121 when the read meets at most one
 boundary).
 
-The engine works whenever a context is pending, and at most 127 other
-fits come before a pending context's own. With every slot valid, and
-the report FIFO taking each report at once, a burst is therefore
-reported within 128 x 123 = 15,744 cycles of its last data subcarrier,
-and 128 bursts take less than the 16,384 cycles of one
-2,048-bin symbol, so the engine keeps up with every traffic. A report is
-lost only when the next burst on its context starts before the engine
-has reached it, which a map that moves a grant to earlier bins in the
-next frame can cause.
+The order is kept in a queue of context indices with at most one entry
+for each context, so the queue never overflows. A context whose report
+is dropped (below) keeps its entry. If its next burst has ended when the
+engine reaches the entry, the new report is read in that place. If the
+burst is still running, the entry is skipped in one cycle, and the
+context joins the end of the queue when the burst ends.
 
-If a burst starts (its first data subcarrier
-in symbol 0) on a context that is still pending, the unreported burst is
-dropped, ``drop_cnt`` counts it, and the new burst starts from zero. Two
-bursts' sums are never mixed. When the report FIFO is full the fit engine
-waits, so a MAC that holds ``mac_out_tready`` low long enough makes later
-bursts drop, and each drop is counted.
+With every slot valid, and the report FIFO taking each report at once, a
+context with n reports ahead of it is read within 19 + 123 n cycles of
+the cycle in which its last write lands. Two of these cycles mark it
+pending and bring it to the head of the queue, at most 17 are the wait
+for the read port, and each report ahead takes at most 123. Each entry
+ahead of it that is skipped while the engine waits adds at most one
+cycle. At most 129 reports and skipped entries can be ahead of it (the
+other 127 contexts, the fit in progress and the fetched context), so
+every pending context is read within 19 + 129 x 123 = 15,886 cycles.
+That is less than the 16,384 cycles of one 2,048-bin symbol, so the
+engine keeps up with every traffic. A report is therefore lost only when
+its context is reused first, that is, when the next burst on it starts
+before the reports ahead of it leave time to read it.
+
+If a burst starts (its first data subcarrier in symbol 0) on a context
+that is still pending, the unreported burst is dropped, ``drop_cnt``
+counts it, and the new burst starts from zero. Two bursts' sums are
+never mixed. When the report FIFO is full the fit engine waits, so a MAC
+that holds ``mac_out_tready`` low long enough makes later bursts drop,
+and each drop is counted.
+
+A ``BIST_START`` write flushes the fit engine, because the run
+overwrites the contexts. The flush starts in the cycle in which the
+partition decodes the write, and it clears the pending flags, the queue,
+the fetched context and the fit in progress. A count of the pending
+flags is kept beside them, and every burst that the flush loses is added
+to ``drop_cnt`` in one step, with saturation at 255. The Parisite-CEQ
+interface, section 10.4, gives what is counted and from which cycle. An
+alignment error does not flush the fit engine. The contexts are indexed
+by channel and grant, so pending contexts stay pending across a
+realignment and are reported.
 
 8.2 Report FIFO and credits
 ---------------------------
@@ -736,9 +759,10 @@ A write to ``BIST_START`` runs a March C- test (up w0; up r0 w1; up r1 w0;
 down r0 w1; down r1 w0; up r0) on all 13 macros at once, with all-zero
 and all-one words. The BIST takes every macro through its wrapper for the
 run. The partition drops FFT input during the run, clears both maps'
-committed flags and every pending burst, and realigns afterwards
-(section 5.2). Words of the frame in progress that reached the partition
-before the ``BIST_START`` write may or may not be output. When the run
+committed flags and every pending burst (counting the lost bursts in
+``drop_cnt``, section 8.1), and realigns afterwards (section 5.2). Words
+of the frame in progress that reached the partition before the
+``BIST_START`` write may or may not be output. When the run
 ends it sends a status report with ``bist_done`` set and a fail bit for
 each macro that miscompared. That report is held apart from a held status
 request while the report FIFO is full (section 8.2). Traffic that arrives

@@ -301,16 +301,16 @@ module ceq_burst_fit (
   // context at most, so the queue never overflows. A context whose report was
   // dropped keeps its entry, and it is fetched there if its next burst has
   // ended by then, or skipped in one cycle if not.
-  logic [6:0]   order [128];
-  logic [127:0] queued;
-  logic [6:0]   write_pointer;
-  logic [6:0]   read_pointer;
-  logic         order_empty;
-  logic         push;
-  logic         skip;
-  logic         pop;
-  logic         head_valid;
-  logic [6:0]   head_index;
+  logic [127:0][6:0] order;
+  logic [127:0]      queued;
+  logic [6:0]        write_pointer;
+  logic [6:0]        read_pointer;
+  logic              order_empty;
+  logic              push;
+  logic              skip;
+  logic              pop;
+  logic              head_valid;
+  logic [6:0]        head_index;
 
   assign order_empty = write_pointer == read_pointer;
   assign push        = valid_3 & last_3 & !queued[index_3];
