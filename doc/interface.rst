@@ -164,10 +164,11 @@ Bits     Field     Meaning
 ======== ========= ===========================================================
 
 Every symbol of a channel is presented as its FFT bins in order from bin
-0. A symbol has at most 4,096 bins. The eight channels are symbol and
-frame aligned, so the wheel turn that carries bin 0 carries it for
-channels 0 to 7 in slots 0 to 7, each with ``sos`` set, and with ``sof``
-set as well at a frame start. In every other turn any slot may be empty.
+0. A symbol has at least 16 and at most 4,096 bins. The eight channels
+are symbol and frame aligned, so the wheel turn that carries bin 0 carries
+it for channels 0 to 7 in slots 0 to 7, each with ``sos`` set, and with
+``sof`` set as well at a frame start. In every other turn any slot may be
+empty.
 
 The wheel is aligned to the stream. After reset, after an alignment error
 and after a memory BIST run, the partition drops input until it takes a
@@ -208,7 +209,7 @@ Output words keep the input order. The delay from a word at ``fft_data``
 to its LDPC word at ``ldpc_data`` is fixed and is the same for every word
 from one reset to the next. It contains the 16 wheel turns (128 cycles) of
 the delay line. Empty slots inside a symbol do not change it. A data
-subcarrier whose next pilot arrives 16 or more wheel turns after it
+subcarrier whose own next pilot arrives 16 or more wheel turns after it
 therefore takes H_p, the H_ls of the pilot before it (specification,
 section 6.5). At the top the edge pipeline adds three cycles at the FFT
 pins and three at the LDPC pins, so the top's delay is the partition's
@@ -539,12 +540,23 @@ count, ``ldpc_valid`` is 0, and map writes are lost. Neither an entry past
 Writes to the other registers take effect as usual. A status request is
 served as usual and shows the result of the previous run. Words of the
 frame in progress that reached the partition before the ``BIST_START``
-write may or may not be output, so the order is free there. Burst
-contexts still pending when the run starts are dropped and counted in
-``drop_cnt``. A ``BIST_START`` write during a run is ignored. At the end
-the partition sends a status report with ``bist_done`` set and realigns
-(section 5.1). The MAC must then send a map and, if needed, ``FRAME_SET``
-before any frame is mapped again.
+write may or may not be output, so the order is free there. A
+``BIST_START`` write during a run is ignored. At the end the partition
+sends a status report with ``bist_done`` set and realigns (section 5.1).
+The MAC must then send a map and, if needed, ``FRAME_SET`` before any
+frame is mapped again.
+
+Every burst whose report the run loses is counted in ``drop_cnt``. These
+are the contexts still pending when the run starts, the context already
+fetched for the next fit, the fit in progress unless its report has
+entered the report FIFO, and any burst whose last data subcarrier reaches
+the fit engine during the run. The first three are in ``drop_cnt`` from
+the third cycle after the ``BIST_START`` write is at the partition's
+pins, so the status report of a ``STATUS_REQ`` written in the next cycle
+already shows them. A burst whose last data subcarrier is still in the
+delay line when the run starts is muted there and gives neither a report
+nor a count. After the run, burst reports plus ``drop_cnt`` therefore
+equal the bursts whose last data subcarrier reached the fit engine.
 
 10.5 Report credits
 -------------------
@@ -595,6 +607,12 @@ n + 16, and in that turn the read of an entry comes before the write of
 the same entry, in another cycle. Every LDPC word therefore carries the
 sample of its own subcarrier. After alignment, no LDPC word comes from a
 subcarrier that arrived before the alignment.
+
+When an alignment error is found in slot s of a wheel turn, the words
+that the delay line gives out in slots 0 to s of that turn still become
+LDPC words (for s = 7 also the word of slot 0 in the next turn). Each of
+them carries the estimate that it would have without the error. The
+line's later words from before the error give no LDPC word.
 
 The estimate side and the loop side of a state bank use fixed cycles of
 the wheel turn, so they never meet, and a word is never read in the cycle

@@ -432,25 +432,29 @@ In a later pilot symbol, with D = H_ls - H_st on W+1 bits:
 --------------------------------
 
 In a pilot symbol, a data subcarrier k between the pilot before it (kp)
-and the next pilot after it (kn) of the same grant and symbol, with
-d = kn - kp and u = k - kp, takes
+and its own next pilot (kn), with d = kn - kp and u = k - kp, takes
 
     H = H_p + (((H_n - H_p) * u) >>> log2(d))    (each component)
 
-d is 4, 8 or 16. A data subcarrier takes H_p, the H_ls of the nearest
-earlier pilot, when it comes after the grant's last pilot, when its next
-pilot is more than 16 subcarriers ahead, or when its next pilot arrives at
-the partition 16 or more wheel turns after it.
+H_p is the H_ls of kp, the nearest earlier pilot of the same grant in the
+same symbol, and d is 4, 8 or 16. The own next pilot is the next pilot of
+the same grant in the same symbol, and H_n is its H_ls. The subcarrier is
+interpolated only when its own next pilot arrives at the partition fewer
+than 16 wheel turns after it. In every other case it takes H_p. These
+cases are a data subcarrier after the grant's last pilot, one whose next
+pilot is more than 16 subcarriers ahead or arrives 16 or more wheel turns
+after it, and one whose symbol ends before that pilot, as in a grant that
+runs past the symbol's last bin. A pilot of another grant or of another
+symbol is never taken as H_n.
 
 In a symbol that is not a pilot symbol of its grant, a data subcarrier
 takes H_st of its minislot as it stands after the last pilot symbol.
 
 Every subcarrier leaves the delay line 16 wheel turns after it arrived
-(section 7.2), so the output latency is fixed. With a word of the channel
-in every turn, the next pilot, at most 16 subcarriers ahead, has arrived
-when a data subcarrier leaves. Empty turns of the channel between the two
-can delay the pilot beyond that, and the interpolation then gives way to
-the fixed latency.
+(section 7.2), so the output latency is fixed. Within a grant the own next
+pilot is at most 15 subcarriers ahead, so with a word of the channel in
+every turn it has arrived when the data subcarrier leaves. Only empty
+turns of the channel between the two can delay it to 16 turns or more.
 
 6.6 Reciprocal
 --------------
@@ -578,6 +582,42 @@ holds 16 subcarriers. A subcarrier written in wheel turn n is read in turn
 n + 16 (the read happens before the write of the same entry in that turn,
 at another cycle of the turn).
 
+Beside the line, each channel has a queue of grant starts and a queue of
+pilots. A grant start or a pilot is pushed when it arrives and popped when
+it leaves the line. In each wheel turn the subcarrier that leaves pops its
+channel's queues one cycle before the subcarrier that arrives pushes, so
+the queues hold at most the starts and pilots of the last 16 subcarriers
+of the channel. Each queue entry holds the fields below.
+
+============== ======= =============================================================
+Queue          Depth   Entry
+============== ======= =============================================================
+Grant starts   3       grant, first minislot, last j, modulation, pattern, Q, loop
+                       gains and the symbol flags of the grant
+Pilots         5       H_ls, and a flag set at the pilot that opens its grant
+============== ======= =============================================================
+
+A data subcarrier takes its H_n from the oldest queued pilot. That pilot is
+its own next pilot (section 6.5) unless the queue is empty or the pilot
+opens a grant, since every grant in a pilot symbol opens with a pilot. In
+those two cases the subcarrier takes H_p.
+
+The depths follow from the smallest symbol of 16 bins (*Parisite-CEQ
+interface*, section 5.1). Sixteen consecutive subcarriers of a channel
+then span at most two symbols, a bins at the end of one and b bins at the
+start of the next, with a + b = 16. Within a symbol grant starts are at
+least Q >= 8 bins apart and pilots at least Q/2 >= 4 bins apart, wherever
+``SC_BASE`` puts them. The subcarriers therefore hold at most
+ceil(a/8) + ceil(b/8) grant starts and ceil(a/4) + ceil(b/4) pilots,
+which come to 3 and 5 at the most (for a = 1, for example).
+
+After reset, an alignment error or a BIST run, the output is muted until
+the line has taken 16 wheel turns of the new alignment. The queues are
+emptied when the mute reaches the read stage of the line, not at the first
+cycle of the restart, so that the words read before the restart still
+find their pilots. The first word of the new alignment is pushed after
+the last clear.
+
 7.3 State banks
 ---------------
 
@@ -636,9 +676,10 @@ in which it is written there.
 
 At a burst's last data subcarrier the updated context is written back
 and the burst is marked pending (one flag for each context). The fit
-engine takes the pending context with the lowest index {channel, grant}
-first, reads it through the context macros' read port, clears its flag
-and computes, with one serial divider (quotients truncated toward zero):
+engine takes the pending contexts in the order in which they became
+pending, which is the order of their bursts' last data subcarriers. It
+reads each through the context macros' read port, clears its flag and
+computes, with one serial divider (quotients truncated toward zero):
 
     Dv    = N S2 - S1^2
     Nb    = N Sje - S1 Se
@@ -672,22 +713,44 @@ meets at most two, so it waits at most 17 cycles, and consecutive fits
 start at most 123 cycles apart (121 when the read meets at most one
 boundary).
 
-The engine works whenever a context is pending, and at most 127 other
-fits come before a pending context's own. With every slot valid, and
-the report FIFO taking each report at once, a burst is therefore
-reported within 128 x 123 = 15,744 cycles of its last data subcarrier,
-and 128 bursts take less than the 16,384 cycles of one
-2,048-bin symbol, so the engine keeps up with every traffic. A report is
-lost only when the next burst on its context starts before the engine
-has reached it, which a map that moves a grant to earlier bins in the
-next frame can cause.
+The order is kept in a queue of context indices with at most one entry
+for each context, so the queue never overflows. A context whose report
+is dropped (below) keeps its entry. If its next burst has ended when the
+engine reaches the entry, the new report is read in that place. If the
+burst is still running, the entry is skipped in one cycle, and the
+context joins the end of the queue when the burst ends.
 
-If a burst starts (its first data subcarrier
-in symbol 0) on a context that is still pending, the unreported burst is
-dropped, ``drop_cnt`` counts it, and the new burst starts from zero. Two
-bursts' sums are never mixed. When the report FIFO is full the fit engine
-waits, so a MAC that holds ``mac_out_tready`` low long enough makes later
-bursts drop, and each drop is counted.
+With every slot valid, and the report FIFO taking each report at once, a
+context with n reports ahead of it is read within 19 + 123 n cycles of
+the cycle in which its last write lands. Two of these cycles mark it
+pending and bring it to the head of the queue, at most 17 are the wait
+for the read port, and each report ahead takes at most 123. Each entry
+ahead of it that is skipped while the engine waits adds at most one
+cycle. At most 129 reports and skipped entries can be ahead of it (the
+other 127 contexts, the fit in progress and the fetched context), so
+every pending context is read within 19 + 129 x 123 = 15,886 cycles.
+That is less than the 16,384 cycles of one 2,048-bin symbol, so the
+engine keeps up with every traffic. A report is therefore lost only when
+its context is reused first, that is, when the next burst on it starts
+before the reports ahead of it leave time to read it.
+
+If a burst starts (its first data subcarrier in symbol 0) on a context
+that is still pending, the unreported burst is dropped, ``drop_cnt``
+counts it, and the new burst starts from zero. Two bursts' sums are
+never mixed. When the report FIFO is full the fit engine waits, so a MAC
+that holds ``mac_out_tready`` low long enough makes later bursts drop,
+and each drop is counted.
+
+A ``BIST_START`` write flushes the fit engine, because the run
+overwrites the contexts. The flush starts in the cycle in which the
+partition decodes the write, and it clears the pending flags, the queue,
+the fetched context and the fit in progress. A count of the pending
+flags is kept beside them, and every burst that the flush loses is added
+to ``drop_cnt`` in one step, with saturation at 255. The Parisite-CEQ
+interface, section 10.4, gives what is counted and from which cycle. An
+alignment error does not flush the fit engine. The contexts are indexed
+by channel and grant, so pending contexts stay pending across a
+realignment and are reported.
 
 8.2 Report FIFO and credits
 ---------------------------
@@ -736,9 +799,10 @@ A write to ``BIST_START`` runs a March C- test (up w0; up r0 w1; up r1 w0;
 down r0 w1; down r1 w0; up r0) on all 13 macros at once, with all-zero
 and all-one words. The BIST takes every macro through its wrapper for the
 run. The partition drops FFT input during the run, clears both maps'
-committed flags and every pending burst, and realigns afterwards
-(section 5.2). Words of the frame in progress that reached the partition
-before the ``BIST_START`` write may or may not be output. When the run
+committed flags and every pending burst (counting the lost bursts in
+``drop_cnt``, section 8.1), and realigns afterwards (section 5.2). Words
+of the frame in progress that reached the partition before the
+``BIST_START`` write may or may not be output. When the run
 ends it sends a status report with ``bist_done`` set and a fail bit for
 each macro that miscompared. That report is held apart from a held status
 request while the report FIFO is full (section 8.2). Traffic that arrives
