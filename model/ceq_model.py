@@ -3,6 +3,7 @@
 # Bit-accurate model of the partition and the top
 # =============================================================================
 
+import collections
 import heapq
 import itertools
 import math
@@ -436,12 +437,13 @@ def run_ingest(words, writes, resets, bist_cycles, bist_fail=0):
         state["frame"] = frame
         result.reports.append((cycle, 1, "frame", frame_word(number, mapped)))
 
-    # An alignment error mutes the delay line, so words of any frame that
-    # would leave it after the error are lost
-    def align_error(cycle):
+    # An alignment error mutes the delay line. Words that leave it up to the
+    # error's slot come out, and after an error in slot 7 also the word of
+    # slot 0 in the next turn. Later words of any frame are lost.
+    def align_error(cycle, slot):
         count(cycle, "align")
         for frame in result.frames:
-            frame.mutes.append(cycle)
+            frame.mutes.append(cycle + 1 if slot == 7 else cycle)
         state["aligned"] = False
         state["frame"] = None
         state["watch_from"] = cycle
@@ -495,13 +497,13 @@ def run_ingest(words, writes, resets, bist_cycles, bist_fail=0):
         turn = (cycle - state["slot0"]) // 8
         # Every channel's bin 0 carries sof, so only the turn's first sof word must be slot 0
         if sof and slot != 0 and (turn != state["turn"] or not state["turn_flags"][1]):
-            align_error(cycle)
+            align_error(cycle, slot)
             continue
         if turn != state["turn"]:
             state["turn"] = turn
             state["turn_flags"] = (sos, sof)
         elif state["turn_flags"] != (sos, sof):
-            align_error(cycle)
+            align_error(cycle, slot)
             continue
         channel = slot
         if sof:
@@ -766,7 +768,9 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
     counters = {"align": 0, "map": 0, "drop": 0}
     entries = []           # [word, enter, send, delivered, path index]
     pending = {}
-    places = {}            # context index: cycle in which it took its place in the fit order
+    order = collections.deque()      # context indices in the order of service
+    head = {"from": 0}               # first cycle in which the head entry is looked at
+    flush = {"since": None}          # start of the BIST run in progress
     engine = {}
     held = {}
     status = {"bist_done": 0}
@@ -806,21 +810,31 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
                 enter(time, status_now())
                 held[kind] = False
 
-    # The engine fetches the pending context that took its place first, once
-    # the current fit has reached its mer division, or at once when it has none
+    # A dropped context keeps its entry. The head entry is skipped in one
+    # cycle when its context is not pending, and the next entry is looked at
+    # in the cycle after a skip or a fetch.
+    def skip_heads(time):
+        while order and head["from"] <= time and order[0] not in pending:
+            order.popleft()
+            head["from"] = time + 1
+
+    # The engine fetches the head once the current fit has reached its mer
+    # division, or at once when it has none
     def serve_engine(time):
         if engine["current"] is not None and engine["ready"] <= time and occupancy(time) < REPORT_FIFO:
             enter(time, engine["current"])
             engine["current"] = None
             engine["pushed"] = time
+        skip_heads(time)
         free = engine["current"] is None or time >= engine["free"]
-        if engine["next"] is None and pending and free:
+        ready = bool(order) and head["from"] <= time and order[0] in pending
+        if engine["next"] is None and ready and free:
             if engine["eligible"] is None:
                 engine["eligible"] = time
             if time >= engine["eligible"] + timing.fetch_wait:
-                first = min(pending, key=lambda index: (places[index], index))
+                first = order.popleft()
+                head["from"] = time + 1
                 engine["next"] = pending.pop(first).word
-                del places[first]
                 engine["next_at"] = time + FIT_FETCH
                 engine["eligible"] = None
         else:
@@ -846,6 +860,8 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
         if engine["current"] is None and engine["next"] is not None:
             load = max(engine["next_at"], engine["pushed"] + FIT_AFTER_PUSH if engine["pushed"] is not None else 0)
             times.append(max(time + 1, load))
+        if order and (order[0] not in pending or head["from"] > time):
+            times.append(max(time + 1, head["from"]))
         return times
 
     index = 0
@@ -876,7 +892,8 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
                 path.restart(time)
                 counters = {"align": 0, "map": 0, "drop": 0}
                 pending.clear()
-                places.clear()
+                order.clear()
+                flush["since"] = None
                 clear_engine()
                 clear_held()
                 status["bist_done"] = 0
@@ -893,6 +910,7 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
             elif kind == "bist_end":
                 status["bist_done"] = 1
                 held["run"] = True
+                flush["since"] = None
                 serve(time)
             elif kind == "bist_start":
                 # Every report that the flush loses is counted: pending
@@ -901,16 +919,24 @@ def run_reports(ingest, bursts, timing, stalls=(), fabric_resets=(), credit_stop
                 counters["drop"] += len(pending)
                 counters["drop"] += int(engine["next"] is not None) + int(engine["current"] is not None)
                 pending.clear()
-                places.clear()
+                order.clear()
                 clear_engine()
+                flush["since"] = time
+            elif flush["since"] is not None:
+                # During the run a burst that had left the delay line before
+                # it started is counted, and one still in the line is muted
+                if kind == "burst_end" and payload.end + DELAY_CYCLES < flush["since"]:
+                    counters["drop"] += 1
             elif kind == "burst_start":
-                # A dropped context keeps its place for its next report
                 if payload.index in pending:
                     del pending[payload.index]
                     counters["drop"] += 1
             elif kind == "burst_end":
                 pending[payload.index] = payload
-                places.setdefault(payload.index, time)
+                if payload.index not in order:
+                    if not order:
+                        head["from"] = max(head["from"], time + 1)
+                    order.append(payload.index)
         serve(time)
 
     for e in entries:

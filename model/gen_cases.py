@@ -551,7 +551,13 @@ def expected_reports(variants, cut_times, bench_cuts, joins=()):
         groups.append(pieces)
     lines = []
     for e in range(len(bounds) + 1):
-        merged = cm.merge_variants([pieces[e] for pieces in groups], allow_free=True)
+        # Status counts are left free only where the words cannot be merged
+        # exactly, so that a run of status words of any length still ends at
+        # the first word that differs
+        try:
+            merged = cm.merge_variants([pieces[e] for pieces in groups])
+        except cm.ModelError:
+            merged = cm.merge_variants([pieces[e] for pieces in groups], allow_free=True)
         if e > 0 and bounds[e - 1] in cut_times and (lines and lines[-1] != "S"):
             lines.append("S")
         lines.extend(merged)
@@ -613,22 +619,10 @@ def run_partition(scenario, p, words, inputs, resets, fabric_resets, stalls, cre
                 settings.credit_delay = 4
             variants.append(cm.run_reports(run, bursts, settings, stalls=stalls, fabric_resets=fabric_resets,
                                            credit_stops=credit_stops))
-    # At the top, a status report that enters the FIFO during a stall takes
-    # its counts whenever the top's buffers give room, which the report model
-    # does not time, so its counts are left free there
-    # The model marks them in the reserved field and writes them as X
-    free = 0xA5 << 28
-    if top and stalls and scenario.data.get("free_stall_status"):
-        variants = [[(word | free if word >> 60 == cm.KIND_STATUS and any(a <= enter < b for a, b in stalls)
-                      else word, delivered, enter, mac) for word, delivered, enter, mac in variant]
-                    for variant in variants]
-
     cuts = [start for start, _ in resets] + [start for start, _ in fabric_resets]
     bench_cuts = cuts + [t for t, kind in ingest.cuts if kind == "bist"] + list(stall_cuts)
     try:
         reports = expected_reports(variants, cuts, bench_cuts, stall_cuts)
-        reports = ["X" if not isinstance(line, str) and line >> 60 == cm.KIND_STATUS and line & free == free
-                   else line for line in reports]
     except cm.ModelError as error:
         raise cm.ModelError("%s partition %d (%s): %s" % (scenario.name, p, "top" if top else "part", error))
     return ldpc, reports, outputs
@@ -714,10 +708,17 @@ def build_case(name):
     mac, ctrl, part_ctrl, stall_cuts = plan_mac(scenario, starts)
     scenarios = [(scenario, starts)]
 
-    # A case may run one further scenario or a list of them
+    # A case may run one further scenario or a list of them. Scenarios that
+    # leave the top bench (top false) come last, and the top's files end
+    # where the first of them begins.
     thens = case.get("then", [])
     previous = scenario
+    top_end = None
     for then in thens if isinstance(thens, list) else [thens]:
+        if then.get("top", True) and top_end is not None:
+            raise cm.ModelError("%s: a scenario of the top bench follows one of the partition bench alone" % name)
+        if not then.get("top", True) and top_end is None:
+            top_end = total
         following = following_scenario(previous, case, total, then)
         previous = following
         later = [symbol_starts(following, p) for p in range(cm.PARTS)]
@@ -756,20 +757,30 @@ def build_case(name):
                 if a - 60 <= t < a:
                     raise cm.ModelError("%s: a beat is taken within 60 cycles of a reset" % name)
 
+    # The top's share of the case
+    top_end = total if top_end is None else top_end
+    top_ctrl = [event for event in ctrl if event[0] < top_end]
+    top_core_resets = [w for w in core_resets if w[0] < top_end]
+    top_fabric_resets = [w for w in fabric_resets if w[0] < top_end]
+    top_stalls = [w for w in stalls if w[0] < top_end]
+    top_stall_cuts = [t for t in stall_cuts if t < top_end]
+
     # pkt_err counts from the last reset of either domain
-    last_reset = max([a for a, _ in core_resets + fabric_resets], default=-1)
-    pkt_err = min(255, sum(1 for t in errors[False] if t > last_reset))
+    last_reset = max([a for a, _ in top_core_resets + top_fabric_resets], default=-1)
+    pkt_err = min(255, sum(1 for t in errors[False] if last_reset < t < top_end))
 
     drop = scenario.reset_drop
-    resets = [(a + drop, r + drop) for a, r in core_resets]
+    resets = [(a + drop, r + drop) for a, r in top_core_resets]
     folder = os.path.join(OUTPUT, name)
     os.makedirs(folder, exist_ok=True)
     summary = {}
     for p in range(cm.PARTS):
         words = [(c, int(data[p, c])) for c in np.flatnonzero(valid[p]).tolist()]
         per_inputs = {late: inputs[late][p] for late in (False, True)}
-        ldpc, reports, outputs = run_partition(scenario, p, words, per_inputs, resets, fabric_resets,
-                                                       stalls, [], True, stall_cuts)
+        top_words = [w for w in words if w[0] < top_end]
+        top_inputs = {late: [w for w in inputs[late][p] if w[0] < top_end] for late in (False, True)}
+        ldpc, reports, outputs = run_partition(scenario, p, top_words, top_inputs, resets, top_fabric_resets,
+                                               top_stalls, [], True, top_stall_cuts)
         write_lines(os.path.join(folder, "ldpc_%d.hex" % p), ldpc, 10)
         write_lines(os.path.join(folder, "rpt_%d.hex" % p), reports, 16)
         summary[p] = (len(outputs), len([r for r in reports if not isinstance(r, str)]))
@@ -797,16 +808,17 @@ def build_case(name):
                     handle.write("%08x %x 0\n" % (cycle, code))
             write_fft(os.path.join(folder, "part_fft.hex"), valid, data, shift=part_shift, only=p)
 
-    write_fft(os.path.join(folder, "fft.hex"), valid, data)
+    write_fft(os.path.join(folder, "fft.hex"), valid[:, :top_end], data[:, :top_end])
     with open(os.path.join(folder, "mac_in.hex"), "w") as handle:
         for beat in beats:
-            handle.write("%08x %x %02x %016x\n" % (beat.cycle, beat.last, beat.keep, beat.data))
+            if beat.cycle < top_end:
+                handle.write("%08x %x %02x %016x\n" % (beat.cycle, beat.last, beat.keep, beat.data))
     with open(os.path.join(folder, "ctrl.hex"), "w") as handle:
-        for cycle, code, arg in ctrl + [(total, 7, 0)]:
+        for cycle, code, arg in top_ctrl + [(top_end, 7, 0)]:
             handle.write("%08x %x %x\n" % (cycle, code, arg))
 
-    meta = [("period_ps", PERIOD_PS), ("cycles", total), ("expect_pkt_err", pkt_err)]
-    if stall_cuts:
+    meta = [("period_ps", PERIOD_PS), ("cycles", top_end), ("expect_pkt_err", pkt_err)]
+    if top_stall_cuts:
         # The bench counts each mac_out_tready stall as a cut of the report streams
         meta.append(("stall_cut", 1))
     if scenario.test_mode:

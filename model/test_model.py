@@ -167,6 +167,19 @@ class Ingest(unittest.TestCase):
         result = cm.run_ingest(words, [], [], 2560)
         self.assertEqual([k for _, k in result.counts], ["map", "align"])
 
+    def test_error_slot_sets_the_last_word_out(self):
+        # Slot s of the next frame-start turn lacks sof: the line gives out
+        # its words up to slot s, and for s = 7 also slot 0 of the next turn
+        for slot, last_out in ((5, 305), (7, 308)):
+            words = self.stream(100, symbols=1, bins=20) + self.stream(300, symbols=1, bins=20)
+            words = [(c, w & ~(1 << 31)) if c == 300 + slot else (c, w) for c, w in words]
+            result = cm.run_ingest(words, [], [], 2560)
+            self.assertEqual([k for _, k in result.counts], ["map", "map", "align"])
+            frame = result.frames[0]
+            left = [c + cm.DELAY_CYCLES for c, *_ in frame.words
+                    if not any(c <= mute < c + cm.DELAY_CYCLES for mute in frame.mutes)]
+            self.assertEqual(max(left), last_out)
+
     def test_map_written_and_used(self):
         entries = [cm.map_entry(0, 0, 0, 1, 1, 0)]
         writes = [(10, cm.ADDR_MAP_HDR, cm.map_header_data(0, 1, 2)), (11, cm.ADDR_MAP_ENTRY, entries[0]),
@@ -315,7 +328,7 @@ class Reports(unittest.TestCase):
         self.assertEqual([(word >> 16) & 1 for word, _ in words], [0] * 12 + [1])
 
     def test_fits_start_121_cycles_apart(self):
-        bursts = [self.burst(index, None, 100) for index in (35, 3, 17)]
+        bursts = [self.burst(index, None, 100 + n) for n, index in enumerate((3, 17, 35))]
         for wait in (0, 15):
             words = self.entered([], bursts, fetch_wait=wait)
             self.assertEqual([(word >> 53) & 0x7F for word, _ in words], [3, 17, 35])
@@ -327,13 +340,37 @@ class Reports(unittest.TestCase):
         words = self.entered([], bursts)
         self.assertEqual([(word >> 53) & 0x7F for word, _ in words], [35, 3, 17])
 
-    def test_dropped_context_keeps_its_place(self):
-        # Context 40 became pending before context 10 and is restarted while
-        # the fit of context 5 runs, so its next report comes before 10's
+    def test_dropped_context_reached_while_its_burst_runs(self):
+        # Context 40 is restarted at cycle 120 while it is the head and the
+        # fit of context 5 runs, so its entry is skipped and its next report
+        # joins the end of the order when that burst ends at 140
         restarted = self.burst(40, 120, 140)
         bursts = [self.burst(5, None, 50), self.burst(40, None, 60), self.burst(10, None, 70), restarted]
         words = self.entered([(1000, 2, "status", 0)], bursts)
-        self.assertEqual([cm.describe(word) for word, _ in words], ["B0.5", "B2.8", "B0.10", "St(a0,m0,d1,b0)"])
+        self.assertEqual([cm.describe(word) for word, _ in words], ["B0.5", "B0.10", "B2.8", "St(a0,m0,d1,b0)"])
+
+    def test_dropped_context_reached_after_its_burst_ends(self):
+        # Context 40 waits behind contexts 5 and 7, and its next burst ends
+        # at 140, before the head reaches it near cycle 160, so the new
+        # report is read in the old place, ahead of context 10
+        restarted = self.burst(40, 120, 140)
+        bursts = [self.burst(5, None, 50), self.burst(7, None, 55), self.burst(40, None, 60),
+                  self.burst(10, None, 70), restarted]
+        words = self.entered([(1000, 2, "status", 0)], bursts)
+        self.assertEqual([cm.describe(word) for word, _ in words],
+                         ["B0.5", "B0.7", "B2.8", "B0.10", "St(a0,m0,d1,b0)"])
+        enters = [enter for _, enter in words]
+        self.assertEqual(enters[2] - enters[1], 121)
+
+    def test_skipped_entry_takes_one_cycle(self):
+        # Contexts 20 to 27 are restarted while they wait behind the fit of
+        # context 5, so the head passes their eight entries, one a cycle, and
+        # context 10 is fetched right when the engine frees
+        bursts = [self.burst(5, None, 50)] + [self.burst(index, None, 52 + index) for index in range(20, 28)]
+        bursts += [self.burst(10, None, 90)] + [self.burst(index, 100 + index, 400 + index) for index in range(20, 28)]
+        words = self.entered([(1000, 2, "status", 0)], bursts)
+        self.assertEqual([cm.describe(word) for word in (w for w, _ in words)][:3], ["B0.5", "B0.10", "B1.4"])
+        self.assertEqual(words[1][1] - words[0][1], 121)
 
     def test_bist_start_counts_every_lost_report(self):
         # Ten bursts pending: two reports out, one fit in progress, one fetched
@@ -343,6 +380,19 @@ class Reports(unittest.TestCase):
         words = self.entered(reports, bursts)
         kinds = [cm.describe(word) for word, _ in words]
         self.assertEqual(kinds, ["B0.0", "B0.1", "St(a0,m0,d8,b0)"])
+
+    def test_bursts_that_end_during_a_bist_run(self):
+        # At a fit latency of 167 cycles the run at 300 finds context 1's fit
+        # in progress and context 2 pending. Context 3 reaches the fit engine
+        # during the run and is counted, context 4 is still in the delay line
+        # and is muted without a count.
+        ingest = cm.IngestResult()
+        ingest.reports = [(300, 0, "bist_start", None), (3000, 2, "bist_end", 1), (5000, 2, "status", 0)]
+        bursts = [self.burst(1, None, 100), self.burst(2, None, 110), self.burst(3, None, 160),
+                  self.burst(4, None, 200)]
+        timing = cm.ReportTiming(latency=167, top=False)
+        words = [cm.describe(word) for word, _, _, _ in cm.run_reports(ingest, bursts, timing)]
+        self.assertEqual(words, ["St(a0,m0,d3,b1)", "St(a0,m0,d3,b1)"])
 
     def test_restart_drops_only_a_pending_burst(self):
         # Context 3 is fetched at once, context 17 waits and is restarted
