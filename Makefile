@@ -243,8 +243,8 @@ top-clock-picture: build/ceq_top/final_clock.png
 FORCE:
 
 # The same check on a copy with bank 0 turned to face away from its channel,
-# and on one with the M6 keep-out cut to the upper band's 536 tracks, each
-# of which it must refuse
+# on one with the lower M6 band taken out and on one with a VDD strap put
+# back into the upper band, each of which it must refuse
 check-floorplan-fault: build/ceq_part/place.odb
 	@mkdir -p build/ceq_part/fault
 	@echo 'read_db build/ceq_part/place.odb; set bank [lindex [lsort -dictionary [lmap i [[ord::get_db_block] getInsts] {expr {[[$$i getMaster] getName] eq "fakeram_256x64" ? [$$i getName] : [continue]}}]] 0]; set inst [[ord::get_db_block] findInst $$bank]; set box [$$inst getBBox]; $$inst setPlacementStatus PLACED; $$inst setOrient R0; $$inst setLocation [$$box xMin] [$$box yMin]; $$inst setPlacementStatus FIRM; write_db build/ceq_part/fault/place.odb' \
@@ -257,9 +257,15 @@ check-floorplan-fault: build/ceq_part/place.odb
 	$(call run,build/ceq_part/fault/band_damage.log,env DATABASE=build/ceq_part/place.odb DAMAGE=band DAMAGED=build/ceq_part/fault/band.odb $(OPENROAD) scripts/damage_database.tcl)
 	@env BLOCK=ceq_part OUT=build/ceq_part/fault DATABASE=build/ceq_part/fault/band.odb \
 		$(OPENROAD) scripts/check_floorplan.tcl > build/ceq_part/fault/band_check.log 2>&1 || true
-	@grep -E "^m6_signal_keepout .* FAIL$$" build/ceq_part/fault/band_check.log \
+	@grep -E "^m6_tracks_for_top .* FAIL$$" build/ceq_part/fault/band_check.log \
 		|| { echo "check_floorplan did not refuse the cut keep-out"; exit 1; }
-	@echo "check_floorplan refused the M6 keep-out cut to 536 tracks, as it must"
+	@echo "check_floorplan refused the M6 keep-out cut to the upper band, as it must"
+	$(call run,build/ceq_part/fault/strap_damage.log,env DATABASE=build/ceq_part/place.odb DAMAGE=strap DAMAGED=build/ceq_part/fault/strap.odb $(OPENROAD) scripts/damage_database.tcl)
+	@env BLOCK=ceq_part OUT=build/ceq_part/fault DATABASE=build/ceq_part/fault/strap.odb \
+		$(OPENROAD) scripts/check_floorplan.tcl > build/ceq_part/fault/strap_check.log 2>&1 || true
+	@grep -E "^m6_tracks_for_top .* FAIL$$" build/ceq_part/fault/strap_check.log \
+		|| { echo "check_floorplan did not refuse the strap in the band"; exit 1; }
+	@echo "check_floorplan refused the M6 strap in the upper band, as it must"
 
 # ------------------------------------------------------------------------------
 # Scan shift

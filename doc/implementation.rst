@@ -120,27 +120,49 @@ beside the LDPC pins.
 3.3 M6 bands
 ------------
 
-Two horizontal bands carry no partition M6 signal wire. Together they
-hold 745 of the 2,233 M6 tracks that the outline holds at the 64 nm
-pitch, a third rounded up. The upper band, 34.3 um (536 tracks) from the
-north edge, lies over the bank row and holds the FFT and LDPC pins. It
-stops 8.8 um above the row's lower edge, where the bank pins escape over
-the banks on M6. A band that reached past the row left the pin channels
-without a horizontal track, and global routing overflowed there
-(``runs/part_m6_band.rst``). The lower band, 13.4 um (209 tracks) at
-y 64.7 to 78.1 um, lies in the middle of the logic, clear of every
-macro's pins. The count includes the tracks under the partition's M6
-straps, so about 596 of the 745 are free for the top's wires. The top's
-FFT and LDPC buses pass over the partition in the upper band. In each
-row, at most three 41-bit LDPC buses pass over the eastmost partition, so
-at most 123 top wires cross any one partition. The top routes nothing in
-the lower band, which it keeps in reserve. The partition's M5 and M6
-power straps continue through the bands. Over the first and last 3 um of
-each band the partition's view obstructs only its own M6 wires, so that
-the top's wires can cross the band's whole width. In the upper band the FFT and LDPC pin nets enter the
-partition on M6 there, and a pin net's own M6 wire is part of the pin's
-port in the view, so that the top's wire that ends on the pin is judged
-against its own net.
+Two horizontal bands hold no partition metal on M6, so that the top can
+route its buses over the partition. Together they hold 745 of the 2,233
+M6 tracks that the outline holds at the 64 nm pitch, a third rounded up,
+and the top can use every one of them. The upper band, 34.3 um
+(536 tracks) from the north edge, lies over the bank row and holds the
+FFT and LDPC pins. It stops 8.8 um above the row's lower edge, where the
+bank pins escape over the banks on M6. A band that reached past the row
+left the pin channels without a horizontal track, and global routing
+overflowed there (``runs/part_m6_band.rst``). The lower band, 13.4 um
+(209 tracks) at y 64.7 to 78.1 um, lies in the middle of the logic, clear
+of every macro's pins.
+
+The top's FFT and LDPC buses pass over the partition in the upper band.
+In each row, at most three 41-bit LDPC buses pass over the eastmost
+partition, so at most 123 top wires cross any one partition. The top
+routes nothing in the lower band, which it keeps in reserve.
+
+No M6 power strap lies in a band or within 0.072 um of one, which is the
+spacing of a wire wider than the minimum, so a minimum-width top wire
+fits on every band track. Only the M5 straps cross the bands
+(section 7.1). A track counts as free for the top when a minimum-width
+wire on it keeps its spacing from every M6 shape of the partition across
+the whole die: straps, vias, hard blockages and macros. The FFT and LDPC
+pins are not counted against their tracks, because the top's wire to
+each pin ends there. The floorplan check (``make check-floorplan``)
+counts the free tracks on the placed partition, each once, and requires
+745. The following table gives its count with the straps of run R12,
+which crossed the bands, and with the present grid.
+
+======================== =================== ========= ============ ============
+Band                     y (um)              Tracks    Free, R12    Free now
+======================== =================== ========= ============ ============
+Upper                    108.576 to 142.880  536       457          536
+Lower                    64.736 to 78.112    209       143          209
+Both                                         745       600          745
+======================== =================== ========= ============ ============
+
+Over the first and last 3 um of each band the partition's view obstructs
+only its own M6 wires, so that the top's wires can cross the band's whole
+width. In the upper band the FFT and LDPC pin nets enter the partition on
+M6 there, and a pin net's own M6 wire is part of the pin's port in the
+view, so that the top's wire that ends on the pin is judged against its
+own net.
 
 3.4 Pins
 --------
@@ -237,8 +259,8 @@ The layers are shared between the levels as below.
 Layer        Use
 ============ ================================================================
 M1 to M5     partition signals and power
-M6           partition signals outside the bands, partition power straps,
-             top buses in the bands
+M6           partition signals and power straps outside the bands, top
+             buses in the bands
 M7           top signals and the straps that join M8 to the partitions' M6
 M8, M9       power only
 ============ ================================================================

@@ -23,7 +23,7 @@ set results {}
 set failed  0
 
 proc judge {item passed value limit} {
-    lappend ::results [format "%-26s %-20s %-28s %s" $item $value $limit [expr {$passed ? "pass" : "FAIL"}]]
+    lappend ::results [format "%-26s %-34s %-34s %s" $item $value $limit [expr {$passed ? "pass" : "FAIL"}]]
     if {!$passed} {
         incr ::failed
     }
@@ -121,32 +121,20 @@ judge contexts_east $east_ok [expr {$east_ok ? "east, pins west" : "misplaced"}]
 # Keep-out
 # -----------------------------------------------------------------------------
 
-# M6 signal blockages across the core, one of them from the north edge
-# over the banks, that together cover at least a third of the M6 tracks
-# that the outline holds, whatever the setup asks for. A track counts once
-# however many bands cover it, and tracks under the power straps count.
-set m6_tracks [$block findTrackGrid [$tech findLayer M6]]
-if {$m6_tracks eq "NULL"} {
-    error "no M6 track grid in $::env(DATABASE)"
-}
-set track_ys      [$m6_tracks getGridY]
-set tracks_needed [expr {int(ceil([llength $track_ys] / 3.0))}]
-set bank_bottom   [tcl::mathfunc::min {*}[lmap inst $banks {um [[$inst getBBox] yMin]}]]
-set covered       [dict create]
-set bands         {}
-set bands_across  1
-set north_band    0
-set band_spans    {}
+# The bands are the M6 obstructions that hold back the partition's signal
+# wires only. They reach across the core, and one of them runs from the
+# north edge over the banks.
+set m6     [$tech findLayer M6]
+set bands  {}
+set spans  {}
+set bands_across 1
+set north_band   0
+set bank_bottom  [tcl::mathfunc::min {*}[lmap inst $banks {um [[$inst getBBox] yMin]}]]
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne "M6" || ![$obstruction isExceptPGNetsObstruction]} continue
-    foreach y $track_ys {
-        if {$y >= [$box yMin] && $y <= [$box yMax]} {
-            dict set covered $y 1
-        }
-    }
+    if {[$box getTechLayer] ne $m6 || ![$obstruction isExceptPGNetsObstruction]} continue
     lappend bands [list [$box yMin] [$box yMax]]
-    lappend band_spans [format "%.1f..%.1f" [um [$box yMin]] [um [$box yMax]]]
+    lappend spans [format "%.1f..%.1f" [um [$box yMin]] [um [$box yMax]]]
     if {[um [$box xMin]] > 5.0 || [um [$box xMax]] < $width - 5.0} {
         set bands_across 0
     }
@@ -154,34 +142,151 @@ foreach obstruction [$block getObstructions] {
         set north_band 1
     }
 }
-set band_tracks [dict size $covered]
-set band_ok [expr {$band_tracks >= $tracks_needed && $bands_across && $north_band}]
-judge m6_signal_keepout $band_ok [format "%d tracks, %s um" $band_tracks [join $band_spans ", "]] \
-    [format "%d of %d tracks, one over the banks" $tracks_needed [llength $track_ys]]
 
-# The M6 straps run through every band across the whole core
-set straps_ok [expr {[llength $bands] > 0}]
-set strap_counts {}
-foreach band $bands {
+# Every M6 shape of the partition that the top cannot cross, as the y range
+# in which a top wire would break its spacing. Supply straps and vias, hard
+# blockages and macros count across the whole die. The FFT and LDPC pins do
+# not, because the top's wire to each pin ends on its track. Signal wires
+# are kept out of the bands by the obstructions themselves.
+proc taken_range {box} {
+    set across  [expr {min([$box getDX], [$box getDY])}]
+    set spacing [$::m6 getSpacing $across]
+    return [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+}
+
+set taken {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                if {[$box getTechLayer] eq $m6} {
+                    lappend taken [taken_range $box]
+                }
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            lassign [$box getViaXY] x y
+            foreach shape [$via getBoxes] {
+                if {[$shape getTechLayer] ne $m6} continue
+                set x0 [expr {$x + [$shape xMin]}]
+                set y0 [expr {$y + [$shape yMin]}]
+                set x1 [expr {$x + [$shape xMax]}]
+                set y1 [expr {$y + [$shape yMax]}]
+                set spacing [$m6 getSpacing [expr {min($x1 - $x0, $y1 - $y0)}]]
+                lappend taken [list [expr {$y0 - $spacing}] [expr {$y1 + $spacing}]]
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box getTechLayer] eq $m6} {
+                lappend taken [taken_range $box]
+            }
+        }
+    }
+}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m6 && ![$obstruction isExceptPGNetsObstruction]} {
+        lappend taken [taken_range $box]
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set on_m6 [llength [lmap box [$master getObstructions] {expr {[$box getTechLayer] eq $m6 ? 1 : [continue]}}]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            incr on_m6 [llength [lmap box [$mpin getGeometry] {expr {[$box getTechLayer] eq $m6 ? 1 : [continue]}}]]
+        }
+    }
+    if {$on_m6} {
+        set box [$inst getBBox]
+        lappend taken [list [$box yMin] [$box yMax]]
+    }
+}
+
+# Merged, so that each track is tested against few ranges
+set merged {}
+foreach range [lsort -integer -index 0 $taken] {
+    lassign $range low high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+        lappend merged $range
+    }
+}
+
+# A track belongs to a band when a minimum-width wire on it lies inside the
+# band, and it is free when that wire clears every taken range. Each track
+# counts once, whichever bands hold it.
+set m6_tracks [$block findTrackGrid $m6]
+if {$m6_tracks eq "NULL"} {
+    error "no M6 track grid in $::env(DATABASE)"
+}
+set track_ys      [$m6_tracks getGridY]
+set tracks_needed [expr {int(ceil([llength $track_ys] / 3.0))}]
+set half_width    [expr {[$m6 getWidth] / 2}]
+set band_tracks   [dict create]
+set free_tracks   [dict create]
+set band_counts   {}
+foreach band [lsort -integer -index 0 $bands] {
     lassign $band band_y0 band_y1
-    set band_straps 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} continue
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
-                if {[$box yMin] >= $band_y0 && [$box yMax] <= $band_y1 && [$box getDX] >= 0.95 * [$core dx]} {
-                    incr band_straps
+    set in_band 0
+    set free    0
+    foreach y $track_ys {
+        if {$y - $half_width < $band_y0 || $y + $half_width > $band_y1} continue
+        incr in_band
+        dict set band_tracks $y 1
+        set clear 1
+        foreach range $merged {
+            lassign $range low high
+            if {$low >= $y + $half_width} break
+            if {$high > $y - $half_width} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            incr free
+            dict set free_tracks $y 1
+        }
+    }
+    lappend band_counts "$free/$in_band"
+}
+set top_tracks [dict size $free_tracks]
+set band_ok [expr {$top_tracks >= $tracks_needed && $bands_across && $north_band}]
+judge m6_signal_keepout [expr {[llength $bands] > 0 && $bands_across && $north_band}] \
+    [format "%d tracks, %s um" [dict size $band_tracks] [join $spans ", "]] "bands across, one over the banks"
+judge m6_tracks_for_top $band_ok \
+    [format "%d free (%s)" $top_tracks [join $band_counts ", "]] \
+    [format "%d of %d tracks free" $tracks_needed [llength $track_ys]]
+
+# The top joins the partition's supply on its M6 pins, outside the bands
+set pin_counts {}
+set pins_ok 1
+foreach name {VDD VSS} {
+    set count 0
+    foreach bterm [[$block findNet $name] getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box getTechLayer] eq $m6 && [$box getDX] >= 0.95 * [$core dx]} {
+                    incr count
                 }
             }
         }
     }
-    lappend strap_counts $band_straps
-    if {$band_straps < 2} {
-        set straps_ok 0
+    lappend pin_counts "$name $count"
+    if {$count < 2} {
+        set pins_ok 0
     }
 }
-judge m6_straps_in_band $straps_ok [join $strap_counts ", "] "2 straps across the core in each band"
+judge m6_supply_pins $pins_ok [join $pin_counts ", "] "2 straps across the core each"
 
 # -----------------------------------------------------------------------------
 # Pins
@@ -372,7 +477,7 @@ if {$scan_flops == 0} {
 # -----------------------------------------------------------------------------
 
 set report [open $::env(OUT)/check_floorplan.txt w]
-puts $report [format "%-26s %-20s %-28s %s" item value target result]
+puts $report [format "%-26s %-34s %-34s %s" item value target result]
 foreach line $results {
     puts $report $line
 }

@@ -69,6 +69,26 @@ switch $::env(DAMAGE) {
         }
         puts "lower M6 band taken out"
     }
+    strap {
+        # A VDD strap put back across the core in the middle of the upper band
+        set m6   [[ord::get_db_tech] findLayer M6]
+        set core [$block getCoreArea]
+        set band NULL
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] eq $m6 && [$obstruction isExceptPGNetsObstruction] &&
+                [$box yMax] == [[$block getDieArea] yMax]} {
+                set band $box
+            }
+        }
+        if {$band eq "NULL"} {
+            error "no upper M6 band"
+        }
+        set y [expr {([$band yMin] + [$band yMax]) / 2 / 32 * 32}]
+        set wire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+        odb::dbSBox_create $wire $m6 [$core xMin] $y [$core xMax] [expr {$y + 288}] STRIPE
+        puts "VDD strap put back at y [expr {$y / double($dbu)}] um"
+    }
     default {
         error "unknown damage $::env(DAMAGE)"
     }

@@ -15,11 +15,12 @@ file mkdir $out/abstract
 # -----------------------------------------------------------------------------
 
 # The bloated abstract closes all of M6, but the top routes its buses over
-# the bands that the partition keeps free of M6 signal wires. Inside a band
-# only the power straps stay obstructions. At a band's west and east ends,
-# where the FFT and LDPC pin nets enter on M6, only the partition's own M6
-# wires are obstructions, so that the top's buses can pass across the whole
-# width. A wall over each end closed the band to the top's global router.
+# the bands that the partition keeps free of M6 metal. Inside a band only a
+# power strap would stay an obstruction, and the grid puts none there. At a
+# band's west and east ends, where the FFT and LDPC pin nets enter on M6,
+# only the partition's own M6 wires are obstructions, so that the top's
+# buses can pass across the whole width. A wall over each end closed the
+# band to the top's global router.
 proc band_shapes {net band} {
     lassign $band band_x0 band_y0 band_x1 band_y1
     set rects {}

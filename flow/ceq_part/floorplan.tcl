@@ -136,9 +136,8 @@ check_supplies
 # Top's band
 # -----------------------------------------------------------------------------
 
-# No partition signal wire on M6 in the top's two bands. The keep-outs
-# follow the grid, since pdngen would cut the straps that must pass under
-# them.
+# No partition signal wire on M6 in the top's two bands, which the grid
+# keeps free of its straps as well
 set m6 [[ord::get_db_tech] findLayer M6]
 foreach {band_y0 band_y1} [list [expr {$die_height - $band_height}] $die_height \
                                $lower_band_y [expr {$lower_band_y + $lower_band_height}]] {

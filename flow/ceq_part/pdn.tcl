@@ -13,22 +13,71 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 
 # M6 straps are the partition's pins. They run at the logic pitch up to the
-# bank row and at the bank pitch over it, through the top's band, where the
-# banks draw little beside the multipliers. M5 runs at the logic pitch
+# bank row and at the bank pitch over it. M5 runs at the logic pitch
 # throughout, since it also takes the macros' M4 rails.
-set bank_bottom [expr {$bank_y - $core_y0 - $bank_halo}]
+set bank_bottom  [expr {$bank_y - $core_y0 - $bank_halo}]
 set logic_straps [expr {int(($bank_bottom - 0.513 - 0.672) / $strap_pitch_logic) + 1}]
 set bank_offset  [expr {0.513 + $logic_straps * $strap_pitch_logic}]
 set bank_straps  [expr {int(($core_y1 - $core_y0 - $bank_offset - 0.672) / $strap_pitch_banks) + 1}]
+set pair_height  0.672
+set pair_below   0.144
+set straps {}
+for {set index 0} {$index < $logic_straps} {incr index} {
+    lappend straps [expr {0.513 + $index * $strap_pitch_logic}] $strap_pitch_logic
+}
+for {set index 0} {$index < $bank_straps} {incr index} {
+    lappend straps [expr {$bank_offset + $index * $strap_pitch_banks}] $strap_pitch_banks
+}
+
+# No M6 strap lies in the top's bands or within a wide wire's spacing
+# (0.072 um) of them, so every band track is free for the top. Only the M5
+# straps cross a band, so a pair stands against each band edge inside the
+# core, and a regular pair less than half its pitch from one is dropped.
+# The offset of a pair is the centre of its first strap, half a strap width
+# above its lower edge.
+set band_spacing 0.072
+set bands [list $lower_band_y [expr {$lower_band_y + $lower_band_height}] \
+               [expr {$die_height - $band_height}] $die_height]
+set edge_straps {}
+foreach {band_y0 band_y1} $bands {
+    set below [expr {$band_y0 - $band_spacing - $pair_height + $pair_below - $core_y0}]
+    set above [expr {$band_y1 + $band_spacing + $pair_below - $core_y0}]
+    if {$below >= 0.513} {
+        lappend edge_straps $below
+    }
+    if {$above - $pair_below + $pair_height <= $core_y1 - $core_y0 - 0.513} {
+        lappend edge_straps $above
+    }
+}
+
+set offsets $edge_straps
+foreach {offset pitch} $straps {
+    set y0 [expr {$core_y0 + $offset - $pair_below}]
+    set y1 [expr {$y0 + $pair_height}]
+    set kept 1
+    foreach {band_y0 band_y1} $bands {
+        if {$y1 > $band_y0 - $band_spacing && $y0 < $band_y1 + $band_spacing} {
+            set kept 0
+        }
+    }
+    foreach edge $edge_straps {
+        if {abs($offset - $edge) < $pitch / 2} {
+            set kept 0
+        }
+    }
+    if {$kept} {
+        lappend offsets $offset
+    }
+}
 
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_logic -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_logic \
-    -offset 0.513 -number_of_straps $logic_straps
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_banks \
-    -offset $bank_offset -number_of_straps $bank_straps
+foreach offset [lsort -real $offsets] {
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_logic \
+        -offset [format %.3f $offset] -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

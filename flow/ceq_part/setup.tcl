@@ -16,8 +16,9 @@ set die_width      168.000
 set die_height     142.880
 set core_margin      1.080
 
-# M6 signal keep-out for the top's buses: a third of the 2,233 M6 tracks
-# that the outline holds at the 0.064 um pitch, 745 tracks, in two bands.
+# M6 keep-out for the top's buses: a third of the 2,233 M6 tracks that the
+# outline holds at the 0.064 um pitch, 745 tracks, in two bands that hold no
+# partition metal on M6, power straps included.
 # The upper band covers 536 tracks from the outer (north) edge over the bank
 # row and holds the FFT and LDPC pins. It stops 8.8 um above the row's lower
 # edge, because the bank pins escape over the banks on M6 there; a band
