@@ -171,11 +171,14 @@ repair_clock_nets -max_wire_length 60
 # the 60 ps limit. The sinks of a net with more than two clusters' worth are
 # split by position into clusters of at most eight, each behind a buffer at
 # its centre.
+#
+# A net whose registers lie far from its driver carries the clock to them
+# over one long wire. On T25b three fabric clock nets, with 7 to 15
+# registers 49 to 52 um from the repeater that drove them, gave up to 76 ps
+# of clock slew at TT. Their sinks are split in the same way, so that the
+# long wire drives a few buffer inputs and each cluster gets a fresh edge.
 proc split_clock_net {net limit} {
     set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $sinks] <= $limit} {
-        return 0
-    }
     set places [lsort -real -index 1 [lmap iterm $sinks {concat [list $iterm] [centre [$iterm getBBox]]}]]
     set groups [expr {int(ceil([llength $places] / double($limit)))}]
     set size   [expr {int(ceil([llength $places] / double($groups)))}]
@@ -193,13 +196,29 @@ proc split_clock_net {net limit} {
     return 1
 }
 
-set split_count 0
-set split_nets 0
+# Distance in um from a net's driver to the centre of its sinks
+proc sink_distance {net} {
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set x [tcl::mathop::+ {*}[lmap iterm $sinks {lindex [centre [$iterm getBBox]] 0}]]
+    set y [tcl::mathop::+ {*}[lmap iterm $sinks {lindex [centre [$iterm getBBox]] 1}]]
+    lassign [centre [[$net getFirstOutput] getBBox]] driver_x driver_y
+    return [expr {abs($x / [llength $sinks] - $driver_x) + abs($y / [llength $sinks] - $driver_y)}]
+}
+
+set far_sinks    4
+set far_distance 25.0
+set split_count  0
+set split_nets   0
 foreach net [$block getNets] {
-    if {[llength [$net getITerms]] <= 17 || [$net getFirstOutput] eq "NULL"} continue
+    if {[$net getFirstOutput] eq "NULL"} continue
     if {![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
-    if {[lsearch -exact [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}] CLK] < 0} continue
-    incr split_nets [split_clock_net $net 8]
+    set pins [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}]
+    if {[lsearch -exact $pins CLK] < 0} continue
+    set crowded [expr {[llength $pins] > 17}]
+    set far [expr {[llength $pins] > $far_sinks && [sink_distance $net] > $far_distance}]
+    if {$crowded || $far} {
+        incr split_nets [split_clock_net $net 8]
+    }
 }
 puts "$split_nets clock nets split with $split_count buffers"
 detailed_placement
