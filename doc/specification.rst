@@ -705,13 +705,36 @@ that holds one of these:
 
 A data subcarrier at a grant boundary, whose channel's previous
 subcarrier was of another grant, in a symbol after its burst's first,
-refuses the read. The engine then captures again and tries five cycles
-later. A grant holds at least eight subcarriers, so the read of one
-pending context waits at most 8 cycles plus 5 for each grant boundary
-that it meets, and at most 48 cycles in all. With every slot valid it
-meets at most two, so it waits at most 17 cycles, and consecutive fits
-start at most 123 cycles apart (121 when the read meets at most one
-boundary).
+refuses the read. The engine then captures the write in stage 3 again and
+tries five cycles later, on the channel five slots further on. An empty
+slot, a pilot, an unmapped bin or the first data subcarrier of another
+burst lets the read through at once. The read of a context that stays
+pending therefore waits
+
+    wait = d + 5 (r + 1)
+
+cycles, where r is the number of refused tries and d (0 to 3) is the
+number of cycles at the start of the wait in which stage 3 holds no write
+to capture. Only grant boundaries outside the grants' pilot symbols
+refuse.
+
+Successive tries fall on channels five slots apart. They visit all eight
+channels before they return to one, five wheel turns later. Within a
+symbol the grant boundaries of one channel are at least Q bins apart, and
+a channel refuses at most once in one run of refusals, which limits r to 8. A
+grant cut by the symbol's end puts two boundaries of one channel five
+bins apart when the symbol is 5 bins longer than a multiple of Q, at the
+grant's first bin and at bin 0 of the next symbol. Two tries fall in that
+wheel turn, so r is at most 10. With every slot valid all channels are at
+the same bin and their boundaries fall in the same wheel turns. Only a
+grant cut to one bin then gives boundaries in two consecutive turns, and
+r is at most 4, or 2 when no grant is cut. The largest d and r do not
+occur together in that case.
+
+Consecutive fits start max(121, 106 + wait) cycles apart, and their
+reports enter the FIFO as far apart, when the second fit's context is
+pending at the start of the first fit's mer division, stays pending, and
+the FIFO takes each report at once.
 
 The order is kept in a queue of context indices with at most one entry
 for each context, so the queue never overflows. A context whose report
@@ -720,19 +743,42 @@ engine reaches the entry, the new report is read in that place. If the
 burst is still running, the entry is skipped in one cycle, and the
 context joins the end of the queue when the burst ends.
 
-With every slot valid, and the report FIFO taking each report at once, a
-context with n reports ahead of it is read within 19 + 123 n cycles of
-the cycle in which its last write lands. Two of these cycles mark it
-pending and bring it to the head of the queue, at most 17 are the wait
-for the read port, and each report ahead takes at most 123. Each entry
-ahead of it that is skipped while the engine waits adds at most one
-cycle. At most 129 reports and skipped entries can be ahead of it (the
-other 127 contexts, the fit in progress and the fetched context), so
-every pending context is read within 19 + 129 x 123 = 15,886 cycles.
-That is less than the 16,384 cycles of one 2,048-bin symbol, so the
-engine keeps up with every traffic. A report is therefore lost only when
-its context is reused first, that is, when the next burst on it starts
-before the reports ahead of it leave time to read it.
+With the report FIFO taking each report at once, a context with n
+entries ahead of it is read within 2 + wait + n S cycles of the cycle in
+which its last write lands, where S is the largest fit spacing of the
+traffic (table below). Two of
+these cycles mark it pending and bring it to the head of the queue. An
+entry ahead is a report (the fit in progress, the fetched context or a
+pending context) or an entry that is skipped. A skipped entry takes one
+cycle, or at most nine when its context restarts while the engine waits
+for it, because a burst's first data subcarrier follows its own pilot,
+which lets the read through. At most 129 entries can be ahead (the other
+127 contexts, the fit in progress and the fetched context), so every
+pending context is read within 2 + wait + 129 S cycles.
+
+The worst cases are given below by traffic. Each is reached in the fit
+unit testbench. The first needs two channels with an unmapped minislot
+before a grant start at which two other channels change grant. The second
+needs a minislot cut to one bin, and the third needs channels whose
+symbols differ in length, two of them 5 bins longer than a multiple of Q.
+
+=================================  =====  =====  =====  =======  =============
+Traffic                            r      d      Wait   S        Service bound
+=================================  =====  =====  =====  =======  =============
+Every slot valid, no grant cut     2      2      17     123      15,886
+Every slot valid                   4      0      25     131      16,926
+Any, with empty slots              10     3      58     164      21,216
+=================================  =====  =====  =====  =======  =============
+
+The engine keeps up when it reads every pending context within one
+symbol. With 4,096-bin symbols (32,768 cycles) it keeps up with every
+traffic. With 2,048-bin symbols (16,384 cycles) the bound shows this only
+when every slot is valid and no grant runs past the symbol's last bin.
+With a cut grant or with empty slots the bound exceeds 16,384 cycles, and
+a context that is still pending when the next burst on it starts loses
+its report, which ``drop_cnt`` counts. A report is lost only when its context
+is reused first, that is, when the next burst on it starts before the
+reports ahead of it leave time to read it.
 
 If a burst starts (its first data subcarrier in symbol 0) on a context
 that is still pending, the unreported burst is dropped, ``drop_cnt``
