@@ -120,10 +120,10 @@ beside the LDPC pins.
 3.3 M6 bands
 ------------
 
-Two horizontal bands hold no partition metal on M6, so that the top can
-route its buses over the partition. Together they hold 745 of the 2,233
+Two horizontal bands of M6 are kept for the top, which routes its buses
+over the partition there. Together they hold 745 of the 2,233
 M6 tracks that the outline holds at the 64 nm pitch, a third rounded up,
-and the top can use every one of them. The upper band, 34.3 um
+and no partition metal lies on any of them. The upper band, 34.3 um
 (536 tracks) from the north edge, lies over the bank row and holds the
 FFT and LDPC pins. It stops 8.8 um above the row's lower edge, where the
 bank pins escape over the banks on M6. A band that reached past the row
@@ -162,7 +162,10 @@ only its own M6 wires, so that the top's wires can cross the band's whole
 width. In the upper band the FFT and LDPC pin nets enter the partition on
 M6 there, and a pin net's own M6 wire is part of the pin's port in the
 view, so that the top's wire that ends on the pin is judged against its
-own net.
+own net. Note that the view closes M6 from each band edge outward, so a
+top wire on the lower band's top track (78.096 um) would touch the closed
+rectangle above it, and the top can use 744 of the 745 tracks in the view
+(design review, row B4).
 
 3.4 Pins
 --------
@@ -453,6 +456,32 @@ V4 bar into a macro's 96 nm rail is 72 nm tall, inside the rail: pdngen
 sized it to the rail, the macros' layouts draw no rail under it, and the
 deck forbids an M4 height of an even multiple of 24 nm (M4.W.3; 5,826
 markers in the windows that the sign-off run of T5 drew).
+
+The M6 straps stay out of the top's bands (section 3.3), so the M5
+straps alone carry the supply across a band. They run 13.5 um across the
+lower band, and 33.2 um from the upper band's lower edge to the north end
+of the bank row, where the banks and the cells of their pin channels draw
+through them. A pair of M6 straps therefore stands against each band edge
+inside the core, 0.072 um clear of the band, and a regular pair within
+half its pitch of such a pair is left out. The partition has 35 M6 strap
+pairs, which are its power pins, where the grid of R12 had 44.
+
+The following table gives the worst static drop of three grids on one
+placed partition (the placement of R13's sources). The drops are
+OpenROAD's grid analysis, fed at the M6 pins as the sign-off command
+feeds it, with each instance's virus power from R13's sign-off run. Only
+77 of R13's 87.6 mW found their instance by name, so the figures are
+estimates that compare the grids, not sign-off figures. Scaled to the
+whole 87.6 mW, the present grid reads about 0.39% on each rail, within the
+partition's 0.48%.
+
+============================================ =============== ===============
+Grid                                         VDD             VSS
+============================================ =============== ===============
+M6 straps through the bands (R12, R13)       2.01 mV, 0.29%  1.39 mV, 0.20%
+M6 straps out of the bands                   2.80 mV, 0.40%  2.83 mV, 0.40%
+Out of the bands, a pair at each band edge   2.37 mV, 0.34%  2.40 mV, 0.34%
+============================================ =============== ===============
 
 No M5 strap runs over a macro's pin column. On R7 a VDD strap of the
 core grid (x 150.012 to 150.132 um) lay over the M4 pins of bank 7 (x

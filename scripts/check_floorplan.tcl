@@ -23,7 +23,7 @@ set results {}
 set failed  0
 
 proc judge {item passed value limit} {
-    lappend ::results [format "%-26s %-34s %-34s %s" $item $value $limit [expr {$passed ? "pass" : "FAIL"}]]
+    lappend ::results [format "%-26s %-40s %-34s %s" $item $value $limit [expr {$passed ? "pass" : "FAIL"}]]
     if {!$passed} {
         incr ::failed
     }
@@ -260,7 +260,7 @@ foreach band [lsort -integer -index 0 $bands] {
     lappend band_counts "$free/$in_band"
 }
 set top_tracks [dict size $free_tracks]
-set band_ok [expr {$top_tracks >= $tracks_needed && $bands_across && $north_band}]
+set band_ok [expr {$top_tracks >= $tracks_needed}]
 judge m6_signal_keepout [expr {[llength $bands] > 0 && $bands_across && $north_band}] \
     [format "%d tracks, %s um" [dict size $band_tracks] [join $spans ", "]] "bands across, one over the banks"
 judge m6_tracks_for_top $band_ok \
@@ -477,7 +477,7 @@ if {$scan_flops == 0} {
 # -----------------------------------------------------------------------------
 
 set report [open $::env(OUT)/check_floorplan.txt w]
-puts $report [format "%-26s %-34s %-34s %s" item value target result]
+puts $report [format "%-26s %-40s %-34s %s" item value target result]
 foreach line $results {
     puts $report $line
 }
