@@ -162,10 +162,10 @@ only its own M6 wires, so that the top's wires can cross the band's whole
 width. In the upper band the FFT and LDPC pin nets enter the partition on
 M6 there, and a pin net's own M6 wire is part of the pin's port in the
 view, so that the top's wire that ends on the pin is judged against its
-own net. Note that the view closes M6 from each band edge outward, so a
-top wire on the lower band's top track (78.096 um) would touch the closed
-rectangle above it, and the top can use 744 of the 745 tracks in the view
-(design review, row B4).
+own net. Outside the bands the view closes M6 from one M6 spacing
+(32 nm) beyond each band edge, where the partition's own nearest wire can
+begin, so that a top wire on a band's outer track keeps its spacing and
+the top can use all 745 tracks in the view.
 
 3.4 Pins
 --------

@@ -79,15 +79,19 @@ proc open_m6_band {lef} {
     }
     set bands [lsort -integer -index 1 $bands]
 
-    # M6 between and outside the bands stays closed
+    # M6 between and outside the bands stays closed from one spacing beyond
+    # each band edge, where the partition's own nearest wire can begin. Closed
+    # from the edge itself, it left the top's wire on a band's outer track
+    # too close to it (the lower band's track at 78.096 um).
+    set spacing [[[ord::get_db_tech] findLayer M6] getSpacing]
     set rects {}
     set y [$die yMin]
     foreach band $bands {
         lassign $band band_x0 band_y0 band_x1 band_y1
-        if {$band_y0 > $y} {
-            lappend rects [list [$die xMin] $y [$die xMax] $band_y0]
+        if {$band_y0 - $spacing > $y} {
+            lappend rects [list [$die xMin] $y [$die xMax] [expr {$band_y0 - $spacing}]]
         }
-        set y $band_y1
+        set y [expr {$band_y1 + $spacing}]
     }
     if {$y < [$die yMax]} {
         lappend rects [list [$die xMin] $y [$die xMax] [$die yMax]]

@@ -58,6 +58,20 @@ for {set pair 0} {$pair < 4} {incr pair} {
     $channel setSoft
 }
 
+# The FFT and LDPC pins lie beside the end banks, so their buffers and hold
+# buffers go below those banks. On R14 the placer filled that space, hold
+# repair put the FFT inputs' buffers in the channel of banks 0 and 1, and
+# the FFT nets overflowed M4 there (GRT-0116).
+set port_room 4.320
+foreach x_range [list [list $core_x0 [expr {$row_x + $bank_width}]] \
+                      [list [expr {$row_x + 3 * $bank_step + $bank_span}] $core_x1]] {
+    lassign $x_range x0 x1
+    set room [odb::dbBlockage_create [ord::get_db_block] \
+        [expr {round($x0 * $dbu)}] [expr {round(($bank_y - $bank_halo - $port_room) * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round(($bank_y - $bank_halo) * $dbu)}]]
+    $room setSoft
+}
+
 # -----------------------------------------------------------------------------
 # West and east ends
 # -----------------------------------------------------------------------------
