@@ -132,23 +132,22 @@ top run T7, with the project's checks on them.
 2 Review of the mended units
 ============================
 
-The estimate at data subcarriers and the fit engine's access to the
-context read port were changed after the RTL freeze of commit 886f067.
-The changed plan was reviewed in the same way, by working concrete cases
-through the specification and through simulations of the two units. The
-rows below hold the faults that the review and the failing tests showed.
-Bench results are from both testbenches on the RTL of commit 9781081.
-The review's own simulations of the units are not part of the project's
-benches, and M4 to M7 are faults of the frozen RTL outside the mended
-rules, left open.
+The estimate at data subcarriers and the fit engine were changed twice
+after the RTL freeze of commit 886f067, at commit 9781081 (rows M1, M2
+and M8) and at the present freeze (rows M3 to M7 and M9 to M13). Each
+changed plan was reviewed in the same way, by working concrete cases
+through the specification and through simulations of the units, and the
+rows below hold the faults that the reviews and the failing tests showed.
+The reviews' own simulations are not part of the project's benches. Bench
+results are from both testbenches on the present RTL.
 
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
 | ID  | Failing case                                 | Severity | Fix                                        | Covered by                         | Result                 |
 +=====+==============================================+==========+============================================+====================================+========================+
 | M1  | An FFT engine leaves one turn empty after    | high     | The delay line keeps its fixed 16-turn     | ``+test=grant_edges`` (empty turns | passes                 |
-|     | the data subcarrier at offset 1 of each      |          | latency, and a data subcarrier whose next  | either side of the 15/16-turn      |                        |
-|     | minislot of a 16-subcarrier pattern-0 grant. |          | pilot has not arrived when it leaves holds | boundary), both benches            |                        |
-|     | The next pilot then arrives 16 turns after   |          | H_p (specification 6.5).                   |                                    |                        |
+|     | the data subcarrier at offset 1 of each      |          | latency, and a data subcarrier whose own   | either side of the 15/16-turn      |                        |
+|     | minislot of a 16-subcarrier pattern-0 grant. |          | next pilot has not arrived when it leaves  | boundary), both benches            |                        |
+|     | The next pilot then arrives 16 turns after   |          | holds H_p (specification 6.5).             |                                    |                        |
 |     | it, when the subcarrier leaves the delay     |          |                                            |                                    |                        |
 |     | line, and the subcarrier takes a stale pilot |          |                                            |                                    |                        |
 |     | register as H_n.                             |          |                                            |                                    |                        |
@@ -161,47 +160,86 @@ rules, left open.
 |     | 24 bursts a frame are dropped at context     |          | fit ends (specification 8.1).              |                                    |                        |
 |     | reuse.                                       |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M3  | Channel 7 moves its grant 15 from minislots  | high     | None in the RTL. No order of service can   | Unit simulation of                 | open, stated in        |
-|     | 46 to 61 in one frame to 15 to 30 in the     |          | keep a report whose context is reused a    | ``ceq_burst_fit`` with the failing | specification 8.1      |
-|     | next, while channels 0 to 6 end seven bursts |          | few turns after its end, and a queue in    | maps                               |                        |
-|     | every 768 cycles. The engine takes the       |          | end order would take 896 flops.            |                                    |                        |
-|     | lowest pending index first, so context 127   |          | Specification 8.1 states the bound (15,744 |                                    |                        |
-|     | waits behind them and its next burst starts  |          | cycles with every slot valid) and that a   |                                    |                        |
-|     | first: the report is dropped although the    |          | map that moves a grant to earlier bins can |                                    |                        |
-|     | engine's rate suffices.                      |          | drop a report. The drop is counted.        |                                    |                        |
+| M3  | Channel 7 moves its grant 15 from minislots  | high     | Pending contexts are read in the order in  | ``+test=corners`` (the failing     | passes                 |
+|     | 32 to 37 in odd frames to minislot 15 in     |          | which they became pending, from a queue of | maps over six frames), partition   |                        |
+|     | even frames, while channels 0 to 6 end seven |          | context indices with one entry for each    | bench; fit unit bench              |                        |
+|     | bursts every 768 cycles. The engine took the |          | context (specification 8.1).               |                                    |                        |
+|     | lowest pending index first, so context 127   |          |                                            |                                    |                        |
+|     | waited behind them and its next burst        |          |                                            |                                    |                        |
+|     | started first: the report was dropped        |          |                                            |                                    |                        |
+|     | although the engine's rate suffices.         |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M4  | Contexts 1, 18 and 35 end one-subcarrier     | medium   | None in this change. The fault is older    | Unit simulation of                 | fails, open            |
-|     | bursts, the fit of 1 runs and 18 has been    |          | than the mended units and is listed in the | ``ceq_burst_fit``                  |                        |
-|     | fetched when a BIST run starts. None is      |          | README.                                    |                                    |                        |
-|     | reported and ``drop_cnt`` stays 0, while     |          |                                            |                                    |                        |
-|     | interface 10.4 counts the pending ones.      |          |                                            |                                    |                        |
+| M4  | 128 one-minislot bursts end in the first 128 | medium   | A ``BIST_START`` flushes the fit engine    | ``+test=bist`` (the failing input, | passes, reports plus   |
+|     | turns of a 256-bin symbol, and a BIST run    |          | from the cycle of its decode and adds      | then ``STATUS_REQ``), both         | ``drop_cnt`` equal the |
+|     | starts 40 cycles after the last. The run     |          | every burst that it loses to ``drop_cnt``  | benches; fit unit bench (flush at  | bursts                 |
+|     | cleared the pending flags, the fetched       |          | (interface 10.4).                          | every cycle of a frame)            |                        |
+|     | context and the fit in progress without a    |          |                                            |                                    |                        |
+|     | count: 6 to 8 reports and ``drop_cnt`` = 0,  |          |                                            |                                    |                        |
+|     | while interface 10.4 counts the pending      |          |                                            |                                    |                        |
+|     | ones.                                        |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M5  | SC_BASE changes at a frame start so that     | medium   | None in this change. The fault is older    | Unit simulation of ``ceq_interp``  | fails, open            |
-|     | three grant starts fall within 16 turns (the |          | than the mended units and is listed in the |                                    |                        |
-|     | last minislot of one frame, two one-minislot |          | README.                                    |                                    |                        |
-|     | grants at bins 0 and 8 of the next). The     |          |                                            |                                    |                        |
+| M5  | SC_BASE changes at a frame start so that     | medium   | Queues of three grant starts and five      | ``+test=saturation`` (SC_BASE 1    | passes                 |
+|     | three grant starts fall within 16 turns (the |          | pilots for each channel, which 16 words of | and 0 in alternate frames),        |                        |
+|     | last minislot of one frame, two one-minislot |          | symbols of at least 16 bins never exceed   | partition bench                    |                        |
+|     | grants at bins 0 and 8 of the next). The     |          | (specification 7.2, interface 5.1).        |                                    |                        |
 |     | interpolator's two-entry grant queue         |          |                                            |                                    |                        |
-|     | overwrites one, and bins 1 to 7 go to the    |          |                                            |                                    |                        |
+|     | overwrote one, and bins 1 to 7 went to the   |          |                                            |                                    |                        |
 |     | wrong grant's context and minislot.          |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M6  | SC_BASE changes at a frame start so that     | low      | None in this change. Listed in the README. | Unit simulation of ``ceq_interp``  | fails, open            |
-|     | five pilots of pattern 3 fall within 16      |          |                                            |                                    |                        |
-|     | turns. The four-entry pilot queue overwrites |          |                                            |                                    |                        |
-|     | one, and 14 data subcarriers around the      |          |                                            |                                    |                        |
-|     | frame start interpolate toward the wrong     |          |                                            |                                    |                        |
-|     | pilot.                                       |          |                                            |                                    |                        |
+| M6  | SC_BASE changes at a frame start so that     | low      | As M5.                                     | ``+test=saturation`` (SC_BASE 3    | passes                 |
+|     | five pilots of pattern 3 fall within 16      |          |                                            | and 0 in alternate frames, pattern |                        |
+|     | turns. The four-entry pilot queue overwrote  |          |                                            | 3), partition bench                |                        |
+|     | one, and data subcarriers around the frame   |          |                                            |                                    |                        |
+|     | start interpolated toward the wrong pilot.   |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M7  | A grant runs past the last bin of a          | low      | None in this change. Listed in the README. | Unit simulation of ``ceq_interp``  | fails, open            |
-|     | 2,048-bin symbol (m0 plus its minislots up   |          |                                            |                                    |                        |
-|     | to 256 is legal). Its data subcarriers after |          |                                            |                                    |                        |
-|     | the last pilot that arrives interpolate      |          |                                            |                                    |                        |
-|     | toward the next symbol's first pilot instead |          |                                            |                                    |                        |
-|     | of holding H_p.                              |          |                                            |                                    |                        |
+| M7  | A grant runs past the last bin of a shorter  | low      | A queued pilot that opens a grant is never | ``+test=grant_edges`` (200-bin     | passes                 |
+|     | symbol (m0 plus its minislots up to 256 is   |          | taken as H_n, so such a subcarrier holds   | symbols, grant 1 at bins 160 to    |                        |
+|     | legal). Its data subcarriers after the last  |          | H_p (specification 6.5 and 7.2).           | 223), both benches                 |                        |
+|     | pilot that arrives interpolated toward the   |          |                                            |                                    |                        |
+|     | next symbol's first pilot instead of holding |          |                                            |                                    |                        |
+|     | H_p.                                         |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M8  | The context that the engine waits for is     | low      | Specification 8.1 gives the bound for the  | Unit simulation of                 | passes                 |
-|     | dropped at its eighth refused read, so the   |          | read of one context that stays pending.    | ``ceq_burst_fit``                  |                        |
-|     | read of the next one starts over and comes   |          |                                            |                                    |                        |
-|     | 50 cycles after the engine first asked.      |          |                                            |                                    |                        |
+| M8  | The context that the engine waits for        | low      | Specification 8.1 gives the read bound.    | Fit unit bench (restart while the  | passes                 |
+|     | restarts while the engine waits, so the read |          | The restart costs at most nine cycles,     | engine waits)                      |                        |
+|     | of the next one starts over.                 |          | since the new burst's first data           |                                    |                        |
+|     |                                              |          | subcarrier follows its own pilot, which    |                                    |                        |
+|     |                                              |          | lets the read through.                     |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M9  | An alignment error in the frame-start turn   | medium   | The counts are cleared in step with the    | ``+test=grant_edges`` (alignment   | passes                 |
+|     | after a frame of 128-bin symbols. The        |          | mute at the read stage (specification      | error in slot 5), both benches     |                        |
+|     | interpolator cleared its queue counts in the |          | 7.2). Interface 10.7 states which words    |                                    |                        |
+|     | first cycle of the restart, one cycle before |          | still leave the line at an alignment       |                                    |                        |
+|     | the last unmuted word left the line, so that |          | error.                                     |                                    |                        |
+|     | word held H_p although its own next pilot    |          |                                            |                                    |                        |
+|     | had arrived.                                 |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M10 | The read-port bounds of specification 8.1    | medium   | Specification 8.1 gives the wait and the   | Fit unit bench (the 17-, 25- and   | passes, bound stated   |
+|     | assumed that every grant holds eight         |          | fit spacing for each kind of traffic, and  | 58-cycle cases, checked against    |                        |
+|     | subcarriers. A grant cut by the symbol's end |          | states that with 2,048-bin symbols the     | the stated figures)                |                        |
+|     | puts two grant boundaries in consecutive     |          | engine keeps up only when every slot is    |                                    |                        |
+|     | turns, and with empty slots channels reach   |          | valid and no grant is cut. Elsewhere a     |                                    |                        |
+|     | them at different times: waits of 25 and 58  |          | late report can be dropped, and it is      |                                    |                        |
+|     | cycles and fits 131 and 164 cycles apart,    |          | counted.                                   |                                    |                        |
+|     | against the stated 17 and 123.               |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M11 | A grant that runs past the symbol's last bin | medium   | None in this change. Interface 5.2 puts    | Fit unit bench, reasoning on the   | open                   |
+|     | never gets its last-subcarrier flag, which   |          | the flag on the grant's last data          | RTL (no bench case)                |                        |
+|     | the interpolator raises at offset Q-1 of the |          | subcarrier in symbol K-1. Listed in the    |                                    |                        |
+|     | grant's last minislot. Its burst gives no    |          | README.                                    |                                    |                        |
+|     | report and no count in ``drop_cnt``, and its |          |                                            |                                    |                        |
+|     | loop state is not saved.                     |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M12 | A grant cut to one bin in symbol 0, whose    | low      | None in this change. Listed in the README. | Reasoning on the RTL (no bench     | open                   |
+|     | only bin there is its pilot, never flags a   |          |                                            | case)                              |                        |
+|     | first data subcarrier, so its burst sums     |          |                                            |                                    |                        |
+|     | carry over from the previous frame.          |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M13 | The M6 straps leave the upper band, so the   | high     | A pair of M6 straps against each band      | Sign-off ir of run R14             | see the README         |
+|     | top 33 um of the bank row reaches the        |          | edge. OpenROAD's grid analysis with R13's  |                                    |                        |
+|     | partition's supply pins only over M5. An     |          | instance powers gives 0.36% per rail on    |                                    |                        |
+|     | estimate with one-ended M5 feeds gave 3%     |          | R14's placement, about 0.41% scaled to the |                                    |                        |
+|     | drop, against the partition's 0.48%.         |          | whole virus power (implementation notes,   |                                    |                        |
+|     |                                              |          | section 7.1).                              |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
 
 3 Review of the M6 keep-out
@@ -227,19 +265,21 @@ top's flow showed.
 |     | tracks are kept from the partition and carry |          | it in reserve.                             |                                    |                        |
 |     | nothing.                                     |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| B3  | The check counts tracks under the            | medium   | None in the layout. The notes state the    | Review measure on the partition's  | open, stated           |
-|     | partition's M6 straps. In the view about 596 |          | counting rule and the free figure.         | view                               |                        |
-|     | of the 745 tracks are free for the top's     |          |                                            |                                    |                        |
-|     | wires, 27% of the grid.                      |          |                                            |                                    |                        |
+| B3  | The check counted the tracks under the       | medium   | The M6 straps stay out of both bands, with | ``make check-floorplan`` on R14    | fixed                  |
+|     | partition's M6 straps. In the view about 600 |          | a pair against each band edge, and the     | (745 of 745 free), and its fault   |                        |
+|     | of the 745 band tracks were free for the     |          | check counts only the band tracks on which | run (a strap put back into the     |                        |
+|     | top's wires, 27% of the grid.                |          | a top wire keeps its spacing from every    | upper band, 737, FAIL)             |                        |
+|     |                                              |          | partition M6 shape (implementation notes,  |                                    |                        |
+|     |                                              |          | section 3.3).                              |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| B4  | The lower band's edges sit 0.016 um off a    | low      | None.                                      | Review measure on the partition's  | open                   |
-|     | track centre, so track 78.096 um, inside the |          |                                            | view                               |                        |
-|     | band, lies against the view's closed         |          |                                            |                                    |                        |
-|     | rectangle and neither level can use it.      |          |                                            |                                    |                        |
+| B4  | The view closed M6 from each band edge       | low      | The view closes M6 from one M6 spacing     | The view of R14 (the top's run on  | fixed in the view      |
+|     | outward, so a top wire on the lower band's   |          | beyond each band edge, where the           | it is open)                        |                        |
+|     | outer track (78.096 um) touched the closed   |          | partition's own nearest wire can begin.    |                                    |                        |
+|     | rectangle and the top could use 744 of the   |          |                                            |                                    |                        |
+|     | 745 tracks.                                  |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| B5  | A copy of the floorplan with the lower band  | low      | The check counts each track once over all  | Both copies, run once on the       | fixed                  |
-|     | moved into the upper band passed the check   |          | bands and needs two straps across the core | placed R12 (536 tracks, FAIL; 0    |                        |
-|     | with 745 tracks, and one without the lower   |          | in every band.                             | straps in the lower band, FAIL);   |                        |
-|     | band's straps passed as well.                |          |                                            | CI's fault run takes the lower     |                        |
-|     |                                              |          |                                            | band out                           |                        |
+| B5  | A copy of the floorplan with the lower band  | low      | The check counts each free track once over | ``make check-floorplan-fault``     | fixed                  |
+|     | moved into the upper band passed the check   |          | all bands and needs at least two M6 supply | (lower band taken out: 536, FAIL)  |                        |
+|     | with 745 tracks, and one without the lower   |          | pins across the core on each net.          |                                    |                        |
+|     | band's straps passed as well.                |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+

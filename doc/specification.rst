@@ -931,9 +931,13 @@ both        ``ceq_burst_fit``   count loaded with 14 in the idle      The idle s
                                 state instead of the load state       state, and nothing else writes the count between
                                                                       them, so the first multiply starts from the same
                                                                       count.
-top         ``ceq_burst_fit``   accumulator cleared in the idle       The idle state always comes right before the load
-                                state instead of the load state       state, so the accumulator is zero when the first
-                                                                      multiply starts, and neither state reads it.
+partition   ``ceq_burst_fit``   read pointer of the fit order set to  The head then passes the 127 stale entries of the
+                                1 instead of 0 at a reset or a flush  queue, one in each cycle, and skips each, because
+                                                                      no context is pending after a reset or a flush.
+                                                                      The pointers agree again 128 cycles later. No
+                                                                      burst can end that soon, because the partition
+                                                                      must first align and every subcarrier spends 16
+                                                                      wheel turns (128 cycles) in the delay line.
 partition   ``ceq_ingest``      bit 7 of channel 0's map pointer      The inverted bit also feeds the register's hold
                                 inverted at the register output       path, so it toggles in every cycle in which the
                                                                       pointer is not written. Channel 0 reads its pointer
