@@ -293,8 +293,8 @@ The design has one supply, VDD with VSS. Each rail has its own bump array
 on M9 at a 50 um pitch, and the VDD and VSS arrays are offset by half a
 pitch. The bumps are the only sources of the top's grid. M8 and M9 form a
 mesh, and M7 straps connect it to the partitions' M6 power straps, which
-are the partition's power pins. The partition's straps continue under the
-top's buses in the M6 bands.
+are the partition's power pins. No partition strap lies in the M6 bands
+of the top's buses, and a pair of straps stands against each band edge.
 
 The IR limit is 3% static drop per rail at 1.25 times the virus power,
 measured from the bumps, so the package and board are outside it. It is
