@@ -234,12 +234,12 @@ results are from both testbenches on the present RTL.
 |     | first data subcarrier, so its burst sums     |          |                                            |                                    |                        |
 |     | carry over from the previous frame.          |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M13 | The M6 straps leave the upper band, so the   | high     | A pair of M6 straps against each band      | Sign-off ir of run R14             | see the README         |
+| M13 | The M6 straps leave the upper band, so the   | high     | A pair of M6 straps against each band      | Sign-off ir of run R15             | see the README         |
 |     | top 33 um of the bank row reaches the        |          | edge. OpenROAD's grid analysis with R13's  |                                    |                        |
 |     | partition's supply pins only over M5. An     |          | instance powers gives 0.36% per rail on    |                                    |                        |
-|     | estimate with one-ended M5 feeds gave 3%     |          | R14's placement, about 0.41% scaled to the |                                    |                        |
-|     | drop, against the partition's 0.48%.         |          | whole virus power (implementation notes,   |                                    |                        |
-|     |                                              |          | section 7.1).                              |                                    |                        |
+|     | estimate with one-ended M5 feeds gave 3%     |          | R14a's placement, about 0.41% scaled to    |                                    |                        |
+|     | drop, against the partition's 0.48%.         |          | the whole virus power (implementation      |                                    |                        |
+|     |                                              |          | notes, section 7.1).                       |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
 
 3 Review of the M6 keep-out
@@ -265,14 +265,14 @@ top's flow showed.
 |     | tracks are kept from the partition and carry |          | it in reserve.                             |                                    |                        |
 |     | nothing.                                     |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| B3  | The check counted the tracks under the       | medium   | The M6 straps stay out of both bands, with | ``make check-floorplan`` on R14    | fixed                  |
+| B3  | The check counted the tracks under the       | medium   | The M6 straps stay out of both bands, with | ``make check-floorplan`` on R15    | fixed                  |
 |     | partition's M6 straps. In the view about 600 |          | a pair against each band edge, and the     | (745 of 745 free), and its fault   |                        |
 |     | of the 745 band tracks were free for the     |          | check counts only the band tracks on which | run (a strap put back into the     |                        |
 |     | top's wires, 27% of the grid.                |          | a top wire keeps its spacing from every    | upper band, 737, FAIL)             |                        |
 |     |                                              |          | partition M6 shape (implementation notes,  |                                    |                        |
 |     |                                              |          | section 3.3).                              |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| B4  | The view closed M6 from each band edge       | low      | The view closes M6 from one M6 spacing     | The view of R14 (the top's run on  | fixed in the view      |
+| B4  | The view closed M6 from each band edge       | low      | The view closes M6 from one M6 spacing     | The view of R15 (the top's run on  | fixed in the view      |
 |     | outward, so a top wire on the lower band's   |          | beyond each band edge, where the           | it is open)                        |                        |
 |     | outer track (78.096 um) touched the closed   |          | partition's own nearest wire can begin.    |                                    |                        |
 |     | rectangle and the top could use 744 of the   |          |                                            |                                    |                        |

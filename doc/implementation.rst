@@ -473,7 +473,7 @@ feeds it, with each instance's virus power from R13's sign-off run. Only
 77 of R13's 87.6 mW found their instance by name, so the figures are
 estimates that compare the grids, not sign-off figures. Scaled to the
 whole 87.6 mW, the present grid reads about 0.39% on each rail, and about
-0.41% on the placement of R14 (``runs/part_m6_free.rst``), within the
+0.41% on the placement of R14a (``runs/part_m6_free.rst``), within the
 partition's 0.48%.
 
 ============================================ =============== ===============

@@ -69,7 +69,7 @@ T24    top     9781081     groute     -0.9      -0.001    +3.2     1         21,
 R13    part    9781081     final      +3.3      0         +6.1     0         53,437   mends_r13.rst
 T25    top     9781081     route      -4.0      -0.004    -27.1    2         21,605   mends_r13.rst
 T25b   top     9781081     final      +13.9     0         +3.9     0         21,605   mends_r13.rst
-R14    part    9781081     groute     -19.4     -0.105    +6.2     0         53,450   part_m6_free.rst
+R14a   part    9781081     groute     -19.4     -0.105    +6.2     0         53,450   part_m6_free.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -167,7 +167,7 @@ final stage of commit fc79038 (route in new sessions, routed setup
 swaps), with the figures of its whole sign-off run, which ended in
 SIGNOFF FAIL on routing, DRC, LVS, clock slew and one pin's slew
 (``mends_r13.rst``, section 3); its figures are not in ``signoff.csv``.
-R14 is the partition with its M6 straps out of the top's bands (commit
+R14a is the partition with its M6 straps out of the top's bands (commit
 ba7c274), taken through global routing at 4 threads; its figures are the
 flow's after the global route stage's repair.
 

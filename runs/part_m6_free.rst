@@ -52,7 +52,7 @@ Grid and placement                           VDD             VSS
 Straps through the bands (R12), R13's cells  2.01 mV, 0.29%  1.39 mV, 0.20%
 Straps out of the bands, R13's cells         2.80 mV, 0.40%  2.83 mV, 0.40%
 Pair at each band edge, R13's cells          2.37 mV, 0.34%  2.40 mV, 0.34%
-Pair at each band edge, this run (R14)       2.52 mV, 0.36%  2.54 mV, 0.36%
+Pair at each band edge, this run (R14a)      2.52 mV, 0.36%  2.54 mV, 0.36%
 ============================================ =============== ===============
 
 The worst cells are now the clock gates of banks 0 and 1 at the north
@@ -80,7 +80,7 @@ refuse each:
 3 Result
 ========
 
-Run R14 took the present RTL (9781081) through synthesis, the floorplan,
+Run R14a took the frozen RTL of 9781081 through synthesis, the floorplan,
 placement, scan, the clock tree and the global route stage at 4 threads.
 The placed partition reads 44.7% utilization, and the floorplan check
 passed:
@@ -110,11 +110,11 @@ hold +24.4 ps at SS and +6.2 ps at FF, and one slew violation. Setup is
 netlist, and no run of the present netlist with R12's grid was made to
 separate the grid's share from the netlist's.
 
-The following table sets R14 against R12, whose figures are from
+The following table sets R14a against R12, whose figures are from
 ``part_m6_band.rst``.
 
 ============================ ============== ==============
-Figure                       R12            R14
+Figure                       R12            R14a
 ============================ ============== ==============
 M6 tracks free for the top   600            745
 M6 strap pairs (power pins)  44             35
