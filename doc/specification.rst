@@ -969,13 +969,13 @@ top         ``ceq_map``         swap taken with a ``MAP_ENTRY``       This one c
 12 RTL freeze and physical data
 ===============================
 
-The RTL is frozen at commit 9781081. Its last change mended four rules of
-the partition (sections 6.5, 8.1, 8.2 and 9), each shown by a test that
-fails without it. A later RTL change needs a reason from a report, a
-review row or a failing test.
+The RTL is frozen at commit 2e5f32c. Its last change mended four rules of
+the partition (sections 6.5, 7.2 and 8.1, and *Parisite-CEQ interface*,
+section 10.4), each shown by a test that fails without it. A later RTL
+change needs a reason from a report, a review row or a failing test.
 
 The outline of the partition and the die that follows from it are fixed
-with the RTL. The routed partition of run R3 holds the cells below.
+with the RTL. The routed partition of run R15 holds the cells below.
 
 ========================================== ======================
 Item                                       Value
@@ -983,7 +983,7 @@ Item                                       Value
 Partition outline                          168 x 142.88 um
 Partition core (1.08 um margins)           165.84 x 140.72 um
 Macro footprints (13 macros)               7,116 um2
-Routed standard-cell area (61,640 cells)   8,499 um2
-Partition utilization                      52.4% (53% target)
+Routed standard-cell area (66,285 cells)   9,608 um2
+Partition utilization                      59.9% (53% target)
 Die                                        732 x 333.728 um
 ========================================== ======================

@@ -70,6 +70,8 @@ R13    part    9781081     final      +3.3      0         +6.1     0         53,
 T25    top     9781081     route      -4.0      -0.004    -27.1    2         21,605   mends_r13.rst
 T25b   top     9781081     final      +13.9     0         +3.9     0         21,605   mends_r13.rst
 R14a   part    9781081     groute     -19.4     -0.105    +6.2     0         53,450   part_m6_free.rst
+R14    part    2e5f32c     groute                                  20        60,970   mends_r15.rst
+R15    part    2e5f32c     final      +7.1      0         +7.0     0         60,970   mends_r15.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -170,6 +172,12 @@ SIGNOFF FAIL on routing, DRC, LVS, clock slew and one pin's slew
 R14a is the partition with its M6 straps out of the top's bands (commit
 ba7c274), taken through global routing at 4 threads; its figures are the
 flow's after the global route stage's repair.
+R14 and R15 are the partition of the present RTL. R14 stopped in global
+routing on 20 overflows in the channel of banks 0 and 1. R15 adds room
+below the end banks for the pins' buffers (commit b06f432); its figures
+are the command's, from its whole sign-off run, which ended in SIGNOFF
+FAIL on IR drop and slew (``mends_r15.rst``); they are not in
+``signoff.csv``.
 
 2 Sign-off runs
 ===============
