@@ -50,6 +50,13 @@ foreach {band_y0 band_y1} $bands {
     }
 }
 
+# The upper band runs to the die's north edge, so a pair also stands at the
+# core's north edge inside it, and the M5 straps over the bank row are fed
+# from both ends. Fed from the band's lower edge alone, the cells at the
+# north end of the bank channels of R15 dropped 0.82% (VDD) and 0.84% (VSS)
+# in sign-off. The lower band is taller by the tracks that this pair takes.
+lappend edge_straps [expr {$core_y1 - $core_y0 - 0.513 - $pair_height + $pair_below}]
+
 set offsets $edge_straps
 foreach {offset pitch} $straps {
     set y0 [expr {$core_y0 + $offset - $pair_below}]

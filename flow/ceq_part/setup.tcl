@@ -17,18 +17,19 @@ set die_height     142.880
 set core_margin      1.080
 
 # M6 keep-out for the top's buses: a third of the 2,233 M6 tracks that the
-# outline holds at the 0.064 um pitch, 745 tracks, in two bands that hold no
-# partition metal on M6, power straps included.
+# outline holds at the 0.064 um pitch, 745 tracks, in two bands. Only the
+# power strap pair at the core's north edge lies in a band.
 # The upper band covers 536 tracks from the outer (north) edge over the bank
 # row and holds the FFT and LDPC pins. It stops 8.8 um above the row's lower
 # edge, because the bank pins escape over the banks on M6 there; a band
 # reaching past the row left the channels no horizontal track (GRT-0116,
-# 116 overflows in the pin channels). The lower band holds the other 209
-# tracks in the middle of the logic, clear of every macro's pins. Both stop
+# 116 overflows in the pin channels). The lower band holds the other
+# tracks, those that the north strap pair takes included, in the middle of
+# the logic, clear of every macro's pins. Both stop
 # short of the west and east edges so that the pins there can be reached.
 set band_height        34.304
 set lower_band_y       64.736
-set lower_band_height  13.376
+set lower_band_height  14.272
 set band_pin_room       3.000
 
 # -----------------------------------------------------------------------------
