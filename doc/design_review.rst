@@ -234,12 +234,13 @@ results are from both testbenches on the present RTL.
 |     | first data subcarrier, so its burst sums     |          |                                            |                                    |                        |
 |     | carry over from the previous frame.          |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M13 | The M6 straps leave the upper band, so the   | high     | A pair of M6 straps against each band      | Sign-off ir of run R15             | see the README         |
-|     | top 33 um of the bank row reaches the        |          | edge. OpenROAD's grid analysis with R13's  |                                    |                        |
-|     | partition's supply pins only over M5. An     |          | instance powers gives 0.36% per rail on    |                                    |                        |
-|     | estimate with one-ended M5 feeds gave 3%     |          | R14a's placement, about 0.41% scaled to    |                                    |                        |
-|     | drop, against the partition's 0.48%.         |          | the whole virus power (implementation      |                                    |                        |
-|     |                                              |          | notes, section 7.1).                       |                                    |                        |
+| M13 | The M6 straps leave the upper band, so the   | high     | A pair of M6 straps at the core's north    | Sign-off ir of R15, and of its     | fails on R15; the mend |
+|     | top 33 um of the bank row reaches the        |          | edge inside the upper band, so that those  | routed database with the north     | has not been run       |
+|     | partition's supply pins only over M5, fed    |          | M5 straps are fed from both ends, and a    | pair added (0.492% VSS, not fed at |                        |
+|     | from the band's lower edge. An estimate with |          | lower band 14 tracks taller                | that pair)                         |                        |
+|     | one-ended M5 feeds gave 3% drop, against the |          | (implementation notes, section 7.1). R15,  |                                    |                        |
+|     | partition's 0.48%.                           |          | with pairs at the band edges alone, read   |                                    |                        |
+|     |                                              |          | 0.822% and 0.836% in sign-off.             |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
 
 3 Review of the M6 keep-out
@@ -265,12 +266,12 @@ top's flow showed.
 |     | tracks are kept from the partition and carry |          | it in reserve.                             |                                    |                        |
 |     | nothing.                                     |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| B3  | The check counted the tracks under the       | medium   | The M6 straps stay out of both bands, with | ``make check-floorplan`` on R15    | fixed                  |
-|     | partition's M6 straps. In the view about 600 |          | a pair against each band edge, and the     | (745 of 745 free), and its fault   |                        |
-|     | of the 745 band tracks were free for the     |          | check counts only the band tracks on which | run (a strap put back into the     |                        |
-|     | top's wires, 27% of the grid.                |          | a top wire keeps its spacing from every    | upper band, 737, FAIL)             |                        |
-|     |                                              |          | partition M6 shape (implementation notes,  |                                    |                        |
-|     |                                              |          | section 3.3).                              |                                    |                        |
+| B3  | The check counted the tracks under the       | medium   | The M6 straps stay out of both bands but   | ``make check-floorplan`` (745 free | fixed                  |
+|     | partition's M6 straps. In the view about 600 |          | for one pair at the core's north edge, and | on R15, 746 with the north pair),  |                        |
+|     | of the 745 band tracks were free for the     |          | the check counts only the band tracks on   | and its fault run (a strap put     |                        |
+|     | top's wires, 27% of the grid.                |          | which a top wire keeps its spacing from    | back into the upper band, FAIL)    |                        |
+|     |                                              |          | every partition M6 shape (implementation   |                                    |                        |
+|     |                                              |          | notes, section 3.3).                       |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
 | B4  | The view closed M6 from each band edge       | low      | The view closes M6 from one M6 spacing     | The view of R15 (the top's run on  | fixed in the view      |
 |     | outward, so a top wire on the lower band's   |          | beyond each band edge, where the           | it is open)                        |                        |

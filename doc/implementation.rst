@@ -121,15 +121,15 @@ beside the LDPC pins.
 ------------
 
 Two horizontal bands of M6 are kept for the top, which routes its buses
-over the partition there. Together they hold 745 of the 2,233
-M6 tracks that the outline holds at the 64 nm pitch, a third rounded up,
-and no partition metal lies on any of them. The upper band, 34.3 um
+over the partition there. Together they hold 746 tracks free of
+partition metal, where a third of the 2,233 M6 tracks that the outline
+holds at the 64 nm pitch, rounded up, is 745. The upper band, 34.3 um
 (536 tracks) from the north edge, lies over the bank row and holds the
 FFT and LDPC pins. It stops 8.8 um above the row's lower edge, where the
 bank pins escape over the banks on M6. A band that reached past the row
 left the pin channels without a horizontal track, and global routing
-overflowed there (``runs/part_m6_band.rst``). The lower band, 13.4 um
-(209 tracks) at y 64.7 to 78.1 um, lies in the middle of the logic, clear
+overflowed there (``runs/part_m6_band.rst``). The lower band, 14.3 um
+(223 tracks) at y 64.7 to 79.0 um, lies in the middle of the logic, clear
 of every macro's pins.
 
 The top's FFT and LDPC buses pass over the partition in the upper band.
@@ -137,25 +137,27 @@ In each row, at most three 41-bit LDPC buses pass over the eastmost
 partition, so at most 123 top wires cross any one partition. The top
 routes nothing in the lower band, which it keeps in reserve.
 
-No M6 power strap lies in a band or within 0.072 um of one, which is the
-spacing of a wire wider than the minimum, so a minimum-width top wire
-fits on every band track. Only the M5 straps cross the bands
-(section 7.1). A track counts as free for the top when a minimum-width
+Only one M6 power strap pair lies in a band, at the core's north edge in
+the upper band, where it takes 13 tracks (section 7.1). No other strap
+lies in a band or within 0.072 um of one, which is the spacing of a wire
+wider than the minimum, so a minimum-width top wire fits on every other
+band track. A track counts as free for the top when a minimum-width
 wire on it keeps its spacing from every M6 shape of the partition across
 the whole die: straps, vias, hard blockages and macros. The FFT and LDPC
 pins are not counted against their tracks, because the top's wire to
 each pin ends there. The floorplan check (``make check-floorplan``)
 counts the free tracks on the placed partition, each once, and requires
 745. The following table gives its count with the straps of run R12,
-which crossed the bands, and with the present grid.
+which crossed the bands, with the grid of R15, and with the present grid
+(a placement at 4 threads).
 
-======================== =================== ========= ============ ============
-Band                     y (um)              Tracks    Free, R12    Free now
-======================== =================== ========= ============ ============
-Upper                    108.576 to 142.880  536       457          536
-Lower                    64.736 to 78.112    209       143          209
-Both                                         745       600          745
-======================== =================== ========= ============ ============
+======================== =================== ========= ============ ============ ============
+Band                     y (um), now         Tracks    Free, R12    Free, R15    Free now
+======================== =================== ========= ============ ============ ============
+Upper                    108.576 to 142.880  536       457          536          523
+Lower                    64.736 to 79.008    223       143 of 209   209 of 209   223
+Both                                         759       600          745          746
+======================== =================== ========= ============ ============ ============
 
 Over the first and last 3 um of each band the partition's view obstructs
 only its own M6 wires, so that the top's wires can cross the band's whole
@@ -462,19 +464,25 @@ straps alone carry the supply across a band. They run 13.5 um across the
 lower band, and 33.2 um from the upper band's lower edge to the north end
 of the bank row, where the banks and the cells of their pin channels draw
 through them. A pair of M6 straps therefore stands against each band edge
-inside the core, 0.072 um clear of the band, and a regular pair within
-half its pitch of such a pair is left out. The partition has 35 M6 strap
-pairs, which are its power pins, where the grid of R12 had 44.
+inside the core, 0.072 um clear of the band, and a pair at the core's
+north edge inside the upper band, so that the M5 straps over the bank row
+are fed from both ends. A regular pair within half its pitch of such a
+pair is left out. The partition has 35 M6 strap pairs, which are its
+power pins, where the grid of R12 had 44. Run R15, without the north
+pair, read 0.822% (VDD) and 0.836% (VSS) in sign-off at the north end of
+the bank channels. Its routed database with the north pair added (not as
+a pin, so still fed over the other pairs alone) read 0.492% on VSS and
+passed on VDD. No run has taken the present grid to sign-off.
 
-The following table gives the worst static drop of three grids on one
-placed partition (the placement of R13's sources). The drops are
+The following table gives the flow's own estimate of the worst static
+drop of three grids on one placed partition (the placement of R13's sources). The drops are
 OpenROAD's grid analysis, fed at the M6 pins as the sign-off command
 feeds it, with each instance's virus power from R13's sign-off run. Only
 77 of R13's 87.6 mW found their instance by name, so the figures are
 estimates that compare the grids, not sign-off figures. Scaled to the
-whole 87.6 mW, the present grid reads about 0.39% on each rail, and about
-0.41% on the placement of R14a (``runs/part_m6_free.rst``), within the
-partition's 0.48%.
+whole 87.6 mW, the grid of R15 read about 0.39% on each rail, and about
+0.41% on the placement of R14a (``runs/part_m6_free.rst``), half of what
+sign-off then read on R15, so the estimate does not decide the grid.
 
 ============================================ =============== ===============
 Grid                                         VDD             VSS

@@ -152,10 +152,21 @@ end of the bank channels, 33 um of M5 above the strap pair at the upper
 band's lower edge, fed from that end alone. The flow's grid analysis of
 R14a, with R13's instance powers matched by name, had read 0.36% (0.41%
 scaled to the whole power), half of sign-off's figure, so it did not
-show the miss. The mend prepared next (not run) puts a strap pair at the
-core's north edge inside the upper band, so that every M5 strap over the
-bank row is fed from both ends, and makes the lower band 14 tracks taller
-so that 745 band tracks stay free.
+show the miss. Commit 1498a8c puts a strap pair at the core's north edge
+inside the upper band, so that every M5 strap over the bank row is fed
+from both ends, and makes the lower band 14 tracks taller. The floorplan
+check on a placement with it counts 746 free band tracks (523 upper, 223
+lower). On a scratch copy of R15's routed database, an M6 pair added at
+y 140.76 to 141.43 um with 114 vias to the M5 straps, not made a pin and
+so fed only over the 35 pin pairs, read in sign-off's ir check alone:
+
+::
+
+    FAIL  ir           1 of 2 items passed, 701 s
+            fail drop/VSS: 0.49171 % (at most 0.48), 3.44 mV at load_slew329 (65.556, 125.82)
+
+In the flow the pair is a pin like every M6 strap, and so also a feed.
+No run has taken that grid through routing and sign-off.
 
 Slew. ``net286`` runs from the repeater ``wire286`` (BUFx16f, in the
 channel of banks 2 and 3 at x 64.6 um, y 136.4 um) to four NAND gates in
