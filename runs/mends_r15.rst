@@ -172,7 +172,11 @@ Slew. ``net286`` runs from the repeater ``wire286`` (BUFx16f, in the
 channel of banks 2 and 3 at x 64.6 um, y 136.4 um) to four NAND gates in
 the channels of banks 4 to 7 (x 102 to 144 um, y 119 to 136 um). The band
 holds no partition M6 over the banks, so the route leaves the bank row
-and comes back. The four pins were over the limit from the global route
+and comes back. The four gates drive write-data pins of banks 4 to 6
+(``wd_in[63]`` of banks 4, 5 and 6, ``wd_in[47]`` of bank 6), and
+``wire286`` is itself fed by ``wire287`` 25 um below it in the same
+channel, so the repair's repeaters climbed the channel of banks 2 and 3
+instead of following the loads. The four pins were over the limit from the global route
 stage on, and neither that stage's slew repair nor the routed repair took
 them below it.
 

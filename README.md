@@ -52,7 +52,7 @@ Closed:
 
 Open (`signoff/pending` is empty, since it takes only the `signoff` command's own checks):
 - Partition R15 fails static IR drop: 0.822% VDD and 0.836% VSS against 0.48%, worst at `clkbuf_leaf_1_core_clk` (61.1, 141.75 um) at the north end of the channel of banks 2 and 3. With no M6 strap in the upper band, the 33 um of the bank row above it reach the supply pins over the M5 straps alone, fed from the band's lower edge. The grid estimate of the flow (0.41%) was half of sign-off's figure. The flow of commit 1498a8c puts a strap pair at the core's north edge inside the band, so that the M5 straps are fed from both ends, and makes the lower band 14 tracks taller, which leaves 746 band tracks free; no run has taken it through routing or sign-off (`runs/mends_r15.rst`, section 3).
-- Partition R15 fails slew at four inputs of `net286` (worst `_060686_/A`, 426.6 ps against 320 ps): the repeater `wire286` in the channel of banks 2 and 3 drives NAND gates in the channels of banks 4 to 7 over a route that leaves the bank row, since the band holds no partition M6 over the banks. The flow's reports showed the four pins from the global route on, and no stage repaired them. Cause of the fanout's placement not read further.
+- Partition R15 fails slew at four inputs of `net286` (worst `_060686_/A`, 426.6 ps against 320 ps): the repeater `wire286`, high in the channel of banks 2 and 3, drives the NAND gates before write-data pins of banks 4 to 6 in their own channels, over a route that leaves the bank row, since the band holds no partition M6 over the banks. The flow's reports showed the four pins from the global route on, and no stage repaired them (`runs/mends_r15.rst`, section 3).
 - Partition utilization is 59.9% after routing against the 53% target, because the mends added 13.7% of cell area (about 1,500 flops with their muxes) in an outline fixed with the RTL. First miss; no attempt to recover it has been made.
 - The top of the present RTL has not been built, so neither it nor the chip is signed off. The top's last run, T25b on R13's views, failed its sign-off run on routing and DRC (the saved database had lost the router's patches), LVS (two M2 wire ends lost by KLayout's DEF reader), one pin's slew and the clock slew at TT (43 fabric clock pins up to 76.0 ps against 60, on three leaf nets whose registers lay 49 to 52 um from their repeater). Commits d0c7c59, 5722eb3 and 2bbecbb mend these in the flow; no run has taken them through sign-off (`runs/mends_r13.rst`, section 3).
 - The project's checks that need the top (flat timing, skew across the hierarchy, combined and per-instance IR drop, the chip's power ratio, scan shift through the top, the hand-off SDC check) have not been run on the present RTL, nor the macro access check on the mended partition bench.
