@@ -193,3 +193,19 @@ SHA-256 is not the one in the scan stage's signature), so the build
 folder no longer holds a consistent chain above the routed database.
 R15's routed, final and sign-off databases are untouched, and the next
 run rebuilds from the floorplan in any case.
+
+5 Run R16, the north strap pair, to global route
+================================================
+
+Run R16 takes the flow of commit 1498a8c (the north strap pair and the
+taller lower band) from the floorplan, at 8 threads. Its clock stage read
+setup +1.3 ps and hold +16.3 ps at SS, and its first global route had no
+overflow:
+
+::
+
+    Total          2073387        652104           31.45%             0 /  0 /  0
+
+Setup before the stage's repair read -78.8 ps (R15: -84.7 ps). The run
+was stopped there, in the stage's repair, when this session ended; its
+detailed route and sign-off are the next work.
