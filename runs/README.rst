@@ -72,7 +72,7 @@ T25b   top     9781081     final      +13.9     0         +3.9     0         21,
 R14a   part    9781081     groute     -19.4     -0.105    +6.2     0         53,450   part_m6_free.rst
 R14    part    2e5f32c     groute                                  20        60,970   mends_r15.rst
 R15    part    2e5f32c     final      +7.1      0         +7.0     0         60,970   mends_r15.rst
-R16    part    2e5f32c     groute     -78.8                        0         60,970   mends_r15.rst
+R16    part    2e5f32c     groute     -23.4     -0.087    +9.9     0         60,970   mends_r15.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -179,8 +179,8 @@ below the end banks for the pins' buffers (commit b06f432); its figures
 are the command's, from its whole sign-off run, which ended in SIGNOFF
 FAIL on IR drop and slew (``mends_r15.rst``); they are not in
 ``signoff.csv``.
-R16 is R15's RTL with the north strap pair of commit 1498a8c, stopped in
-the global route stage's repair; its WNS is the flow's before that repair.
+R16 is R15's RTL with the north strap pair of commit 1498a8c, taken
+through the global route stage; its figures are the flow's.
 
 2 Sign-off runs
 ===============

@@ -206,6 +206,17 @@ overflow:
 
     Total          2073387        652104           31.45%             0 /  0 /  0
 
-Setup before the stage's repair read -78.8 ps (R15: -84.7 ps). The run
-was stopped there, in the stage's repair, when this session ended; its
-detailed route and sign-off are the next work.
+Setup before the stage's repair read -78.8 ps (R15: -84.7 ps). After the
+stage's repair, full route and slew repair the flow's report reads:
+
+============== ========== =========== ====== ==========
+Run            Setup SS   Hold SS/FF  Slew   Overflow
+============== ========== =========== ====== ==========
+R15            -1.9       +24.2/+10.0 4      0
+R16            -23.4      +28.5/+9.9  0      0
+============== ========== =========== ====== ==========
+
+TNS is -86.8 ps. No pin is over the slew limit in the flow's estimate,
+so net286 of R15 does not recur here, but no stage mends its cause. R16
+stopped after global routing; its detailed route and sign-off are the
+next work.

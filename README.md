@@ -6,7 +6,7 @@ Parisite-CEQ is the upstream OFDMA channel estimator and equalizer of a DOCSIS 3
 
 The picture shows the routed partition of run R15 on the present RTL (not signed off): the eight state banks in mirrored pairs along the north edge, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The partition keeps a third of its M6 tracks free of its own metal for the top, 536 of them over the bank row and 209 in the middle of the logic, with a pair of power straps against each band edge inside the core. The routed top of run T25b, on the partition of the previous RTL (not signed off), is in `runs/ceq_top_final.png`, and the same with its grid hidden and its clock trunk (red) and tree buffers (orange) marked in `runs/ceq_top_clock.png`.
 
-**Neither level of the present RTL is signed off.** The RTL is frozen at commit 2e5f32c (specification, section 12). It mends four more rules of the partition: the estimate of a data subcarrier whose next queued pilot belongs to another grant or symbol or whose lane was cleared at an alignment error, the interpolator's queues of grant starts and pilots, the order in which the fit engine reads pending contexts, and the count in `drop_cnt` of the bursts that a BIST start loses. Each has a test that fails on the previous RTL of 9781081 and passes on the present one (`runs/mends_r15.rst`, section 1). On R15 the partition keeps its M6 power straps out of the top's two bands, so all 745 band tracks are free for the top (`runs/part_m6_free.rst`). The mended partition, run R15 (flow of commit b06f432), routes without overflow or marker and meets setup (+7.1 ps) and hold (+22.9 ps SS, +7.0 ps FF) in its whole sign-off run, which ends in SIGNOFF FAIL on two checks: static IR drop, 0.822% on VDD and 0.836% on VSS against 0.48%, at the north end of the bank channels, which the M5 straps now feed from the upper band's lower edge alone; and slew, 426.6 ps against 320 ps at four inputs of one net that runs from the channel of banks 2 and 3 to those of banks 4 to 7 (`runs/mends_r15.rst`, section 3). The flow of the present commit mends the IR drop by a pair of M6 straps at the core's north edge inside the upper band (commit 1498a8c), which run R16 took to a first global route without overflow before it was stopped; R15's routed database with that pair added, fed over the other pairs alone, read 0.492% on VSS and passed on VDD. The slew is not mended. The top has not been built on the present partition: its last run, T25b on the partition of 9781081 (run R13), failed its sign-off run (`runs/mends_r13.rst`, section 3), and the flow mends of that run (commits d0c7c59 and 5722eb3, and 2bbecbb for the clock slew at TT) have not been run.
+**Neither level of the present RTL is signed off.** The RTL is frozen at commit 2e5f32c (specification, section 12). It mends four more rules of the partition: the estimate of a data subcarrier whose next queued pilot belongs to another grant or symbol or whose lane was cleared at an alignment error, the interpolator's queues of grant starts and pilots, the order in which the fit engine reads pending contexts, and the count in `drop_cnt` of the bursts that a BIST start loses. Each has a test that fails on the previous RTL of 9781081 and passes on the present one (`runs/mends_r15.rst`, section 1). On R15 the partition keeps its M6 power straps out of the top's two bands, so all 745 band tracks are free for the top (`runs/part_m6_free.rst`). The mended partition, run R15 (flow of commit b06f432), routes without overflow or marker and meets setup (+7.1 ps) and hold (+22.9 ps SS, +7.0 ps FF) in its whole sign-off run, which ends in SIGNOFF FAIL on two checks: static IR drop, 0.822% on VDD and 0.836% on VSS against 0.48%, at the north end of the bank channels, which the M5 straps now feed from the upper band's lower edge alone; and slew, 426.6 ps against 320 ps at four inputs of one net that runs from the channel of banks 2 and 3 to those of banks 4 to 7 (`runs/mends_r15.rst`, section 3). The flow of the present commit mends the IR drop by a pair of M6 straps at the core's north edge inside the upper band (commit 1498a8c), which run R16 took through global routing without overflow (setup -23.4 ps, hold +28.5/+9.9 ps, no slew miss in the flow's estimate) but not yet through detailed routing or sign-off; R15's routed database with that pair added, fed over the other pairs alone, read 0.492% on VSS and passed on VDD. The slew is not mended. The top has not been built on the present partition: its last run, T25b on the partition of 9781081 (run R13), failed its sign-off run (`runs/mends_r13.rst`, section 3), and the flow mends of that run (commits d0c7c59 and 5722eb3, and 2bbecbb for the clock slew at TT) have not been run.
 
 The last chip signed off at both levels is commit 785442a on the RTL of 886f067 (runs R10 and T23, `runs/top_final_t21.rst`), with every project check passed. The table gives R15's figures for the partition, and T23's for the top and the chip, marked as such.
 
@@ -51,7 +51,7 @@ Closed:
 - Hand-off views of both levels (`make handoff`), with plain hand-off SDC for each mode and corner, written from each level's sign-off run, and `make handoff-sdc-check`, which times the hand-off views with that SDC alone in a fresh timer against sign-off's slacks (integration notes, section 6.3). It was last run on R13's views, where all six mode and corner cases of the partition matched sign-off to 0.00 ps at every one of 40,830 endpoints and the fault run was refused. The hand-off takes only a passing or open sign-off run, so it has not been run on R15.
 
 Open (`signoff/pending` is empty, since it takes only the `signoff` command's own checks):
-- Partition R15 fails static IR drop: 0.822% VDD and 0.836% VSS against 0.48%, worst at `clkbuf_leaf_1_core_clk` (61.1, 141.75 um) at the north end of the channel of banks 2 and 3. With no M6 strap in the upper band, the 33 um of the bank row above it reach the supply pins over the M5 straps alone, fed from the band's lower edge. The grid estimate of the flow (0.41%) was half of sign-off's figure. The flow of commit 1498a8c puts a strap pair at the core's north edge inside the band, so that the M5 straps are fed from both ends, and makes the lower band 14 tracks taller, which leaves 746 band tracks free; run R16 reached its first global route with it, without overflow, and was stopped in that stage's repair, so it has no detailed route or sign-off (`runs/mends_r15.rst`, section 3).
+- Partition R15 fails static IR drop: 0.822% VDD and 0.836% VSS against 0.48%, worst at `clkbuf_leaf_1_core_clk` (61.1, 141.75 um) at the north end of the channel of banks 2 and 3. With no M6 strap in the upper band, the 33 um of the bank row above it reach the supply pins over the M5 straps alone, fed from the band's lower edge. The grid estimate of the flow (0.41%) was half of sign-off's figure. The flow of commit 1498a8c puts a strap pair at the core's north edge inside the band, so that the M5 straps are fed from both ends, and makes the lower band 14 tracks taller, which leaves 746 band tracks free; run R16 took it through global routing without overflow, setup -23.4 ps, and has no detailed route or sign-off (`runs/mends_r15.rst`, section 3).
 - Partition R15 fails slew at four inputs of `net286` (worst `_060686_/A`, 426.6 ps against 320 ps): the repeater `wire286`, high in the channel of banks 2 and 3, drives the NAND gates before write-data pins of banks 4 to 6 in their own channels, over a route that leaves the bank row, since the band holds no partition M6 over the banks. The flow's reports showed the four pins from the global route on, and no stage repaired them (`runs/mends_r15.rst`, section 3).
 - Partition utilization is 59.9% after routing against the 53% target, because the mends added 13.7% of cell area (about 1,500 flops with their muxes) in an outline fixed with the RTL. First miss; no attempt to recover it has been made.
 - The top of the present RTL has not been built, so neither it nor the chip is signed off. The top's last run, T25b on R13's views, failed its sign-off run on routing and DRC (the saved database had lost the router's patches), LVS (two M2 wire ends lost by KLayout's DEF reader), one pin's slew and the clock slew at TT (43 fabric clock pins up to 76.0 ps against 60, on three leaf nets whose registers lay 49 to 52 um from their repeater). Commits d0c7c59, 5722eb3 and 2bbecbb mend these in the flow; no run has taken them through sign-off (`runs/mends_r13.rst`, section 3).
