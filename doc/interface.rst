@@ -392,6 +392,10 @@ otherwise is refused and counted in ``map_err``:
   at most 256
 * every modulation is 1 to 6
 
+A committed map is legal only when every grant also lies inside every
+symbol of its channel (specification, section 5.4). The commit cannot
+check this, and the output for a map that breaks it is not specified.
+
 At each ``sof`` the new frame number is the pending ``FRAME_SET`` value,
 or else the old number plus one. After reset the old number is 16'hFFFF,
 so the first frame is 0. If the idle map is committed for the new number,

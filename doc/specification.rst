@@ -334,6 +334,13 @@ larger than 256, and modulation 1 to 6. A
 channel can therefore hold at most 16 grants, one for each burst context.
 A map with a 17th grant on a channel is refused.
 
+A map is legal only when, in addition, every grant lies inside every
+symbol of its channel, so that its last bin B + (m0 + M) Q - 1 is below
+the symbol's bin count. DOCSIS 3.1 places every minislot inside the
+channel's subcarriers. The partition cannot check this rule, because it
+learns a symbol's length only from the next ``sos``, and its output for a
+map that breaks the rule is not specified.
+
 At ``sof`` the partition computes the new frame number, which is the
 ``FRAME_SET`` value if one is pending and otherwise the old number plus
 one (after reset the old number is 16'hFFFF, so the first frame is 0). If
@@ -441,11 +448,9 @@ same symbol, and d is 4, 8 or 16. The own next pilot is the next pilot of
 the same grant in the same symbol, and H_n is its H_ls. The subcarrier is
 interpolated only when its own next pilot arrives at the partition fewer
 than 16 wheel turns after it. In every other case it takes H_p. These
-cases are a data subcarrier after the grant's last pilot, one whose next
-pilot is more than 16 subcarriers ahead or arrives 16 or more wheel turns
-after it, and one whose symbol ends before that pilot, as in a grant that
-runs past the symbol's last bin. A pilot of another grant or of another
-symbol is never taken as H_n.
+cases are a data subcarrier after the grant's last pilot and one whose
+next pilot arrives 16 or more wheel turns after it. A pilot of another
+grant or of another symbol is never taken as H_n.
 
 In a symbol that is not a pilot symbol of its grant, a data subcarrier
 takes H_st of its minislot as it stands after the last pilot symbol.
@@ -592,9 +597,9 @@ of the channel. Each queue entry holds the fields below.
 ============== ======= =============================================================
 Queue          Depth   Entry
 ============== ======= =============================================================
-Grant starts   3       grant, first minislot, last j, modulation, pattern, Q, loop
+Grant starts   2       grant, first minislot, last j, modulation, pattern, Q, loop
                        gains and the symbol flags of the grant
-Pilots         5       H_ls, and a flag set at the pilot that opens its grant
+Pilots         4       H_ls, and a flag set at the pilot that opens its grant
 ============== ======= =============================================================
 
 A data subcarrier takes its H_n from the oldest queued pilot. That pilot is
@@ -603,13 +608,16 @@ opens a grant, since every grant in a pilot symbol opens with a pilot. In
 those two cases the subcarrier takes H_p.
 
 The depths follow from the smallest symbol of 16 bins (*Parisite-CEQ
-interface*, section 5.1). Sixteen consecutive subcarriers of a channel
+interface*, section 5.1) and from the rule that every grant lies inside
+its symbol (section 5.4). Sixteen consecutive subcarriers of a channel
 then span at most two symbols, a bins at the end of one and b bins at the
-start of the next, with a + b = 16. Within a symbol grant starts are at
-least Q >= 8 bins apart and pilots at least Q/2 >= 4 bins apart, wherever
-``SC_BASE`` puts them. The subcarriers therefore hold at most
-ceil(a/8) + ceil(b/8) grant starts and ceil(a/4) + ceil(b/4) pilots,
-which come to 3 and 5 at the most (for a = 1, for example).
+start of the next, with a + b = 16. Grant starts are at least Q bins
+apart and pilots at least Q/2 bins apart, wherever ``SC_BASE`` puts them,
+and a symbol's last grant start lies at least Q bins and its last pilot
+at least Q/2 bins before the symbol's end. The a bins hold at most
+floor(a/Q) grant starts and floor(2a/Q) pilots, and the b bins at most
+ceil(b/Q) and ceil(2b/Q), with the Q of each symbol's frame. With Q = 8
+or 16 in either frame the sums come to at most 2 and 4.
 
 After reset, an alignment error or a BIST run, the output is muted until
 the line has taken 16 wheel turns of the new alignment. The queues are
@@ -719,17 +727,13 @@ to capture. Only grant boundaries outside the grants' pilot symbols
 refuse.
 
 Successive tries fall on channels five slots apart. They visit all eight
-channels before they return to one, five wheel turns later. Within a
-symbol the grant boundaries of one channel are at least Q bins apart, and
-a channel refuses at most once in one run of refusals, which limits r to 8. A
-grant cut by the symbol's end puts two boundaries of one channel five
-bins apart when the symbol is 5 bins longer than a multiple of Q, at the
-grant's first bin and at bin 0 of the next symbol. Two tries fall in that
-wheel turn, so r is at most 10. With every slot valid all channels are at
-the same bin and their boundaries fall in the same wheel turns. Only a
-grant cut to one bin then gives boundaries in two consecutive turns, and
-r is at most 4, or 2 when no grant is cut. The largest d and r do not
-occur together in that case.
+channels before they return to one, five wheel turns later. The grant
+boundaries of one channel are at least Q bins apart, also across the end
+of a symbol, because every grant lies inside its symbol (section 5.4). A
+channel therefore refuses at most once in one run of refusals, which
+limits r to 8. With every slot valid all channels are at the same bin and
+their boundaries fall in the same wheel turns, so r is at most 2, and the
+largest d and r do not occur together.
 
 Consecutive fits start max(121, 106 + wait) cycles apart, and their
 reports enter the FIFO as far apart, when the second fit's context is
@@ -759,22 +763,21 @@ pending context is read within 2 + wait + 129 S cycles.
 The worst cases are given below by traffic. Each is reached in the fit
 unit testbench. The first needs two channels with an unmapped minislot
 before a grant start at which two other channels change grant. The second
-needs a minislot cut to one bin, and the third needs channels whose
-symbols differ in length, two of them 5 bins longer than a multiple of Q.
+needs channels whose symbols differ in length, so that the tries meet a
+grant boundary on all eight channels in turn.
 
 =================================  =====  =====  =====  =======  =============
 Traffic                            r      d      Wait   S        Service bound
 =================================  =====  =====  =====  =======  =============
-Every slot valid, no grant cut     2      2      17     123      15,886
-Every slot valid                   4      0      25     131      16,926
-Any, with empty slots              10     3      58     164      21,216
+Every slot valid                   2      2      17     123      15,886
+Any, with empty slots              8      3      48     154      19,916
 =================================  =====  =====  =====  =======  =============
 
 The engine keeps up when it reads every pending context within one
 symbol. With 4,096-bin symbols (32,768 cycles) it keeps up with every
 traffic. With 2,048-bin symbols (16,384 cycles) the bound shows this only
-when every slot is valid and no grant runs past the symbol's last bin.
-With a cut grant or with empty slots the bound exceeds 16,384 cycles, and
+when every slot is valid. With empty slots the bound exceeds 16,384
+cycles, and
 a context that is still pending when the next burst on it starts loses
 its report, which ``drop_cnt`` counts. A report is lost only when its context
 is reused first, that is, when the next burst on it starts before the

@@ -76,13 +76,13 @@ module ceq_interp
   } control_t;
 
   // Output-side state of one channel, circulating with the wheel. The 16
-  // words of a channel in the line span at most two symbols of 16 bins or
-  // more, so they hold at most three grant starts and five pilots.
+  // words of a channel in the line span at most two symbols, and every
+  // grant lies inside its symbol, so they hold at most two grant starts and
+  // four pilots.
   typedef struct packed {
     grant_desc_t  grant;
     grant_desc_t  next_0;
     grant_desc_t  next_1;
-    grant_desc_t  next_2;
     logic [1:0]   next_count;
     logic [3:0]   offset;
     logic [3:0]   j;
@@ -91,8 +91,7 @@ module ceq_interp
     estimate_t    pilot_1;
     estimate_t    pilot_2;
     estimate_t    pilot_3;
-    estimate_t    pilot_4;
-    logic [4:0]   pilot_start;
+    logic [3:0]   pilot_start;
     logic [2:0]   pilot_count;
   } lane_t;
 
@@ -250,7 +249,6 @@ module ceq_interp
     if (mapped_3 && start_3) begin
       moved.grant      = lane[3].next_0;
       moved.next_0     = lane[3].next_1;
-      moved.next_1     = lane[3].next_2;
       moved.next_count = lane[3].next_count - 2'd1;
       moved.offset     = '0;
       moved.j          = '0;
@@ -281,7 +279,6 @@ module ceq_interp
       head.pilot_0     = moved.pilot_1;
       head.pilot_1     = moved.pilot_2;
       head.pilot_2     = moved.pilot_3;
-      head.pilot_3     = moved.pilot_4;
       head.pilot_start = moved.pilot_start >> 1;
       head.pilot_count = moved.pilot_count - 3'd1;
     end
@@ -361,11 +358,12 @@ module ceq_interp
   always_comb begin
     tail = lane[4];
     if (push_start_4) begin
-      case (lane[4].next_count)
-        2'd0:    tail.next_0 = push_desc_4;
-        2'd1:    tail.next_1 = push_desc_4;
-        default: tail.next_2 = push_desc_4;
-      endcase
+      if (lane[4].next_count == 2'd0) begin
+        tail.next_0 = push_desc_4;
+      end
+      else begin
+        tail.next_1 = push_desc_4;
+      end
       tail.next_count = lane[4].next_count + 2'd1;
     end
     if (push_pilot_4) begin
@@ -382,13 +380,9 @@ module ceq_interp
           tail.pilot_2        = push_h_4;
           tail.pilot_start[2] = push_start_4;
         end
-        3'd3: begin
+        default: begin
           tail.pilot_3        = push_h_4;
           tail.pilot_start[3] = push_start_4;
-        end
-        default: begin
-          tail.pilot_4        = push_h_4;
-          tail.pilot_start[4] = push_start_4;
         end
       endcase
       tail.pilot_count = lane[4].pilot_count + 3'd1;
