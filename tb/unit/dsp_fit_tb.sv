@@ -206,13 +206,11 @@ module dsp_fit_tb;
   // ===========================================================================
 
   // Bounds of specification 8.1 by traffic
-  localparam int WAIT_UNCUT    = 17;
-  localparam int SPACING_UNCUT = 123;
-  localparam int WAIT_FULL     = 25;
-  localparam int SPACING_FULL  = 131;
-  localparam int WAIT_ANY      = 58;
-  localparam int SPACING_ANY   = 164;
-  localparam int SKIP_RESTART  = 9;
+  localparam int WAIT_FULL    = 17;
+  localparam int SPACING_FULL = 123;
+  localparam int WAIT_ANY     = 48;
+  localparam int SPACING_ANY  = 154;
+  localparam int SKIP_RESTART = 9;
 
   // Stream at the fit input. Slot c of every wheel turn carries channel c,
   // B = 0, pattern 0 for every grant. Maps alternate between even and odd
@@ -225,7 +223,6 @@ module dsp_fit_tb;
   int grant_first [2][8][16];
   int grant_count [2][8][16];
   int release_cycle;
-  int hold_first;
 
   // Measurement
   bit          measuring = 1'b0;
@@ -337,7 +334,6 @@ module dsp_fit_tb;
     minislot_size = size;
     turns         = length;
     release_cycle = -1;
-    hold_first    = 0;
     for (int p = 0; p < 2; p++) begin
       frame_symbols[p] = 1;
       for (int c = 0; c < 8; c++) begin
@@ -362,7 +358,7 @@ module dsp_fit_tb;
   endtask
 
   // A channel with fewer bins than the symbol has turns leaves the rest
-  // empty, from turn 2 on, except those listed for the symbol's end
+  // empty, from turn 2 on, and turn late_empty if one is given
   task automatic set_bins(int channel, int length, int late_empty);
     int missing;
     missing = turns - length;
@@ -373,6 +369,27 @@ module dsp_fit_tb;
     for (int t = 2; missing > 0; t++) begin
       empty_turn[channel][t] = 1'b1;
       missing--;
+    end
+  endtask
+
+  // Every grant inside every symbol of its channel
+  task automatic check_map(string name, int frames);
+    for (int c = 0; c < 8; c++) begin
+      int length;
+      length = turns;
+      for (int t = 0; t < turns; t++) begin
+        length -= int'(empty_turn[c][t]);
+      end
+      for (int p = 0; p < 2 && p < frames; p++) begin
+        for (int m = 0; m < 32; m++) begin
+          if (grant_of[p][c][m] >= 0 && (m + 1) * minislot_size > length) begin
+            $display("ERROR %s: grant %0d of channel %0d ends past its %0d-bin symbol", name,
+                     grant_of[p][c][m], c, length);
+            errors++;
+            break;
+          end
+        end
+      end
     end
   endtask
 
@@ -407,15 +424,10 @@ module dsp_fit_tb;
     in_power   = 10'(bin + channel);
   endtask
 
-  // Report FIFO: the first report held for hold_first cycles, or every
-  // report held up to release_cycle
+  // Report FIFO held up to release_cycle
   task automatic drive_ready();
     if (release_cycle >= 0) begin
       burst_ready = cycle >= stream_start + release_cycle;
-    end
-    else if (hold_first > 0 && burst_valid) begin
-      burst_ready = 1'b0;
-      hold_first--;
     end
     else begin
       burst_ready = 1'b1;
@@ -423,6 +435,8 @@ module dsp_fit_tb;
   endtask
 
   task automatic run_stream(string name, int frames, int wait_expected, int spacing_expected);
+    check_map(name, frames);
+
     rst_n       = 1'b0;
     in_valid    = 1'b0;
     burst_ready = 1'b1;
@@ -491,19 +505,18 @@ module dsp_fit_tb;
     end
   endtask
 
-  // Frame 0 ends one burst on every full grant. Its first report is held so
-  // that the fit after the fetched context asks for the read port at the
-  // wait's first cycle in symbol 2 of frame 1, on a context that frame 1
-  // does not restart.
+  // Frame 0 ends a burst on every grant. Its first report is held so that
+  // the fit after the fetched context asks for the read port in the given
+  // slot of frame 1.
   task automatic hold_until(int symbol, int turn, int slot);
     release_cycle = int'(slot_cycle(1, symbol, turn, slot)) - 104;
   endtask
 
   task automatic run_read_waits();
 
-    // Every slot valid, 16-bin symbols, no grant cut. Channels 0 and 1 leave
-    // minislot 0 unmapped, so the first capture comes two cycles late, and
-    // channels 2 and 7 refuse at bin 8.
+    // Every slot valid, 16-bin symbols. Channels 0 and 1 leave minislot 0
+    // unmapped, so the first capture comes two cycles late, and channels 2
+    // and 7 refuse at bin 8.
     clear_stream(8, 16);
     frame_symbols[0] = 2;
     frame_symbols[1] = 4;
@@ -523,66 +536,25 @@ module dsp_fit_tb;
       end
     end
     hold_until(2, 7, 3);
-    wait_bound    = WAIT_UNCUT;
-    spacing_bound = SPACING_UNCUT;
-    run_stream("uncut L=16", 2, 17, 123);
-
-    // Every slot valid, 17-bin symbols, minislot 2 cut to bin 16. Channels 0
-    // and 5 refuse at bin 16, channels 2 and 7 at bin 0 of the next symbol.
-    clear_stream(8, 17);
-    frame_symbols[0] = 2;
-    frame_symbols[1] = 4;
-    for (int c = 0; c < 8; c++) begin
-      add_grant(0, c, 0, 0, 1);
-      add_grant(0, c, 1, 1, 1);
-      add_grant(0, c, 2, 2, 1);
-      if (c == 0 || c == 2 || c == 5 || c == 7) begin
-        add_grant(1, c, 0, 0, 2);
-        add_grant(1, c, 1, 2, 1);
-      end
-      else begin
-        add_grant(1, c, 0, 0, 3);
-      end
-    end
-    hold_until(2, 15, 3);
     wait_bound    = WAIT_FULL;
     spacing_bound = SPACING_FULL;
-    run_stream("cut L=17", 2, 25, 131);
+    run_stream("every slot valid L=16", 2, 17, 123);
 
-    // Every slot valid, 129-bin symbols, K = 6. Even frames: two-minislot
-    // grants, then minislot 16 cut to bin 128. Odd frames: minislots 0-1,
-    // 14-15 and 16 (cut).
-    clear_stream(8, 129);
-    frame_symbols[0] = 6;
-    frame_symbols[1] = 6;
-    for (int c = 0; c < 8; c++) begin
-      for (int g = 0; g < 8; g++) begin
-        add_grant(0, c, g, 2 * g, 2);
-      end
-      add_grant(0, c, 8, 16, 1);
-      add_grant(1, c, 0, 0, 2);
-      add_grant(1, c, 1, 14, 2);
-      add_grant(1, c, 2, 16, 1);
-    end
-    run_stream("cut L=129", 40, 20, 126);
-    hold_first = 4;
-    run_stream("cut L=129, first report held 4 cycles", 40, 25, 131);
-
-    // Empty slots give each channel its own symbol length, 5 more than a
-    // multiple of Q on channels 0 and 5. The tries meet the cut grant's
-    // first bin on all eight channels, then bin 0 of the next symbol on
-    // channels 0 and 5. Channels 5 to 7 leave the turn before the wait
-    // empty, so the first capture comes three cycles late.
+    // Empty slots give each channel its own symbol length, so that the tries
+    // meet the start of the grant at minislot full on all eight channels in
+    // turn. The tail[c] bins after that grant are unmapped. Channels 5 to 7
+    // leave the turn before the wait empty, so the first capture comes three
+    // cycles late.
     for (int size = 8; size <= 16; size += 8) begin
-      int cut [8];
+      int tail [8];
       int full;
-      cut  = '{5, 2, 4, 1, 3, 5, 2, 4};
+      tail = '{5, 2, 4, 1, 3, 5, 2, 4};
       full = size == 8 ? 5 : 4;
-      clear_stream(size, full * size + 8);
+      clear_stream(size, (full + 1) * size + 8);
       frame_symbols[0] = 2;
       frame_symbols[1] = 4;
       for (int c = 0; c < 8; c++) begin
-        set_bins(c, full * size + cut[c], c >= 5 ? turns - 7 : -1);
+        set_bins(c, (full + 1) * size + tail[c], c >= 5 ? turns - size - 7 : -1);
         add_grant(0, c, 0, 0, 1);
         add_grant(0, c, 1, 1, 1);
         add_grant(0, c, 2, 2, 1);
@@ -591,10 +563,10 @@ module dsp_fit_tb;
         add_grant(1, c, 0, 0, full);
         add_grant(1, c, 1, full, 1);
       end
-      hold_until(2, turns - 6, 0);
+      hold_until(2, turns - size - 6, 0);
       wait_bound    = WAIT_ANY;
       spacing_bound = SPACING_ANY;
-      run_stream($sformatf("empty slots Q=%0d", size), 2, 58, 164);
+      run_stream($sformatf("empty slots Q=%0d", size), 2, 48, 154);
     end
 
     // The engine asks for context {7, 2} just after its pilot in symbol 0
@@ -610,12 +582,9 @@ module dsp_fit_tb;
       add_grant(1, 7, g, g, 1);
     end
     for (int c = 0; c < 7; c++) begin
-      add_grant(1, c, 0, 0, 4);
+      add_grant(1, c, 0, 0, 3);
       if (c == 5 || c == 6) begin
         set_bins(c, 30, 16);
-      end
-      else begin
-        empty_turn[c][25] = 1'b1;
       end
     end
     hold_until(0, 17, 0);
