@@ -132,12 +132,14 @@ top run T7, with the project's checks on them.
 2 Review of the mended units
 ============================
 
-The estimate at data subcarriers and the fit engine were changed twice
-after the RTL freeze of commit 886f067, at commit 9781081 (rows M1, M2
-and M8) and at the present freeze (rows M3 to M7 and M9 to M13). Each
-changed plan was reviewed in the same way, by working concrete cases
-through the specification and through simulations of the units, and the
-rows below hold the faults that the reviews and the failing tests showed.
+The estimate at data subcarriers and the fit engine were changed after
+the RTL freeze of commit 886f067, at commit 9781081 (rows M1, M2 and M8)
+and at commit 2e5f32c (rows M3 to M7 and M9 to M13). The present freeze
+adds the map rule of specification 5.4 and sets the interpolator's queues
+to the depths that it allows (rows M14 to M18). Each changed plan was
+reviewed in the same way, by working concrete cases through the
+specification and through simulations of the units, and the rows below
+hold the faults that the reviews and the failing tests showed.
 The reviews' own simulations are not part of the project's benches. Bench
 results are from both testbenches on the present RTL.
 
@@ -178,26 +180,29 @@ results are from both testbenches on the present RTL.
 |     | while interface 10.4 counts the pending      |          |                                            |                                    |                        |
 |     | ones.                                        |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M5  | SC_BASE changes at a frame start so that     | medium   | Queues of three grant starts and five      | ``+test=saturation`` (SC_BASE 1    | passes                 |
-|     | three grant starts fall within 16 turns (the |          | pilots for each channel, which 16 words of | and 0 in alternate frames),        |                        |
-|     | last minislot of one frame, two one-minislot |          | symbols of at least 16 bins never exceed   | partition bench                    |                        |
-|     | grants at bins 0 and 8 of the next). The     |          | (specification 7.2, interface 5.1).        |                                    |                        |
-|     | interpolator's two-entry grant queue         |          |                                            |                                    |                        |
+| M5  | SC_BASE changes at a frame start so that     | medium   | Specification 5.4 makes a map legal only   | ``+test=saturation`` (SC_BASE 1    | passes; the failing    |
+|     | three grant starts fall within 16 turns (the |          | when every grant lies inside the mapped    | and 0 in alternate frames,         | map is illegal         |
+|     | last minislot of one frame, running past its |          | symbols of its channel. Sixteen words of a | 2,049-bin symbols, grant-start     |                        |
+|     | symbol's last bin, and two one-minislot      |          | legal map then hold at most two grant      | queue full), partition bench       |                        |
+|     | grants at bins 0 and 8 of the next). The     |          | starts and four pilots (specification      |                                    |                        |
+|     | interpolator's two-entry grant queue         |          | 7.2), which are the queues' depths.        |                                    |                        |
 |     | overwrote one, and bins 1 to 7 went to the   |          |                                            |                                    |                        |
 |     | wrong grant's context and minislot.          |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M6  | SC_BASE changes at a frame start so that     | low      | As M5.                                     | ``+test=saturation`` (SC_BASE 3    | passes                 |
-|     | five pilots of pattern 3 fall within 16      |          |                                            | and 0 in alternate frames, pattern |                        |
-|     | turns. The four-entry pilot queue overwrote  |          |                                            | 3), partition bench                |                        |
-|     | one, and data subcarriers around the frame   |          |                                            |                                    |                        |
-|     | start interpolated toward the wrong pilot.   |          |                                            |                                    |                        |
+| M6  | SC_BASE changes at a frame start so that     | low      | As M5.                                     | ``+test=saturation`` (SC_BASE 3    | passes; the failing    |
+|     | five pilots of pattern 3 fall within 16      |          |                                            | and 0 in alternate frames,         | map is illegal         |
+|     | turns, two of them in a grant that runs past |          |                                            | 2,051-bin symbols, pattern 3,      |                        |
+|     | the symbol's last bin. The four-entry pilot  |          |                                            | pilot queue full), partition bench |                        |
+|     | queue overwrote one, and data subcarriers    |          |                                            |                                    |                        |
+|     | around the frame start interpolated toward   |          |                                            |                                    |                        |
+|     | the wrong pilot.                             |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M7  | A grant runs past the last bin of a shorter  | low      | A queued pilot that opens a grant is never | ``+test=grant_edges`` (200-bin     | passes                 |
-|     | symbol (m0 plus its minislots up to 256 is   |          | taken as H_n, so such a subcarrier holds   | symbols, grant 1 at bins 160 to    |                        |
-|     | legal). Its data subcarriers after the last  |          | H_p (specification 6.5 and 7.2).           | 223), both benches                 |                        |
-|     | pilot that arrives interpolated toward the   |          |                                            |                                    |                        |
-|     | next symbol's first pilot instead of holding |          |                                            |                                    |                        |
-|     | H_p.                                         |          |                                            |                                    |                        |
+| M7  | A grant runs past the last bin of a shorter  | low      | Such a map is illegal (specification 5.4). | ``+test=grant_edges`` (224-bin     | passes                 |
+|     | symbol. Its data subcarriers after the last  |          | A queued pilot that opens a grant is never | symbols, grant 1 at bins 160 to    |                        |
+|     | pilot that arrives interpolated toward the   |          | taken as H_n, so a data subcarrier after   | 223), both benches                 |                        |
+|     | next symbol's first pilot instead of holding |          | its grant's last pilot holds H_p while the |                                    |                        |
+|     | H_p.                                         |          | next symbol's first pilot is already       |                                    |                        |
+|     |                                              |          | queued (specification 6.5 and 7.2).        |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
 | M8  | The context that the engine waits for        | low      | Specification 8.1 gives the read bound.    | Fit unit bench (restart while the  | passes                 |
 |     | restarts while the engine waits, so the read |          | The restart costs at most nine cycles,     | engine waits)                      |                        |
@@ -213,24 +218,26 @@ results are from both testbenches on the present RTL.
 |     | word held H_p although its own next pilot    |          |                                            |                                    |                        |
 |     | had arrived.                                 |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M10 | The read-port bounds of specification 8.1    | medium   | Specification 8.1 gives the wait and the   | Fit unit bench (the 17-, 25- and   | passes, bound stated   |
-|     | assumed that every grant holds eight         |          | fit spacing for each kind of traffic, and  | 58-cycle cases, checked against    |                        |
-|     | subcarriers. A grant cut by the symbol's end |          | states that with 2,048-bin symbols the     | the stated figures)                |                        |
-|     | puts two grant boundaries in consecutive     |          | engine keeps up only when every slot is    |                                    |                        |
-|     | turns, and with empty slots channels reach   |          | valid and no grant is cut. Elsewhere a     |                                    |                        |
-|     | them at different times: waits of 25 and 58  |          | late report can be dropped, and it is      |                                    |                        |
-|     | cycles and fits 131 and 164 cycles apart,    |          | counted.                                   |                                    |                        |
+| M10 | The read-port bounds of specification 8.1    | medium   | Specification 8.1 gives the wait and the   | Fit unit bench (the 17- and        | passes, bound stated   |
+|     | assumed that every grant holds eight         |          | fit spacing for legal maps, 17 and 123     | 48-cycle cases against the stated  |                        |
+|     | subcarriers. A grant cut by the symbol's end |          | cycles with every slot valid and 48 and    | figures, every case checked        |                        |
+|     | puts two grant boundaries in consecutive     |          | 154 with empty slots, and states when a    | against the map rule)              |                        |
+|     | turns, and with empty slots channels reach   |          | context is read in time.                   |                                    |                        |
+|     | them at different times: waits of 25 and 58  |          |                                            |                                    |                        |
+|     | cycles and fits 131 and 164 cycles apart,    |          |                                            |                                    |                        |
 |     | against the stated 17 and 123.               |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M11 | A grant that runs past the symbol's last bin | medium   | None in this change. Interface 5.2 puts    | Fit unit bench, reasoning on the   | open                   |
-|     | never gets its last-subcarrier flag, which   |          | the flag on the grant's last data          | RTL (no bench case)                |                        |
-|     | the interpolator raises at offset Q-1 of the |          | subcarrier in symbol K-1. Listed in the    |                                    |                        |
-|     | grant's last minislot. Its burst gives no    |          | README.                                    |                                    |                        |
-|     | report and no count in ``drop_cnt``, and its |          |                                            |                                    |                        |
-|     | loop state is not saved.                     |          |                                            |                                    |                        |
+| M11 | A grant that runs past the symbol's last bin | medium   | The partition learns a symbol's end only   | Specification 5.4 and interface 8  | closed by the map rule |
+|     | never gets its last-subcarrier flag, which   |          | from the next ``sos``, which can come more | (the input is illegal, so no test) |                        |
+|     | the interpolator raises at offset Q-1 of the |          | than 16 turns after the last bin, so under |                                    |                        |
+|     | grant's last minislot. Its burst gives no    |          | the fixed latency of interface 5.2 the     |                                    |                        |
+|     | report and no count in ``drop_cnt``, and its |          | last word cannot always carry the flag.    |                                    |                        |
+|     | loop state is not saved.                     |          | Specification 5.4 makes such a map         |                                    |                        |
+|     |                                              |          | illegal, as DOCSIS 3.1 places every        |                                    |                        |
+|     |                                              |          | minislot inside the channel's subcarriers. |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M12 | A grant cut to one bin in symbol 0, whose    | low      | None in this change. Listed in the README. | Reasoning on the RTL (no bench     | open                   |
-|     | only bin there is its pilot, never flags a   |          |                                            | case)                              |                        |
+| M12 | A grant cut to one bin in symbol 0, whose    | low      | As M11.                                    | As M11                             | closed by the map rule |
+|     | only bin there is its pilot, never flags a   |          |                                            |                                    |                        |
 |     | first data subcarrier, so its burst sums     |          |                                            |                                    |                        |
 |     | carry over from the previous frame.          |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
@@ -241,6 +248,43 @@ results are from both testbenches on the present RTL.
 |     | one-ended M5 feeds gave 3% drop, against the |          | (implementation notes, section 7.1). R15,  |                                    |                        |
 |     | partition's 0.48%.                           |          | with pairs at the band edges alone, read   |                                    |                        |
 |     |                                              |          | 0.822% and 0.836% in sign-off.             |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M14 | Every slot valid, Q = 8, symbol 2. After a   | high     | The fetch logic takes the port in any      | Reading of the fit engine's fetch  | text fixed, no RTL     |
+|     | refusal at channel 7's bin 64, stage 3 holds |          | cycle whose input holds no data            | logic; fit unit bench (the 17- and | change                 |
+|     | channel 4's pilot, so there is no write to   |          | subcarrier, so channel 4's pilot at the    | 48-cycle cases). The case itself   |                        |
+|     | capture, and the text left open when the     |          | input three cycles earlier already ended   | is not in a bench                  |                        |
+|     | next try comes. Read as a try five cycles    |          | the wait. Specification 8.1 now says so,   |                                    |                        |
+|     | later, the wait has no bound with empty      |          | and that stage 3 holds a write at every    |                                    |                        |
+|     | slots.                                       |          | try after the first three cycles of the    |                                    |                        |
+|     |                                              |          | wait.                                      |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M15 | Q = 16, 4,096-bin symbols, every slot valid. | medium   | Specification 8.1 states when a context is | ``+test=corners`` (a grant moved   | stated                 |
+|     | Frame f has 16 one-minislot grants a channel |          | read in time (its next burst starts no     | to earlier bins, every report      |                        |
+|     | at minislots 240 to 255 and frame f+1 the    |          | earlier than its service bound after its   | kept), ``+test=reports`` (drops    |                        |
+|     | same grants at minislots 0 to 15. Each       |          | burst ended) and that a map can reuse a    | counted), partition bench          |                        |
+|     | context is reused about 2,000 cycles after   |          | context sooner. Each loss is counted.      |                                    |                        |
+|     | its burst ends, and 109 of 128 reports are   |          |                                            |                                    |                        |
+|     | dropped, while 8.1 said the engine keeps up  |          |                                            |                                    |                        |
+|     | with every traffic at 4,096 bins.            |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M16 | The rule named every symbol of the channel,  | medium   | Specification 5.4 names the mapped symbols | Fit unit bench (its map check of   | stated                 |
+|     | so a frame with K = 2 and later 64-bin       |          | (s < K) of the frame that uses the map,    | every case)                        |                        |
+|     | symbols was illegal although those symbols   |          | with that frame's B and Q and the grant's  |                                    |                        |
+|     | are unmapped, and it did not say which B, Q  |          | M minislots. Interface 8 points to it.     |                                    |                        |
+|     | and M it uses.                               |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M17 | After a map that breaks the rule, the text   | medium   | Specification 5.4 leaves every output of   | None (the input is illegal)        | stated                 |
+|     | did not say which outputs stay specified. A  |          | the partition unspecified from the first   |                                    |                        |
+|     | grant over bins 1,024 to 1,039 in 1,025-bin  |          | frame that uses such a map up to the next  |                                    |                        |
+|     | symbols puts three grant starts and five     |          | core reset.                                |                                    |                        |
+|     | pilots into 16 words, beyond the queues'     |          |                                            |                                    |                        |
+|     | depths, so the effect is not limited to that |          |                                            |                                    |                        |
+|     | grant.                                       |          |                                            |                                    |                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
+| M18 | The virus run granted every minislot on      | low      | Specification 11.1 grants every minislot   | ``+test=virus``, both benches      | passes                 |
+|     | pattern 3. With Q = 16 and 2,048-bin         |          | of the symbol. The virus case grants the   |                                    |                        |
+|     | symbols, minislots 128 to 255 would lie past |          | 32 minislots of its 256-bin symbols (Q =   |                                    |                        |
+|     | the symbol's end.                            |          | 8) on every channel.                       |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
 
 3 Review of the M6 keep-out

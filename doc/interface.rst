@@ -392,9 +392,10 @@ otherwise is refused and counted in ``map_err``:
   at most 256
 * every modulation is 1 to 6
 
-A committed map is legal only when every grant also lies inside every
-symbol of its channel (specification, section 5.4). The commit cannot
-check this, and the output for a map that breaks it is not specified.
+A committed map must also meet the rule of the specification, section
+5.4, that every grant lies inside the mapped symbols of its channel. The
+commit cannot check that rule, and the same section says what is left
+unspecified after a map that breaks it.
 
 At each ``sof`` the new frame number is the pending ``FRAME_SET`` value,
 or else the old number plus one. After reset the old number is 16'hFFFF,

@@ -334,12 +334,14 @@ larger than 256, and modulation 1 to 6. A
 channel can therefore hold at most 16 grants, one for each burst context.
 A map with a 17th grant on a channel is refused.
 
-A map is legal only when, in addition, every grant lies inside every
-symbol of its channel, so that its last bin B + (m0 + M) Q - 1 is below
-the symbol's bin count. DOCSIS 3.1 places every minislot inside the
-channel's subcarriers. The partition cannot check this rule, because it
-learns a symbol's length only from the next ``sos``, and its output for a
-map that breaks the rule is not specified.
+A map is legal only when, in addition, every grant lies inside each
+mapped symbol (s < K) of its channel in the frame that uses the map. Its
+last bin B + (m0 + M) Q - 1, with that frame's B and Q and the grant's M
+minislots, must then be below the symbol's bin count. DOCSIS 3.1 places
+every minislot inside the channel's subcarriers. The partition cannot
+check this rule, because it learns a symbol's length only from the next
+``sos``. No output of the partition is specified from the first frame
+that uses a map breaking the rule up to the next core reset.
 
 At ``sof`` the partition computes the new frame number, which is the
 ``FRAME_SET`` value if one is pending and otherwise the old number plus
@@ -701,8 +703,8 @@ after its report enters the report FIFO, provided the FIFO takes the
 report at once. These cycles include neither the read nor the wait for
 the read port. The engine reads the next pending context during the mer
 division of the current fit, 18 cycles before that fit ends, so the read
-overlaps the end of the previous fit. The read takes the port in a cycle
-that holds one of these:
+overlaps the end of the previous fit. From the first cycle of the wait,
+the read takes the port in the first cycle whose input holds one of these:
 
 * no data subcarrier at the fit's input
 * the first data subcarrier of a burst on another context, whose sums
@@ -714,9 +716,12 @@ that holds one of these:
 A data subcarrier at a grant boundary, whose channel's previous
 subcarrier was of another grant, in a symbol after its burst's first,
 refuses the read. The engine then captures the write in stage 3 again and
-tries five cycles later, on the channel five slots further on. An empty
-slot, a pilot, an unmapped bin or the first data subcarrier of another
-burst lets the read through at once. The read of a context that stays
+tries five cycles later, on the channel five slots further on. Any cycle
+in between whose input is an empty slot, a pilot, an unmapped bin or the
+first data subcarrier of another burst takes the port at once. Until the
+read, every input from the first cycle of the wait is therefore a data
+subcarrier, and stage 3, three cycles behind the input, holds a write at
+every try after the first three cycles. The read of a context that stays
 pending therefore waits
 
     wait = d + 5 (r + 1)
@@ -763,8 +768,8 @@ pending context is read within 2 + wait + 129 S cycles.
 The worst cases are given below by traffic. Each is reached in the fit
 unit testbench. The first needs two channels with an unmapped minislot
 before a grant start at which two other channels change grant. The second
-needs channels whose symbols differ in length, so that the tries meet a
-grant boundary on all eight channels in turn.
+needs channels with different numbers of empty slots ahead of a grant
+boundary, so that the tries meet it on all eight channels in turn.
 
 =================================  =====  =====  =====  =======  =============
 Traffic                            r      d      Wait   S        Service bound
@@ -773,15 +778,18 @@ Every slot valid                   2      2      17     123      15,886
 Any, with empty slots              8      3      48     154      19,916
 =================================  =====  =====  =====  =======  =============
 
-The engine keeps up when it reads every pending context within one
-symbol. With 4,096-bin symbols (32,768 cycles) it keeps up with every
-traffic. With 2,048-bin symbols (16,384 cycles) the bound shows this only
-when every slot is valid. With empty slots the bound exceeds 16,384
-cycles, and
-a context that is still pending when the next burst on it starts loses
-its report, which ``drop_cnt`` counts. A report is lost only when its context
-is reused first, that is, when the next burst on it starts before the
-reports ahead of it leave time to read it.
+A context is read in time when the next burst on it starts no earlier
+than its service bound after its burst ended. With 4,096-bin symbols
+(32,768 cycles) every context whose next burst starts one symbol or more
+after the end of its burst is read in time with any traffic. With
+2,048-bin symbols (16,384 cycles) the bound shows this when every slot is
+valid, and with empty slots it exceeds 16,384 cycles. A map can reuse a
+context sooner, for example when a grant that ends late in symbol K-1
+moves to the first bins of the next frame. A context that is still
+pending when the next burst on it starts loses its report, which
+``drop_cnt`` counts. A report is lost only when its context is reused
+first, that is, when the next burst on it starts before the reports ahead
+of it leave time to read it.
 
 If a burst starts (its first data subcarrier in symbol 0) on a context
 that is still pending, the unreported burst is dropped, ``drop_cnt``
@@ -898,9 +906,9 @@ modulations and pilot patterns, and prints ``FIGURE channel_msps``, the
 rate per channel of subcarriers whose outputs match the reference model.
 
 The virus run drives every channel at the same rate with the FFT's
-symbol gaps, every minislot granted in 4096-QAM on pilot pattern 3,
-full-scale random data and every macro at its highest access rate within
-that load. Its power window lies inside a symbol, where valid is high in
+symbol gaps, every minislot of the symbol granted in 4096-QAM on pilot
+pattern 3, full-scale random data and every macro at its highest access
+rate within that load. Its power window lies inside a symbol, where valid is high in
 every cycle, because all eight channels are symbol aligned and idle
 together in the gaps. A static drop taken over the gaps would be
 understated by the ratio of the window's current to the average, which
@@ -972,10 +980,10 @@ top         ``ceq_map``         swap taken with a ``MAP_ENTRY``       This one c
 12 RTL freeze and physical data
 ===============================
 
-The RTL is frozen at commit 2e5f32c. Its last change mended four rules of
-the partition (sections 6.5, 7.2 and 8.1, and *Parisite-CEQ interface*,
-section 10.4), each shown by a test that fails without it. A later RTL
-change needs a reason from a report, a review row or a failing test.
+The RTL is frozen at commit 00961a3. Its last change set the
+interpolator's queues to the depths of section 7.2, which follow from the
+map rule of section 5.4. A later RTL change needs a reason from a report,
+a review row or a failing test.
 
 The outline of the partition and the die that follows from it are fixed
 with the RTL. The routed partition of run R15 holds the cells below.
