@@ -8,7 +8,10 @@ package require json
 set kit_dir      $::env(FLOW_HOME)/platforms/asap7
 set kit_vts      {L R SL}
 set kit_macros   {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64}
-set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# The weak-drive cells (xp and x1p) stay in use, because they hold the
+# partition at its utilization target. The delay cells (HB) are barred, or
+# ABC takes them as its smallest buffer.
+set kit_dont_use {HB*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # Once the flops are scan flops, repair may size them within their family
 set kit_dont_use_scan [concat [lsearch -all -inline -not -exact $kit_dont_use SDF*] SDFL*]
 
