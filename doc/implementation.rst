@@ -89,6 +89,16 @@ Core less macros                         16,221 um2
 Cells at 53%                             8,597 um2
 ======================================== ================
 
+The mends of the estimate and of the fit order after the freeze added
+about 1,500 flops, and with them the routed cells took 59.9% (run R15).
+Synthesis and repair therefore use the kit's weak-drive cells (the xp and
+x1p forms of NAND, NOR, AOI, OAI and XNOR gates), which the platform bars
+by default and which take up to a third less area than the x1 forms. On
+the RTL of commit 2e5f32c they brought the synthesized area from 8,054 to
+6,950 um2, and the queue depths of specification 7.2 to 6,786 um2. The
+kit's delay cells stay barred, since ABC takes them for its smallest
+buffer.
+
 3 Partition floorplan
 =====================
 

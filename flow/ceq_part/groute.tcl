@@ -117,8 +117,13 @@ foreach port [all_inputs] {
 # Global route
 # -----------------------------------------------------------------------------
 
-# The platform's derating of every routing layer
+# The platform's derating of every routing layer, less on M4 and M5. A bank
+# pin leaves its gcell, half over the macro, on an M4 stub or an M5 drop
+# beside the pin column, and with the full derating two such gcells kept one
+# overflow each after 50 iterations (GRT-0116, run R17). M4 and M5 are a
+# quarter used and less.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment M4-M5 0.10
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/groute_congestion.rpt -verbose
 

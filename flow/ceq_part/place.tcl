@@ -40,6 +40,34 @@ global_placement -density $density -routability_driven
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# Drivers of macro inputs are sized for their wires before repair. ABC maps
+# many of them as weak-drive gates, and repair would then hang chains of
+# repeaters on the bank inputs up the pin channels, whose vertical tracks
+# the bank pins already fill (GRT-0116 in run R17, with 866 repeaters on
+# bank inputs against 313 on run R16).
+set macros {}
+foreach master $kit_macros {
+    lappend macros {*}[get_cells -quiet -filter "ref_name == $master"]
+}
+set sized 0
+foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set before [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]
+    rsz::resize_to_target_slew $driver
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name] ne $before} {
+        incr sized
+    }
+}
+puts "$sized drivers of macro inputs sized up"
+estimate_parasitics -placement
 repair_design
 
 detailed_placement
