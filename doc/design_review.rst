@@ -241,10 +241,10 @@ results are from both testbenches on the present RTL.
 |     | first data subcarrier, so its burst sums     |          |                                            |                                    |                        |
 |     | carry over from the previous frame.          |          |                                            |                                    |                        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+------------------------+
-| M13 | The M6 straps leave the upper band, so the   | high     | A pair of M6 straps at the core's north    | Sign-off ir of R15, and of its     | fails on R15; the mend |
-|     | top 33 um of the bank row reaches the        |          | edge inside the upper band, so that those  | routed database with the north     | has not been run       |
-|     | partition's supply pins only over M5, fed    |          | M5 straps are fed from both ends, and a    | pair added (0.492% VSS, not fed at |                        |
-|     | from the band's lower edge. An estimate with |          | lower band 14 tracks taller                | that pair)                         |                        |
+| M13 | The M6 straps leave the upper band, so the   | high     | A pair of M6 straps at the core's north    | Sign-off ir of R15 and R17         | mended at the bank row |
+|     | top 33 um of the bank row reaches the        |          | edge inside the upper band, so that those  |                                    | on R17; R17 fails at   |
+|     | partition's supply pins only over M5, fed    |          | M5 straps are fed from both ends, and a    |                                    | the lower band (0.482% |
+|     | from the band's lower edge. An estimate with |          | lower band 14 tracks taller                |                                    | VDD, 0.503% VSS)       |
 |     | one-ended M5 feeds gave 3% drop, against the |          | (implementation notes, section 7.1). R15,  |                                    |                        |
 |     | partition's 0.48%.                           |          | with pairs at the band edges alone, read   |                                    |                        |
 |     |                                              |          | 0.822% and 0.836% in sign-off.             |                                    |                        |

@@ -73,6 +73,9 @@ R14a   part    9781081     groute     -19.4     -0.105    +6.2     0         53,
 R14    part    2e5f32c     groute                                  20        60,970   mends_r15.rst
 R15    part    2e5f32c     final      +7.1      0         +7.0     0         60,970   mends_r15.rst
 R16    part    2e5f32c     groute     -23.4     -0.087    +9.9     0         60,970   mends_r15.rst
+R17a   part    00961a3     groute                                  15        57,241   mends_r17.rst
+R17b   part    00961a3     groute                                  17        57,241   mends_r17.rst
+R17    part    00961a3     final      +5.9      0         +6.2     0         57,241   mends_r17.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -181,6 +184,13 @@ FAIL on IR drop and slew (``mends_r15.rst``); they are not in
 ``signoff.csv``.
 R16 is R15's RTL with the north strap pair of commit 1498a8c, taken
 through the global route stage; its figures are the flow's.
+R17a, R17b and R17 are the RTL of 00961a3 with the kit's weak-drive
+cells. R17a stopped in global routing at two bank pin gcells. R17b sized
+the drivers of macro inputs before placement repair and stopped there
+again. R17 also derates M4 and M5 by 10% in global routing (commit
+a8b28b2). R17's figures are the command's, from its whole sign-off run,
+which ended in SIGNOFF FAIL on routing (two markers), IR drop and slew
+(``mends_r17.rst``); they are not in ``signoff.csv``.
 
 2 Sign-off runs
 ===============
