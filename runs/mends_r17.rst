@@ -129,6 +129,10 @@ a few M5 tracks after the platform's 25% derating. The global route now
 derates M4 and M5 by 10%, which are 26% and 13% used. A region
 adjustment over the channels alone was tried first and is not usable:
 it made the router report 19.5 million M2 resources and 1,273 overflows.
+A run beside R17b with the xp33 cells barred as well (7,030 um2 at
+synthesis), with the driver sizing and the platform's derating, stopped
+in global routing with 39 overflows, so the weakest cells are not what
+fills the pin gcells.
 
 4 Sign-off of R17
 =================
