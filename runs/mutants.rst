@@ -104,3 +104,37 @@ in the same cycle. Every mutant that still survives has its reason in
 the specification (section 11.2). The sign-off run of T8 counts 27 of 30
 and 17 of 20 at the top, and a function run with the same benches counts
 27 of 30 and 18 of 20 at the partition.
+
+5 Header without entries
+========================
+
+A mutant outside the sign-off draws sets the idle map's committed flag
+at ``MAP_HDR`` (``ceq_map``, the header branch of the idle map state),
+where *Parisite-CEQ interface*, section 8, clears it. Both benches passed
+it, because no run left a header without entries in the idle map at the
+frame start that the header names. The one such header, partition 6's map
+of length 0 in ``maps``, names frame 4, which that run does not reach.
+
+``maps`` now sends map 1 a second time to partitions 0 and 7 after its
+commit, with a bad ``tkeep`` on the first entry beat. Only ``MAP_HDR`` is
+written (interface, section 6.1), the idle map stays uncommitted and
+frame 1 runs unmapped on both. The run's expected streams lose 7,392
+LDPC words and 32 report words, and ``pkt_err`` ends at 8. Partition 0 is
+the one that the partition bench drives. The runs below are ``signoff run
+--only bench`` on the RTL of e483518 and on a copy with the mutant.
+
+=================================== ============== ===================================
+Bench                               RTL            Mutant
+=================================== ============== ===================================
+Top, ``maps`` of e483518            16 of 16       16 of 16 (survives)
+Top, new ``maps``                   16 of 16       15 of 16
+Partition, new ``maps``             15 of 15       14 of 15
+=================================== ============== ===================================
+
+Both failures are the frame report of frame 1, which the mutant marks as
+mapped:
+
+.. code-block:: text
+
+   BENCH FAIL maps: 20 errors, after: ERROR cycle 9175 (8683237 ps) maps: rpt0 word 17 (segment 0): expected 3000000100000000, got 3000000100000001
+   BENCH FAIL maps: 20 errors, after: ERROR cycle 9160 (8668527 ps) maps: rpt word 17 (segment 0): expected 3000000100000000, got 3000000100000001
