@@ -267,6 +267,14 @@ check-floorplan-fault: build/ceq_part/place.odb
 		|| { echo "check_floorplan did not refuse the strap in the band"; exit 1; }
 	@echo "check_floorplan refused the M6 strap in the upper band, as it must"
 
+# The M1 to M3 spacing deck, which sign-off runs on each level's GDS, on a
+# drawn stub 16 nm from a wire on each layer, beside one at 18 nm
+metal-spacing-fault:
+	@mkdir -p build/metal_spacing_fault
+	@klayout -zz -r scripts/metal_spacing_fault.py -rd deck=signoff/metal_spacing.drc -rd folder=build/metal_spacing_fault
+
+.PHONY: metal-spacing-fault
+
 # ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
@@ -720,7 +728,7 @@ handoff-sdc-check-fault:
 # CI
 # ------------------------------------------------------------------------------
 
-CI_STEPS := ceq_part-place ceq_top-synth signoff-early check-floorplan check-floorplan-fault unit macro-access macro-access-fault
+CI_STEPS := ceq_part-place ceq_top-synth signoff-early check-floorplan check-floorplan-fault unit macro-access macro-access-fault metal-spacing-fault
 
 # The function checks run beside the flow and the unit benches, since
 # neither waits for the other

@@ -986,7 +986,7 @@ map rule of section 5.4. A later RTL change needs a reason from a report,
 a review row or a failing test.
 
 The outline of the partition and the die that follows from it are fixed
-with the RTL. The routed partition of run R17 holds the cells below.
+with the RTL. The routed partition of run R18 holds the cells below.
 
 ========================================== ======================
 Item                                       Value
@@ -994,7 +994,7 @@ Item                                       Value
 Partition outline                          168 x 142.88 um
 Partition core (1.08 um margins)           165.84 x 140.72 um
 Macro footprints (13 macros)               7,116 um2
-Routed standard-cell area (62,869 cells)   8,394 um2
-Partition utilization                      52.5% (53% target)
+Routed standard-cell area (62,857 cells)   8,393 um2
+Partition utilization                      52.4% (53% target)
 Die                                        732 x 333.728 um
 ========================================== ======================

@@ -76,6 +76,8 @@ R16    part    2e5f32c     groute     -23.4     -0.087    +9.9     0         60,
 R17a   part    00961a3     groute                                  15        57,241   mends_r17.rst
 R17b   part    00961a3     groute                                  17        57,241   mends_r17.rst
 R17    part    00961a3     final      +5.9      0         +6.2     0         57,241   mends_r17.rst
+R18a   part    00961a3     final      +6.1      0         +2.7     0         57,241   mends_r18.rst
+R18    part    00961a3     final      +6.1      0         +5.9     0         57,241   mends_r18.rst
 ====== ======= =========== ========== ========= ========= ======== ========= ======== ===========================
 
 S2 and S3 are COEF_W = 10 and 14. F1 was stopped at the floorplan, where
@@ -191,13 +193,19 @@ again. R17 also derates M4 and M5 by 10% in global routing (commit
 a8b28b2). R17's figures are the command's, from its whole sign-off run,
 which ended in SIGNOFF FAIL on routing (two markers), IR drop and slew
 (``mends_r17.rst``); they are not in ``signoff.csv``.
+R18a rebuilds commit e483518 (R17's RTL and flow) from an empty build
+folder and keeps its M1 router marker, which the sign-off command's drc
+passed; its figures are the flow's. R18 repeats R18a's final stage with the cell move of
+``mends_r18.rst``. Its figures are the command's, from its whole run,
+which ended in SIGNOFF OPEN on IR drop alone, and are in
+``signoff.csv``.
 
 2 Sign-off runs
 ===============
 
 R3's whole run (``signoff run signoff/ceq_part.toml``) is recorded in
 ``part_signoff_r3.rst``. ``signoff.csv`` holds the figures of the latest whole runs with
-``--record``: the partition's are R13's, from its run on commit 1ce5ba6 (``mends_r13.rst``), and the top's are T23's, from the run on commit 785442a (``top_final_t21.rst``). The top's whole
+``--record``: the partition's are R18's (``mends_r18.rst``), and the top's are T23's, from the run on commit 785442a (``top_final_t21.rst``). The top's whole
 runs are recorded from T5 on (``top_route_t5.rst`` to
 ``top_route_t9.rst``).
 

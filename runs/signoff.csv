@@ -5,18 +5,18 @@ ceq_part,bench_virus_end_ns,7778.34
 ceq_part,bench_virus_start_ns,6458.14
 ceq_part,bench_window_end_ns,8660.98
 ceq_part,bench_window_start_ns,1162.25
-ceq_part,cell_area_um2,9608.47
+ceq_part,cell_area_um2,8392.83
 ceq_part,core_area_um2,23327.9
 ceq_part,die_area_um2,24003.8
 ceq_part,excepted_endpoints,0
 ceq_part,exceptions,4
-ceq_part,hold_slack_ns,0.007015
+ceq_part,hold_slack_ns,0.005901
 ceq_part,period_ns,0.943
-ceq_part,power_mw,91.3367
-ceq_part,setup_slack_ns,0.007107
-ceq_part,synth_cells,60957
-ceq_part,timed_endpoints,46926
-ceq_part,wire_length_um,381857
+ceq_part,power_mw,87.3583
+ceq_part,setup_slack_ns,0.00612
+ceq_part,synth_cells,57241
+ceq_part,timed_endpoints,45166
+ceq_part,wire_length_um,351431
 ceq_top,bench_channel_msps,102.417
 ceq_top,bench_cycles,10152
 ceq_top,bench_virus_end_ns,7778.34

@@ -72,17 +72,54 @@ proc free_spot {inst pin} {
     return $best
 }
 
+# Standard cells that touch a box, and whether row sites are free of cells
+proc cells_in_box {x0 y0 x1 y1} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc sites_free {x0 x1 y0 y1} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc row_at {x y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+            return $row
+        }
+    }
+    error "no row starts at y = $y under x = $x"
+}
+
 set report [open $out/route_drc.rpt]
 set text [read $report]
 close $report
 set marked {}
 set windows {}
-foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
-        {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+set m1_markers {}
+foreach {match sources x0 y0 x1 y1 layer} [regexp -all -inline \
+        {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
     foreach source $sources {
         if {[string match net:* $source]} {
             lappend marked [string map {\\ {}} [string range $source 4 end]]
         }
+    }
+    if {$layer eq "M1"} {
+        lappend m1_markers [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
     }
     lappend windows [lmap value [list [expr {$x0 - 3}] [expr {$y0 - 3}] [expr {$x1 + 3}] [expr {$y1 + 3}]] {
         expr {round($value * $dbu)}
@@ -162,6 +199,49 @@ if {$windows ne {}} {
             }
             break
         }
+    }
+
+    # Two abutted cells with an M1 marker on their common edge are set one
+    # site apart, the right one to the right where a site is free there,
+    # else the left one to the left (run R18: the router's wire to a NAND5xp2
+    # Y pin stood 17 nm from the M1 of the MAJIxp5 beside it, through both
+    # routes). Their nets are in the marker's window already.
+    foreach marker $m1_markers {
+        lassign $marker x0 y0 x1 y1
+        set pair {}
+        foreach left [cells_in_box $x0 $y0 $x1 $y1] {
+            foreach right [cells_in_box $x0 $y0 $x1 $y1] {
+                set left_box [$left getBBox]
+                set right_box [$right getBBox]
+                if {[$left_box xMax] == [$right_box xMin] && [$left_box yMin] == [$right_box yMin]} {
+                    set pair [list $left $right]
+                }
+            }
+        }
+        if {$pair eq {}} {
+            puts [format "M1 marker at (%.3f, %.3f) lies on no common edge of two cells" [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+            continue
+        }
+        lassign $pair left right
+        set left_box [$left getBBox]
+        set right_box [$right getBBox]
+        set row [row_at [$right_box xMin] [$right_box yMin]]
+        set row_box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        if {[$right_box xMax] + $site <= [$row_box xMax] && [sites_free [$right_box xMax] [expr {[$right_box xMax] + $site}] [$right_box yMin] [$right_box yMax]]} {
+            set moved $right
+            set step $site
+        } elseif {[$left_box xMin] - $site >= [$row_box xMin] && [sites_free [expr {[$left_box xMin] - $site}] [$left_box xMin] [$left_box yMin] [$left_box yMax]]} {
+            set moved $left
+            set step [expr {-$site}]
+        } else {
+            puts "no free site beside [$left getName] and [$right getName]"
+            continue
+        }
+        set box [$moved getBBox]
+        puts [format "%s moved by %.3f um from (%.3f, %.3f), apart from %s" [$moved getName] [expr {double($step) / $dbu}] \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [[expr {$moved eq $left ? $right : $left}] getName]]
+        $moved setLocation [expr {[$box xMin] + $step}] [$box yMin]
     }
 
     dict for {name net} $nets {
