@@ -12,7 +12,7 @@ The last chip signed off at both levels is commit 785442a on the RTL of 886f067 
 
 ## Targets and measured results
 
-Partition figures are from R18 (RTL of 00961a3, flow of the commit that adds `runs/mends_r18.rst`), its whole sign-off run and the project's checks on it (`runs/mends_r18.rst`). Top and chip figures marked T23 are from the run on commit 785442a, with the partition R10 of the RTL of 886f067 (`runs/top_final_t21.rst`). The function figures are the function checks on the present RTL.
+Partition figures are from R18 (RTL of 00961a3, flow of commit 650dfec), its whole sign-off run and the project's checks on it (`runs/mends_r18.rst`). Top and chip figures marked T23 are from the run on commit 785442a, with the partition R10 of the RTL of 886f067 (`runs/top_final_t21.rst`). The function figures are the function checks on the present RTL.
 
 | Target | Value | Measured | Run | State |
 | --- | --- | --- | --- | --- |
