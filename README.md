@@ -31,7 +31,7 @@ Partition figures are from R18 (RTL of 00961a3, flow of commit 650dfec), its who
 | Clock slew, port skew | 60 ps at TT; 47.15 ps core clock | partition 19.0 ps, 11.2 ps (sign-off) | R18 | partition met; top open |
 | Size | about 26,000 cells a partition, 14,000 top | 57,241 a partition in sign-off's count, 20,886 top at synthesis (478,814 in all, planned 222,000) | R18; synthesis | off plan, recorded |
 | Macros | 104 SRAMs | 13 a partition, 104 in all | synthesis | met |
-| Coverage (lines, branches) | 90%, 90% | partition 99.6%, 99.6% (sign-off, R18); top 99.5%, 99.1% (function checks) | R18; function checks | met |
+| Coverage (lines, branches) | 90%, 90% | partition 99.6%, 99.6% (sign-off, R18); top 99.5%, 99.3% (function checks on commit 93e3c71) | R18; function checks | met |
 | Mutants (partition bench) | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off, R18 | met |
 | Mutants (top bench) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; every survivor is reasoned equivalent or caught at the partition (specification, section 11.2) | function checks | met |
 | Virus power | reported as a ratio to the sustained run | partition 87.36 mW at virus (sign-off, R18); ratio 1.105 for the partition and 1.106 for the chip on the RTL of 886f067 (integration notes, section 8.1) | R18; T23 | reported |
