@@ -285,11 +285,11 @@ closes the last layer of its range over a block that obstructs the layer
 below, so with a range ending at M7 it left no M7 over the partitions.
 
 The router can end an M1 wire at a cell's edge, 9 nm beyond a pin, and
-leave it 17 nm from the M1 of the abutted cell (run R18a), which the kit
-deck's filter on edges of 36 nm or less passes. The final stage therefore
+leave it 17 nm from the M1 of the abutted cell (run R18a), which the
+flow's deck passes, since it filters out edges of 36 nm or less. The final stage therefore
 sets two abutted cells with an M1 marker on their common edge one site
 apart before its second route, and sign-off runs the project's M1 to M3
-spacing deck on the whole die beside the kit deck.
+spacing deck on the whole die beside the flow's deck.
 
 6 Clock structure
 =================

@@ -60,7 +60,7 @@ Item                                R18a                         R18
 Router markers, route stage         1 (M1, ``_49564_``)          1 (same)
 Router markers, final stage         1                            0
 Own deck, M1 to M3 gaps < 18 nm     1 at (126.14, 16.41)         0
-drc (kit deck, 51 of 255 windows)   pass                         pass
+Flow's deck, 51 of 255 windows      pass                         pass
 drc                                 FAIL                         pass
 routing                             not run                      pass
 electrical                          not run                      pass

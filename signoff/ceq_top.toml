@@ -170,7 +170,7 @@ reason = "Serr is the sum of N error powers of at most 1023, so Serr 2^4 / N is 
 # Decks
 # ------------------------------------------------------------------------------
 
-# The kit's deck leaves out spacing at edges of 36 nm or less, and on a
+# The flow's deck leaves out spacing at edges of 36 nm or less, and on a
 # large die it runs on a share of its windows. The own deck checks M1 to M3
 # gaps at every edge length over the whole die.
 [decks]

@@ -6,7 +6,7 @@ Parisite-CEQ is the upstream OFDMA channel estimator and equalizer of a DOCSIS 3
 
 The picture shows the routed partition of run R18 on the present RTL (not signed off): the eight state banks in mirrored pairs along the north edge, the maps and delay line in the south-west corner and the burst contexts in the south-east corner. The partition keeps a third of its M6 tracks free of its own metal for the top, 523 of them over the bank row and 223 in the middle of the logic, with a pair of power straps against each band edge inside the core and one at the north edge inside the upper band. The routed top of run T25b, on the partition of an earlier RTL (not signed off), is in `runs/ceq_top_final.png`, and the same with its grid hidden and its clock trunk (red) and tree buffers (orange) marked in `runs/ceq_top_clock.png`.
 
-**Neither level of the present RTL is signed off.** The RTL is frozen at commit 00961a3 (specification, section 12). A map is legal only when every grant lies inside the mapped symbols of its channel (specification, section 5.4), as DOCSIS 3.1 places every minislot inside the channel's subcarriers, so a grant cut by the symbol's end, whose last data subcarrier the partition cannot flag under the fixed latency of the LDPC output, is ruled out, and the interpolator's queues hold the two grant starts and four pilots that a legal map can put into 16 subcarriers (section 7.2). The earlier mends of the estimate, the fit order and the BIST count stay, each with its test (`runs/mends_r15.rst`, section 1; `runs/mends_r17.rst`, section 1). Synthesis and repair now use the kit's weak-drive cells, which with the queue depths bring the partition to 52.4% utilization after routing. Run R18 routes without global-route overflow, and its whole sign-off run passes every check but static IR drop (0.483% VDD, 0.503% VSS against 0.48%, at clock tree buffers in the lower band) and ends in SIGNOFF OPEN (`runs/mends_r18.rst`). Its DRC includes the project's own deck for M1 to M3 gaps under 18 nm, short edges included, over the whole die, which the kit deck of the sign-off command leaves out. The top has not been built on the present partition: its last run, T25b on the partition of 9781081 (run R13), failed its sign-off run (`runs/mends_r13.rst`, section 3), and the flow mends of that run (commits d0c7c59 and 5722eb3, and 2bbecbb for the clock slew at TT) have not been run.
+**Neither level of the present RTL is signed off.** The RTL is frozen at commit 00961a3 (specification, section 12). A map is legal only when every grant lies inside the mapped symbols of its channel (specification, section 5.4), as DOCSIS 3.1 places every minislot inside the channel's subcarriers, so a grant cut by the symbol's end, whose last data subcarrier the partition cannot flag under the fixed latency of the LDPC output, is ruled out, and the interpolator's queues hold the two grant starts and four pilots that a legal map can put into 16 subcarriers (section 7.2). The earlier mends of the estimate, the fit order and the BIST count stay, each with its test (`runs/mends_r15.rst`, section 1; `runs/mends_r17.rst`, section 1). Synthesis and repair now use the kit's weak-drive cells, which with the queue depths bring the partition to 52.4% utilization after routing. Run R18 routes without global-route overflow, and its whole sign-off run passes every check but static IR drop (0.483% VDD, 0.503% VSS against 0.48%, at clock tree buffers in the lower band) and ends in SIGNOFF OPEN (`runs/mends_r18.rst`). Its DRC includes the project's own deck for M1 to M3 gaps under 18 nm, short edges included, over the whole die, which the flow's deck, as the sign-off command runs it, leaves out. The top has not been built on the present partition: its last run, T25b on the partition of 9781081 (run R13), failed its sign-off run (`runs/mends_r13.rst`, section 3), and the flow mends of that run (commits d0c7c59 and 5722eb3, and 2bbecbb for the clock slew at TT) have not been run.
 
 The last chip signed off at both levels is commit 785442a on the RTL of 886f067 (runs R10 and T23, `runs/top_final_t21.rst`), with every project check passed. The table gives R18's figures for the partition, and T23's for the top and the chip, marked as such.
 
@@ -25,7 +25,7 @@ Partition figures are from R18 (RTL of 00961a3, flow of commit 650dfec), its who
 | Static IR, partition | 0.48% per rail at virus power (0.6% at 1.25 x) | 0.483% VDD, 0.503% VSS (sign-off), at clock tree buffers at the west end of the lower band | R18 | missed |
 | Static IR, top and combined | 1.92% top, 3% combined at 1.25 x | top 1.774% VDD, 1.885% VSS; combined 2.719% at 1.25 x, on the RTL of 886f067 (integration notes, section 7) | T23 | open |
 | Throughput | `bench_channel_msps` at least 102.4 | 102.42 (sustained run, both levels) | sign-off bench | met |
-| DRC, LVS (partition) | clean | routing, DRC (kit deck on 51 of 255 windows, own M1 to M3 spacing deck on the whole die) and LVS pass (sign-off) | R18 | met, with the deck's limits under Open |
+| DRC, LVS (partition) | clean | routing, DRC (flow's deck on 51 of 255 windows, own M1 to M3 spacing deck on the whole die) and LVS pass (sign-off) | R18 | met, with the deck's limits under Open |
 | DRC, LVS (top) | clean | routing, DRC and LVS failed in sign-off on T25b (partition of 9781081); all passed on T23 | T25b; T23 | open |
 | Slew, capacitance, fanout | Liberty limits | partition within every limit (sign-off) | R18 | partition met; top open |
 | Clock slew, port skew | 60 ps at TT; 47.15 ps core clock | partition 19.0 ps, 11.2 ps (sign-off) | R18 | partition met; top open |
@@ -46,7 +46,7 @@ Closed:
 - Reference model and word-length study (`COEF_W` = 12, `doc/wordlength.rst`).
 - Both testbenches with coverage and mutants, the X check after reset (`make xcheck`), the unit benches (`make unit`, with the fit engine's read-port bounds of specification 8.1 reached and checked in its worst cases, and every case held to the map rule). The memory BIST run length is specified and checked at both levels, the report merge order is checked at the top's pins, and every surviving mutant has a test or a written reason (specification, section 11.2). The mended rules of sections 6.5, 7.2 and 8.1 and interface 10.4 and 10.7 have tests: alignment errors in slots 5 and 7, a grant moved to earlier bins and a BIST start behind 128 pending bursts fail on the RTL of 9781081, and a grant ending at a symbol's last bin and full grant-start and pilot queues at an `SC_BASE` change run on legal maps. The `maps` run leaves a `MAP_HDR` alone in the idle map before frame 1 on partitions 0 and 7, which checks that a header clears the committed flag (`runs/mutants.rst`, section 5).
 - Partition (R18): scan (4 chains), the kit's weak-drive cells with the drivers of macro inputs sized before placement repair, clock tree, routing with repair, slew and hold repair after the last global route, a routed repair by threshold-voltage swaps, a routed marker repair that also sets two abutted cells with an M1 marker on their common edge one site apart, the grid over the end macros with a strap pair at the north edge, a third of the M6 tracks kept free of partition metal in two bands, room below the end banks for the pins' buffers, abstract views (LEF with both bands open, Liberty one corner a session with the transition and load limits at the pins). R18's sign-off run passes every check but IR drop (SIGNOFF OPEN), and the project's partition checks run on it (utilization, floorplan) pass.
-- M1 to M3 gaps under 18 nm at every edge length over the whole die: the project's own deck (`signoff/metal_spacing.drc`), which the sign-off command runs at both levels beside the kit deck, with its fault run in CI (`make metal-spacing-fault`). On R18a, the rebuild of commit e483518, it found the one gap (17 nm) that the kit deck passed (`runs/mends_r18.rst`).
+- M1 to M3 gaps under 18 nm at every edge length over the whole die: the project's own deck (`signoff/metal_spacing.drc`), which the sign-off command runs at both levels beside the flow's deck, with its fault run in CI (`make metal-spacing-fault`). On R18a, the rebuild of commit e483518, it found the one gap (17 nm) that the flow's deck passed (`runs/mends_r18.rst`).
 - Top (T23, RTL of 886f067): full scan (40 chains), retiming flops in the channels, FIFOs kept in the spine, the partitions' clock trunk with the top's register trees on its taps, global and detailed routes without overflow or marker, and the final stage on the routed database.
 - Scan shift, timing across the levels, skew per partition and across the hierarchy, IR drop per instance, power ratio and macro accesses, all on T23 with R10 (`runs/top_final_t21.rst`).
 - Hand-off views of both levels (`make handoff`), with plain hand-off SDC for each mode and corner, written from each level's sign-off run, and `make handoff-sdc-check`, which times the hand-off views with that SDC alone in a fresh timer against sign-off's slacks (integration notes, section 6.3). It was last run on R13's views, where all six mode and corner cases of the partition matched sign-off to 0.00 ps at every one of 40,830 endpoints and the fault run was refused. It has not been run since R13.
